@@ -308,9 +308,9 @@ Left at the PHY beyond TsetupT and TholdT         0.15     derived
 
 The TXC cell samples its D inputs on ``sys_clk_90``, 2.0 ns after ``sys_clk``.
 A TXC enable launched from a ``sys_clk`` register would have 2.0 ns to arrive,
-while the crossing check of the flow bounds that pair of clocks by the 8 ns
-period. The enable must therefore be a constant, because TXC runs freely in
-RGMII, or be launched from a ``sys_clk_90`` register.
+and the crossing check of the flow bounds that pair of clocks by this phase,
+not by the 8 ns period. The enable should still be a constant, because TXC runs
+freely in RGMII, or be launched from a ``sys_clk_90`` register.
 
 Receive
 ~~~~~~~
@@ -582,11 +582,13 @@ nextpnr with the ``FREQUENCY``    every register path inside one clock     paths
 constraints                                                                holds no input or output delays), hold
                                                                            time, and the edge clock against the
                                                                            word clock at the 7:1 cells
-``syn/pnr_summary.py``            the worst routed path between each pair  pairs with a fixed phase, whose window is
-                                  of clocks, against the shorter period    the phase and not the period
-                                                                           (``sys_clk`` to ``sys_clk_90`` 2.0 ns,
-                                                                           ``hram_half_clk`` to ``hram_clk_90``
-                                                                           2.5 ns)
+``syn/pnr_summary.py``            the worst routed path between each pair  hold time, and the settling time of
+                                  of clocks, against the shorter period,   the synchronizers
+                                  or against the phase for pairs with a
+                                  fixed phase (``sys_clk`` to
+                                  ``sys_clk_90`` 2.0 ns, back 6.0 ns,
+                                  ``hram_half_clk`` to ``hram_clk_90``
+                                  2.5 ns, back 7.5 ns)
 ``make links-tb``                 the sweep with a 10-tap region and       regions of 16 taps and more, which only
                                   drift, every exit time to the            the runs above and the Limits runs of the
                                   picosecond in the cell models            serial links chapter reach

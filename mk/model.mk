@@ -30,7 +30,7 @@ cases-check: model-build
 	@rm -rf $(MODEL_BUILD)/cases
 	@$(MODEL_BUILD)/bin/mkcases --out $(MODEL_BUILD)/cases
 	@test -d tests/cases || { echo "cases-check: tests/cases missing"; exit 1; }
-	@diff -r -x host_protocol tests/cases $(MODEL_BUILD)/cases > $(MODEL_BUILD)/cases.diff || { head -n 40 $(MODEL_BUILD)/cases.diff; echo "cases-check: tests/cases differs from the model, run make cases"; exit 1; }
+	@diff -r -x host_protocol -x pnr_summary tests/cases $(MODEL_BUILD)/cases > $(MODEL_BUILD)/cases.diff || { head -n 40 $(MODEL_BUILD)/cases.diff; echo "cases-check: tests/cases differs from the model, run make cases"; exit 1; }
 	@echo "cases-check: $$(ls $(MODEL_BUILD)/cases | wc -l) cases match the model"
 
 cases:

@@ -132,5 +132,23 @@ pnr-seeds: pnr
 	echo "pnr-seeds: seed $(TOP_SEED) and $$passed of $(words $(TOP_OTHER_SEEDS)) other seeds passed"; \
 	test $$passed -ge 1
 
-TEST_TARGETS += top-lint top-models top-pinplan synth pack
+TEST_TARGETS += top-lint top-models top-pinplan synth pack pnr-summary-check
 RELEASE_TARGETS += pnr pnr-seeds
+
+# about 1 s: the report summary on four small reports, one passing and three
+# that must fail (a fixed-phase crossing, a slow clock, a missing section)
+.PHONY: pnr-summary-check
+pnr-summary-check:
+	@rm -rf $(TOP_BUILD)/summary-cases && python3 syn/pnr_summary_cases.py $(TOP_BUILD)/summary-cases
+	@diff -r -x README tests/cases/pnr_summary $(TOP_BUILD)/summary-cases || \
+	    { echo "pnr-summary-check: tests/cases/pnr_summary differs from syn/pnr_summary_cases.py"; exit 1; }
+	@python3 syn/pnr_summary.py --lpf constr/lane.lpf tests/cases/pnr_summary/pass.json > $(TOP_BUILD)/summary-pass.txt || \
+	    { echo "pnr-summary-check: the passing report failed"; exit 1; }
+	@for name in phase_window slow_clock no_utilization; do \
+	    python3 syn/pnr_summary.py --lpf constr/lane.lpf tests/cases/pnr_summary/$$name.json > /dev/null 2> $(TOP_BUILD)/summary-$$name.txt; \
+	    status=$$?; \
+	    if [ $$status != 1 ]; then echo "pnr-summary-check: $$name gave status $$status, not 1"; exit 1; fi; \
+	done
+	@grep -q "sys_clk > sys_clk_90 *2.00 *1.50" $(TOP_BUILD)/summary-pass.txt || \
+	    { echo "pnr-summary-check: the fixed-phase bound is not applied"; exit 1; }
+	@echo "pnr-summary-check: one report passed, a fixed-phase crossing, a slow clock and a missing section failed"

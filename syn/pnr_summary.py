@@ -5,13 +5,23 @@ import re
 import sys
 
 RESOURCES = [
-    ("LUT4", "TRELLIS_COMB"),
+    ("LUT4 and carry", "TRELLIS_COMB"),
     ("FF", "TRELLIS_FF"),
     ("EBR", "DP16KD"),
     ("MULT18X18D", "MULT18X18D"),
     ("PLL", "EHXPLLL"),
     ("I/O", "TRELLIS_IO"),
 ]
+
+
+# clocks of one PLL with a fixed phase between them, where the window from a
+# launch edge to the next capture edge is the phase, not the shorter period (ns)
+PHASE_WINDOWS = {
+    ("sys_clk", "sys_clk_90"): 2.0,
+    ("sys_clk_90", "sys_clk"): 6.0,
+    ("hram_half_clk", "hram_clk_90"): 2.5,
+    ("hram_clk_90", "hram_half_clk"): 7.5,
+}
 
 
 class ReportError(Exception):
@@ -83,7 +93,8 @@ def read_report(path, targets):
         for name in (source_clock, destination_clock):
             if name not in targets:
                 raise ReportError(f"{path}: crossing clock '{name}' has no FREQUENCY constraint")
-        bound = 1000.0 / max(targets[source_clock], targets[destination_clock])
+        bound = PHASE_WINDOWS.get((source_clock, destination_clock),
+                                  1000.0 / max(targets[source_clock], targets[destination_clock]))
         crossings[(source_clock, destination_clock)] = (delay, bound)
 
     used = {}
