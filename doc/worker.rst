@@ -177,7 +177,8 @@ return queue      4 x 80    14      k, first stub and candidate of each job (LUT
 job list          512       20      walk index and stubs 2 to 4 of each job (EBR)
 job state         512       230     state of each queued job (EBR)
 seed store        128       179     seed of each candidate, in the form above (EBR)
-walk tables       4 x 128   18, 27  lists of walk layers 1 to 4 of each candidate (EBR)
+walk tables       4 x 128   18, 30, lists of walk layers 1 to 4 of each candidate, and
+                            27, 27  its seed type beside layer 2 (EBR)
 constants         128       22      \|seed rho\|, its sign and the disk variance index (EBR)
 ledger            128       11      final state seen, budget, updates reserved and not
                                     returned (EBR)
@@ -211,7 +212,11 @@ is taken in the same cycle the queue pops it again.
 
 A queued job whose state was written in the previous data cycle is read from a
 copy of the updater output instead of the job state EBR, because its write and
-the EBR read would fall in the same cycle.
+the EBR read would fall in the same cycle. That copy and the seed are set up a
+cycle before the state mux in one register, which is zero unless one of them is
+taken, and the job state EBR output is reset to zero unless a queued state is
+taken. The state mux then chooses between the returning state and the OR of
+the two, one LUT per bit.
 
 Reservations
 ------------
@@ -245,8 +250,10 @@ Stub preparation
 
 Every update's stub is read and prepared in the 5 cycles between its selection
 and its first loop stage, in the same order as the updates issue, so the store
-is read once per issued update. The candidate's constants are read in the same
-cycle as the stub.
+is read once per issued update. The candidate's constants are read in the
+cycle in which a job can start, with the address of its first stub, and held
+while the job issues, because every update of a job belongs to one candidate.
+Their EBR address therefore comes from the selection alone.
 
 ===== ===============================================================
 Stage Operation
@@ -297,8 +304,14 @@ state. The sum of the two increments and the old chi-square is a carry-save
 stage followed by one carry chain.
 
 A stub that is marked invalid leaves the state unchanged, with no depth, hit or
-chi-square added, as the model does. Saturation tests the bits above an 18-bit
-result for copies of the sign instead of comparing. The renormalization finds
+chi-square added, as the model does. Its gains are set to zero in stage 8,
+which leaves the sums of stage 10 at the old state, so only the clamp of a
+negative variance needs the valid bit there. Saturation tests the bits above an
+18-bit result for copies of the sign instead of comparing. The gains are
+shifted in three steps, largest first, and their saturation tests the product
+bits that must be copies of the sign through a mask formed from lz in stage 7.
+Every rounding constant fills zero bits of the shifted operand, so each sum
+has two operands and one carry chain. The renormalization finds
 the steps j below min(7, e) for which aa, bb and the ones' complement of ab
 have no bit at 14 - j or above. Both conditions are monotone in j, so they form
 a thermometer whose edge selects the shift and a precomputed e - n.
@@ -313,7 +326,9 @@ first final state of a candidate is always kept. The best entry is read one
 cycle before the return and written one cycle after it, and the values of the
 two returns before it are forwarded when they belong to the same candidate.
 The rank EBR is read one cycle earlier still and registered in the fabric like
-the ledger, with a third write forwarded into that register. When the
+the ledger, with a third write forwarded into that register. The seed type of
+the track word is read from the walk table with the next walk layer and travels
+with the update to its return. When the
 candidate finishes in cycle r, its best track word and chi-square are on the
 worker's result port in cycle r + 3.
 
@@ -380,17 +395,20 @@ seed ROMs, all with the default F = 84. TRELLIS_COMB is the count of nextpnr aft
 =============== ====== ====== ======== ====== ========== ============
 Unit            LUT4   FF     DPR16X4  DP16KD MULT18X18D TRELLIS_COMB
 =============== ====== ====== ======== ====== ========== ============
-``kf_worker``   6,758  7,696  120      29     27         9,494
+``kf_worker``   5,392  7,599  112      30     27         7,768
 ``stub_store``  418    41     144      0      0
 ``stub_writer`` 1,556  694    0        0      0
-``fitter``      37,433 39,458 1,320    150    135        55,259
+``fitter``      32,320 39,407 1,280    155    135        48,904
 =============== ====== ====== ======== ====== ========== ============
 
-A worker's 29 DP16KD are the job state (7), the seed store (5), the walk
+A worker's 30 DP16KD are the job state (7), the seed store (5), the walk
 tables (4), the best track words (3), the bend table (2), the job lists, the
-constants, the ledger, the best rank, RECIP, the phi variance, the z variance
-and the disk phi variance (1 each). The fitter adds 5 for the seed ROMs. A
-worker's 120 DPR16X4 are the return queues (80), the seed queues (32) and the
-seed types (8). In nextpnr every DPR16X4 takes 4 RAM LUTs and 2 RAMW LUTs. The
-fitter packs into 55,259 of the device's 83,640 TRELLIS_COMB. The timing and
+constants, the ledger, the best rank, RECIP, the phi variance, the z variance,
+the disk phi variance and the scatter variance (1 each). The fitter adds 5 for
+the seed ROMs. A worker's 112 DPR16X4 are the return queues (80) and the seed
+queues (32). The lane synthesizes its workers with plain ``synth_ecp5`` and
+F = 67, where the arc product takes a MULT18X18D and the return queues 64
+words. A worker then packs into 7,238 TRELLIS_COMB with 96 DPR16X4, 30 DP16KD
+and 28 MULT18X18D. In nextpnr every DPR16X4 takes 4 RAM LUTs and 2 RAMW LUTs. The
+fitter packs into 48,904 of the device's 83,640 TRELLIS_COMB. The timing and
 area of each run are recorded in ``runs/worker_ooc``.

@@ -31,7 +31,7 @@ worker-map:
 	python3 syn/worker/check_cells.py $(WORKER_BUILD)/map/stub_store.stat TRELLIS_DPR16X4=144
 	WORKER_TOP=kf_worker WORKER_OUT=$(WORKER_BUILD)/map \
 		yosys -q -l $(WORKER_BUILD)/map/kf_worker.log -c syn/worker/synth.tcl
-	python3 syn/worker/check_cells.py $(WORKER_BUILD)/map/kf_worker.stat MULT18X18D=27 DP16KD=29 TRELLIS_DPR16X4=120
+	python3 syn/worker/check_cells.py $(WORKER_BUILD)/map/kf_worker.stat MULT18X18D=27 DP16KD=30 TRELLIS_DPR16X4=112
 
 # stub writer and store against a reference, worst case and random strobes
 worker-stub:

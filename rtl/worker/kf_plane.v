@@ -58,14 +58,20 @@ module kf_plane #(
     reg        [5:0]  e_b;
     reg               valid_b;
 
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [45:0] variance_shifted = variance >> e;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // V >> e reaches 2^32 exactly when a bit at 32 + e or above is set, so the
+    // overflow is taken from the unshifted bits rather than the shifter
+    wire [13:0] variance_above = variance[45:32] & (14'h3FFF << e);
 
     always @(posedge clk) begin
         p1_b     <= h * slope;
         p2_b     <= h * caa;
         p3_b     <= h * cab;
         offset_b <= value - icept;
-        vs_b     <= (|variance_shifted[45:32]) ? 32'hFFFFFFFF : variance_shifted[31:0];
+        vs_b     <= (|variance_above) ? 32'hFFFFFFFF : variance_shifted[31:0];
         h_b      <= h;
         slope_b  <= slope;
         icept_b  <= icept;
@@ -77,9 +83,11 @@ module kf_plane #(
     end
 
     // stage 2: residual and C*H'
-    wire signed [38:0] res_sum = $signed({offset_b, {K1{1'b0}}}) + (39'sd1 <<< (K1 - 1)) - p1_b;
-    wire signed [38:0] ga_sum  = $signed({cab_b, 16'd0}) + 39'sd32768 + p2_b;
-    wire signed [38:0] gb_sum  = $signed({cbb_b, 16'd0}) + 39'sd32768 + p3_b;
+    // the rounding constants fill zero bits of the shifted operand, so every
+    // sum has two operands and maps onto one carry chain
+    wire signed [38:0] res_sum = $signed({offset_b, 1'b1, {(K1 - 1){1'b0}}}) - p1_b;
+    wire signed [38:0] ga_sum  = $signed({cab_b, 16'h8000}) + p2_b;
+    wire signed [38:0] gb_sum  = $signed({cbb_b, 16'h8000}) + p3_b;
 
     reg signed [17:0] res_c, ga_c, gb_c;
     reg signed [38:0] gb_full_c;
@@ -265,8 +273,21 @@ module kf_plane #(
 
     wire signed [17:0] mant_signed = {1'b0, mant_g};
 
+    // bits of the gain product that must be copies of the sign after the
+    // shift, so that the saturation test needs no shifted copy of them
+    reg [14:0] gain_mask;
+    always @(*) begin : gain_bounds
+        integer j;
+        for (j = 0; j < 15; j = j + 1)
+            gain_mask[j] = ~lz_g <= j[4:0];
+    end
+
+    /* verilator lint_off UNUSEDSIGNAL */
     reg signed [35:0] p5_h, p6_h, p12_h;
-    reg        [5:0]  gain_shift_h, chi_shift_h;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg        [4:0]  gain_shift_h;
+    reg        [14:0] gain_mask_h;
+    reg        [5:0]  chi_shift_h;
     reg signed [17:0] res_h, ga_h, gb_h, slope_h, icept_h, caa_h, cab_h, cbb_h;
     reg        [5:0]  e_h;
     reg               valid_h;
@@ -275,7 +296,8 @@ module kf_plane #(
         p5_h         <= ga_g * mant_signed;
         p6_h         <= gb_g * mant_signed;
         p12_h        <= res_g * mant_signed;
-        gain_shift_h <= 6'd33 - {1'b0, lz_g};
+        gain_shift_h <= ~lz_g;
+        gain_mask_h  <= gain_mask;
         chi_shift_h  <= (chi_right > 8'sd63) ? 6'd63 : chi_right[5:0];
         res_h        <= res_g;
         ga_h         <= ga_g;
@@ -289,34 +311,98 @@ module kf_plane #(
         valid_h <= valid_g;
     end
 
+    // gain shift in three steps, largest first, so that each step keeps only
+    // the bits that the next one can reach
+    function signed [17:0] gain_sat;
+        input [32:0] top;
+        input [4:0]  shift;
+        input [14:0] mask;
+        reg   [48:0] wide;
+        reg   [24:0] coarse;
+        reg   [18:0] middle;
+        reg   [17:0] fine;
+        begin
+            wide   = {{16{top[32]}}, top};
+            coarse = wide[8 * shift[4:3] +: 25];
+            middle = coarse[2 * shift[2:1] +: 19];
+            fine   = shift[0] ? middle[18:1] : middle[17:0];
+            if (~|((top[31:17] ^ {15{top[32]}}) & mask))
+                gain_sat = fine;
+            else
+                gain_sat = top[32] ? -18'sd131072 : 18'sd131071;
+        end
+    endfunction
+
     // stage 8: gain shifts, first half of the weight shift
+    // products of an 18-bit signed and a 17-bit unsigned operand fit in 35
+    // bits, and the gain shift is at least 2, so the gains start from bit 2
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [32:0] gain_a_top = p5_h[34:2];
+    wire signed [32:0] gain_b_top = p6_h[34:2];
+    wire signed [52:0] weight_full = $signed({p12_h[34:0], 18'd0}) >>> {chi_shift_h[5:3], 3'd0};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // bits 52:24 of the coarse weight are P12 from bit 6 + 8c up, so their
+    // saturation test is made on P12 and only the low 25 bits are kept
+    wire [33:0] p12_differs = p12_h[33:0] ^ {34{p12_h[34]}};
+    reg  [7:0]  weight_top_uniform;
+    always @(*) begin : weight_top
+        integer c;
+        for (c = 0; c < 8; c = c + 1)
+            weight_top_uniform[c] = ~|(p12_differs >> (6 + 8 * c));
+    end
+
+    // bits 24:17 of the coarse weight that must be copies of the sign after
+    // the fine shift, as for the gains
+    reg [7:0] weight_mask;
+    always @(*) begin : weight_bounds
+        integer j;
+        for (j = 0; j < 8; j = j + 1)
+            weight_mask[j] = chi_shift_h[2:0] <= j[2:0];
+    end
+
     reg signed [17:0] gain_a_i, gain_b_i;
-    reg signed [53:0] weight_coarse_i;
+    reg        [24:0] weight_low_i;
+    reg               weight_sign_i, weight_uniform_i;
     reg        [2:0]  weight_fine_i;
+    reg        [7:0]  weight_mask_i;
     reg signed [17:0] res_i, ga_i, gb_i, slope_i, icept_i, caa_i, cab_i, cbb_i;
     reg        [5:0]  e_i;
     reg               valid_i;
 
+    // an invalid stub gets zero gains, which leaves the state and covariance
+    // sums of stage 10 at the old values, so no bypass mux follows them
     always @(posedge clk) begin
-        gain_a_i        <= sat18(p5_h >>> gain_shift_h);
-        gain_b_i        <= sat18(p6_h >>> gain_shift_h);
-        weight_coarse_i <= $signed({p12_h, 18'd0}) >>> {chi_shift_h[5:3], 3'd0};
-        weight_fine_i   <= chi_shift_h[2:0];
-        res_i           <= res_h;
-        ga_i            <= ga_h;
-        gb_i            <= gb_h;
-        slope_i         <= slope_h;
-        icept_i         <= icept_h;
-        caa_i           <= caa_h;
-        cab_i           <= cab_h;
-        cbb_i           <= cbb_h;
-        e_i             <= e_h;
-        valid_i         <= valid_h;
+        gain_a_i         <= valid_h ? gain_sat(gain_a_top, gain_shift_h, gain_mask_h) : 18'sd0;
+        gain_b_i         <= valid_h ? gain_sat(gain_b_top, gain_shift_h, gain_mask_h) : 18'sd0;
+        weight_low_i     <= weight_full[24:0];
+        weight_sign_i    <= p12_h[34];
+        weight_uniform_i <= weight_top_uniform[chi_shift_h[5:3]];
+        weight_fine_i    <= chi_shift_h[2:0];
+        weight_mask_i    <= weight_mask;
+        res_i            <= res_h;
+        ga_i             <= ga_h;
+        gb_i             <= gb_h;
+        slope_i          <= slope_h;
+        icept_i          <= icept_h;
+        caa_i            <= caa_h;
+        cab_i            <= cab_h;
+        cbb_i            <= cbb_h;
+        e_i              <= e_h;
+        valid_i          <= valid_h;
     end
 
     // stage 9: state and covariance products, second half of the weight shift
     // the chi-square only feeds the sum of stage 11, so its weight takes two
     // cycles to shift and its product moves to stage 10.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [25:0] weight_shifted = $signed({weight_sign_i, weight_low_i}) >>> weight_fine_i;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire               weight_fits = weight_uniform_i &&
+                                     ~|((weight_low_i[24:17] ^ {8{weight_sign_i}}) & weight_mask_i);
+    wire signed [17:0] weight_sat = weight_fits ? weight_shifted[17:0] :
+                                    weight_sign_i ? -18'sd131072 : 18'sd131071;
+
     reg signed [35:0] p7_j, p8_j, p9_j, p10_j, p11_j;
     reg signed [17:0] weight_j, res_j;
     reg signed [17:0] slope_j, icept_j, caa_j, cab_j, cbb_j;
@@ -329,7 +415,7 @@ module kf_plane #(
         p9_j     <= gain_a_i * ga_i;
         p10_j    <= gain_a_i * gb_i;
         p11_j    <= gain_b_i * gb_i;
-        weight_j <= valid_i ? sat18(weight_coarse_i >>> weight_fine_i) : 18'sd0;
+        weight_j <= valid_i ? weight_sat : 18'sd0;
         res_j    <= res_i;
         slope_j  <= slope_i;
         icept_j  <= icept_i;
@@ -341,63 +427,57 @@ module kf_plane #(
     end
 
     // stage 10: new state and covariance
-    wire signed [38:0] slope_sum = $signed({slope_j, {KA{1'b0}}}) + (39'sd1 <<< (KA - 1)) + p7_j;
-    wire signed [38:0] icept_sum = $signed({icept_j, {KB{1'b0}}}) + (39'sd1 <<< (KB - 1)) + p8_j;
-    wire signed [38:0] caa_sum   = $signed({caa_j, 11'd0}) + 39'sd1024 - p9_j;
-    wire signed [38:0] cab_sum   = $signed({cab_j, 11'd0}) + 39'sd1024 - p10_j;
-    wire signed [38:0] cbb_sum   = $signed({cbb_j, 11'd0}) + 39'sd1024 - p11_j;
+    wire signed [38:0] slope_sum = $signed({slope_j, 1'b1, {(KA - 1){1'b0}}}) + p7_j;
+    wire signed [38:0] icept_sum = $signed({icept_j, 1'b1, {(KB - 1){1'b0}}}) + p8_j;
+    wire signed [38:0] caa_sum   = $signed({caa_j, 11'h400}) - p9_j;
+    wire signed [38:0] cab_sum   = $signed({cab_j, 11'h400}) - p10_j;
+    wire signed [38:0] cbb_sum   = $signed({cbb_j, 11'h400}) - p11_j;
 
     wire signed [17:0] caa_new = sat18(caa_sum >>> 11);
     wire signed [17:0] cbb_new = sat18(cbb_sum >>> 11);
 
     reg signed [17:0] slope_k, icept_k, caa_k, cab_k, cbb_k;
     reg        [6:0]  allowed_k;
-    reg               keep_k;
     reg        [5:0]  e_less [0:7];
     reg signed [35:0] p13_k;
 
-    // a stub marked invalid leaves the state as it was
     always @(posedge clk) begin : covariance_update
         integer j;
         for (j = 0; j < 7; j = j + 1)
-            allowed_k[j] <= e_j > j[5:0];
+            allowed_k[j] <= valid_j && e_j > j[5:0];
         for (j = 0; j < 8; j = j + 1)
             e_less[j] <= e_j - j[5:0];
-        keep_k  <= !valid_j;
         p13_k   <= weight_j * res_j;
-        if (valid_j) begin
-            slope_k      <= sat18(slope_sum >>> KA);
-            icept_k      <= sat18(icept_sum >>> KB);
-            caa_k        <= caa_new[17] ? 18'sd0 : caa_new;
-            cab_k        <= sat18(cab_sum >>> 11);
-            cbb_k        <= cbb_new[17] ? 18'sd0 : cbb_new;
-        end else begin
-            slope_k      <= slope_j;
-            icept_k      <= icept_j;
-            caa_k        <= caa_j;
-            cab_k        <= cab_j;
-            cbb_k        <= cbb_j;
-        end
+        slope_k <= sat18(slope_sum >>> KA);
+        icept_k <= sat18(icept_sum >>> KB);
+        caa_k   <= caa_new[17] && valid_j ? 18'sd0 : caa_new;
+        cab_k   <= sat18(cab_sum >>> 11);
+        cbb_k   <= cbb_new[17] && valid_j ? 18'sd0 : cbb_new;
     end
 
     // stage 11: renormalize the covariance
     // the steps j < min(7, e) whose test passes form a thermometer, since both
     // tests are monotone in j. Its edge selects the shift directly, and e - n
-    // is prepared for every n, so no comparator or adder follows the test.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [17:0] cov_bits = keep_k ? 18'h3FFFF : caa_k | cbb_k | (cab_k[17] ? ~cab_k : cab_k);
-    /* verilator lint_on UNUSEDSIGNAL */
+    // is prepared for every n, so no comparator or adder follows the test. An
+    // invalid stub allows no step.
+    (* keep *) wire [17:8] cov_bits = caa_k[17:8] | cbb_k[17:8] | (cab_k[17] ? ~cab_k[17:8] : cab_k[17:8]);
 
-    // each step's test is formed on its own, since a shared chain of them is
-    // slower than the wide gates
-    (* keep *) wire [7:0] steps;
+    // each step's test is formed from a few kept groups of bits, since a
+    // shared chain of ORs is slower than two levels of wide gates
+    (* keep *) wire top_group   = |cov_bits[17:14];
+    (* keep *) wire upper_group = |cov_bits[13:10];
+    (* keep *) wire upper_three = |cov_bits[13:11];
+    (* keep *) wire lower_pair  = |cov_bits[9:8];
+
+    wire [7:0] steps;
     assign steps[0] = 1'b1;
-    genvar t;
-    generate
-        for (t = 0; t < 7; t = t + 1) begin : step
-            assign steps[t+1] = ~|cov_bits[17:14-t] && allowed_k[t];
-        end
-    endgenerate
+    assign steps[1] = allowed_k[0] && !top_group;
+    assign steps[2] = allowed_k[1] && !top_group && !cov_bits[13];
+    assign steps[3] = allowed_k[2] && !top_group && !cov_bits[13] && !cov_bits[12];
+    assign steps[4] = allowed_k[3] && !top_group && !upper_three;
+    assign steps[5] = allowed_k[4] && !top_group && !upper_group;
+    assign steps[6] = allowed_k[5] && !top_group && !upper_group && !cov_bits[9];
+    assign steps[7] = allowed_k[6] && !top_group && !upper_group && !lower_pair;
 
     reg  [7:0]  edge_hot;
     reg  [17:0] caa_shifted, cab_shifted, cbb_shifted;
@@ -418,6 +498,13 @@ module kf_plane #(
                 cbb_shifted = cbb_shifted | (cbb_k << j);
                 e_shifted   = e_shifted | e_less[j];
             end
+
+        // any shift of one or more leaves zeros in bits 17:15, or copies of
+        // the sign for ab, because the step tests cleared them, so only the
+        // unshifted case reaches those bits
+        caa_shifted[17:15] = edge_hot[0] ? caa_k[17:15] : 3'd0;
+        cab_shifted[17:15] = edge_hot[0] ? cab_k[17:15] : {3{cab_k[17]}};
+        cbb_shifted[17:15] = edge_hot[0] ? cbb_k[17:15] : 3'd0;
     end
 
     always @(posedge clk) begin

@@ -11,6 +11,9 @@ module kf_prep #(
 
     reg [33:0] bend    [0:1023];
     reg [23:0] phi_var [0:255];
+    // too small to be placed in an EBR by default, but as a LUT ROM it costs
+    // about 200 LUTs
+    (* rom_style = "block" *)
     reg [23:0] scatter [0:63];
     reg [23:0] z_var   [0:257];
     reg [23:0] disk_phi [0:127];
@@ -118,9 +121,11 @@ module kf_prep #(
 
     // stage 4: measurement values and slopes
     wire signed [19:0] bend_term = neg_4 ? ~{7'd0, bend_4} : {7'd0, bend_4};
-    wire signed [19:0] value0 = $signed({phi_4, 5'd0}) + bend_term + $signed({19'd0, neg_4});
+    // the carry of the negated bend and the rounding constant fill zero bits
+    // of the other operand, so both sums have two operands
+    wire signed [19:0] value0 = $signed({phi_4, 4'd0, neg_4}) + bend_term;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire        [33:0] arc_sum = {r_4, 21'd0} + {5'd0, arc_product_4} + 34'd65536;
+    wire        [33:0] arc_sum = {r_4, 4'd0, 1'b1, 16'd0} + {5'd0, arc_product_4};
     /* verilator lint_on UNUSEDSIGNAL */
     wire signed [17:0] h0 = -$signed({2'b00, r_4, 4'd0});
 

@@ -78,22 +78,25 @@ module kf_updater #(
         end
     end
 
-    // three-input sum as a carry-save stage and one carry chain
-    wire [31:0] chi2_a = {8'd0, chi2_pipe[10]};
-    wire [31:0] chi2_b = {2'd0, chi2_inc[0]};
-    wire [31:0] chi2_c = {2'd0, chi2_inc[1]};
-    wire [31:0] chi2_save  = chi2_a ^ chi2_b ^ chi2_c;
+    // three-input sum as a carry-save stage and one carry chain. All three are
+    // positive and the result saturates at 24 bits, so the increments above
+    // bit 23 only force the saturation.
+    wire        chi2_over = |chi2_inc[0][29:24] || |chi2_inc[1][29:24];
+    wire [25:0] chi2_a = {2'd0, chi2_pipe[10]};
+    wire [25:0] chi2_b = {2'd0, chi2_inc[0][23:0]};
+    wire [25:0] chi2_c = {2'd0, chi2_inc[1][23:0]};
+    wire [25:0] chi2_save  = chi2_a ^ chi2_b ^ chi2_c;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [31:0] chi2_carry = (chi2_a & chi2_b) | (chi2_a & chi2_c) | (chi2_b & chi2_c);
+    wire [25:0] chi2_carry = (chi2_a & chi2_b) | (chi2_a & chi2_c) | (chi2_b & chi2_c);
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [31:0] chi2_sum   = chi2_save + {chi2_carry[30:0], 1'b0};
+    wire [25:0] chi2_sum   = chi2_save + {chi2_carry[24:0], 1'b0};
 
     reg [23:0] chi2_out;
     reg [2:0]  depth_out;
     reg [10:0] hits_out;
 
     always @(posedge clk) begin
-        chi2_out  <= (|chi2_sum[31:24]) ? 24'hFFFFFF : chi2_sum[23:0];
+        chi2_out  <= (chi2_over || |chi2_sum[25:24]) ? 24'hFFFFFF : chi2_sum[23:0];
         depth_out <= depth_pipe[10];
         hits_out  <= hits_pipe[10];
     end

@@ -109,12 +109,10 @@ module kf_worker #(
     // a read that meets a write to the same word in these memories is either
     // impossible or bypassed, so no collision logic is built for them.
     (* no_rw_check *) reg [17:0] walk0 [0:127];
-    (* no_rw_check *) reg [26:0] walk1 [0:127];
+    (* no_rw_check *) reg [29:0] walk1 [0:127];
     (* no_rw_check *) reg [26:0] walk2 [0:127];
     (* no_rw_check *) reg [26:0] walk3 [0:127];
     (* no_rw_check *) reg [21:0] constants [0:127];
-    (* ram_style = "distributed" *)
-    reg [2:0]  seed_types [0:127];
 
     wire [13:0] rho_magnitude  = disp_rho[13] ? -disp_rho : disp_rho;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -125,23 +123,21 @@ module kf_worker #(
     always @(posedge clk)
         if (disp_valid) begin
             walk0[disp_cid]      <= disp_walk[26:9];
-            walk1[disp_cid]      <= disp_walk[53:27];
+            walk1[disp_cid]      <= {disp_seed_type, disp_walk[53:27]};
             walk2[disp_cid]      <= disp_walk[80:54];
             walk3[disp_cid]      <= disp_walk[107:81];
             constants[disp_cid]  <= {disp_rho[13], rho_magnitude, disk_index};
-            seed_types[disp_cid] <= disp_seed_type;
         end
 
     // seed queues, one per slot, in dispatch order
     reg [4:0]  seed_wr [0:3];
-    reg [5:0]  seed_count [0:3];
+    reg [4:0]  seed_rd [0:3];
     reg [3:0]  seed_filled;
 
     // return queues, one per slot, in the order the jobs were made
     (* no_rw_check *) reg [19:0] job_list [0:511];
     reg [6:0]  job_rd [0:3];
     reg [6:0]  job_wr [0:3];
-    reg [7:0]  job_count [0:3];
     reg [3:0]  job_filled;
 
     // in-flight side band, in control cycles
@@ -152,6 +148,7 @@ module kf_worker #(
     reg [2:0]  band_k     [1:12];
     reg [2:0]  band_depth [2:12];
     reg [2:0]  band_count [3:12];
+    reg [2:0]  band_seed  [3:11];
     reg [23:0] band_list  [3:12];
 
     // job made from the return of this control cycle
@@ -162,6 +159,7 @@ module kf_worker #(
     reg [1:0]  made_walk;
     reg [23:0] made_list;
     reg        made_final, made_finish, made_return, made_seen;
+    reg [2:0]  made_seed;
     reg [3:0]  made_hot;
 
     // issue stage
@@ -226,15 +224,20 @@ module kf_worker #(
                     seed_first <= seed_made;
             end
 
-            assign job_many[e]  = job_count[e] > 8'd1;
-            assign seed_many[e] = seed_count[e] > 6'd1;
+            // a queue holds more than its head when its write index is past
+            // both the head and the entry behind it
+            assign job_many[e]  = job_wr[e] != job_rd[e] && job_wr[e] != job_rd_next[e];
+            assign seed_many[e] = seed_wr[e] != seed_rd[e] && seed_wr[e] != seed_rd_next[e];
             assign job_head[e]  = job_first;
             assign seed_head[e] = seed_first;
         end
     endgenerate
 
     // selection, oldest event first
-    reg [3:0]  candidate, pick_hot;
+    // the candidate and pick flags are kept as nets of their own, which holds
+    // the selection to about six LUT levels ahead of the EBR addresses
+    (* keep *) reg [3:0] candidate;
+    (* keep *) reg [3:0] pick_hot;
     reg [13:0] meta_here [0:3];
     reg [1:0]  source_here [0:3];
     reg [1:0]  age [0:3];
@@ -410,11 +413,10 @@ module kf_worker #(
             for (q = 0; q < 4; q = q + 1) begin
                 job_rd_next[q]  <= 7'd1;
                 seed_rd_next[q] <= 5'd1;
-                job_rd[q]     <= 7'd0;
-                job_wr[q]     <= 7'd0;
-                job_count[q]  <= 8'd0;
-                seed_wr[q]    <= 5'd0;
-                seed_count[q] <= 6'd0;
+                job_rd[q]       <= 7'd0;
+                job_wr[q]       <= 7'd0;
+                seed_rd[q]      <= 5'd0;
+                seed_wr[q]      <= 5'd0;
             end
         end else begin
             pushed_last  <= push_job;
@@ -426,11 +428,10 @@ module kf_worker #(
                     seed_filled[q] <= 1'b0;
                     job_rd_next[q]  <= 7'd1;
                     seed_rd_next[q] <= 5'd1;
-                    job_rd[q]     <= 7'd0;
-                    job_wr[q]     <= 7'd0;
-                    job_count[q]  <= 8'd0;
-                        seed_wr[q]    <= 5'd0;
-                    seed_count[q] <= 6'd0;
+                    job_rd[q]       <= 7'd0;
+                    job_wr[q]       <= 7'd0;
+                    seed_rd[q]      <= 5'd0;
+                    seed_wr[q]      <= 5'd0;
                 end else begin
                     if (job_push[q])
                         job_wr[q] <= job_wr[q] + 7'd1;
@@ -438,32 +439,26 @@ module kf_worker #(
                         job_rd[q]      <= job_rd_next[q];
                         job_rd_next[q] <= job_rd_next[q] + 7'd1;
                     end
-                    case ({job_push[q], job_pop[q]})
-                        2'b10:   job_count[q] <= job_count[q] + 8'd1;
-                        2'b01:   job_count[q] <= job_count[q] - 8'd1;
-                        default: job_count[q] <= job_count[q];
-                    endcase
-                    job_filled[q] <= job_count[q] > 8'd1 || (job_push[q] && !job_pop[q])
+                    job_filled[q] <= job_many[q] || (job_push[q] && !job_pop[q])
                                      || (job_filled[q] && (job_push[q] || !job_pop[q]));
 
                     if (seed_here[q])
                         seed_wr[q] <= seed_wr[q] + 5'd1;
-                    if (seed_pop[q])
+                    if (seed_pop[q]) begin
+                        seed_rd[q]      <= seed_rd_next[q];
                         seed_rd_next[q] <= seed_rd_next[q] + 5'd1;
-                    case ({seed_here[q], seed_pop[q]})
-                        2'b10:   seed_count[q] <= seed_count[q] + 6'd1;
-                        2'b01:   seed_count[q] <= seed_count[q] - 6'd1;
-                        default: seed_count[q] <= seed_count[q];
-                    endcase
-                    seed_filled[q] <= seed_count[q] > 6'd1 || (seed_here[q] && !seed_pop[q])
+                    end
+                    seed_filled[q] <= seed_many[q] || (seed_here[q] && !seed_pop[q])
                                       || (seed_filled[q] && (seed_here[q] || !seed_pop[q]));
                 end
             end
         end
     end
 
-    // side band: walk lookup for the next layer of every update in flight
-    reg [26:0] walk1_data, walk2_data, walk3_data;
+    // side band: walk lookup for the next layer of every update in flight,
+    // and the seed type that the track word of its return needs
+    reg [29:0] walk1_data;
+    reg [26:0] walk2_data, walk3_data;
     always @(posedge clk) begin
         walk1_data <= walk1[{band_slot[1], band_cand[1]}];
         walk2_data <= walk2[{band_slot[1], band_cand[1]}];
@@ -475,7 +470,7 @@ module kf_worker #(
     reg [26:0] next_layer;
     always @(*)
         case (band_depth[2])
-            3'd1:    next_layer = walk1_data;
+            3'd1:    next_layer = walk1_data[26:0];
             3'd2:    next_layer = walk2_data;
             3'd3:    next_layer = walk3_data;
             default: next_layer = 27'd0;
@@ -491,6 +486,9 @@ module kf_worker #(
         band_depth[2] <= depth_now;
         band_count[3] <= next_layer[2:0];
         band_list[3]  <= {next_layer[26:9], next_layer[8:3]};
+        band_seed[3]  <= walk1_data[29:27];
+        for (s = 4; s <= 11; s = s + 1)
+            band_seed[s] <= band_seed[s-1];
         for (s = 2; s <= 11; s = s + 1)
             band_first[s] <= band_first[s-1];
         for (s = 2; s <= 12; s = s + 1) begin
@@ -568,6 +566,7 @@ module kf_worker #(
         made_final  <= !job_follows;
         made_finish <= open_next == 5'd0;
         made_seen   <= final_seen;
+        made_seed   <= band_seed[11];
         made_slot   <= band_slot[11];
         made_cand   <= band_cand[11];
         made_k      <= reserve;
@@ -614,12 +613,12 @@ module kf_worker #(
     assign trunc_count = trunc_pipe[7][4:0];
 
     // control to data path, 5 cycles to the state mux
-    localparam CW = 2 + 1 + 9 + 7 + 1 + 9 + 1 + 1 + 1 + 1 + 7;
+    localparam CW = 2 + 1 + 9 + 7 + 1 + 9 + 1 + 1 + 1 + 1 + 3 + 7;
 
     wire [CW-1:0] control_word = {
         pick_state_source, take, {pick_slot, pick_job_index}, {pick_slot, pick_cand},
         push_job, {made_slot, job_wr[made_slot]},
-        made_return, made_final, made_finish, made_seen, {made_slot, made_cand}
+        made_return, made_final, made_finish, made_seen, made_seed, {made_slot, made_cand}
     };
 
     reg [CW-1:0] control_pipe [1:5];
@@ -630,30 +629,37 @@ module kf_worker #(
             control_pipe[q] <= rst ? {CW{1'b0}} : control_pipe[q-1];
     end
 
-    wire [1:0] mux_source = control_pipe[5][CW-1 -: 2];
-    wire       mux_take   = control_pipe[5][CW-3];
-    wire [8:0] job_addr   = control_pipe[4][CW-4 -: 9];
-    wire [6:0] seed_addr  = control_pipe[4][CW-13 -: 7];
-    wire       push_data  = control_pipe[5][CW-20];
-    wire [8:0] push_addr  = control_pipe[5][CW-21 -: 9];
-    wire       ret_valid  = control_pipe[5][CW-30];
-    wire       ret_final  = control_pipe[5][CW-31];
-    wire       ret_finish = control_pipe[5][CW-32];
-    wire       ret_seen   = control_pipe[5][7];
-    wire [6:0] ret_cid    = control_pipe[5][6:0];
+    wire [1:0] mux_source  = control_pipe[5][CW-1 -: 2];
+    wire       mux_take    = control_pipe[5][CW-3];
+    wire [1:0] next_source = control_pipe[4][CW-1 -: 2];
+    wire       next_take   = control_pipe[4][CW-3];
+    wire [8:0] job_addr    = control_pipe[4][CW-4 -: 9];
+    wire [6:0] seed_addr   = control_pipe[3][CW-13 -: 7];
+    wire       push_data   = control_pipe[5][CW-20];
+    wire [8:0] push_addr   = control_pipe[5][CW-21 -: 9];
+    wire       ret_valid   = control_pipe[5][CW-30];
+    wire       ret_final   = control_pipe[5][CW-31];
+    wire       ret_finish  = control_pipe[5][CW-32];
+    wire       ret_seen    = control_pipe[5][10];
+    wire [2:0] ret_seed    = control_pipe[5][9:7];
+    wire [6:0] ret_cid     = control_pipe[5][6:0];
 
     // state memories
+    // the job state read is zero unless a queued state is taken, so that it
+    // can be ORed with the other sources instead of muxed
     (* no_rw_check *) reg [229:0] job_state  [0:511];
     (* no_rw_check *) reg [178:0] seed_store [0:127];
     reg [229:0] job_state_data;
     reg [178:0] seed_packed;
     wire [229:0] loop_state;
-    reg  [229:0] loop_state_late;
 
     always @(posedge clk) begin
         if (push_data)
             job_state[push_addr] <= loop_state;
-        job_state_data <= job_state[job_addr];
+        if (next_take && next_source == QUEUE)
+            job_state_data <= job_state[job_addr];
+        else
+            job_state_data <= 230'd0;
     end
 
     always @(posedge clk) begin
@@ -681,32 +687,39 @@ module kf_worker #(
                                     seed_packed[87:28], seed_packed[27:15], {5{seed_packed[14]}},
                                     seed_packed[13:0], 4'd0};
 
+    // a state written in the cycle before the mux and the seed are set up a
+    // cycle early in one register, zero when neither is taken
+    reg [229:0] early_state;
     always @(posedge clk)
-        loop_state_late <= loop_state;
+        if (next_take && next_source == FRESH)
+            early_state <= loop_state;
+        else if (next_take && next_source == SEED)
+            early_state <= seed_state_data;
+        else
+            early_state <= 230'd0;
 
     // state mux, a stage of its own
     reg [229:0] mux_state;
     always @(posedge clk)
         if (mux_take)
-            case (mux_source)
-                BYPASS:  mux_state <= loop_state;
-                FRESH:   mux_state <= loop_state_late;
-                QUEUE:   mux_state <= job_state_data;
-                default: mux_state <= seed_state_data;
-            endcase
+            mux_state <= mux_source == BYPASS ? loop_state : job_state_data | early_state;
 
     // stub preparation
     // the constants leave their EBR a cycle early and are registered again, so
     // the EBR's clock-to-output time stays out of the preparation's first stage.
     // A seed taken in its dispatch cycle gets them from the write bypass.
-    wire [6:0]  constants_cid = {take ? pick_slot : current_slot, take ? pick_cand : current_cand};
+    // They are read only when a job may start and held while it issues, since
+    // every update of a job belongs to one candidate, which keeps the issue
+    // counter off the EBR address.
     reg  [21:0] constants_early, constants_written, constants_data;
     reg         constants_bypass;
     always @(posedge clk) begin
-        constants_early   <= constants[constants_cid];
-        constants_written <= {disp_rho[13], rho_magnitude, disk_index};
-        constants_bypass  <= take && seed_at_once;
-        constants_data    <= constants_bypass ? constants_written : constants_early;
+        if (!busy) begin
+            constants_early   <= constants[{pick_slot, pick_cand}];
+            constants_written <= {disp_rho[13], rho_magnitude, disk_index};
+            constants_bypass  <= take && seed_at_once;
+        end
+        constants_data <= constants_bypass ? constants_written : constants_early;
     end
 
     wire [172:0] measurement;
@@ -748,11 +761,13 @@ module kf_worker #(
     wire [95:0] track_now;
     wire [23:0] chi2_now;
     wire [2:0]  depth_now_state = loop_state[218:216];
-    wire        better;
+    // kept as one net, so that its compare is not copied into every bit of
+    // the result muxes
+    (* keep *) wire better;
 
     kf_track convert (
         .state     (loop_state),
-        .seed_type (seed_types[ret_cid]),
+        .seed_type (ret_seed),
         .track     (track_now),
         .chi2      (chi2_now)
     );
