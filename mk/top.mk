@@ -24,7 +24,7 @@ else \
 fi
 endef
 
-.PHONY: top-lint top-models top-pinplan synth pack pnr pnr-seeds top-rsvg
+.PHONY: top-lint top-models top-pinplan synth pack pnr pnr-seeds
 
 # lint, about 10 s
 top-lint:
@@ -103,12 +103,9 @@ pack: synth
 	    echo "pack: the design fits, take 'pack utilization' off tests/known_misses.txt"; exit 1; \
 	else echo "pack: passed"; fi
 
-top-rsvg:
-	@command -v rsvg-convert > /dev/null || { apt-get update && apt-get install -y librsvg2-bin; }
-
 # place and route on the committed seed
-pnr: synth top-rsvg
-	$(call top_cached,pnr,$(TOP_BUILD)/lane.json constr/lane.lpf syn/seed syn/pnr.sh syn/pnr_summary.py,\
+pnr: synth
+	$(call top_cached,pnr,$(TOP_BUILD)/lane.json constr/lane.lpf syn/seed syn/pnr.sh syn/pnr_summary.py syn/placement_png.py,\
 	    $(TOP_BUILD)/seed$(TOP_SEED)/lane.bit,sh syn/pnr.sh $(TOP_SEED) $(TOP_BUILD)/seed$(TOP_SEED) $(TOP_BUILD)/lane.json)
 	cp $(TOP_BUILD)/seed$(TOP_SEED)/lane.bit $(TOP_BUILD)/lane.bit
 	@cat $(TOP_BUILD)/seed$(TOP_SEED)/summary.txt

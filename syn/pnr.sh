@@ -1,16 +1,19 @@
 #!/bin/sh
-set -eu
+set -u
 
 seed=$1
 out=$2
 netlist=$3
 mkdir -p "$out"
+rm -f "$out/report.json" "$out/routed.json" "$out/lane.config" "$out/lane.bit" "$out/summary.txt"
 
+# the static placer and router2, since router1 does not converge on the lane
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$netlist" --lpf constr/lane.lpf \
-    --placer heap --seed "$seed" \
-    --report "$out/report.json" --placed-svg "$out/placed.svg" \
+    --placer static --router router2 --seed "$seed" \
+    --report "$out/report.json" --write "$out/routed.json" \
     --textcfg "$out/lane.config" --log "$out/nextpnr.log" --quiet
+status=$?
 
 # a constraint on a net that synthesis renamed is only a warning in nextpnr
 if grep -n "does not exist in design" "$out/nextpnr.log"; then
@@ -18,8 +21,22 @@ if grep -n "does not exist in design" "$out/nextpnr.log"; then
     exit 1
 fi
 
-rsvg-convert --width 900 --background-color white "$out/placed.svg" -o "$out/placed.png"
-rm "$out/placed.svg"
-ecppack --compress "$out/lane.config" "$out/lane.bit"
+# a missed clock still leaves a routed design and its report, the record of the run
+if [ $status != 0 ] && ! grep -q "^ERROR: Max frequency for clock .*FAIL" "$out/nextpnr.log"; then
+    grep -m 3 "ERROR" "$out/nextpnr.log" >&2
+    echo "pnr: nextpnr stopped with status $status" >&2
+    exit 1
+fi
+test -s "$out/report.json" && test -s "$out/routed.json" || { echo "pnr: no report or routed netlist" >&2; exit 1; }
+
+python3 syn/placement_png.py "$out/routed.json" "$out/placed.png" > "$out/placed.txt" || exit 1
 python3 syn/pnr_summary.py --lpf constr/lane.lpf "$out/report.json" > "$out/summary.txt"
+summary=$?
 cat "$out/summary.txt"
+if [ $status != 0 ]; then
+    grep "^ERROR: Max frequency" "$out/nextpnr.log"
+    echo "pnr: timing not met on seed $seed" >&2
+    exit 1
+fi
+ecppack --compress "$out/lane.config" "$out/lane.bit" || exit 1
+exit $summary
