@@ -410,8 +410,10 @@ seed_rz.hex     256     60     r-z seed entries
 =============== ======= ====== =====================================================
 
 The reciprocal table is the only one inside the loop. The bend table takes two
-DP16KD and the seed ROMs six (four and two). The variance tables are small
-enough for distributed ROM. The seed ROMs are read once per candidate, so a
+DP16KD, the scattering table one, and the seed ROMs six (four and two). The
+other variance tables are small enough for distributed ROM. The scattering
+table was a distributed ROM too, but in an EBR it saves about 200 LUTs per
+worker. The seed ROMs are read once per candidate, so a
 single copy can serve every worker if the seed is formed before dispatch.
 
 Precision limit

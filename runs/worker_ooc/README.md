@@ -42,6 +42,7 @@ were placed by hand with the nextpnr options of `make worker-ooc`.
 | 28 | gain shift of run 26 alone | 89.5 | 82.5 | 9327 | 7682 | 120 | 29 | 27 |
 | 29 | gain and variance changes of run 26 | 83.4 | 96.4 | 9361 | 7682 | 120 | 29 | 27 |
 | 30 | variance change of run 26 alone | 92.6 | 84.5 | 9444 | 7696 | 120 | 29 | 27 |
+| 31 | area rework (below), RTL of commit 0eaae75 | 97.2 | 97.5 | 7768 | 7599 | 112 | 30 | 27 |
 
 Fmax is in MHz. Runs 18 to 25 are `make worker-ooc` with seeds 1 to 4. In run
 18 seeds 3 and 4 reached 93.1 and 94.9 MHz, and the same run on the RTL with
@@ -284,18 +285,44 @@ The committed worker stays at run 24, since it is the only netlist of these
 that holds 94.8 MHz on seeds 1 and 2. The plane changes save 413 TRELLIS_COMB
 per worker and can come back once the selection path has margin of its own.
 
+## Area rework
+
+Run 31 is `make worker-ooc` on the worker of commit 0eaae75, seeds 1 to 4,
+which reached 97.21, 97.48, 97.07 and 98.89 MHz, so the 96 MHz target is met on
+every seed. The lane's synthesis (`syn/synth_units.py`, F = 67) packs the same
+worker into 7,238 TRELLIS_COMB, against 9,399 before, with 4,990 LUT4, 657
+CCU2C, 96 DPR16X4, 7,595 FF, 30 DP16KD and 28 MULT18X18D. The figure above
+(7,768) comes from `syn/worker/synth.tcl`, whose abc9 delay target and Booth
+selection differ from the lane's script.
+
+| Change | Effect |
+|---|---|
+| rounding constants folded into zero bits of the shifted operand of every plane sum | about 400 TRELLIS_COMB per worker, since yosys had built each three-operand sum as carry-save logic and a chain |
+| gains shifted in three steps, saturation masks formed one stage early from lz | shorter shifters, no comparator after the shift |
+| zero gains for an invalid stub | the stage-10 bypass mux removed |
+| scattering table in an EBR | about 200 LUTs, one more DP16KD |
+| chi-square sum of 26 bits with a saturation flag | narrower adder |
+| state mux as the returning state or the OR of the job-state EBR output and one early register | wide 4-way mux removed |
+| constants EBR read while no job issues and held for the job | the old worst path (selection to the constants address) removed |
+| seed type carried down the side band from walk table 1 | the seed-type LUTRAM (8 DPR16X4) removed |
+
+The worst path is now the walk0 EBR output (5.05 ns clock to output) through
+`list_now` to `rd_stub`, 10.29 ns. The new RTL was compared with the old in a
+fitter testbench kept outside the repository, every port in every cycle, for
+F = 67 and F = 84 (87 runs, no differing cycle), and a random compare of each
+plane ran 10 million cycles with no mismatch. `make tb-top` matched 15 of 16
+cases, the two listed known misses, and `make tb-worker` passed. `tb-worker`
+does not reach a seed taken in its dispatch cycle with k of 2 or more, so a
+fault planted in the constants bypass was caught only by `tb-top`.
+
 ## Not met or not run
 
-The 96 MHz target is not met on the committed seed. In run 24 seeds 1 to 4
-reach 94.8, 94.8, 95.97 and 90.3 MHz, so `make worker-ooc` reports FAIL, as it
-did in run 20 (94.9, 90.2, 93.1 and 96.4 MHz). Seeds 5 and 6 of run 24 reach
-97.4 and 96.7 MHz. The worst paths of run 24 are those of run 20, the walk0
-EBR to `rd_stub` (10.55 ns on seeds 1 and 2) and the renormalization steps
-(11.07 ns on seed 4). Every run is far above the fit72 clock of 72 MHz.
+Before run 31 the 96 MHz target was missed on the committed seed. In run 24
+seeds 1 to 4 reached 94.8, 94.8, 95.97 and 90.3 MHz, with the walk0 EBR to
+`rd_stub` (10.55 ns on seeds 1 and 2) and the renormalization steps (11.07 ns
+on seed 4) as the worst paths.
 
-A worker still packs into 9,494 TRELLIS_COMB, against about 7,000 wanted, and
-uses 29 DP16KD, against 14. The two planes (about 4,600 TRELLIS_COMB with their
-carry chains) were not changed.
+A worker still uses 30 DP16KD, against the 14 wanted.
 
 The fitter with five workers and five stub stores was placed once, with the
 RTL of run 11. It needs 81,238 TRELLIS_COMB of 83,640, 41,157 FF, 3,760
