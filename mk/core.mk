@@ -13,6 +13,9 @@ CORE_LINKS := rtl/link/link_rx.v rtl/link/link_tx.v rtl/link/crc8.v \
 # the fitter is linted from rtl/worker once it exists, from a port placeholder until then
 CORE_FITTER := $(if $(wildcard rtl/worker/fitter.v),$(wildcard rtl/worker/*.v),$(CORE_BUILD)/fitter.v)
 CORE_LINT := verilator --lint-only -Wall
+# the merger builds some logic from LUT4 and mux cells under SYNTHESIS, simulated
+# once more with the cell models installed with yosys
+CORE_CELLS := $(shell yosys-config --datdir)/lattice
 
 # a run passes on its PASS line and no FAIL line, a planted wrong expectation must FAIL
 core_pass = grep -q '^PASS' $(1) && ! grep -q '^FAIL' $(1)
@@ -88,6 +91,8 @@ core-equiv:
 core-tb:
 	mkdir -p $(CORE_BUILD)
 	iverilog -g2012 -o $(CORE_BUILD)/tb_merger.vvp tb/core/tb_merger.v $(CORE_MERGE)
+	iverilog -g2012 -DSYNTHESIS -I$(CORE_CELLS) -o $(CORE_BUILD)/tb_merger_cells.vvp tb/core/tb_merger.v $(CORE_MERGE) \
+		$(CORE_CELLS)/common_sim.vh
 	iverilog -g2012 -o $(CORE_BUILD)/tb_ranking.vvp tb/core/tb_ranking.v $(CORE_RANK)
 	iverilog -g2012 -o $(CORE_BUILD)/tb_core_timing.vvp tb/core/tb_core_timing.v \
 		$(CORE_EVENT) $(CORE_TIMER) rtl/merge/merger.v $(CORE_RANK) rtl/rank/output_frames.v
@@ -95,6 +100,11 @@ core-tb:
 		vvp -n $(CORE_BUILD)/tb_merger.vvp +seed=$$seed > $(CORE_BUILD)/merger_$$seed.log; \
 		tail -n 2 $(CORE_BUILD)/merger_$$seed.log | head -n 1; \
 		$(call core_pass,$(CORE_BUILD)/merger_$$seed.log) || exit 1; \
+	done
+	for seed in 1 2; do \
+		vvp -n $(CORE_BUILD)/tb_merger_cells.vvp +seed=$$seed > $(CORE_BUILD)/merger_cells_$$seed.log; \
+		tail -n 2 $(CORE_BUILD)/merger_cells_$$seed.log | head -n 1 | sed 's/^/cells: /'; \
+		$(call core_pass,$(CORE_BUILD)/merger_cells_$$seed.log) || exit 1; \
 	done
 	for window in 34 54 67; do for seed in 1 2 3 4 5 6 7 8; do \
 		vvp -n $(CORE_BUILD)/tb_ranking.vvp +seed=$$seed +fit_window=$$window > $(CORE_BUILD)/ranking_$${window}_$$seed.log; \
@@ -108,6 +118,8 @@ core-tb:
 	done; done
 	vvp -n $(CORE_BUILD)/tb_merger.vvp +seed=1 +wrong_expect > $(CORE_BUILD)/merger_wrong.log
 	$(call core_fail,$(CORE_BUILD)/merger_wrong.log)
+	vvp -n $(CORE_BUILD)/tb_merger_cells.vvp +seed=1 +wrong_expect > $(CORE_BUILD)/merger_cells_wrong.log
+	$(call core_fail,$(CORE_BUILD)/merger_cells_wrong.log)
 	vvp -n $(CORE_BUILD)/tb_ranking.vvp +seed=1 +wrong_expect > $(CORE_BUILD)/ranking_wrong.log
 	$(call core_fail,$(CORE_BUILD)/ranking_wrong.log)
 	vvp -n $(CORE_BUILD)/tb_core_timing.vvp +mode=1 +wrong_expect > $(CORE_BUILD)/timing_wrong.log

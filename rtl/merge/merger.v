@@ -51,7 +51,7 @@ module merger (
 
     reg  [23:0] take;
     reg  [23:0] drop;
-    integer     take_link, prefix_link, dup_link, load_link, walk_layer, slot_index;
+    integer     take_link;
 
     always @* begin
         for (take_link = 0; take_link < 24; take_link = take_link + 1) begin
@@ -61,46 +61,12 @@ module merger (
         end
     end
 
-    // stub numbers 48 to 62 count as empty, cleaned once on the way into the lists
-    function [65:0] clean_stubs(input [65:0] raw);
-        integer k;
-        begin
-            for (k = 0; k < 11; k = k + 1)
-                clean_stubs[6*k +: 6] = (raw[6*k +: 6] >= 6'd48) ? NO_STUB : raw[6*k +: 6];
-        end
-    endfunction
-
     // raw candidate has layer 0 first, the store keeps layer k at bits 6k
     function [65:0] layer_order(input [65:0] raw);
         integer k;
         begin
             for (k = 0; k < 11; k = k + 1)
                 layer_order[6*k +: 6] = raw[65 - 6*k -: 6];
-        end
-    endfunction
-
-    function [10:0] layer_matches(input [65:0] a, input [65:0] b);
-        integer k;
-        begin
-            for (k = 0; k < 11; k = k + 1)
-                layer_matches[k] = (a[6*k +: 6] == b[6*k +: 6]) && (b[6*k+4 +: 2] != 2'b11);
-        end
-    endfunction
-
-    // three or more equal stubs, as a saturating count
-    function three_or_more(input [10:0] same);
-        reg one, two, three;
-        integer k;
-        begin
-            one = 1'b0;
-            two = 1'b0;
-            three = 1'b0;
-            for (k = 0; k < 11; k = k + 1) begin
-                three = three | (two & same[k]);
-                two = two | (one & same[k]);
-                one = one | same[k];
-            end
-            three_or_more = three;
         end
     endfunction
 
@@ -120,91 +86,17 @@ module merger (
 
     // a kept candidate with no stub outside its seed layers has U = 0 even after
     // merging, because a duplicate shares three layers with it
-    function own_walk(input [65:0] clean, input [2:0] seed);
+    function own_walk(input [65:0] stubs_in, input [2:0] seed);
         integer k;
         reg [10:0] holds;
         begin
             for (k = 0; k < 11; k = k + 1)
-                holds[k] = clean[6*k +: 6] != NO_STUB;
+                holds[k] = stubs_in[6*k+4 +: 2] != 2'b11;
             own_walk = |(holds & ~seed_mask(seed));
         end
     endfunction
 
-    // The store keeps only the four stub slots of each layer. A list fills its slots in
-    // order and leaves the rest at NO_STUB, so its length is rebuilt from them.
-    localparam [263:0] EMPTY_SLOTS = {44{NO_STUB}};
-
-    function [2:0] list_length(input [23:0] slots);
-        if (slots[23:18] != NO_STUB)
-            list_length = 3'd4;
-        else if (slots[17:12] != NO_STUB)
-            list_length = 3'd3;
-        else if (slots[11:6] != NO_STUB)
-            list_length = 3'd2;
-        else if (slots[5:0] != NO_STUB)
-            list_length = 3'd1;
-        else
-            list_length = 3'd0;
-    endfunction
-
-    function [263:0] slots_of(input [296:0] lists);
-        integer k;
-        begin
-            for (k = 0; k < 11; k = k + 1)
-                slots_of[24*k +: 24] = lists[27*k+3 +: 24];
-        end
-    endfunction
-
-    function [296:0] lists_of(input [263:0] slots);
-        integer k;
-        begin
-            for (k = 0; k < 11; k = k + 1)
-                lists_of[27*k +: 27] = {slots[24*k +: 24], list_length(slots[24*k +: 24])};
-        end
-    endfunction
-
-    // empty slots hold NO_STUB, which is never looked up
-    function in_list(input [23:0] slots, input [5:0] stub);
-        in_list = slots[5:0] == stub || slots[11:6] == stub ||
-                  slots[17:12] == stub || slots[23:18] == stub;
-    endfunction
-
-    // Adds stub x and then stub y to one layer's list. Both decisions are taken from
-    // the old list, so that two rows of one group cost one level of compares.
-    function [28:0] add_two(input [23:0] list, input [5:0] x, input [5:0] y);
-        reg       x_add, x_drop, y_seen, y_add, y_drop;
-        reg [2:0] length, after_x;
-        reg [26:0] result;
-        integer   s;
-        begin
-            length = list_length(list);
-            x_add = x != NO_STUB && !in_list(list, x) && length < 3'd4;
-            x_drop = x != NO_STUB && !in_list(list, x) && length >= 3'd4;
-            after_x = length + {2'd0, x_add};
-            y_seen = in_list(list, y) || (x_add && y == x);
-            y_add = y != NO_STUB && !y_seen && after_x < 3'd4;
-            y_drop = y != NO_STUB && !y_seen && after_x >= 3'd4;
-            result = {list, 3'd0};
-            for (s = 0; s < 4; s = s + 1) begin
-                if (x_add && length == s[2:0])
-                    result[3+6*s +: 6] = x;
-                if (y_add && after_x == s[2:0])
-                    result[3+6*s +: 6] = y;
-            end
-            result[2:0] = after_x + {2'd0, y_add};
-            add_two = {x_drop, y_drop, result};
-        end
-    endfunction
-
     // operands of row pair p (rows 2p and 2p+1), one pair per cycle
-    reg  [23:0] loaded_prefix;
-
-    always @* begin
-        loaded_prefix[0] = loaded[0];
-        for (prefix_link = 1; prefix_link < 24; prefix_link = prefix_link + 1)
-            loaded_prefix[prefix_link] = loaded_prefix[prefix_link-1] && loaded[prefix_link];
-    end
-
     reg  [3:0]  select_pair;
     reg         select_done;
     reg         op_valid;
@@ -214,7 +106,9 @@ module merger (
     reg         op_present_a, op_present_b;
 
     wire        bank_busy;
-    wire        compare_go = asm_open && op_valid && loaded_prefix[{op_pair, 1'b1}] && !bank_busy;
+    // A pair is selected only once its rows are loaded, and pairs go in order, so the
+    // rows below a held pair are always loaded and only the stream can hold it back.
+    wire        compare_go = asm_open && op_valid && !bank_busy;
 
     // The first pair is taken from the receivers in the cycle that loads it, which
     // saves a cycle when candidates 0 and 1 are the last to arrive.
@@ -227,36 +121,156 @@ module merger (
                                 take[0] ? layer_order(candidate[3 +: 66]) : stubs[0 +: 66]};
     wire [5:0]   first_seeds = {take[1] ? candidate[197 +: 3] : seeds[3 +: 3],
                                 take[0] ? candidate[69 +: 3] : seeds[0 +: 3]};
-    // pairs padded to 256 bits, so that the pair select is a plain mux tree
-    reg  [3071:0] select_stubs;
-    integer       pad_pair;
-
-    always @* begin
-        select_stubs = 3072'd0;
-        select_stubs[131:0] = first_stubs;
-        for (pad_pair = 1; pad_pair < 12; pad_pair = pad_pair + 1)
-            select_stubs[256*pad_pair +: 132] = stubs[132*pad_pair +: 132];
-    end
-
+    wire [1583:0] select_stubs = {stubs[1583:132], first_stubs};
     wire [71:0]  select_seeds = {seeds[71:6], first_seeds};
     wire [1:0]   first_present = {take[1] ? hold_present[1] : present[1],
                                   take[0] ? hold_present[0] : present[0]};
     wire [23:0]  select_present = {present[23:2], first_present};
-    wire [131:0] pick_stubs = select_stubs[256*select_pair +: 132];
+    wire [131:0] pick_stubs;
     wire [5:0]   pick_seeds = select_seeds[6*select_pair +: 6];
 
-    // pair compares against every lower candidate, counted in the same cycle
-    reg  [21:0] dup_now_a;
-    reg  [22:0] dup_now_b;
+`ifdef SYNTHESIS
+    // Synthesis maps the wide muxes and compares below to LUT5 to LUT7 trees of up to
+    // twice the LUT4 count, so they are built from cells here. Simulation runs the
+    // behavioural form next to each. LUT4 functions, input A in bit 0:
+    localparam [15:0] LUT_MUX = 16'hcaca;
+    localparam [15:0] LUT_EQUAL = 16'h9009;
+    localparam [15:0] LUT_EQUAL_STUB = 16'h1009;
+    localparam [15:0] LUT_AND = 16'h8080;
+    localparam [15:0] LUT_COUNT4_HIGH = 16'hfee8;
+    localparam [15:0] LUT_COUNT4_LOW = 16'he996;
+    localparam [15:0] LUT_COUNT3_HIGH = 16'he8e8;
+    localparam [15:0] LUT_COUNT3_LOW = 16'h9696;
+    localparam [15:0] LUT_SUM_HIGH = 16'hffec;
+    localparam [15:0] LUT_SUM_LOW = 16'hfeda;
+    localparam [15:0] LUT_SUM_THREE = 16'hfec8;
+    localparam [15:0] LUT_OR = 16'hfffe;
+    localparam [15:0] LUT_AND4 = 16'h8000;
+    localparam [15:0] LUT_NAND = 16'h7f7f;
+    localparam [15:0] LUT_PLACE = 16'h0020;
+    localparam [15:0] LUT_CHAIN = 16'h0008;
+    localparam [15:0] LUT_PUT = 16'h0808;
+    localparam [15:0] LUT_USED_NEW = 16'h2222;
+    localparam [15:0] LUT_STORED = 16'hffca;
+    localparam [15:0] LUT_PASS = 16'haaaa;
+    localparam [15:0] LUT_OR_AND = 16'heaea;
+    localparam [15:0] LUT_MUX_NOT = 16'h3a3a;
+    localparam [15:0] LUT_ODD = 16'h22f2;
+    localparam [15:0] LUT_EVEN = 16'h5d5d;
+    localparam [15:0] LUT_ADD = 16'h0202;
+`endif
 
-    always @* begin
-        for (dup_link = 0; dup_link < 22; dup_link = dup_link + 1)
-            dup_now_a[dup_link] = (dup_link < 2*op_pair) &&
-                three_or_more(layer_matches(stubs[66*dup_link +: 66], op_stubs_a));
-        for (dup_link = 0; dup_link < 23; dup_link = dup_link + 1)
-            dup_now_b[dup_link] = (dup_link < 2*op_pair + 1) &&
-                three_or_more(layer_matches(stubs[66*dup_link +: 66], op_stubs_b));
-    end
+    // pair select, 12 to 1
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 132; bit_index = bit_index + 1) begin : pair_select
+`ifdef SYNTHESIS
+            // Slice muxes take the upper select bits, so a bit costs seven LUTs.
+            wire [7:0] low;
+            wire [3:0] high;
+            wire [3:0] leaf;
+            wire [2:0] pair_mux;
+            genvar p;
+            for (p = 0; p < 8; p = p + 1) begin : low_in
+                assign low[p] = select_stubs[132*p + bit_index];
+            end
+            for (p = 0; p < 4; p = p + 1) begin : high_in
+                assign high[p] = select_stubs[132*(p+8) + bit_index];
+            end
+            for (p = 0; p < 4; p = p + 1) begin : low_leaf
+                LUT4 #(.INIT(LUT_MUX)) mux (.A(low[2*p]), .B(low[2*p+1]), .C(select_pair[0]), .D(1'b0), .Z(leaf[p]));
+            end
+            wire [1:0] high_leaf;
+            LUT4 #(.INIT(LUT_MUX)) high_0 (.A(high[0]), .B(high[1]), .C(select_pair[0]), .D(1'b0), .Z(high_leaf[0]));
+            LUT4 #(.INIT(LUT_MUX)) high_1 (.A(high[2]), .B(high[3]), .C(select_pair[0]), .D(1'b0), .Z(high_leaf[1]));
+            PFUMX low_01 (.ALUT(leaf[1]), .BLUT(leaf[0]), .C0(select_pair[1]), .Z(pair_mux[0]));
+            PFUMX low_23 (.ALUT(leaf[3]), .BLUT(leaf[2]), .C0(select_pair[1]), .Z(pair_mux[1]));
+            PFUMX high_mux (.ALUT(high_leaf[1]), .BLUT(high_leaf[0]), .C0(select_pair[1]), .Z(pair_mux[2]));
+            wire low_mux;
+            L6MUX21 low_all (.D0(pair_mux[0]), .D1(pair_mux[1]), .SD(select_pair[2]), .Z(low_mux));
+            LUT4 #(.INIT(LUT_MUX)) top (.A(low_mux), .B(pair_mux[2]), .C(select_pair[3]), .D(1'b0), .Z(pick_stubs[bit_index]));
+`else
+            assign pick_stubs[bit_index] = select_stubs[132*select_pair + bit_index];
+`endif
+        end
+    endgenerate
+
+    // Pair compares against every lower candidate. A compare with a row at or above
+    // the pair is not masked, because only kept rows count and those rows are not
+    // kept yet, except row 2p against row 2p + 1, which is wanted.
+    wire [22:0] dup_now_a, dup_now_b;
+
+    // three or more equal stubs, as a saturating count
+    function three_or_more(input [10:0] same);
+        reg one, two, three;
+        integer k;
+        begin
+            one = 1'b0;
+            two = 1'b0;
+            three = 1'b0;
+            for (k = 0; k < 11; k = k + 1) begin
+                three = three | (two & same[k]);
+                two = two | (one & same[k]);
+                one = one | same[k];
+            end
+            three_or_more = three;
+        end
+    endfunction
+
+    function [10:0] layer_matches(input [65:0] a, input [65:0] b);
+        integer k;
+        begin
+            for (k = 0; k < 11; k = k + 1)
+                layer_matches[k] = (a[6*k +: 6] == b[6*k +: 6]) && (b[6*k+4 +: 2] != 2'b11);
+        end
+    endfunction
+
+    genvar side, row;
+    generate
+        for (side = 0; side < 2; side = side + 1) begin : compare_side
+            wire [65:0] operand = side ? op_stubs_b : op_stubs_a;
+            wire [22:0] dup;
+            if (side == 0) begin : no_row_22
+                assign dup[22] = 1'b0;
+            end
+            for (row = 0; row < 22 + side; row = row + 1) begin : compare_row
+                wire [65:0] held = stubs[66*row +: 66];
+`ifdef SYNTHESIS
+                // Three LUTs compare a layer two bits at a time and a fourth joins them.
+                // The eleven layers are counted in groups of 4, 4 and 3 up to three.
+                wire [32:0] equal;
+                wire [10:0] same;
+                genvar layer;
+                for (layer = 0; layer < 11; layer = layer + 1) begin : layer_compare
+                    LUT4 #(.INIT(LUT_EQUAL)) low (.A(held[6*layer]), .B(operand[6*layer]),
+                        .C(held[6*layer+1]), .D(operand[6*layer+1]), .Z(equal[3*layer]));
+                    LUT4 #(.INIT(LUT_EQUAL)) middle (.A(held[6*layer+2]), .B(operand[6*layer+2]),
+                        .C(held[6*layer+3]), .D(operand[6*layer+3]), .Z(equal[3*layer+1]));
+                    LUT4 #(.INIT(LUT_EQUAL_STUB)) high (.A(held[6*layer+4]), .B(operand[6*layer+4]),
+                        .C(held[6*layer+5]), .D(operand[6*layer+5]), .Z(equal[3*layer+2]));
+                    LUT4 #(.INIT(LUT_AND)) all (.A(equal[3*layer]), .B(equal[3*layer+1]),
+                        .C(equal[3*layer+2]), .D(1'b0), .Z(same[layer]));
+                end
+                wire [5:0] count;
+                wire [1:0] sum;
+                LUT4 #(.INIT(LUT_COUNT4_LOW)) count_0 (.A(same[0]), .B(same[1]), .C(same[2]), .D(same[3]), .Z(count[0]));
+                LUT4 #(.INIT(LUT_COUNT4_HIGH)) count_1 (.A(same[0]), .B(same[1]), .C(same[2]), .D(same[3]), .Z(count[1]));
+                LUT4 #(.INIT(LUT_COUNT4_LOW)) count_2 (.A(same[4]), .B(same[5]), .C(same[6]), .D(same[7]), .Z(count[2]));
+                LUT4 #(.INIT(LUT_COUNT4_HIGH)) count_3 (.A(same[4]), .B(same[5]), .C(same[6]), .D(same[7]), .Z(count[3]));
+                LUT4 #(.INIT(LUT_COUNT3_LOW)) count_4 (.A(same[8]), .B(same[9]), .C(same[10]), .D(1'b0), .Z(count[4]));
+                LUT4 #(.INIT(LUT_COUNT3_HIGH)) count_5 (.A(same[8]), .B(same[9]), .C(same[10]), .D(1'b0), .Z(count[5]));
+                LUT4 #(.INIT(LUT_SUM_LOW)) sum_0 (.A(count[0]), .B(count[1]), .C(count[2]), .D(count[3]), .Z(sum[0]));
+                LUT4 #(.INIT(LUT_SUM_HIGH)) sum_1 (.A(count[0]), .B(count[1]), .C(count[2]), .D(count[3]), .Z(sum[1]));
+                LUT4 #(.INIT(LUT_SUM_THREE)) three (.A(sum[0]), .B(sum[1]), .C(count[4]), .D(count[5]), .Z(dup[row]));
+`else
+                assign dup[row] = three_or_more(layer_matches(held, operand));
+`endif
+            end
+        end
+    endgenerate
+
+    assign dup_now_a = compare_side[0].dup;
+    assign dup_now_b = compare_side[1].dup;
 
     reg         a_valid;
     reg  [3:0]  a_pair;
@@ -289,7 +303,7 @@ module merger (
 
     // The last-row table is written a cycle after the resolve, so the pair ahead is
     // checked here first.
-    reg         b_valid;
+    reg         b_valid, b_last;
     reg  [3:0]  b_pair;
     reg  [23:0] b_group_a, b_group_b;
     wire        ahead_b_a = b_valid && (b_group_b & first_a) != 24'd0;
@@ -321,25 +335,20 @@ module merger (
     /* verilator lint_off UNUSEDSIGNAL */
     wire        b_merged = b_merged_a || (b_merged_b && !b_chain);
 
-    reg         c_valid;
+    reg         c_valid, c_last;
     reg  [3:0]  c_pair;
     reg         c_kept_a, c_kept_b, c_merged_a, c_merged_b, c_chain;
     reg  [65:0] c_stubs_a, c_stubs_b;
-    reg  [263:0] c_lists_a, c_lists_b;
+    reg  [4:0]  c_prev_a, c_prev_b;
+    reg         c_empty_b;
     wire [4:0]  c_row = {c_pair, 1'b1};
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // The walk reads only rows of the event under assembly, so its two copies are not
-    // banked. The stream keeps a copy per event bank, read while the next event loads.
-    wire [263:0] walk_even_a, walk_odd_a, walk_even_b, walk_odd_b;
-    wire [263:0] read_even [0:1];
-    wire [263:0] read_odd  [0:1];
-    reg  [4:0]   out_row;
-    reg  [4:0]   out_index;
-    reg          out_bank;
-    reg  [296:0] union_a, union_b;
-    wire [263:0] slots_a = slots_of(union_a);
-    wire [263:0] slots_b = slots_of(union_b);
+    // Group store for the walk, one entry per row: the lists of the row's group as
+    // they stand after the row. Each row reads the entry of its group's last row in the
+    // cycle that writes its own, which sees the pair ahead because that pair wrote a
+    // cycle earlier. Two copies serve the two rows of a pair.
+    wire [263:0] slots_a, slots_b;
     wire         write_a = c_valid && (c_kept_a || c_merged_a);
     wire         write_b = c_valid && (c_kept_b || c_merged_b);
 
@@ -363,95 +372,259 @@ module merger (
         end
     end
 
-    assign walk_even_a = walk_a_even[b_prev_a[4:1]];
-    assign walk_odd_a = walk_a_odd[b_prev_a[4:1]];
-    assign walk_even_b = walk_b_even[b_prev_b[4:1]];
-    assign walk_odd_b = walk_b_odd[b_prev_b[4:1]];
+    // A kept row starts from empty lists. When row b chains onto row a, both read one
+    // group, or row b joins a row a that is kept now, so the two lists are equal.
+    wire [263:0] walk_even_a = walk_a_even[c_prev_a[4:1]];
+    wire [263:0] walk_odd_a = walk_a_odd[c_prev_a[4:1]];
+    wire [263:0] walk_even_b = walk_b_even[c_prev_b[4:1]];
+    wire [263:0] walk_odd_b = walk_b_odd[c_prev_b[4:1]];
+    wire [263:0] c_lists_a, c_lists_b;
 
-    genvar g;
     generate
-        for (g = 0; g < 2; g = g + 1) begin : store
-            (* ram_style = "distributed" *)
-            reg [263:0] even [0:15];
-            (* ram_style = "distributed" *)
-            reg [263:0] odd  [0:15];
-
-            always @(posedge fit_clk) begin
-                if (write_a && bank == g)
-                    even[c_pair] <= slots_a;
-                if (write_b && bank == g)
-                    odd[c_pair] <= slots_b;
-            end
-
-            assign read_even[g] = even[out_row[4:1]];
-            assign read_odd[g] = odd[out_row[4:1]];
+        for (bit_index = 0; bit_index < 264; bit_index = bit_index + 1) begin : list_select
+`ifdef SYNTHESIS
+            LUT4 #(.INIT(LUT_STORED)) stored_a (.A(walk_even_a[bit_index]), .B(walk_odd_a[bit_index]),
+                .C(c_prev_a[0]), .D(c_kept_a), .Z(c_lists_a[bit_index]));
+            LUT4 #(.INIT(LUT_STORED)) stored_b (.A(walk_even_b[bit_index]), .B(walk_odd_b[bit_index]),
+                .C(c_prev_b[0]), .D(c_empty_b), .Z(c_lists_b[bit_index]));
+`else
+            assign c_lists_a[bit_index] = c_kept_a || (c_prev_a[0] ? walk_odd_a[bit_index] : walk_even_a[bit_index]);
+            assign c_lists_b[bit_index] = c_empty_b || (c_prev_b[0] ? walk_odd_b[bit_index] : walk_even_b[bit_index]);
+`endif
         end
     endgenerate
 
-    // add each row's stubs, row b on top of row a when both join one group
-    wire [263:0] row_base_b = c_chain ? c_lists_a : c_lists_b;
-    wire [65:0]  row_first_b = c_chain ? c_stubs_a : {11{NO_STUB}};
-    reg  [10:0]  dropped_a, dropped_b;
-    // row a never adds a second stub, and the first stub of row b is counted by row a
-    /* verilator lint_off UNUSEDSIGNAL */
-    reg  [28:0]  layer_a, layer_b;
-    /* verilator lint_on UNUSEDSIGNAL */
-    integer      union_layer;
+    // Adds row a's stub, then on row b's list the chained stub of row a and row b's own.
+    // Both decisions of row b are taken from the old list, so one level of compares
+    // serves the pair, and row b's places are found for either outcome of row a. Stub
+    // numbers 48 to 62 count as empty and are never added, so the lists hold 0 to 47
+    // and NO_STUB in empty slots.
+    wire [10:0] seen_a, seen_b, used_a, used_b, b_is_a, chain_add;
+    wire [43:0] full_a, full_b;
+    reg  [10:0] dropped_a, dropped_b;
+    wire [32:0] lengths_a, lengths_b;
+    genvar layer, slot;
+
+    generate
+        for (layer = 0; layer < 11; layer = layer + 1) begin : union_layer
+            wire [23:0] old_a = c_lists_a[24*layer +: 24];
+            wire [23:0] old_b = c_lists_b[24*layer +: 24];
+            wire [5:0]  stub_a = c_stubs_a[6*layer +: 6];
+            wire [5:0]  stub_b = c_stubs_b[6*layer +: 6];
+            wire [4:0]  full_prev_a = {full_a[4*layer +: 4], 1'b1};
+            wire [4:0]  full_prev_b = {full_b[4*layer +: 4], 1'b1};
+`ifdef SYNTHESIS
+            wire [3:0]  same_a, same_b, empty_low_a, empty_low_b, place_a, place_b0, place_b1, place_b, put_a;
+            wire [2:0]  b_part;
+            wire        fresh_b_stub;
+            for (slot = 0; slot < 4; slot = slot + 1) begin : slot_compare
+                wire [5:0] part;
+                LUT4 #(.INIT(LUT_EQUAL)) a_0 (.A(old_a[6*slot]), .B(stub_a[0]), .C(old_a[6*slot+1]), .D(stub_a[1]), .Z(part[0]));
+                LUT4 #(.INIT(LUT_EQUAL)) a_1 (.A(old_a[6*slot+2]), .B(stub_a[2]), .C(old_a[6*slot+3]), .D(stub_a[3]), .Z(part[1]));
+                LUT4 #(.INIT(LUT_EQUAL)) a_2 (.A(old_a[6*slot+4]), .B(stub_a[4]), .C(old_a[6*slot+5]), .D(stub_a[5]), .Z(part[2]));
+                LUT4 #(.INIT(LUT_AND)) a_all (.A(part[0]), .B(part[1]), .C(part[2]), .D(1'b0), .Z(same_a[slot]));
+                LUT4 #(.INIT(LUT_EQUAL)) b_0 (.A(old_b[6*slot]), .B(stub_b[0]), .C(old_b[6*slot+1]), .D(stub_b[1]), .Z(part[3]));
+                LUT4 #(.INIT(LUT_EQUAL)) b_1 (.A(old_b[6*slot+2]), .B(stub_b[2]), .C(old_b[6*slot+3]), .D(stub_b[3]), .Z(part[4]));
+                LUT4 #(.INIT(LUT_EQUAL)) b_2 (.A(old_b[6*slot+4]), .B(stub_b[4]), .C(old_b[6*slot+5]), .D(stub_b[5]), .Z(part[5]));
+                LUT4 #(.INIT(LUT_AND)) b_all (.A(part[3]), .B(part[4]), .C(part[5]), .D(1'b0), .Z(same_b[slot]));
+                LUT4 #(.INIT(LUT_AND4)) a_low (.A(old_a[6*slot]), .B(old_a[6*slot+1]), .C(old_a[6*slot+2]), .D(old_a[6*slot+3]),
+                    .Z(empty_low_a[slot]));
+                LUT4 #(.INIT(LUT_NAND)) a_full (.A(empty_low_a[slot]), .B(old_a[6*slot+4]), .C(old_a[6*slot+5]), .D(1'b0),
+                    .Z(full_a[4*layer+slot]));
+                LUT4 #(.INIT(LUT_AND4)) b_low (.A(old_b[6*slot]), .B(old_b[6*slot+1]), .C(old_b[6*slot+2]), .D(old_b[6*slot+3]),
+                    .Z(empty_low_b[slot]));
+                LUT4 #(.INIT(LUT_NAND)) b_full (.A(empty_low_b[slot]), .B(old_b[6*slot+4]), .C(old_b[6*slot+5]), .D(1'b0),
+                    .Z(full_b[4*layer+slot]));
+            end
+            LUT4 #(.INIT(LUT_NAND)) a_used (.A(stub_a[4]), .B(stub_a[5]), .C(1'b1), .D(1'b0), .Z(used_a[layer]));
+            LUT4 #(.INIT(LUT_NAND)) b_used (.A(stub_b[4]), .B(stub_b[5]), .C(1'b1), .D(1'b0), .Z(used_b[layer]));
+            LUT4 #(.INIT(LUT_EQUAL)) ba_0 (.A(stub_b[0]), .B(stub_a[0]), .C(stub_b[1]), .D(stub_a[1]), .Z(b_part[0]));
+            LUT4 #(.INIT(LUT_EQUAL)) ba_1 (.A(stub_b[2]), .B(stub_a[2]), .C(stub_b[3]), .D(stub_a[3]), .Z(b_part[1]));
+            LUT4 #(.INIT(LUT_EQUAL)) ba_2 (.A(stub_b[4]), .B(stub_a[4]), .C(stub_b[5]), .D(stub_a[5]), .Z(b_part[2]));
+            LUT4 #(.INIT(LUT_AND)) ba_all (.A(b_part[0]), .B(b_part[1]), .C(b_part[2]), .D(1'b0), .Z(b_is_a[layer]));
+            LUT4 #(.INIT(LUT_OR)) a_seen (.A(same_a[0]), .B(same_a[1]), .C(same_a[2]), .D(same_a[3]), .Z(seen_a[layer]));
+            LUT4 #(.INIT(LUT_OR)) b_seen (.A(same_b[0]), .B(same_b[1]), .C(same_b[2]), .D(same_b[3]), .Z(seen_b[layer]));
+            LUT4 #(.INIT(LUT_CHAIN)) chain (.A(c_chain), .B(used_a[layer]), .C(seen_a[layer]), .D(full_a[4*layer+3]),
+                .Z(chain_add[layer]));
+            LUT4 #(.INIT(LUT_USED_NEW)) b_new (.A(used_b[layer]), .B(b_is_a[layer]), .C(1'b0), .D(1'b0), .Z(fresh_b_stub));
+
+            // the place of each stub, and row b's place for either outcome of row a
+            for (slot = 0; slot < 4; slot = slot + 1) begin : slot_place
+                LUT4 #(.INIT(LUT_PLACE)) a_place (.A(used_a[layer]), .B(seen_a[layer]), .C(full_prev_a[slot]),
+                    .D(full_a[4*layer+slot]), .Z(place_a[slot]));
+                LUT4 #(.INIT(LUT_PUT)) a_put (.A(chain_add[layer]), .B(full_prev_b[slot]), .C(full_b[4*layer+slot]),
+                    .D(1'b0), .Z(put_a[slot]));
+                LUT4 #(.INIT(LUT_PLACE)) b_place_0 (.A(used_b[layer]), .B(seen_b[layer]), .C(full_prev_b[slot]),
+                    .D(full_b[4*layer+slot]), .Z(place_b0[slot]));
+                if (slot == 0) begin : first
+                    assign place_b1[slot] = 1'b0;
+                end else begin : later
+                    LUT4 #(.INIT(LUT_PLACE)) b_place_1 (.A(fresh_b_stub), .B(seen_b[layer]), .C(full_prev_b[slot-1]),
+                        .D(full_b[4*layer+slot-1]), .Z(place_b1[slot]));
+                end
+                LUT4 #(.INIT(LUT_MUX)) b_place (.A(place_b0[slot]), .B(place_b1[slot]), .C(chain_add[layer]), .D(1'b0),
+                    .Z(place_b[slot]));
+                genvar stub_bit;
+                for (stub_bit = 0; stub_bit < 6; stub_bit = stub_bit + 1) begin : slot_bit
+                    wire [1:0] b_half;
+                    LUT4 #(.INIT(LUT_MUX)) a_bit (.A(old_a[6*slot+stub_bit]), .B(stub_a[stub_bit]), .C(place_a[slot]),
+                        .D(1'b0), .Z(slots_a[24*layer+6*slot+stub_bit]));
+                    LUT4 #(.INIT(LUT_MUX)) b_old (.A(old_b[6*slot+stub_bit]), .B(stub_a[stub_bit]), .C(put_a[slot]),
+                        .D(1'b0), .Z(b_half[0]));
+                    LUT4 #(.INIT(LUT_PASS)) b_own (.A(stub_b[stub_bit]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(b_half[1]));
+                    PFUMX b_bit (.ALUT(b_half[1]), .BLUT(b_half[0]), .C0(place_b[slot]),
+                        .Z(slots_b[24*layer+6*slot+stub_bit]));
+                end
+            end
+
+            // New list lengths from the old length class and the stubs added. Row b's are
+            // found for either outcome of row a and chosen by it, as its places are.
+            wire [3:0] class_a, class_b;
+            wire [2:0] grow;
+            wire [7:0] b_length;
+            wire [3:0] f_a = full_a[4*layer +: 4];
+            wire [3:0] f_b = full_b[4*layer +: 4];
+            LUT4 #(.INIT(LUT_USED_NEW)) a_two (.A(f_a[1]), .B(f_a[3]), .C(1'b0), .D(1'b0), .Z(class_a[0]));
+            LUT4 #(.INIT(LUT_USED_NEW)) a_one (.A(f_a[0]), .B(f_a[2]), .C(1'b0), .D(1'b0), .Z(class_a[1]));
+            LUT4 #(.INIT(LUT_ODD)) a_odd (.A(f_a[0]), .B(f_a[1]), .C(f_a[2]), .D(f_a[3]), .Z(class_a[2]));
+            LUT4 #(.INIT(LUT_EVEN)) a_even (.A(f_a[0]), .B(f_a[1]), .C(f_a[2]), .D(1'b0), .Z(class_a[3]));
+            LUT4 #(.INIT(LUT_USED_NEW)) b_two (.A(f_b[1]), .B(f_b[3]), .C(1'b0), .D(1'b0), .Z(class_b[0]));
+            LUT4 #(.INIT(LUT_USED_NEW)) b_one (.A(f_b[0]), .B(f_b[2]), .C(1'b0), .D(1'b0), .Z(class_b[1]));
+            LUT4 #(.INIT(LUT_ODD)) b_odd (.A(f_b[0]), .B(f_b[1]), .C(f_b[2]), .D(f_b[3]), .Z(class_b[2]));
+            LUT4 #(.INIT(LUT_EVEN)) b_even (.A(f_b[0]), .B(f_b[1]), .C(f_b[2]), .D(1'b0), .Z(class_b[3]));
+            LUT4 #(.INIT(LUT_ADD)) a_grow (.A(used_a[layer]), .B(seen_a[layer]), .C(f_a[3]), .D(1'b0), .Z(grow[0]));
+            LUT4 #(.INIT(LUT_ADD)) b_grow (.A(used_b[layer]), .B(seen_b[layer]), .C(f_b[3]), .D(1'b0), .Z(grow[1]));
+            LUT4 #(.INIT(LUT_ADD)) b_grow_chained (.A(fresh_b_stub), .B(seen_b[layer]), .C(f_b[2]), .D(1'b0), .Z(grow[2]));
+            LUT4 #(.INIT(LUT_OR_AND)) a_length_2 (.A(f_a[3]), .B(f_a[2]), .C(grow[0]), .D(1'b0), .Z(lengths_a[3*layer+2]));
+            LUT4 #(.INIT(LUT_MUX)) a_length_1 (.A(class_a[0]), .B(class_a[1]), .C(grow[0]), .D(1'b0), .Z(lengths_a[3*layer+1]));
+            LUT4 #(.INIT(LUT_MUX)) a_length_0 (.A(class_a[2]), .B(class_a[3]), .C(grow[0]), .D(1'b0), .Z(lengths_a[3*layer]));
+            LUT4 #(.INIT(LUT_OR_AND)) b_length_2a (.A(f_b[3]), .B(f_b[2]), .C(grow[1]), .D(1'b0), .Z(b_length[0]));
+            LUT4 #(.INIT(LUT_OR_AND)) b_length_2b (.A(f_b[2]), .B(f_b[1]), .C(grow[2]), .D(1'b0), .Z(b_length[1]));
+            PFUMX b_length_2 (.ALUT(b_length[1]), .BLUT(b_length[0]), .C0(chain_add[layer]), .Z(lengths_b[3*layer+2]));
+            LUT4 #(.INIT(LUT_MUX)) b_length_1a (.A(class_b[0]), .B(class_b[1]), .C(grow[1]), .D(1'b0), .Z(b_length[2]));
+            LUT4 #(.INIT(LUT_MUX_NOT)) b_length_1b (.A(class_b[1]), .B(f_b[1]), .C(grow[2]), .D(1'b0), .Z(b_length[3]));
+            PFUMX b_length_1 (.ALUT(b_length[3]), .BLUT(b_length[2]), .C0(chain_add[layer]), .Z(lengths_b[3*layer+1]));
+            LUT4 #(.INIT(LUT_MUX)) b_length_0a (.A(class_b[2]), .B(class_b[3]), .C(grow[1]), .D(1'b0), .Z(b_length[4]));
+            LUT4 #(.INIT(LUT_MUX)) b_length_0b (.A(class_b[3]), .B(class_b[2]), .C(grow[2]), .D(1'b0), .Z(b_length[5]));
+            PFUMX b_length_0 (.ALUT(b_length[5]), .BLUT(b_length[4]), .C0(chain_add[layer]), .Z(lengths_b[3*layer]));
+            assign b_length[7:6] = 2'b00;
+`else
+            reg [23:0] grown_a, grown_b;
+            reg        place_x, place_y;
+            integer    k;
+            for (slot = 0; slot < 4; slot = slot + 1) begin : slot_full
+                assign full_a[4*layer+slot] = old_a[6*slot +: 6] != NO_STUB;
+                assign full_b[4*layer+slot] = old_b[6*slot +: 6] != NO_STUB;
+            end
+            assign used_a[layer] = stub_a[5:4] != 2'b11;
+            assign used_b[layer] = stub_b[5:4] != 2'b11;
+            assign seen_a[layer] = old_a[5:0] == stub_a || old_a[11:6] == stub_a ||
+                                   old_a[17:12] == stub_a || old_a[23:18] == stub_a;
+            assign seen_b[layer] = old_b[5:0] == stub_b || old_b[11:6] == stub_b ||
+                                   old_b[17:12] == stub_b || old_b[23:18] == stub_b;
+            assign b_is_a[layer] = stub_b == stub_a;
+            assign chain_add[layer] = c_chain && used_a[layer] && !seen_a[layer] && !full_a[4*layer+3];
+
+            always @* begin
+                for (k = 0; k < 4; k = k + 1) begin
+                    grown_a[6*k +: 6] = (used_a[layer] && !seen_a[layer] && full_prev_a[k] && !full_a[4*layer+k]) ?
+                                      stub_a : old_a[6*k +: 6];
+                    place_x = chain_add[layer] && full_prev_b[k] && !full_b[4*layer+k];
+                    place_y = chain_add[layer] ?
+                              (k > 0 && used_b[layer] && !b_is_a[layer] && !seen_b[layer] && full_prev_b[k > 0 ? k-1 : 0] &&
+                               !full_b[4*layer+(k > 0 ? k-1 : 0)]) :
+                              (used_b[layer] && !seen_b[layer] && full_prev_b[k] && !full_b[4*layer+k]);
+                    grown_b[6*k +: 6] = place_y ? stub_b : place_x ? stub_a : old_b[6*k +: 6];
+                end
+            end
+
+            assign slots_a[24*layer +: 24] = grown_a;
+            assign slots_b[24*layer +: 24] = grown_b;
+`endif
+        end
+    endgenerate
+
+    // stubs that found a list full
+    integer count_layer;
+    reg     adds_a, adds_b, chained;
 
     always @* begin
-        for (union_layer = 0; union_layer < 11; union_layer = union_layer + 1) begin
-            layer_a = add_two(c_lists_a[24*union_layer +: 24], c_stubs_a[6*union_layer +: 6], NO_STUB);
-            layer_b = add_two(row_base_b[24*union_layer +: 24], row_first_b[6*union_layer +: 6],
-                              c_stubs_b[6*union_layer +: 6]);
-            union_a[27*union_layer +: 27] = layer_a[26:0];
-            union_b[27*union_layer +: 27] = layer_b[26:0];
-            dropped_a[union_layer] = layer_a[28] && c_merged_a;
-            dropped_b[union_layer] = layer_b[27] && c_merged_b;
+        for (count_layer = 0; count_layer < 11; count_layer = count_layer + 1) begin
+            adds_a = used_a[count_layer] && !seen_a[count_layer];
+            chained = chain_add[count_layer];
+            adds_b = used_b[count_layer] && !seen_b[count_layer] && !(chained && b_is_a[count_layer]);
+            dropped_a[count_layer] = adds_a && full_a[4*count_layer+3] && c_merged_a;
+            dropped_b[count_layer] = adds_b && c_merged_b &&
+                                     (chained ? full_b[4*count_layer+2] : full_b[4*count_layer+3]);
         end
     end
 
-    wire [4:0] written_a = {c_pair, 1'b0};
-    wire [4:0] written_b = {c_pair, 1'b1};
+`ifndef SYNTHESIS
+    // list lengths for the stream
+    reg  [32:0] grown_lengths_a, grown_lengths_b;
+    integer     length_layer;
+    reg  [2:0]  length_a, length_b;
+    reg         grows_a, grows_b, chain_grows;
 
-    // A row whose lists are being written by the pair ahead takes them from that
-    // write, because the store still holds the old ones.
-    function [263:0] take_lists(input [4:0] row, input [263:0] even, input [263:0] odd,
-                                input fresh, input [4:0] fresh_a, input [4:0] fresh_b,
-                                input [263:0] lists_a, input [263:0] lists_b, input write_fresh_a,
-                                input write_fresh_b);
-        begin
-            if (fresh && write_fresh_a && row == fresh_a)
-                take_lists = lists_a;
-            else if (fresh && write_fresh_b && row == fresh_b)
-                take_lists = lists_b;
-            else
-                take_lists = row[0] ? odd : even;
+    always @* begin
+        for (length_layer = 0; length_layer < 11; length_layer = length_layer + 1) begin
+            length_a = full_a[4*length_layer+3] ? 3'd4 : full_a[4*length_layer+2] ? 3'd3 :
+                       full_a[4*length_layer+1] ? 3'd2 : full_a[4*length_layer] ? 3'd1 : 3'd0;
+            length_b = full_b[4*length_layer+3] ? 3'd4 : full_b[4*length_layer+2] ? 3'd3 :
+                       full_b[4*length_layer+1] ? 3'd2 : full_b[4*length_layer] ? 3'd1 : 3'd0;
+            grows_a = used_a[length_layer] && !seen_a[length_layer] && !full_a[4*length_layer+3];
+            chain_grows = chain_add[length_layer];
+            grows_b = used_b[length_layer] && !seen_b[length_layer] && !(chain_grows && b_is_a[length_layer]) &&
+                      !(chain_grows ? full_b[4*length_layer+2] : full_b[4*length_layer+3]);
+            grown_lengths_a[3*length_layer +: 3] = length_a + {2'd0, grows_a};
+            grown_lengths_b[3*length_layer +: 3] = length_b + {2'd0, chain_grows} + {2'd0, grows_b};
         end
-    endfunction
+    end
 
+    assign lengths_a = grown_lengths_a;
+    assign lengths_b = grown_lengths_b;
+`endif
+
+    // stubs dropped in the pair before, counted as a tree of three-bit groups
     reg  [21:0] dropped_last;
-    reg  [4:0]  dropped_total;
-    integer     drop_layer;
+    wire [15:0] dropped_groups;
+    wire [4:0]  dropped_total;
+    genvar      drop_group;
 
-    always @* begin
-        dropped_total = 5'd0;
-        for (drop_layer = 0; drop_layer < 22; drop_layer = drop_layer + 1)
-            dropped_total = dropped_total + {4'd0, dropped_last[drop_layer]};
-    end
+    generate
+        for (drop_group = 0; drop_group < 8; drop_group = drop_group + 1) begin : drop_count
+            localparam integer FIRST = (drop_group < 4) ? 3*drop_group : 11 + 3*(drop_group-4);
+            if (drop_group == 3 || drop_group == 7) begin : pair
+                assign dropped_groups[2*drop_group +: 2] = {1'b0, dropped_last[FIRST]} + {1'b0, dropped_last[FIRST+1]};
+            end else begin : triple
+                assign dropped_groups[2*drop_group +: 2] = {1'b0, dropped_last[FIRST]} + {1'b0, dropped_last[FIRST+1]} +
+                                                           {1'b0, dropped_last[FIRST+2]};
+            end
+        end
+    endgenerate
+
+    wire [3:0]  dropped_low = ({2'd0, dropped_groups[1:0]} + {2'd0, dropped_groups[3:2]}) +
+                              ({2'd0, dropped_groups[5:4]} + {2'd0, dropped_groups[7:6]});
+    wire [3:0]  dropped_high = ({2'd0, dropped_groups[9:8]} + {2'd0, dropped_groups[11:10]}) +
+                               ({2'd0, dropped_groups[13:12]} + {2'd0, dropped_groups[15:14]});
+    assign dropped_total = {1'b0, dropped_low} + {1'b0, dropped_high};
+    wire [16:0] overflow_sum = {1'b0, overflow_count} + {12'd0, dropped_total};
 
     // emit bits and completion per bank
-    reg  [23:0] emit [0:1];
+    reg  [23:0] emit_even, emit_odd;
     reg  [1:0]  bank_done;
-    reg  [7:0]  bank_frame [0:1];
+    reg  [7:0]  bank_frame_even, bank_frame_odd;
 
     wire        stream_bank = stream_frame[0];
-    wire        completing = asm_frame == stream_frame &&
-                             ((b_valid && b_pair == 4'd11) || (c_valid && c_pair == 4'd11));
+    wire        completing = ~|(asm_frame ^ stream_frame) && (b_last || c_last);
     wire [7:0]  asm_lead = asm_frame - stream_frame;
     wire        asm_ahead = (asm_lead != 8'd0) && !asm_lead[7];
+    wire [7:0]  stream_bank_frame = stream_bank ? bank_frame_odd : bank_frame_even;
 
     wire        stream_ok = stream_start && running &&
-                            ((bank_done[stream_bank] && bank_frame[stream_bank] == stream_frame) || completing);
+                            ((bank_done[stream_bank] && stream_bank_frame == stream_frame) || completing);
+
+    integer     load_link, table_group;
 
     always @(posedge fit_clk) begin
         if (fit_rst) begin
@@ -467,14 +640,16 @@ module merger (
             op_valid <= 1'b0;
             a_valid <= 1'b0;
             b_valid <= 1'b0;
+            b_last <= 1'b0;
             c_valid <= 1'b0;
+            c_last <= 1'b0;
             kept <= 24'd0;
             dropped_last <= 22'd0;
-            emit[0] <= 24'd0;
-            emit[1] <= 24'd0;
+            emit_even <= 24'd0;
+            emit_odd <= 24'd0;
             bank_done <= 2'b00;
-            bank_frame[0] <= 8'd0;
-            bank_frame[1] <= 8'd0;
+            bank_frame_even <= 8'd0;
+            bank_frame_odd <= 8'd0;
             overflow_count <= 16'd0;
             late_error <= 1'b0;
         end else begin
@@ -516,7 +691,7 @@ module merger (
             // compare
             a_valid <= compare_go;
             a_pair <= op_pair;
-            a_dup_a <= {2'b00, dup_now_a};
+            a_dup_a <= {1'b0, dup_now_a};
             a_dup_b <= {1'b0, dup_now_b};
             a_stubs_a <= op_stubs_a;
             a_stubs_b <= op_stubs_b;
@@ -527,21 +702,22 @@ module merger (
 
             // resolve
             b_valid <= a_valid;
+            b_last <= a_valid && a_pair == 4'd11;
             b_pair <= a_pair;
             b_group_a <= a_present_a ? (kept_a ? (24'd1 << row_a) : first_a) : 24'd0;
             b_group_b <= a_present_b ? (kept_b ? (24'd1 << row_b) : b_joins_a ? (24'd1 << row_a) : first_b) : 24'd0;
             if (b_valid)
-                for (group = 0; group < 24; group = group + 1) begin
-                    if (b_group_b[group]) begin
+                for (table_group = 0; table_group < 24; table_group = table_group + 1) begin
+                    if (b_group_b[table_group]) begin
                         if (bank)
-                            last_odd[5*group +: 5] <= {b_pair, 1'b1};
+                            last_odd[5*table_group +: 5] <= {b_pair, 1'b1};
                         else
-                            last_even[5*group +: 5] <= {b_pair, 1'b1};
-                    end else if (b_group_a[group]) begin
+                            last_even[5*table_group +: 5] <= {b_pair, 1'b1};
+                    end else if (b_group_a[table_group]) begin
                         if (bank)
-                            last_odd[5*group +: 5] <= {b_pair, 1'b0};
+                            last_odd[5*table_group +: 5] <= {b_pair, 1'b0};
                         else
-                            last_even[5*group +: 5] <= {b_pair, 1'b0};
+                            last_even[5*table_group +: 5] <= {b_pair, 1'b0};
                     end
                 end
             b_kept_a <= kept_a;
@@ -551,19 +727,25 @@ module merger (
             b_chain <= chain_b;
             b_prev_a <= prev_a;
             b_prev_b <= prev_b;
-            b_stubs_a <= clean_stubs(a_stubs_a);
-            b_stubs_b <= clean_stubs(a_stubs_b);
+            b_stubs_a <= a_stubs_a;
+            b_stubs_b <= a_stubs_b;
             if (a_valid) begin
                 kept[row_a] <= kept_a;
                 kept[row_b] <= kept_b;
-                emit[bank][row_a] <= kept_a && own_walk(clean_stubs(a_stubs_a), a_seed_a);
-                emit[bank][row_b] <= kept_b && own_walk(clean_stubs(a_stubs_b), a_seed_b);
+                if (bank) begin
+                    emit_odd[row_a] <= kept_a && own_walk(a_stubs_a, a_seed_a);
+                    emit_odd[row_b] <= kept_b && own_walk(a_stubs_b, a_seed_b);
+                end else begin
+                    emit_even[row_a] <= kept_a && own_walk(a_stubs_a, a_seed_a);
+                    emit_even[row_b] <= kept_b && own_walk(a_stubs_b, a_seed_b);
+                end
                 if (a_pair == 4'd0)
                     bank_done[bank] <= 1'b0;
             end
 
-            // read
+            // read and add
             c_valid <= b_valid;
+            c_last <= b_last;
             c_pair <= b_pair;
             c_kept_a <= b_kept_a;
             c_kept_b <= b_kept_b;
@@ -572,21 +754,21 @@ module merger (
             c_chain <= b_chain;
             c_stubs_a <= b_stubs_a;
             c_stubs_b <= b_stubs_b;
-            c_lists_a <= b_kept_a ? EMPTY_SLOTS : take_lists(b_prev_a, walk_even_a, walk_odd_a, c_valid,
-                                    written_a, written_b, slots_a, slots_b, write_a, write_b);
-            c_lists_b <= b_kept_b ? EMPTY_SLOTS : take_lists(b_prev_b, walk_even_b, walk_odd_b, c_valid,
-                                    written_a, written_b, slots_a, slots_b, write_a, write_b);
+            c_prev_a <= b_prev_a;
+            c_prev_b <= b_prev_b;
+            c_empty_b <= b_kept_b || (b_chain && b_kept_a);
 
             // the count lags the lists by a cycle, off the path through the store
             dropped_last <= c_valid ? {dropped_b, dropped_a} : 22'd0;
-            if (overflow_count != 16'hffff)
-                overflow_count <= (overflow_count > 16'hffff - {11'd0, dropped_total}) ? 16'hffff :
-                                  overflow_count + {11'd0, dropped_total};
+            overflow_count <= overflow_sum[16] ? 16'hffff : overflow_sum[15:0];
 
             // event complete, the next one may load
-            if (c_valid && c_pair == 4'd11) begin
+            if (c_last) begin
                 bank_done[bank] <= 1'b1;
-                bank_frame[bank] <= asm_frame;
+                if (bank)
+                    bank_frame_odd <= asm_frame;
+                else
+                    bank_frame_even <= asm_frame;
                 asm_frame <= asm_frame + 8'd1;
                 loaded <= 24'd0;
                 present <= 24'd0;
@@ -608,7 +790,9 @@ module merger (
                 op_valid <= 1'b0;
                 a_valid <= 1'b0;
                 b_valid <= 1'b0;
+                b_last <= 1'b0;
                 c_valid <= 1'b0;
+                c_last <= 1'b0;
                 bank_done[bank] <= 1'b0;
             end
 
@@ -622,7 +806,9 @@ module merger (
                 op_valid <= 1'b0;
                 a_valid <= 1'b0;
                 b_valid <= 1'b0;
+                b_last <= 1'b0;
                 c_valid <= 1'b0;
+                c_last <= 1'b0;
                 bank_done <= 2'b00;
                 pending <= 24'd0;
             end else if (!asm_open) begin
@@ -633,9 +819,14 @@ module merger (
     end
 
     // Stream from R(n), one kept candidate with U > 0 per cycle. The first pick may come
-    // while the last pair is being read, and its lists are then taken from that pair's write.
+    // while the last pair is being read, and its lengths are then taken from that pair's write.
     reg  [23:0] remain;
+    reg         remain_any;
     reg  [1:0]  out_slot;
+    reg  [4:0]  out_row;
+    reg  [4:0]  out_index;
+    reg         out_bank;
+
     // The first pick of a stream and the next pick of the running one are found side by
     // side, and stream_ok only chooses between them, to keep it off the path into out_row.
     function [23:0] lowest(input [23:0] from);
@@ -671,7 +862,7 @@ module merger (
         end
     endfunction
 
-    wire [23:0] start_from = emit[stream_bank];
+    wire [23:0] start_from = stream_bank ? emit_odd : emit_even;
     wire [23:0] start_pick = lowest(start_from);
     wire [4:0]  start_row = group_row(start_pick, stream_bank ? last_odd : last_even,
                                       b_valid && bank == stream_bank);
@@ -689,53 +880,119 @@ module merger (
     reg          s2_valid;
     reg  [4:0]   s2_index;
     reg  [1:0]   s2_slot;
-    reg  [296:0] s2_lists;
+    reg  [32:0]  s2_lengths;
     reg  [58:0]  s2_params;
     reg  [10:0]  s2_seeds;
-    reg  [2:0]   s3_length [0:3];
+    reg  [4:0]   s2_row;
+    reg          s2_bank;
 
     assign bank_busy = (stream_ok && stream_bank == bank) ||
-                       (((remain != 24'd0) || s1_valid) && out_bank == bank);
+                       ((remain_any || s1_valid) && out_bank == bank);
 
-    wire [263:0] out_lists = take_lists(out_row, read_even[out_bank], read_odd[out_bank],
-                                        c_valid && bank == out_bank, written_a, written_b,
-                                        slots_a, slots_b, write_a, write_b);
-    reg  [58:0]  out_params_even, out_params_odd;
+    // Stream store of the lists, both banks in one block RAM for each row parity. It is
+    // read a cycle after the lengths, once every write that the pick depends on has
+    // landed. A write to the entry being read in the same cycle would need the stream
+    // of event n to start after event n + 2 has begun its first pair, which the event
+    // schedule of the timing chapter excludes, so collisions are not handled.
+    (* ram_style = "block", no_rw_check *)
+    reg [263:0] list_even [0:31];
+    (* ram_style = "block", no_rw_check *)
+    reg [263:0] list_odd  [0:31];
+    reg [263:0] list_even_out, list_odd_out;
 
-    always @* begin
-        out_params_even = 59'd0;
-        out_params_odd = 59'd0;
-        case (out_index)
-            5'd0:  begin out_params_even = params_even[0 +: 59];    out_params_odd = params_odd[0 +: 59];    end
-            5'd1:  begin out_params_even = params_even[59 +: 59];   out_params_odd = params_odd[59 +: 59];   end
-            5'd2:  begin out_params_even = params_even[118 +: 59];  out_params_odd = params_odd[118 +: 59];  end
-            5'd3:  begin out_params_even = params_even[177 +: 59];  out_params_odd = params_odd[177 +: 59];  end
-            5'd4:  begin out_params_even = params_even[236 +: 59];  out_params_odd = params_odd[236 +: 59];  end
-            5'd5:  begin out_params_even = params_even[295 +: 59];  out_params_odd = params_odd[295 +: 59];  end
-            5'd6:  begin out_params_even = params_even[354 +: 59];  out_params_odd = params_odd[354 +: 59];  end
-            5'd7:  begin out_params_even = params_even[413 +: 59];  out_params_odd = params_odd[413 +: 59];  end
-            5'd8:  begin out_params_even = params_even[472 +: 59];  out_params_odd = params_odd[472 +: 59];  end
-            5'd9:  begin out_params_even = params_even[531 +: 59];  out_params_odd = params_odd[531 +: 59];  end
-            5'd10: begin out_params_even = params_even[590 +: 59];  out_params_odd = params_odd[590 +: 59];  end
-            5'd11: begin out_params_even = params_even[649 +: 59];  out_params_odd = params_odd[649 +: 59];  end
-            5'd12: begin out_params_even = params_even[708 +: 59];  out_params_odd = params_odd[708 +: 59];  end
-            5'd13: begin out_params_even = params_even[767 +: 59];  out_params_odd = params_odd[767 +: 59];  end
-            5'd14: begin out_params_even = params_even[826 +: 59];  out_params_odd = params_odd[826 +: 59];  end
-            5'd15: begin out_params_even = params_even[885 +: 59];  out_params_odd = params_odd[885 +: 59];  end
-            5'd16: begin out_params_even = params_even[944 +: 59];  out_params_odd = params_odd[944 +: 59];  end
-            5'd17: begin out_params_even = params_even[1003 +: 59]; out_params_odd = params_odd[1003 +: 59]; end
-            5'd18: begin out_params_even = params_even[1062 +: 59]; out_params_odd = params_odd[1062 +: 59]; end
-            5'd19: begin out_params_even = params_even[1121 +: 59]; out_params_odd = params_odd[1121 +: 59]; end
-            5'd20: begin out_params_even = params_even[1180 +: 59]; out_params_odd = params_odd[1180 +: 59]; end
-            5'd21: begin out_params_even = params_even[1239 +: 59]; out_params_odd = params_odd[1239 +: 59]; end
-            5'd22: begin out_params_even = params_even[1298 +: 59]; out_params_odd = params_odd[1298 +: 59]; end
-            default: begin out_params_even = params_even[1357 +: 59]; out_params_odd = params_odd[1357 +: 59]; end
-        endcase
+    always @(posedge fit_clk) begin
+        if (write_a)
+            list_even[{bank, c_pair}] <= slots_a;
+        if (write_b)
+            list_odd[{bank, c_pair}] <= slots_b;
+        list_even_out <= list_even[{s2_bank, s2_row[4:1]}];
+        list_odd_out <= list_odd[{s2_bank, s2_row[4:1]}];
     end
 
-    wire [58:0]  out_params = out_bank ? out_params_odd : out_params_even;
+    // list lengths per bank, read with the pick
+    (* ram_style = "distributed" *)
+    reg [32:0] length_even [0:31];
+    (* ram_style = "distributed" *)
+    reg [32:0] length_odd  [0:31];
 
-    // first four walk layers and their list lengths, by the count of walk layers below each
+    always @(posedge fit_clk) begin
+        if (write_a)
+            length_even[{bank, c_pair}] <= lengths_a;
+        if (write_b)
+            length_odd[{bank, c_pair}] <= lengths_b;
+    end
+
+    // the pick's lengths, or those being written for it in this cycle
+    wire        fresh = c_valid && bank == out_bank && out_row[4:1] == c_pair &&
+                        (out_row[0] ? write_b : write_a);
+    wire [32:0] stored_even = length_even[{out_bank, out_row[4:1]}];
+    wire [32:0] stored_odd = length_odd[{out_bank, out_row[4:1]}];
+    wire [32:0] out_lengths;
+
+    generate
+        for (bit_index = 0; bit_index < 33; bit_index = bit_index + 1) begin : length_select
+`ifdef SYNTHESIS
+            wire [1:0] half;
+            LUT4 #(.INIT(LUT_MUX)) stored (.A(stored_even[bit_index]), .B(stored_odd[bit_index]), .C(out_row[0]),
+                .D(1'b0), .Z(half[0]));
+            LUT4 #(.INIT(LUT_MUX)) written (.A(lengths_a[bit_index]), .B(lengths_b[bit_index]), .C(out_row[0]),
+                .D(1'b0), .Z(half[1]));
+            PFUMX pick (.ALUT(half[1]), .BLUT(half[0]), .C0(fresh), .Z(out_lengths[bit_index]));
+`else
+            assign out_lengths[bit_index] = fresh ? (out_row[0] ? lengths_b[bit_index] : lengths_a[bit_index]) :
+                                            (out_row[0] ? stored_odd[bit_index] : stored_even[bit_index]);
+`endif
+        end
+    endgenerate
+
+    // parameters of the picked candidate, 48 to 1
+    wire [58:0] out_params;
+    wire [5:0]  param_select = {out_bank, out_index};
+
+    generate
+        for (bit_index = 0; bit_index < 59; bit_index = bit_index + 1) begin : param_select_bit
+`ifdef SYNTHESIS
+            // Links 0 to 15 of each bank and links 16 to 23 of both banks make three
+            // 16 to 1 muxes of slice muxes. Their last stage takes the bank for the upper links.
+            wire [47:0] source;
+            wire [2:0]  sixteen;
+            genvar l, m;
+            for (l = 0; l < 16; l = l + 1) begin : low_links
+                assign source[l] = params_even[59*l + bit_index];
+                assign source[16+l] = params_odd[59*l + bit_index];
+            end
+            for (l = 0; l < 8; l = l + 1) begin : high_links
+                assign source[32+l] = params_even[59*(16+l) + bit_index];
+                assign source[40+l] = params_odd[59*(16+l) + bit_index];
+            end
+            for (m = 0; m < 3; m = m + 1) begin : tree
+                wire [7:0] leaf;
+                wire [3:0] half;
+                wire [1:0] quarter;
+                for (l = 0; l < 8; l = l + 1) begin : leaf_mux
+                    LUT4 #(.INIT(LUT_MUX)) mux (.A(source[16*m+2*l]), .B(source[16*m+2*l+1]), .C(param_select[0]),
+                        .D(1'b0), .Z(leaf[l]));
+                end
+                for (l = 0; l < 4; l = l + 1) begin : half_mux
+                    PFUMX mux (.ALUT(leaf[2*l+1]), .BLUT(leaf[2*l]), .C0(param_select[1]), .Z(half[l]));
+                end
+                for (l = 0; l < 2; l = l + 1) begin : quarter_mux
+                    L6MUX21 mux (.D0(half[2*l]), .D1(half[2*l+1]), .SD(param_select[2]), .Z(quarter[l]));
+                end
+                L6MUX21 top (.D0(quarter[0]), .D1(quarter[1]), .SD(m == 2 ? param_select[5] : param_select[3]),
+                    .Z(sixteen[m]));
+            end
+            wire low_links_out;
+            LUT4 #(.INIT(LUT_MUX)) bank_mux (.A(sixteen[0]), .B(sixteen[1]), .C(param_select[5]), .D(1'b0),
+                .Z(low_links_out));
+            LUT4 #(.INIT(LUT_MUX)) top (.A(low_links_out), .B(sixteen[2]), .C(param_select[4]), .D(1'b0),
+                .Z(out_params[bit_index]));
+`else
+            assign out_params[bit_index] = param_select[5] ? params_odd[59*param_select[4:0] + bit_index] :
+                                                             params_even[59*param_select[4:0] + bit_index];
+`endif
+        end
+    endgenerate
 
     // walk layers below layer k, each count taken alone so that no chain forms
     function [2:0] walk_below(input [10:0] layers, input integer k);
@@ -750,31 +1007,44 @@ module merger (
         end
     endfunction
 
+    // first four walk layers and their list lengths, by the count of walk layers below each
     reg [10:0] walk_layers;
-    reg [2:0]  below [0:10];
-    reg [2:0]  walk_length [0:3];
+    reg [32:0] below;
+    reg [11:0] walk_length;
+    integer    walk_layer, slot_index;
 
     always @* begin
         for (walk_layer = 0; walk_layer < 11; walk_layer = walk_layer + 1)
-            walk_layers[walk_layer] = !s2_seeds[walk_layer] && s2_lists[27*walk_layer +: 3] != 3'd0;
+            walk_layers[walk_layer] = !s2_seeds[walk_layer] && s2_lengths[3*walk_layer +: 3] != 3'd0;
         for (walk_layer = 0; walk_layer < 11; walk_layer = walk_layer + 1)
-            below[walk_layer] = walk_below(walk_layers, walk_layer);
+            below[3*walk_layer +: 3] = walk_below(walk_layers, walk_layer);
         for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
-            walk_length[slot_index] = 3'd0;
+            walk_length[3*slot_index +: 3] = 3'd0;
             for (walk_layer = 0; walk_layer < 11; walk_layer = walk_layer + 1)
-                if (walk_layers[walk_layer] && below[walk_layer] == slot_index[2:0])
-                    walk_length[slot_index] = walk_length[slot_index] | s2_lists[27*walk_layer +: 3];
+                if (walk_layers[walk_layer] && below[3*walk_layer +: 3] == slot_index[2:0])
+                    walk_length[3*slot_index +: 3] = walk_length[3*slot_index +: 3] | s2_lengths[3*walk_layer +: 3];
         end
     end
 
     // U = n1 (1 + n2 (1 + n3 (1 + n4))), at most 16. Each step saturates at 17 so
-    // that it stays a small table, and no multiplier or carry chain is used.
+    // that it stays small, and no multiplier is used.
+    function [4:0] times_three(input [2:0] value);
+        case (value)
+            3'd0:    times_three = 5'd0;
+            3'd1:    times_three = 5'd3;
+            3'd2:    times_three = 5'd6;
+            3'd3:    times_three = 5'd9;
+            3'd4:    times_three = 5'd12;
+            default: times_three = 5'd15;
+        endcase
+    endfunction
+
     function [4:0] times_sat(input [2:0] length, input [4:0] value);
         case (length)
             3'd0:    times_sat = 5'd0;
             3'd1:    times_sat = value;
             3'd2:    times_sat = (value >= 5'd9) ? 5'd17 : {value[3:0], 1'b0};
-            3'd3:    times_sat = (value >= 5'd6) ? 5'd17 : {value[3:0], 1'b0} + value;
+            3'd3:    times_sat = (value >= 5'd6) ? 5'd17 : times_three(value[2:0]);
             default: times_sat = (value >= 5'd5) ? 5'd17 : {value[2:0], 2'b00};
         endcase
     endfunction
@@ -784,21 +1054,33 @@ module merger (
     endfunction
 
     // the inner step is taken in stage 2 to shorten stage 3
-    wire [4:0] inner = plus_one_sat(times_sat(walk_length[2], {2'd0, walk_length[3]} + 5'd1));
+    wire [4:0] inner = plus_one_sat(times_sat(walk_length[6 +: 3], {2'd0, walk_length[9 +: 3]} + 5'd1));
     reg  [4:0] s3_inner;
-    wire [4:0] term2 = plus_one_sat(times_sat(s3_length[1], s3_inner));
-    wire [4:0] total = times_sat(s3_length[0], term2);
+    reg  [5:0] s3_length;
+    wire [4:0] term2 = plus_one_sat(times_sat(s3_length[3 +: 3], s3_inner));
+    wire [4:0] total = times_sat(s3_length[0 +: 3], term2);
     wire [4:0] updates = (total > 5'd16) ? 5'd16 : total;
 
     reg          s3_valid;
     reg  [4:0]   s3_index;
     reg  [1:0]   s3_slot;
-    reg  [296:0] s3_lists;
+    reg  [32:0]  s3_lengths;
     reg  [58:0]  s3_params;
+    reg          s3_odd;
+
+    wire [263:0] s3_slots = s3_odd ? list_odd_out : list_even_out;
+    reg  [296:0] s3_lists;
+    integer      out_layer;
+
+    always @* begin
+        for (out_layer = 0; out_layer < 11; out_layer = out_layer + 1)
+            s3_lists[27*out_layer +: 27] = {s3_slots[24*out_layer +: 24], s3_lengths[3*out_layer +: 3]};
+    end
 
     always @(posedge fit_clk) begin
         if (fit_rst) begin
             remain <= 24'd0;
+            remain_any <= 1'b0;
             out_bank <= 1'b0;
             out_slot <= 2'd0;
             out_row <= 5'd0;
@@ -811,10 +1093,7 @@ module merger (
             s3_valid <= 1'b0;
             s3_index <= 5'd0;
             s3_slot <= 2'd0;
-            s3_length[0] <= 3'd0;
-            s3_length[1] <= 3'd0;
-            s3_length[2] <= 3'd0;
-            s3_length[3] <= 3'd0;
+            s3_length <= 6'd0;
             mc_valid <= 1'b0;
         end else begin
             if (stream_ok) begin
@@ -822,6 +1101,7 @@ module merger (
                 out_slot <= stream_frame[1:0];
             end
             remain <= pick_from & ~pick;
+            remain_any <= (pick_from & ~pick) != 24'd0;
             s1_valid <= running && (pick != 24'd0);
             out_row <= pick_row;
             out_index <= pick_index;
@@ -830,25 +1110,26 @@ module merger (
             s2_valid <= s1_valid;
             s2_index <= out_index;
             s2_slot <= s1_slot;
-            s2_lists <= lists_of(out_lists);
+            s2_lengths <= out_lengths;
             s2_params <= out_params;
             s2_seeds <= seed_mask(out_params[2:0]);
+            s2_row <= out_row;
+            s2_bank <= out_bank;
 
             s3_valid <= s2_valid;
             s3_index <= s2_index;
             s3_slot <= s2_slot;
-            s3_lists <= s2_lists;
+            s3_lengths <= s2_lengths;
             s3_params <= s2_params;
-            s3_length[0] <= walk_length[0];
-            s3_length[1] <= walk_length[1];
-            s3_length[2] <= walk_length[2];
-            s3_length[3] <= walk_length[3];
+            s3_odd <= s2_row[0];
+            s3_length <= walk_length[5:0];
             s3_inner <= inner;
 
             mc_valid <= s3_valid;
             mc_data <= {s3_lists, s3_params, s3_slot, s3_index, updates};
             if (!running) begin
                 remain <= 24'd0;
+                remain_any <= 1'b0;
                 s1_valid <= 1'b0;
                 s2_valid <= 1'b0;
                 s3_valid <= 1'b0;
