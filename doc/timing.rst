@@ -19,6 +19,16 @@ for the event, and one outside that window is marked dead. The late side of the
 window is also limited to word 8 after the origin, which is the latest permitted
 link of the table below.
 
+The event builder judges each link's sections at the receiver's output timing.
+While a link stays aligned its frame starts come at least 36 cycles apart
+(exactly 36 from a locked receiver), the candidate and stub sections of a frame
+are checked 23 and 36 cycles after its frame start, and a frame whose start came
+while the link was not aligned delivers no section. The candidate tag is
+therefore compared with the expected event number of the current frame only,
+and the stub tag with that of the current or the previous frame. For inputs with
+this timing the result is the same as a check against all three neighbouring
+event numbers.
+
 Offsets are counted from a link's arrival position as the receiver chapter
 defines it, so a link whose ``slip_wrap`` is set presents its word 0
 (``frame_start``) one cycle after its arrival cycle. The frame timer's word 0 is
@@ -52,6 +62,19 @@ Offsets from 8 words early to 8 words late are accepted, and one of 8 words late
 only with a bit count of 0. This keeps a link inside word 8 whatever bit carry a
 new divider phase brings.
 
+Every link's word offset is held in registers, because each link's window check
+reads its own. The frame timer reads one link at a time, so it takes the full
+offsets from two distributed memories of 16 words, one for the even and one for
+the odd links, which are written together with the registers. A link that is not
+calibrated records its word, bit slip, ``slip_wrap`` and ``aligned`` at each of
+its frame starts. Two converters visit the even and the odd links in turn, one
+pair a cycle, and convert the visited record in the next cycle, so every record
+is converted within 13 cycles of its frame start. The candidate section that
+confirms it is checked 23 cycles after that frame start (the receiver's output
+timing), so the converted offset is always in place when it is stored. While the
+frame timer is not aligned the same registers hold its survey records, with the
+survey position in place of the word.
+
 Frame timer
 -----------
 
@@ -64,6 +87,10 @@ the timer leaves waiting three cycles after the frame start, with the word count
 it would have had if it had started at once. It is declared aligned when the
 same link's next candidate section passes its CRC. A link whose
 section fails, or that loses alignment first, sends the timer back to waiting.
+
+The frame starts of the calibrated links are registered before the lowest one
+is chosen, and that link's bit slip and ``slip_wrap`` are read a cycle after its
+frame start. This is exact because a receiver holds both while it is aligned.
 
 Once aligned the timer runs freely and is left alone until the next link80
 reset. At every frame start of a calibrated link it compares the word and bit

@@ -47,7 +47,13 @@ module event_builder (
 
     // calibration and frame timer
     wire [23:0]  cal_valid;
-    wire [191:0] cal;
+    wire [119:0] cal_word;
+    wire [4:0]   ref_link;
+    wire [7:0]   ref_link_cal;
+    wire [23:0]  record;
+    wire [5:0]   record_at;
+    wire [4:0]   fetch_link;
+    wire [9:0]   scan_record;
     wire         survey_write;
     wire [4:0]   survey_link;
     wire [7:0]   survey_cal;
@@ -66,7 +72,12 @@ module event_builder (
         .cand_strobe(cand_strobe),
         .cand_crc_ok(cand_crc_ok),
         .cal_valid(cal_valid),
-        .cal(cal),
+        .ref_link(ref_link),
+        .ref_link_cal(ref_link_cal),
+        .record(record),
+        .record_at(record_at),
+        .fetch_link(fetch_link),
+        .scan_record(scan_record),
         .survey_write(survey_write),
         .survey_link(survey_link),
         .survey_cal(survey_cal),
@@ -96,8 +107,14 @@ module event_builder (
         .survey_write(survey_write),
         .survey_link(survey_link),
         .survey_cal(survey_cal),
+        .ref_link(ref_link),
+        .ref_cal(ref_link_cal),
+        .record(record),
+        .record_at(record_at),
+        .fetch_link(fetch_link),
+        .scan_record(scan_record),
         .cal_valid(cal_valid),
-        .cal(cal)
+        .cal_word(cal_word)
     );
 
     // Expected event number, from the first good candidate section. Sections are
@@ -105,41 +122,50 @@ module event_builder (
     // path through all 24 links. The discovery frame is therefore never released,
     // because fit72 sees a valid frame index only once the offset is known.
     wire [23:0]  tag_seen;
-    wire [23:0]  tag_late;
     reg          step_next;
     wire         frame_step = timer_aligned && step_next;
-
-    always @(posedge link_clk)
-        step_next <= word_lead == 6'd35;
     reg  [23:0]  seen;
-    reg  [23:0]  seen_late;
     reg          seen_step;
     reg          guess_found;
     reg  [7:0]   guess_tag;
-    reg          guess_late;
     reg          guess_step;
+    genvar       n;
     integer      i;
+
+    always @(posedge link_clk)
+        step_next <= word_lead == 6'd35;
 
     // The offset is taken two cycles after the section that gives it, with the frame
     // steps of those two cycles undone. Both cycles are registered to keep the choice
-    // among 24 links apart from the arithmetic.
-    always @(posedge link_clk) begin
-        seen <= tag_seen;
-        seen_late <= tag_late;
-        seen_step <= frame_step;
-        guess_found <= 1'b0;
-        guess_tag <= 8'd0;
-        guess_late <= 1'b0;
-        guess_step <= seen_step || frame_step;
-        for (i = 23; i >= 0; i = i - 1)
-            if (seen[i]) begin
-                guess_found <= 1'b1;
-                guess_tag <= tag[8*i +: 8];
-                guess_late <= seen_late[i];
-            end
+    // among 24 links apart from the arithmetic. The lowest link seen is picked as a
+    // one-hot vector and its tag taken through an AND-OR tree, which maps to about
+    // half the LUTs of a chain of multiplexers.
+    (* keep *) wire [23:0] seen_first = seen & ~(seen - 24'd1);
+    (* keep *) wire [95:0] seen_pair;
+    reg  [7:0]   seen_tag;
+
+    generate
+        for (n = 0; n < 12; n = n + 1) begin : pick
+            assign seen_pair[8*n +: 8] = (tag[16*n +: 8] & {8{seen_first[2*n]}}) |
+                                         (tag[16*n+8 +: 8] & {8{seen_first[2*n+1]}});
+        end
+    endgenerate
+
+    always @* begin
+        seen_tag = 8'd0;
+        for (i = 0; i < 12; i = i + 1)
+            seen_tag = seen_tag | seen_pair[8*i +: 8];
     end
 
-    wire [7:0] guess = guess_tag - frame + {7'd0, guess_step} - {7'd0, guess_late};
+    always @(posedge link_clk) begin
+        seen <= tag_seen;
+        seen_step <= frame_step;
+        guess_found <= |seen;
+        guess_tag <= seen_tag;
+        guess_step <= seen_step || frame_step;
+    end
+
+    wire [7:0] guess = guess_tag - frame + {7'd0, guess_step};
 
     always @(posedge link_clk) begin
         if (link_rst || !timer_aligned) begin
@@ -157,61 +183,78 @@ module event_builder (
         else
             frame_valid <= timer_valid && tag_known;
 
-    // per-link section checks and dead-link logic, with what all links share
-    wire [23:0]  dead_flag;
-    reg          early;
-
-    // start offsets of the next cycle, registered for the window checks of every link
-    wire [6:0]   offset_later = (word_later >= 6'd28) ? {1'b0, word_later} - 7'd36 : {1'b0, word_later};
-    reg  [6:0]   offset_biased;
-    reg          ahead_near;
-    reg          wrapped_near;
-
-    always @(posedge link_clk) begin
-        early <= word_lead >= 6'd28;
-        offset_biased <= offset_later + 7'd8;
-        ahead_near <= $signed(offset_later) <= 7'sd8;
-        wrapped_near <= $signed(offset_later) <= 7'sd9;
-    end
-    reg  [7:0]   tag_now;
-    reg  [7:0]   tag_before;
-    reg  [7:0]   tag_after;
-
     // Expected tags are registered as frame + tag_offset of the next cycle, which
     // keeps the adders off the path through every link's checks.
-    wire [7:0] tag_taken = guess_tag + {7'd0, guess_step} + {7'd0, frame_step} - {7'd0, guess_late};
+    reg  [7:0]   tag_now;
+    reg  [7:0]   tag_before;
+    wire [7:0]   tag_taken = guess_tag + {7'd0, guess_step} + {7'd0, frame_step};
 
     always @(posedge link_clk) begin
         if (!tag_known) begin
             tag_now <= tag_taken;
             tag_before <= tag_taken - 8'd1;
-            tag_after <= tag_taken + 8'd1;
         end else if (frame_step) begin
             tag_now <= tag_now + 8'd1;
             tag_before <= tag_before + 8'd1;
-            tag_after <= tag_after + 8'd1;
         end
+    end
+
+    // start offsets of the next cycle, registered for the window checks of every link
+    wire         later_early = word_later >= 6'd28;
+    reg          early;
+    reg  [4:0]   offset_biased;
+    reg          ahead_near;
+    reg          wrapped_near;
+
+    always @(posedge link_clk) begin
+        early <= word_lead >= 6'd28;
+        offset_biased <= word_later[4:0] + (later_early ? 5'd4 : 5'd8);
+        ahead_near <= later_early || word_later <= 6'd8;
+        wrapped_near <= later_early || word_later <= 6'd9;
+    end
+
+    // word decodes shared by every link
+    reg          window_end;
+    reg          absent_end;
+    reg          cand_last;
+    reg          dead_clear;
+
+    always @(posedge link_clk) begin
+        window_end <= word_lead == 6'd10;
+        absent_end <= word_lead == 6'd11;
+        cand_last <= word_lead == 6'd32;
+        dead_clear <= word_lead == 6'd20;
+    end
+
+    // Event slots around the frame index. They are read in words 12 and 20 only,
+    // long after the frame index steps, so they are registered.
+    reg  [1:0]   last_event;
+    reg  [3:0]   next_event;
+
+    always @(posedge link_clk) begin
+        last_event <= frame[1:0] - 2'd1;
+        next_event <= 4'd1 << (frame[1:0] + 2'd1);
     end
 
     // Calibration as it will be in the next cycle, for the window checks that are
     // registered a cycle ahead. A confirmed capture is left out because a link never
-    // starts a frame in the cycle after its candidate section.
+    // starts a frame in the cycle after its candidate section. Survey writes go in
+    // link order and only the last two reach a check made while the timer is
+    // aligned, so only links 22 and 23 take the survey word as it is written.
     wire [23:0]  cal_valid_next;
     wire [119:0] cal_word_next;
+    wire [23:0]  dead_flag;
 
-    // Survey writes go in link order and only the last two reach a check made while
-    // the timer is aligned, so only links 22 and 23 take the survey word as it is written.
-    genvar n;
     generate
         for (n = 0; n < 24; n = n + 1) begin : next_cal
             if (n >= 22) begin : bypass
                 wire survey_here = survey_write && survey_link == n;
 
-                assign cal_valid_next[n] = !cal_clear && (cal_valid[n] || survey_here);
-                assign cal_word_next[5*n +: 5] = survey_here ? survey_cal[7:3] : cal[8*n+3 +: 5];
+                assign cal_valid_next[n] = cal_valid[n] || survey_here;
+                assign cal_word_next[5*n +: 5] = survey_here ? survey_cal[7:3] : cal_word[5*n +: 5];
             end else begin : direct
-                assign cal_valid_next[n] = !cal_clear && cal_valid[n];
-                assign cal_word_next[5*n +: 5] = cal[8*n+3 +: 5];
+                assign cal_valid_next[n] = cal_valid[n];
+                assign cal_word_next[5*n +: 5] = cal_word[5*n +: 5];
             end
         end
 
@@ -220,8 +263,13 @@ module event_builder (
                 .link_clk(link_clk),
                 .link_rst(link_rst),
                 .timer_aligned(timer_aligned),
-                .word(word),
+                .window_end(timer_aligned && window_end),
+                .absent_end(timer_aligned && absent_end),
+                .cand_last(timer_aligned && cand_last),
+                .dead_clear(dead_clear),
                 .frame(frame[3:0]),
+                .last_event(last_event),
+                .next_event(next_event),
                 .frame_step(frame_step),
                 .early(early),
                 .offset_biased(offset_biased),
@@ -230,7 +278,7 @@ module event_builder (
                 .tag_known(tag_known),
                 .tag_before(tag_before),
                 .tag_now(tag_now),
-                .tag_after(tag_after),
+                .cal_clear(cal_clear),
                 .cal_valid(cal_valid_next[n]),
                 .cal_word(cal_word_next[5*n +: 5]),
                 .aligned(aligned[n]),
@@ -246,7 +294,6 @@ module event_builder (
                 .stub_valid(stub_valid[2*n +: 2]),
                 .stub_tag(stub_tag[8*n +: 8]),
                 .tag_seen(tag_seen[n]),
-                .tag_late(tag_late[n]),
                 .confirm(confirm[n]),
                 .realign(realign[n]),
                 .hold_present(hold_present[n]),
@@ -267,20 +314,22 @@ module event_builder (
     // dead-link flags of the last 4 events, {valid, frame, flags} per slot
     wire [7:0] dead_frame = frame - 8'd1;
     wire [1:0] dead_slot = dead_frame[1:0];
+    wire       dead_write = timer_aligned && word == 6'd12;
 
-    always @(posedge link_clk) begin
-        if (link_rst) begin
-            dead_table <= 132'd0;
-            link_lost <= 1'b0;
-        end else begin
-            if (timer_aligned && word == 6'd12) begin
-                dead_table[33*dead_slot +: 33] <= {1'b1, dead_frame, dead_flag};
-                if (|dead_flag)
-                    link_lost <= 1'b1;
-            end
-            if (!timer_aligned)
-                dead_table <= 132'd0;
+    generate
+        for (n = 0; n < 4; n = n + 1) begin : slot
+            always @(posedge link_clk)
+                if (link_rst || !timer_aligned)
+                    dead_table[33*n +: 33] <= 33'd0;
+                else if (dead_write && dead_slot == n)
+                    dead_table[33*n +: 33] <= {1'b1, dead_frame, dead_flag};
         end
-    end
+    endgenerate
+
+    always @(posedge link_clk)
+        if (link_rst)
+            link_lost <= 1'b0;
+        else if (dead_write && |dead_flag)
+            link_lost <= 1'b1;
 
 endmodule

@@ -10,7 +10,13 @@ module frame_timer (
     input  wire [23:0]  cand_crc_ok,
 
     input  wire [23:0]  cal_valid,
-    input  wire [191:0] cal,
+    output reg  [4:0]   ref_link,
+    input  wire [7:0]   ref_link_cal,
+
+    output wire [23:0]  record,
+    output wire [5:0]   record_at,
+    output reg  [4:0]   fetch_link,
+    input  wire [9:0]   scan_record,
 
     output reg          survey_write,
     output reg  [4:0]   survey_link,
@@ -42,10 +48,8 @@ module frame_timer (
 
     // lowest calibrated link presenting its frame start
     wire [23:0] cal_starts = frame_start & aligned & cal_valid;
-    reg  [4:0]  ref_link;
     reg         ref_found;
     integer     i;
-    integer     index;
 
     always @* begin
         ref_found = 1'b0;
@@ -67,7 +71,7 @@ module frame_timer (
     always @(posedge link_clk) begin
         ref_last <= ref_found && !link_rst;
         ref_link_last <= ref_link;
-        ref_cal <= cal[8*ref_link +: 8];
+        ref_cal <= ref_link_cal;
         ref_slip <= bit_slip[3*ref_link +: 3];
         ref_wrap <= slip_wrap[ref_link];
     end
@@ -89,7 +93,6 @@ module frame_timer (
     reg [4:0] ref_hit_link;
     reg [2:0] ref_hit_bit;
     reg [5:0] ref_hit_word;
-    reg [5:0] ref_hit_ahead;
 
     always @(posedge link_clk) begin
         ref_next <= ref_last && !link_rst;
@@ -99,54 +102,54 @@ module frame_timer (
         ref_hit <= ref_next && !link_rst;
         ref_hit_link <= ref_next_link;
         ref_hit_bit <= ref_next_bit;
-        ref_hit_word <= (ref_next_start >= 6'd33) ? ref_next_start - 6'd33 : ref_next_start + 6'd3;
-        ref_hit_ahead <= (ref_next_start >= 6'd32) ? ref_next_start - 6'd32 : ref_next_start + 6'd4;
+        ref_hit_word <= ref_next_start + ((ref_next_start >= 6'd33) ? 6'd31 : 6'd3);
     end
 
-    // survey records, position shifted by half a frame so that early links sort first
-    reg  [5:0]   survey_pos;
+    wire [5:0] ref_hit_ahead = (ref_hit_word == 6'd35) ? 6'd0 : ref_hit_word + 6'd1;
+
+    // Survey records, position shifted by half a frame so that early links sort first.
+    // The calibration keeps them, each with the shared position record_at and its own
+    // link's slip_wrap and bit slip, and the key {position - slip_wrap, bit slip} is
+    // formed as a record is read. They hold still from the end of the survey. The
+    // survey position is kept shifted, and lead_shifted takes it plus 3.
+    reg  [5:0]   shifted_pos;
     reg  [6:0]   survey_count;
     reg  [23:0]  recorded;
-    reg  [215:0] record;
     reg  [8:0]   record_min;
-    wire [5:0]   shifted_pos = (survey_pos >= 6'd18) ? survey_pos - 6'd18 : survey_pos + 6'd18;
-    wire [5:0]   pos_next = (survey_pos == 6'd35) ? 6'd0 : survey_pos + 6'd1;
+    wire [5:0]   pos_next = (shifted_pos == 6'd35) ? 6'd0 : shifted_pos + 6'd1;
+    wire [23:0]  survey_starts = frame_start & aligned & ~recorded;
+    wire         survey_first = state == ST_IDLE && !(|cal_valid) && |(frame_start & aligned);
 
-    // ST_WRITE takes each record from a register loaded a cycle ahead, which is
-    // exact because the records hold still from the end of the survey
+    assign record_at = (state == ST_IDLE) ? 6'd19 : shifted_pos + 6'd1;
+    assign record = {24{survey_first}} | (survey_starts & {24{state == ST_SURVEY}});
+
+    // Scan and write read each record from a register that the calibration loads a
+    // cycle ahead from fetch_link. Link 0 can be recorded in the last survey cycle, as
+    // it is fetched, and is then taken as it is written.
     wire [4:0] scan_link = survey_count[4:0];
-    wire [8:0] scan_key = record[9*scan_link +: 9];
-    wire [4:0] fetch_link = (state == ST_SCAN) ? 5'd0 : survey_count[4:0] + 5'd1;
-    reg  [8:0] write_key;
-    reg        write_recorded;
+    reg        scan_recorded;
 
-    always @(posedge link_clk) begin
-        write_key <= record[9*fetch_link +: 9];
-        write_recorded <= recorded[fetch_link];
-    end
+    always @(posedge link_clk)
+        scan_recorded <= recorded[fetch_link] || (state == ST_SURVEY && survey_starts[0]);
 
-    wire [5:0] write_pos = write_key[8:3];
-    wire [2:0] write_bit = write_key[2:0];
-    wire       scan_borrow = (write_bit < record_min[2:0]);
-    wire [5:0] scan_word = write_pos - record_min[8:3] - {5'd0, scan_borrow};
-    wire [2:0] scan_cal_bit = scan_borrow ? write_bit + 3'd7 - record_min[2:0] : write_bit - record_min[2:0];
+    wire [5:0] scan_pos = scan_record[9:4] - {5'd0, scan_record[3]};
+    wire [2:0] scan_bit = scan_record[2:0];
+    wire [8:0] scan_key = {scan_pos, scan_bit};
+    wire       scan_borrow = (scan_bit < record_min[2:0]);
+    wire [5:0] scan_word = scan_pos - record_min[8:3] - {5'd0, scan_borrow};
+    wire [2:0] scan_cal_bit = scan_borrow ? scan_bit + 3'd7 - record_min[2:0] : scan_bit - record_min[2:0];
 
     // Frame timer word of the last survey cycle, worked out over three cycles while the
     // survey position steps by one a cycle. record_min holds still through ST_WRITE.
-    wire [5:0] pos_third = (survey_pos >= 6'd33) ? survey_pos - 6'd33 : survey_pos + 6'd3;
     reg  [5:0] lead_shifted;
-    reg  [5:0] lead_early;
-    reg  [5:0] lead_late;
-    reg        lead_after;
-    wire [5:0] origin_word = lead_after ? lead_early : lead_late;
+    wire [6:0] lead_offset = {1'b0, lead_shifted} + 7'd1 - {1'b0, record_min[8:3]};
+    reg  [5:0] origin_word;
     reg  [5:0] origin_ahead;
     wire [5:0] origin_next = (origin_word == 6'd35) ? 6'd0 : origin_word + 6'd1;
 
     always @(posedge link_clk) begin
-        lead_shifted <= (pos_third >= 6'd18) ? pos_third - 6'd18 : pos_third + 6'd18;
-        lead_after <= lead_shifted + 6'd1 >= record_min[8:3];
-        lead_early <= lead_shifted + 6'd1 - record_min[8:3];
-        lead_late <= lead_shifted + 6'd37 - record_min[8:3];
+        lead_shifted <= shifted_pos + ((shifted_pos >= 6'd33) ? 6'd31 : 6'd3);
+        origin_word <= lead_offset[5:0] + (lead_offset[6] ? 6'd36 : 6'd0);
         origin_ahead <= origin_next;
     end
 
@@ -169,9 +172,10 @@ module frame_timer (
     // and the word two cycles on, with the same exception
     assign write_next = state == ST_WRITE && survey_count == 7'd22;
 
-    assign word_later = write_next ? origin_next :
-                        write_last ? ((origin_ahead == 6'd35) ? 6'd0 : origin_ahead + 6'd1) :
-                        (word >= 6'd34) ? word - 6'd34 : word + 6'd2;
+    wire [5:0] origin_later = (origin_ahead == 6'd35) ? 6'd0 : origin_ahead + 6'd1;
+
+    assign word_later = write_next ? origin_next : write_last ? origin_later :
+                        word + ((word >= 6'd34) ? 6'd30 : 6'd2);
 
     // the word of the next cycle, so that its decode can be registered
     always @* begin
@@ -196,15 +200,16 @@ module frame_timer (
             survey_write <= 1'b0;
             survey_link <= 5'd0;
             survey_cal <= 8'd0;
-            survey_pos <= 6'd0;
+            shifted_pos <= 6'd18;
             survey_count <= 7'd0;
             recorded <= 24'd0;
-            record <= 216'd0;
             record_min <= 9'h1ff;
             wait_count <= 6'd0;
             pending_link <= 5'd0;
+            fetch_link <= 5'd0;
         end else begin
             survey_write <= 1'b0;
+            fetch_link <= 5'd0;
 
             if (state != ST_IDLE) begin
                 if (word == 6'd35)
@@ -227,35 +232,32 @@ module frame_timer (
                             state <= ST_PENDING;
                         end
                     end else if (|(frame_start & aligned)) begin
-                        survey_pos <= 6'd1;
+                        shifted_pos <= 6'd19;
                         survey_count <= 7'd1;
                         recorded <= frame_start & aligned;
-                        for (index = 0; index < 24; index = index + 1)
-                            record[9*index +: 9] <= {6'd19 - {5'd0, slip_wrap[index]}, bit_slip[3*index +: 3]};
                         state <= ST_SURVEY;
                     end
                 end
 
                 // one frame of frame starts, then the earliest one sets the origin
                 ST_SURVEY: begin
-                    survey_pos <= pos_next;
+                    shifted_pos <= pos_next;
                     survey_count <= survey_count + 7'd1;
-                    for (index = 0; index < 24; index = index + 1)
-                        if (frame_start[index] && aligned[index] && !recorded[index]) begin
-                            recorded[index] <= 1'b1;
-                            record[9*index +: 9] <= {shifted_pos + 6'd1 - {5'd0, slip_wrap[index]}, bit_slip[3*index +: 3]};
-                        end
+                    recorded <= recorded | survey_starts;
                     if (survey_count == 7'd35) begin
                         survey_count <= 7'd0;
+                        fetch_link <= 5'd1;
                         state <= ST_SCAN;
                     end
                 end
 
                 ST_SCAN: begin
-                    survey_pos <= pos_next;
+                    shifted_pos <= pos_next;
                     survey_count <= survey_count + 7'd1;
-                    if (recorded[scan_link] && scan_key < record_min)
+                    if (scan_recorded && scan_key < record_min)
                         record_min <= scan_key;
+                    if (survey_count != 7'd22)
+                        fetch_link <= fetch_link + 5'd1;
                     if (survey_count == 7'd23) begin
                         survey_count <= 7'd0;
                         state <= ST_WRITE;
@@ -263,9 +265,9 @@ module frame_timer (
                 end
 
                 ST_WRITE: begin
-                    survey_pos <= pos_next;
+                    shifted_pos <= pos_next;
                     survey_count <= survey_count + 7'd1;
-                    if (write_recorded && (scan_word < 6'd8 || (scan_word == 6'd8 && scan_cal_bit == 3'd0))) begin
+                    if (scan_recorded && (scan_word < 6'd8 || (scan_word == 6'd8 && scan_cal_bit == 3'd0))) begin
                         survey_write <= 1'b1;
                         survey_link <= scan_link;
                         survey_cal <= {scan_word[4:0], scan_cal_bit};
@@ -273,6 +275,8 @@ module frame_timer (
                     if (survey_count == 7'd23) begin
                         origin_bit <= record_min[2:0];
                         state <= ST_ALIGNED;
+                    end else begin
+                        fetch_link <= fetch_link + 5'd1;
                     end
                 end
 

@@ -17,74 +17,168 @@ module link_calibration (
     input  wire [4:0]   survey_link,
     input  wire [7:0]   survey_cal,
 
+    input  wire [4:0]   ref_link,
+    output wire [7:0]   ref_cal,
+
+    input  wire [23:0]  record,
+    input  wire [5:0]   record_at,
+    input  wire [4:0]   fetch_link,
+    output wire [9:0]   scan_record,
+
     output reg  [23:0]  cal_valid,
-    output reg  [191:0] cal
+    output reg  [119:0] cal_word
 );
 
     // Calibration has no link_rst because it must survive link and bunch-clock
     // loss. Only cal_clear, from the board reset or the host, empties it.
     initial begin
         cal_valid = 24'd0;
-        cal = 192'd0;
+        cal_word = 120'd0;
     end
 
-    reg [23:0]  pending;
-    reg [191:0] pending_cal;
+    // Word and bit offsets of every link, even links in one memory and odd links in
+    // the other, for the frame timer's reference. The judges read the word offsets
+    // from cal_word, which holds the same values.
+    reg [7:0] cal_even [0:15];
+    reg [7:0] cal_odd [0:15];
+    integer k;
 
-    // offset of each link from the origin at its frame start, words 28 to 35 count as early
-    wire [4:0]   start_word = (word >= 6'd28) ? word[4:0] - 5'd4 : word[4:0];
-    wire         start_near = (word <= 6'd8) || (word >= 6'd28);
-    wire [191:0] measured;
-    wire [23:0]  measured_ok;
+    initial
+        for (k = 0; k < 16; k = k + 1) begin
+            cal_even[k] = 8'd0;
+            cal_odd[k] = 8'd0;
+        end
 
-    genvar n;
+    assign ref_cal = ref_link[0] ? cal_odd[ref_link[4:1]] : cal_even[ref_link[4:1]];
+
+    // A link that is not calibrated keeps its word, bit slip, slip_wrap and aligned
+    // at every frame start. Two converters visit the even and the odd links in turn,
+    // one pair a cycle, and convert in the next cycle, so a capture is converted
+    // within 13 cycles. The candidate section that confirms it is checked 23 cycles
+    // after the frame start. While the timer is not aligned the same registers hold
+    // the frame timer's survey records, with the survey position in place of the
+    // word, and are read in link order a cycle ahead.
+    reg  [23:0]  converting;
+    reg  [23:0]  pending;
+    reg  [23:0]  fresh;
+    reg  [143:0] start_word;
+    reg  [71:0]  start_slip;
+    reg  [23:0]  start_wrap;
+    reg  [23:0]  start_aligned;
+    reg  [3:0]   visit;
+    reg  [3:0]   visit_last;
+    reg          fetch_odd;
+    wire [23:0]  capture = frame_start & ~cal_valid & {24{timer_aligned && !cal_clear}};
+
+    always @(posedge link_clk) begin
+        if (link_rst || visit == 4'd11)
+            visit <= 4'd0;
+        else
+            visit <= visit + 4'd1;
+        visit_last <= visit;
+        fetch_odd <= fetch_link[0];
+        fresh <= capture;
+    end
+
+    integer i;
+
+    always @(posedge link_clk)
+        for (i = 0; i < 24; i = i + 1)
+            if (capture[i] || record[i]) begin
+                start_word[6*i +: 6] <= timer_aligned ? word : record_at;
+                start_slip[3*i +: 3] <= bit_slip[3*i +: 3];
+                start_wrap[i] <= slip_wrap[i];
+                start_aligned[i] <= aligned[i];
+            end
+
+    // offset from the origin, words 28 to 35 count as early
+    wire [1:0] convert;
+    wire [7:0] converted [0:1];
+    wire [1:0] converted_ok;
+    wire [9:0] lane_record [0:1];
+
+    genvar p;
     generate
-        for (n = 0; n < 24; n = n + 1) begin : offset
-            wire [2:0] slip = bit_slip[3*n +: 3];
+        for (p = 0; p < 2; p = p + 1) begin : lane
+            wire [3:0] pair = timer_aligned ? visit : fetch_link[4:1];
+            wire [4:0] link = {pair, 1'b0} + p;
+            // link 0 can be recorded in the last survey cycle, as it is fetched
+            wire       bypass = (p == 0) && !timer_aligned && record[0] && pair == 4'd0;
+            reg  [5:0] at_word;
+            reg  [2:0] slip;
+            reg        wrap;
+            reg        was_aligned;
+            reg        due;
+
+            always @(posedge link_clk) begin
+                at_word <= bypass ? record_at : start_word[6*link +: 6];
+                slip <= bypass ? bit_slip[2:0] : start_slip[3*link +: 3];
+                wrap <= bypass ? slip_wrap[0] : start_wrap[link];
+                was_aligned <= start_aligned[link];
+                due <= timer_aligned && converting[link];
+            end
+
             wire       borrow = (slip < origin_bit);
-            wire [4:0] cal_word = start_word - {4'd0, borrow} - {4'd0, slip_wrap[n]};
-            wire [2:0] cal_bit = borrow ? slip + 3'd7 - origin_bit : slip - origin_bit;
-            assign measured[8*n +: 8] = {cal_word, cal_bit};
+            wire [4:0] early_word = (at_word >= 6'd28) ? at_word[4:0] - 5'd4 : at_word[4:0];
+            wire       near = (at_word <= 6'd8) || (at_word >= 6'd28);
+            wire [4:0] word_offset = early_word - {4'd0, borrow} - {4'd0, wrap};
+            wire [2:0] bit_offset = borrow ? slip + 3'd7 - origin_bit : slip - origin_bit;
+
+            assign lane_record[p] = {at_word, wrap, slip};
+            assign convert[p] = due;
+            assign converted[p] = {word_offset, bit_offset};
             // keep 7 words and 6 bits either side, so that a bit carry never moves it past word 8
-            assign measured_ok[n] = start_near &&
-                                    ($signed(cal_word) < 5'sd8 || (cal_word == 5'd8 && cal_bit == 3'd0)) &&
-                                    ($signed(cal_word) >= -5'sd8);
+            assign converted_ok[p] = was_aligned && near &&
+                                     ($signed(word_offset) < 5'sd8 || (word_offset == 5'd8 && bit_offset == 3'd0)) &&
+                                     ($signed(word_offset) >= -5'sd8);
         end
     endgenerate
 
-    integer i;
-    integer index;
+    assign scan_record = lane_record[fetch_odd];
+
+    // survey writes and conversions never meet, because the survey ends as the timer aligns
+    wire [7:0] write_even = survey_write ? survey_cal : converted[0];
+    wire [7:0] write_odd = survey_write ? survey_cal : converted[1];
 
     always @(posedge link_clk) begin
-        if (link_rst) begin
-            pending <= 24'd0;
-            pending_cal <= 192'd0;
-        end else begin
-            for (i = 0; i < 24; i = i + 1) begin
-                // first capture of a link that was not seen by the survey
-                if (!timer_aligned || cal_valid[i] || cal_clear) begin
-                    pending[i] <= 1'b0;
-                end else if (frame_start[i]) begin
-                    pending[i] <= aligned[i] && measured_ok[i];
-                    pending_cal[8*i +: 8] <= measured[8*i +: 8];
+        if (survey_write ? !survey_link[0] : convert[0])
+            cal_even[survey_write ? survey_link[4:1] : visit_last] <= write_even;
+        if (survey_write ? survey_link[0] : convert[1])
+            cal_odd[survey_write ? survey_link[4:1] : visit_last] <= write_odd;
+    end
+
+    generate
+        for (p = 0; p < 24; p = p + 1) begin : link
+            localparam [4:0] LINK = p;
+            wire surveyed = survey_write && survey_link == LINK;
+            wire visited = convert[p % 2] && visit_last == LINK[4:1];
+
+            // A conversion counts only if the link still waits for it and was not
+            // captured again in the cycle of its visit, because a clear or a new
+            // frame start can come between the visit and the conversion.
+            always @(posedge link_clk) begin
+                if (link_rst || !timer_aligned || cal_valid[p] || cal_clear) begin
+                    converting[p] <= 1'b0;
+                    pending[p] <= 1'b0;
+                end else if (frame_start[p]) begin
+                    converting[p] <= 1'b1;
+                    pending[p] <= 1'b0;
+                end else if (visited && converting[p] && !fresh[p]) begin
+                    converting[p] <= 1'b0;
+                    pending[p] <= converted_ok[p % 2];
                 end
             end
-        end
-    end
 
-    always @(posedge link_clk) begin
-        if (cal_clear) begin
-            cal_valid <= 24'd0;
-        end else begin
-            for (index = 0; index < 24; index = index + 1)
-                if (survey_write && survey_link == index[4:0]) begin
-                    cal_valid[index] <= 1'b1;
-                    cal[8*index +: 8] <= survey_cal;
-                end else if (pending[index] && confirm[index]) begin
-                    cal_valid[index] <= 1'b1;
-                    cal[8*index +: 8] <= pending_cal[8*index +: 8];
-                end
+            always @(posedge link_clk) begin
+                if (surveyed || visited)
+                    cal_word[5*p +: 5] <= (p % 2 == 1) ? write_odd[7:3] : write_even[7:3];
+
+                if (cal_clear)
+                    cal_valid[p] <= 1'b0;
+                else if (surveyed || (pending[p] && confirm[p]))
+                    cal_valid[p] <= 1'b1;
+            end
         end
-    end
+    endgenerate
 
 endmodule
