@@ -354,18 +354,34 @@ Resources
 ---------
 
 One receiver and one transmitter were synthesized alone with yosys
-``synth_ecp5`` (``make links-synth``). A CCU2C takes two LUT4 positions.
+``synth_ecp5`` (``make links-synth``), reading the sources in the order of the
+lane's synthesis, because the LUT mapping changes with that order by a few
+percent. A CCU2C takes two LUT4 positions.
 
 ============ ====== ===== ====== ===== ======== ===== ======================
 Unit         LUT4   CCU2C PFUMX  L6MUX FF       EBR   I/O cells
 ============ ====== ===== ====== ===== ======== ===== ======================
-link_rx      326    46    45     8     501      0     DELAYF, IDDR71B
-link_tx      352    8     43     20    259      0     ODDR71B
+link_rx      345    19    67     13    501      0     DELAYF, IDDR71B
+link_tx      250    8     94     39    257      0     ODDR71B
 ============ ====== ===== ====== ===== ======== ===== ======================
 
-A receiver therefore needs about 418 LUT4 positions and 501 flip-flops, and the
-24 receivers about 10,000 LUT4 positions and 12,000 flip-flops with no EBR. The
-4 transmitters need about 1,470 LUT4 positions and 1,040 flip-flops.
+A receiver therefore needs about 383 LUT4 positions and 501 flip-flops, and the
+24 receivers about 9,200 LUT4 positions and 12,000 flip-flops with no EBR. The
+4 transmitters need about 1,060 LUT4 positions and 1,030 flip-flops.
+
+The receiver decodes its counter thresholds from constant masks instead of
+compares, which synthesis would build as carry chains, and the candidate and
+stub sections share one 7-bit CRC step, because both start at word 2 and never
+take a whole word in the same later cycle. The transmitter holds the frame body
+for the whole frame and selects each word by the word count, one cycle ahead of
+its slot, through LUT4 pairs and the slice muxes (PFUMX, L6MUX21) instead of
+shifting the body out. The cell-level select has a behavioural twin for
+simulation, and ``make mux-equiv`` proves the two equal. Both rewrites were
+checked against the previous receiver and transmitter: the receiver by a yosys
+equivalence proof with every register matched, the transmitter by a
+k-induction proof (SymbiYosys, yices) that its ODDR71B input is the same in
+every cycle after reset. Neither proof is part of the repository, because it
+needs the previous source.
 
 Verification
 ------------

@@ -95,7 +95,14 @@ The read port selects the bank with ``rd_stub[5:3]`` and addresses it with
 {``rd_stub[2:1]``, ``rd_slot``}. ``rd_stub[0]`` then picks one of the two stubs
 of the word, and the valid bit comes from the memory of link ``rd_stub[5:1]``
 at ``rd_slot``. ``rd_data`` = {valid, stub} is registered in fit72 one cycle
-later. Stub numbers 48 to 63 read as invalid.
+later. Stub numbers 48 to 63 read as invalid, with zero stub bits.
+
+The bank, stub and valid selects are built from LUT4 pairs on ``rd_stub[0]``
+joined in the slice muxes (PFUMX, L6MUX21), 7 LUT4s for each stub bit and 28
+for the valid bit, because synthesis maps the same selects into 6-input LUTs of
+about twice the size. The write sequencer's 4:1 select of each bank's link is
+built the same way, 2 LUT4s a bit. Each select keeps a behavioural twin for
+simulation, and ``make mux-equiv`` proves the two forms equal.
 
 The store is the crossing from link80 to fit72. Its read is asynchronous to the
 write clock and needs no synchronizer, because every write to a slot ends at
@@ -137,11 +144,23 @@ pulse P(w) drops by the slot's count, which is then cleared. Because every
 candidate issues exactly U updates unless it is cut off, the slot's count is
 the number of updates of the dropped candidates that were never issued.
 
-In the same cycle the dispatcher extracts the candidate's walk layers (the first
-four layers other than the seed layers whose list is not empty) and addresses
-the two seed ROMs. The chosen worker receives the candidate and its walk layers
-in cycle c + 1 and its seed in cycle c + 2. The seed ROMs are shared by all
-workers.
+Each pair of pending counts is compared once, and exactly one worker comes out
+lowest, so the one-hot result selects the worker without an encoder. The
+dispatch and the issue of a cycle are merged into one signed step (U, U - 1,
+-1 or 0) before the add, so a slot's count needs a single carry chain and P(w)
+one chain for the step and one for the ``cutoff`` subtraction. In a slot's
+chain every CCU2C half selects its own step bit from the dispatch and issue
+conditions (INIT 16'h656a), so the step select costs no LUT. Its generate term
+is the count bit, which is right because the step bit is zero when neither
+condition holds.
+
+In the same cycle the dispatcher extracts the candidate's walk layers (the
+first four layers other than the seed layers whose list is not empty) and
+addresses the two seed ROMs. Walk slot q takes layer q + j, where j is the
+distance of its layer from layer q, through a mux on j built from LUT4 pairs
+and slice muxes like the stub store's read port. The chosen worker receives the
+candidate and its walk layers in cycle c + 1 and its seed in cycle c + 2. The
+seed ROMs are shared by all workers.
 
 A seed state has no chi-square or depth, its hits follow from the seed type,
 and its z0, tanl and rho are candidate fields shifted left. The seed former

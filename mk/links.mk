@@ -109,14 +109,55 @@ links-tb-long:
 	if [ -n "$$failed" ]; then echo "links-tb-long: failed$$failed"; exit 1; fi
 	@echo "links-tb-long: all runs passed"
 
+# read as the lane's synthesis reads them, whose LUT mapping depends on the order
 links-synth:
 	mkdir -p $(LINKS_BUILD)/synth
-	yosys -q -l $(LINKS_BUILD)/synth/link_rx.log -p "read_verilog rtl/link/crc8.v rtl/link/link_rx.v; \
+	TMPDIR=/tmp yosys -q -l $(LINKS_BUILD)/synth/link_rx.log -p "read_verilog -lib -specify \
+		+/lattice/cells_sim_ecp5.v +/lattice/cells_bb_ecp5.v; read_verilog -sv rtl/link/crc8.v rtl/link/link_rx.v; \
 		synth_ecp5 -top link_rx; tee -o $(LINKS_BUILD)/synth/link_rx.stat stat"
-	yosys -q -l $(LINKS_BUILD)/synth/link_tx.log -p "read_verilog rtl/link/crc8.v rtl/link/link_tx.v; \
+	TMPDIR=/tmp yosys -q -l $(LINKS_BUILD)/synth/link_tx.log -p "read_verilog -lib -specify \
+		+/lattice/cells_sim_ecp5.v +/lattice/cells_bb_ecp5.v; read_verilog -sv rtl/link/crc8.v rtl/link/link_tx.v; \
 		synth_ecp5 -top link_tx; tee -o $(LINKS_BUILD)/synth/link_tx.stat stat"
 	grep -q 'IDDR71B' $(LINKS_BUILD)/synth/link_rx.stat
 	grep -q 'DELAYF' $(LINKS_BUILD)/synth/link_rx.stat
 	grep -q 'ODDR71B' $(LINKS_BUILD)/synth/link_tx.stat
 	grep -E 'LUT4|TRELLIS_FF|CCU2C|PFUMX|L6MUX21|DP16KD|TRELLIS_DPR16X4' \
 		$(LINKS_BUILD)/synth/link_rx.stat $(LINKS_BUILD)/synth/link_tx.stat
+
+# The stub store read port, the stub write sequencer, the walk-layer select and
+# slot counts of the fitter, the word select of the transmitter and the dead-link
+# select of the output frames instantiate LUT4, PFUMX, L6MUX21 and CCU2C cells for
+# synthesis. Each unit
+# is proven equal to its behavioural form, read with -nosynthesis, using the cell
+# models that ship with yosys and with the registers matched by name. The gold
+# copies drop the stub writer's simulation checks, whose $$error yosys cannot read.
+links_equiv = TMPDIR=/tmp yosys -q -l $(LINKS_BUILD)/equiv/$(1).log -p "\
+	read_verilog -lib -specify +/lattice/cells_bb_ecp5.v $(3); read_verilog +/ecp5/common_sim.vh +/ecp5/ccu2c_sim.vh; \
+	read_verilog -sv $(2); hierarchy -top $(1); proc; flatten $(1); rename $(1) gate; hierarchy -top gate; \
+	read_verilog -nosynthesis -sv $(addprefix $(LINKS_BUILD)/equiv/gold_,$(notdir $(2))); \
+	rename $(1) gold; proc; flatten gold; delete t:ODDR71B; opt_clean; memory_map; opt -fast; async2sync; \
+	equiv_make gold gate equiv; hierarchy -top equiv; equiv_simple -seq 2; equiv_induct -seq 2; \
+	equiv_status -assert" > /dev/null && grep -q 'Equivalence successfully proven' $(LINKS_BUILD)/equiv/$(1).log
+
+links_equiv_gold = mkdir -p $(LINKS_BUILD)/equiv && for file in $(1); do \
+	sed '/^`ifndef SYNTHESIS/,/^`endif/d' $$file > $(LINKS_BUILD)/equiv/gold_$$(basename $$file) || exit 1; done
+
+.PHONY: mux-equiv mux-equiv-frames
+# about 2 min; the output frames take about 5 min for their track memories and run at release
+TEST_TARGETS += mux-equiv
+RELEASE_TARGETS += mux-equiv-frames
+
+mux-equiv:
+	rm -f $(LINKS_BUILD)/equiv/*.log
+	$(call links_equiv_gold,rtl/worker/stub_store.v rtl/worker/stub_writer.v rtl/worker/fitter.v \
+		rtl/link/link_tx.v rtl/link/crc8.v)
+	$(call links_equiv,stub_store,rtl/worker/stub_store.v)
+	$(call links_equiv,stub_writer,rtl/worker/stub_writer.v)
+	$(call links_equiv,fitter,rtl/worker/fitter.v,rtl/worker/kf_worker.v rtl/worker/stub_store.v rtl/worker/stub_writer.v)
+	$(call links_equiv,link_tx,rtl/link/link_tx.v rtl/link/crc8.v)
+	@echo "mux-equiv: the cell-level selects of four units equal their behavioural form"
+
+mux-equiv-frames:
+	$(call links_equiv_gold,rtl/rank/output_frames.v rtl/common/sync_bit.v)
+	$(call links_equiv,output_frames,rtl/rank/output_frames.v rtl/common/sync_bit.v)
+	@echo "mux-equiv-frames: the dead-link select of the output frames equals its behavioural form"

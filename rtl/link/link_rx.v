@@ -30,7 +30,6 @@ module link_rx (
     // sweep: 8 points, 12 taps apart, starting at tap 0
     localparam [2:0] LAST_POINT  = 3'd7;
     localparam [6:0] POINT_STEP  = 7'd12;
-    localparam [6:0] LAST_TAP    = 7'd84;
     localparam [3:0] MIN_RUN     = 4'd3;
     localparam [6:0] HALF_BIT    = 7'd36;
     localparam [2:0] SETTLE      = 3'd6;
@@ -47,6 +46,24 @@ module link_rx (
     localparam [2:0] ST_SEEK    = 3'd5;
     localparam [2:0] ST_CONFIRM = 3'd6;
     localparam [2:0] ST_LOCKED  = 3'd7;
+
+    // Thresholds on counters are decoded from constant masks. Written as
+    // compares they become carry chains, which cost more than the decode.
+    function at_least(input [6:0] value, input [6:0] limit);
+        reg [127:0] mask;
+        begin
+            mask = {128{1'b1}} << limit;
+            at_least = mask[value];
+        end
+    endfunction
+
+    function in_words(input [5:0] index, input [5:0] first, input [5:0] last);
+        reg [63:0] mask;
+        begin
+            mask = ({64{1'b1}} << first) & ~({64{1'b1}} << last << 1);
+            in_words = mask[index];
+        end
+    endfunction
 
     // pad delay and deserializer
     reg        delay_loadn;
@@ -152,9 +169,9 @@ module link_rx (
 
     // result of the current point
     wire phase_held = phase_known || phase_tentative;
-    wire look_known = phase_held && elapsed >= 7'd35;
+    wire look_known = phase_held && at_least(elapsed, 7'd35);
     wire look_hit = search_hit && (!phase_held || look_known);
-    wire look_miss = !search_hit && (phase_held ? elapsed >= 7'd37 : elapsed >= LOOK_LIMIT);
+    wire look_miss = !search_hit && (phase_held ? at_least(elapsed, 7'd37) : at_least(elapsed, LOOK_LIMIT));
     wire look_done = look_hit || look_miss;
 
     // a first sighting only counts once the next point finds sync a frame later
@@ -194,9 +211,38 @@ module link_rx (
         end
     end
 
+    // new_length > best_length, decided by the highest differing bit
+    reg longer;
+    integer bit_index;
+    always @* begin
+        longer = 1'b0;
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1)
+            if (new_length[bit_index] != best_length[bit_index])
+                longer = new_length[bit_index];
+    end
+
     // centre of the best run, 6 taps per half step
     wire [3:0] centre_halves = {best_start, 1'b0} + best_length - 4'd1;
-    wire [6:0] centre_tap = {centre_halves, 2'b00} + {1'b0, centre_halves, 1'b0};
+
+    // taps to the centre by the shorter way, up from tap 0 for the centres
+    // below tap 42 and down from tap 84 for the others
+    wire       centre_up = centre_halves < 4'd7 || centre_halves == 4'd15;
+    reg  [6:0] centre_steps;
+
+    always @* begin
+        case (centre_halves)
+            4'd0, 4'd14: centre_steps = 7'd0;
+            4'd1, 4'd13: centre_steps = 7'd6;
+            4'd2, 4'd12: centre_steps = 7'd12;
+            4'd3, 4'd11: centre_steps = 7'd18;
+            4'd4, 4'd10: centre_steps = 7'd24;
+            4'd5, 4'd9:  centre_steps = 7'd30;
+            4'd6, 4'd8:  centre_steps = 7'd36;
+            4'd7:        centre_steps = 7'd42;
+            // 15 halves (tap 90) would need a run past the last point
+            default:     centre_steps = 7'd90;
+        endcase
+    end
 
     // pulses that move the boundary by best_offset bits at 2 bits a pulse
     reg [2:0] slip_pulses;
@@ -266,13 +312,13 @@ module link_rx (
                 word_slip <= 1'b1;
                 slip_low <= 1'b0;
                 slips_left <= slips_left - 3'd1;
-                slip_count <= (slip_count >= 3'd5) ? slip_count - 3'd5 : slip_count + 3'd2;
+                slip_count <= at_least({4'd0, slip_count}, 7'd5) ? slip_count - 3'd5 : slip_count + 3'd2;
             end
 
             // a tap past half a bit samples the bit one edge later than the
             // equivalent small tap would, so the reported position is moved
             // back one bit to stay the same for both
-            if (delay_tap >= HALF_BIT) begin
+            if (at_least(delay_tap, HALF_BIT)) begin
                 bit_slip <= (slip_count == 3'd0) ? 3'd6 : slip_count - 3'd1;
                 slip_wrap <= (slip_count == 3'd0);
             end else begin
@@ -304,7 +350,7 @@ module link_rx (
                         move_low <= 1'b1;
                     end else if (steps_left != 7'd0) begin
                         delay_move <= 1'b1;
-                        delay_tap <= delay_down ? delay_tap - 7'd1 : delay_tap + 7'd1;
+                        delay_tap <= delay_tap + {{6{delay_down}}, 1'b1};
                         move_low <= 1'b0;
                         steps_left <= steps_left - 7'd1;
                     end else begin
@@ -344,7 +390,7 @@ module link_rx (
                             run_start <= new_start;
                             run_length <= new_length;
                             run_offset <= new_offset;
-                            if (new_length > best_length) begin
+                            if (longer) begin
                                 best_start <= new_start;
                                 best_length <= new_length;
                                 best_offset <= new_offset;
@@ -365,18 +411,17 @@ module link_rx (
                 // go to the centre of the longest run, whichever way is shorter;
                 // a short run means the signal came up during the sweep
                 ST_CENTRE: begin
-                    if (best_length < MIN_RUN) begin
+                    if (!at_least({3'd0, best_length}, {3'd0, MIN_RUN})) begin
                         state <= ST_LOAD;
                     end else begin
-                        if (centre_tap < LAST_TAP - centre_tap) begin
+                        if (centre_up) begin
                             delay_loadn <= 1'b0;
                             delay_tap <= 7'd0;
                             delay_down <= 1'b0;
-                            steps_left <= centre_tap;
                         end else begin
                             delay_down <= 1'b1;
-                            steps_left <= LAST_TAP - centre_tap;
                         end
+                        steps_left <= centre_steps;
                         slips_left <= slip_pulses;
                         phase_known <= 1'b0;
                         phase_tentative <= 1'b0;
@@ -391,7 +436,7 @@ module link_rx (
                         word_index <= 6'd0;
                         syncs_seen <= 2'd1;
                         state <= ST_CONFIRM;
-                    end else if (elapsed >= SEEK_LIMIT) begin
+                    end else if (at_least(elapsed, SEEK_LIMIT)) begin
                         state <= ST_LOAD;
                     end
                 end
@@ -449,24 +494,20 @@ module link_rx (
 
     // section checks
     wire       section_open = frame_valid && aligned && !realign;
-    wire [7:0] cand_crc_next;
-    wire [7:0] stub_crc_word;
+    wire [7:0] crc_next;
     wire [7:0] stub_crc_part;
     reg  [7:0] cand_crc;
     reg  [7:0] stub_crc;
-    wire [7:0] crc_start = (word_index == 6'd2) ? 8'hff : cand_crc;
-    wire [7:0] stub_start = (word_index == 6'd2) ? 8'hff : stub_crc;
 
-    crc8 #(.WIDTH(7)) cand_crc_step (
+    // Both sections start with word 2 and never take a whole word in the same
+    // later cycle, so they share one word step.
+    wire       stub_words = in_words(word_index, 6'd23, 6'd34);
+    wire [7:0] crc_start = (word_index == 6'd2) ? 8'hff : stub_words ? stub_crc : cand_crc;
+
+    crc8 #(.WIDTH(7)) crc_step (
         .crc_in(crc_start),
         .data(word_now),
-        .crc_out(cand_crc_next)
-    );
-
-    crc8 #(.WIDTH(7)) stub_crc_step (
-        .crc_in(stub_start),
-        .data(word_now),
-        .crc_out(stub_crc_word)
+        .crc_out(crc_next)
     );
 
     crc8 #(.WIDTH(4)) stub_crc_tail (
@@ -481,8 +522,7 @@ module link_rx (
     /* verilator lint_on UNUSEDSIGNAL */
     reg [9:0]   header;
 
-    wire cand_words = (word_index >= 6'd2 && word_index <= 6'd21);
-    wire stub_words = (word_index >= 6'd23 && word_index <= 6'd34);
+    wire cand_words = in_words(word_index, 6'd2, 6'd21);
 
     always @(posedge link_clk) begin
         if (link_rst) begin
@@ -505,10 +545,10 @@ module link_rx (
             cand_strobe <= 1'b0;
             stub_strobe <= 1'b0;
 
-            if (word_index >= 6'd2 && word_index <= 6'd22)
-                cand_crc <= cand_crc_next;
+            if (in_words(word_index, 6'd2, 6'd22))
+                cand_crc <= crc_next;
             if (word_index == 6'd2 || stub_words)
-                stub_crc <= stub_crc_word;
+                stub_crc <= crc_next;
             if (word_index == 6'd3)
                 stub_crc <= stub_crc_part;
 
@@ -520,8 +560,8 @@ module link_rx (
             // candidate section, F[237:99] and its crc
             if (word_index == 6'd22 && section_open) begin
                 cand_strobe <= 1'b1;
-                cand_crc_ok <= (cand_crc_next == 8'd0);
-                cand_ok <= (cand_crc_next == 8'd0) && capture[131];
+                cand_crc_ok <= (crc_next == 8'd0);
+                cand_ok <= (crc_next == 8'd0) && capture[131];
                 tag <= capture[139:132];
                 candidate <= capture[128:1];
             end

@@ -82,8 +82,36 @@ module output_frames #(
     wire        hit = valid_sync[read_slot] && (entry_frame == event_frame) && tag_known;
     wire [7:0]  event_tag = event_frame + tag_offset;
 
-    wire [32:0] dead_entry = dead_table[33*read_slot +: 33];
-    wire [23:0] dead = (dead_entry[32] && dead_entry[31:24] == event_frame) ? dead_entry[23:0] : 24'hffffff;
+    // dead-link flags of the slot, all set when the slot holds another event
+    reg  [3:0]  dead_match;
+    integer     entry_slot;
+
+    always @*
+        for (entry_slot = 0; entry_slot < 4; entry_slot = entry_slot + 1)
+            dead_match[entry_slot] = dead_table[33*entry_slot + 32] &&
+                                     dead_table[33*entry_slot + 24 +: 8] == event_frame;
+
+    wire        dead_miss = !dead_match[read_slot];
+    wire [23:0] dead;
+
+    genvar d;
+    generate
+        for (d = 0; d < 24; d = d + 1) begin : dead_bit
+`ifdef SYNTHESIS
+            // two LUT4s and the slice mux, with the miss folded into both LUTs
+            wire low, high;
+            LUT4 #(.INIT(16'hffca)) pick_low (
+                .A(dead_table[d]), .B(dead_table[33 + d]), .C(read_slot[0]), .D(dead_miss), .Z(low)
+            );
+            LUT4 #(.INIT(16'hffca)) pick_high (
+                .A(dead_table[66 + d]), .B(dead_table[99 + d]), .C(read_slot[0]), .D(dead_miss), .Z(high)
+            );
+            PFUMX pick (.ALUT(high), .BLUT(low), .C0(read_slot[1]), .Z(dead[d]));
+`else
+            assign dead[d] = dead_miss || dead_table[33*read_slot + d];
+`endif
+        end
+    endgenerate
 
     // tracks in rank order, absent ranks hold zeros
     wire [767:0] ranked;

@@ -61,9 +61,9 @@ module fitter #(
 
     // the rank of each layer among the walk layers is built as a thermometer,
     // which stays plain logic instead of a chain of small adders.
-    reg [10:0]  walk_layer;
-    reg [4:0]   rank [0:11];
-    reg [107:0] walk;
+    reg [10:0] walk_layer;
+    reg [4:0]  rank [0:11];
+    reg [43:0] walk_select;
     always @(*) begin : walk_layers
         integer k, q;
         for (k = 0; k < 11; k = k + 1)
@@ -74,12 +74,92 @@ module fitter #(
             for (q = 1; q < 5; q = q + 1)
                 rank[k][q] = rank[k-1][q] || (rank[k-1][q-1] && walk_layer[k-1]);
         end
-        walk = 108'd0;
         for (k = 0; k < 11; k = k + 1)
             for (q = 0; q < 4; q = q + 1)
-                if (walk_layer[k] && rank[k][q] && !rank[k][q+1])
-                    walk[27*q +: 27] = walk[27*q +: 27] | mc_data[71 + 27*k +: 27];
+                walk_select[4*k + q] = walk_layer[k] && rank[k][q] && !rank[k][q+1];
     end
+
+    // walk slot q takes layer q + offset, or zeros when the candidate has
+    // fewer walk layers
+    reg [15:0] walk_offset;
+    reg [3:0]  walk_valid;
+    always @(*) begin : walk_offsets
+        integer k, q;
+        reg [3:0] distance;
+        walk_offset = 16'd0;
+        distance = 4'd0;
+        walk_valid = 4'd0;
+        for (q = 0; q < 4; q = q + 1)
+            for (k = q; k < 11; k = k + 1)
+                if (walk_select[4*k + q]) begin
+                    distance = k[3:0] - q[3:0];
+                    walk_offset[4*q +: 4] = walk_offset[4*q +: 4] | distance;
+                    walk_valid[q] = 1'b1;
+                end
+    end
+
+    // Each walk bit is a mux over the layers, placed by hand as LUT4 pairs in
+    // the slice muxes, with the last layers and the valid gate in one more LUT4.
+    // Synthesis alone builds the 27 x 4 selects from wide AND-OR trees at about
+    // twice the size.
+    wire [107:0] walk;
+    genvar walk_slot, field, n;
+    generate
+        for (walk_slot = 0; walk_slot < 4; walk_slot = walk_slot + 1) begin : walk_slots
+            wire [3:0] offset = walk_offset[4*walk_slot +: 4];
+            wire       valid = walk_valid[walk_slot];
+
+            for (field = 0; field < 27; field = field + 1) begin : walk_bit
+                wire [10:0] layer_bit;
+
+                for (n = 0; n < 11; n = n + 1) begin : layer_bits
+                    if (walk_slot + n < 11) begin : used
+                        assign layer_bit[n] = mc_data[71 + 27*(walk_slot + n) + field];
+                    end else begin : unused
+                        assign layer_bit[n] = 1'b0;
+                    end
+                end
+`ifdef SYNTHESIS
+                wire [3:0] pair;
+                wire [1:0] quad;
+                wire       low;
+                wire       high;
+
+                for (n = 0; n < 4; n = n + 1) begin : pairs
+                    LUT4 #(.INIT(16'hcaca)) lut (
+                        .A(layer_bit[2*n]), .B(layer_bit[2*n + 1]), .C(offset[0]), .D(1'b0), .Z(pair[n])
+                    );
+                end
+                PFUMX quad0 (.ALUT(pair[1]), .BLUT(pair[0]), .C0(offset[1]), .Z(quad[0]));
+                PFUMX quad1 (.ALUT(pair[3]), .BLUT(pair[2]), .C0(offset[1]), .Z(quad[1]));
+                L6MUX21 octet (.D0(quad[0]), .D1(quad[1]), .SD(offset[2]), .Z(low));
+
+                if (walk_slot == 0) begin : three_more
+                    wire pair_high, pair_top;
+                    LUT4 #(.INIT(16'hcaca)) lut_high (
+                        .A(layer_bit[8]), .B(layer_bit[9]), .C(offset[0]), .D(1'b0), .Z(pair_high)
+                    );
+                    LUT4 #(.INIT(16'hcaca)) lut_top (
+                        .A(layer_bit[10]), .B(layer_bit[10]), .C(offset[0]), .D(1'b0), .Z(pair_top)
+                    );
+                    PFUMX quad_high (.ALUT(pair_top), .BLUT(pair_high), .C0(offset[1]), .Z(high));
+                end else if (walk_slot == 1) begin : two_more
+                    LUT4 #(.INIT(16'hcaca)) lut_high (
+                        .A(layer_bit[8]), .B(layer_bit[9]), .C(offset[0]), .D(1'b0), .Z(high)
+                    );
+                end else begin : one_more
+                    assign high = layer_bit[8];
+                end
+
+                LUT4 #(.INIT(16'hca00)) gate (
+                    .A(low), .B(high), .C(offset[3]), .D(valid), .Z(walk[27*walk_slot + field])
+                );
+`else
+                assign walk[27*walk_slot + field] = valid && layer_bit[offset];
+`endif
+            end
+        end
+    endgenerate
 
     // pending counts and the choice of worker
     reg [10:0] pending [0:4];
@@ -88,24 +168,97 @@ module fitter #(
     wire [4:0] issue;
     wire [9:0] issue_slot;
 
-    // all pairs are compared at once, the lower index winning a tie
+    // All pairs are compared at once, one compare a pair, the lower index
+    // winning a tie. Exactly one worker is lowest, so the one-hot result
+    // selects the worker directly.
     reg [4:0] lowest;
-    reg [2:0] chosen;
+    reg       no_more [0:4][0:4];
     always @(*) begin : choice
         integer a, b;
+        for (a = 0; a < 5; a = a + 1)
+            for (b = 0; b < 5; b = b + 1)
+                no_more[a][b] = a < b && pending[a] <= pending[b];
         for (a = 0; a < 5; a = a + 1) begin
             lowest[a] = 1'b1;
             for (b = 0; b < 5; b = b + 1)
-                if (b < a && pending[b] <= pending[a])
+                if (b < a && no_more[b][a])
                     lowest[a] = 1'b0;
-                else if (b > a && pending[b] < pending[a])
+                else if (b > a && !no_more[a][b])
                     lowest[a] = 1'b0;
         end
-        chosen = 3'd0;
-        for (a = 4; a >= 0; a = a - 1)
-            if (lowest[a])
-                chosen = a[2:0];
     end
+
+    // The dispatch and the issue of a cycle are merged into one step before
+    // the add, so every count needs a single carry chain.
+    wire [5:0] updates_less = {1'b0, updates} - 6'd1;
+
+    function [10:0] step(input dispatched, input issued);
+        case ({dispatched, issued})
+            2'b10:   step = {6'd0, updates};
+            2'b11:   step = {{5{updates_less[5]}}, updates_less};
+            2'b01:   step = 11'h7ff;
+            default: step = 11'd0;
+        endcase
+    endfunction
+
+    // Slot counts. The step of a slot is U, or U - 1 when an update of the
+    // same slot issues, if the candidate of the cycle goes to it, and -1 when
+    // only an update of it issues. Each carry cell takes the count bit, the
+    // step value and the two conditions and selects the step bit itself, so
+    // the select costs no LUT. Its generate term is the count bit, which is
+    // right because the step bit is zero when both conditions are low.
+    wire [179:0] slot_sum;
+
+    genvar slot_worker, slot_event;
+    generate
+        for (slot_worker = 0; slot_worker < 5; slot_worker = slot_worker + 1) begin : slot_counts
+            wire       same_slot = issue[slot_worker] && issue_slot[2*slot_worker +: 2] == slot;
+            wire [5:0] dispatch_step = same_slot ? updates_less : {1'b0, updates};
+
+            for (slot_event = 0; slot_event < 4; slot_event = slot_event + 1) begin : slot_count
+                wire       dispatched = mc_valid && lowest[slot_worker] && slot == slot_event;
+                wire       issued = issue[slot_worker] && issue_slot[2*slot_worker +: 2] == slot_event;
+                wire [8:0] count = pending_slot[slot_worker][slot_event];
+                wire [8:0] step_bits = {{3{dispatch_step[5]}}, dispatch_step};
+`ifdef SYNTHESIS
+                genvar     adder_cell;
+                wire [5:0] carry;
+                wire       unused;
+
+                assign carry[0] = 1'b0;
+                for (adder_cell = 0; adder_cell < 5; adder_cell = adder_cell + 1) begin : adder
+                    if (adder_cell < 4) begin : pair
+                        CCU2C #(
+                            .INIT0(16'h656a), .INIT1(16'h656a),
+                            .INJECT1_0("NO"), .INJECT1_1("NO")
+                        ) add (
+                            .CIN(carry[adder_cell]),
+                            .A0(count[2*adder_cell]), .B0(step_bits[2*adder_cell]), .C0(dispatched), .D0(issued),
+                            .A1(count[2*adder_cell + 1]), .B1(step_bits[2*adder_cell + 1]), .C1(dispatched), .D1(issued),
+                            .S0(slot_sum[36*slot_worker + 9*slot_event + 2*adder_cell]),
+                            .S1(slot_sum[36*slot_worker + 9*slot_event + 2*adder_cell + 1]),
+                            .COUT(carry[adder_cell + 1])
+                        );
+                    end else begin : last
+                        CCU2C #(
+                            .INIT0(16'h656a), .INIT1(16'h0000),
+                            .INJECT1_0("NO"), .INJECT1_1("NO")
+                        ) add (
+                            .CIN(carry[adder_cell]),
+                            .A0(count[8]), .B0(step_bits[8]), .C0(dispatched), .D0(issued),
+                            .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+                            .S0(slot_sum[36*slot_worker + 9*slot_event + 8]), .S1(unused),
+                            .COUT(carry[adder_cell + 1])
+                        );
+                    end
+                end
+`else
+                wire [8:0] chosen_bits = dispatched ? step_bits : {9{issued}};
+                assign slot_sum[36*slot_worker + 9*slot_event +: 9] = count + chosen_bits;
+`endif
+            end
+        end
+    endgenerate
 
     always @(posedge fit_clk) begin : pending_counts
         integer w, e;
@@ -117,17 +270,13 @@ module fitter #(
             end
         end else begin
             for (w = 0; w < 5; w = w + 1) begin
-                pending[w] <= pending[w]
-                              + ((mc_valid && chosen == w[2:0]) ? {6'd0, updates} : 11'd0)
-                              - {10'd0, issue[w]}
+                pending[w] <= pending[w] + step(mc_valid && lowest[w], issue[w])
                               - (cutoff ? {2'd0, pending_slot[w][cutoff_slot]} : 11'd0);
                 for (e = 0; e < 4; e = e + 1)
                     if (cutoff && cutoff_slot == e[1:0])
                         pending_slot[w][e] <= 9'd0;
                     else
-                        pending_slot[w][e] <= pending_slot[w][e]
-                                              + ((mc_valid && chosen == w[2:0] && slot == e[1:0]) ? {4'd0, updates} : 9'd0)
-                                              - {8'd0, issue[w] && issue_slot[2*w +: 2] == e[1:0]};
+                        pending_slot[w][e] <= slot_sum[36*w + 9*e +: 9];
             end
         end
     end
@@ -143,7 +292,7 @@ module fitter #(
     always @(posedge fit_clk) begin : dispatch_register
         integer w;
         for (w = 0; w < 5; w = w + 1)
-            disp_valid[w] <= !fit_rst && mc_valid && chosen == w[2:0];
+            disp_valid[w] <= !fit_rst && mc_valid && lowest[w];
         disp_slot      <= slot;
         disp_cand      <= cand;
         disp_seed_type <= seed_type;

@@ -49,17 +49,77 @@ module stub_store (
     // stubs 48 to 63 read as invalid
     assign link_flags[63:48] = 16'd0;
 
-    // bank select
-    reg [79:0] link_word;
-    integer k;
-    always @(*) begin
-        link_word = 80'd0;
-        for (k = 0; k < 6; k = k + 1)
-            if (rd_stub[5:3] == k[2:0])
-                link_word = link_word | bank_word[k];
-    end
+    // Bank and stub select, banks 6 and 7 reading as zero. The muxes are placed
+    // by hand, LUT4 pairs on rd_stub[0] joined in the slice muxes, because
+    // synthesis maps this select into 6-input LUTs of about twice the size.
+    wire [39:0] stub;
+
+    genvar k;
+    generate
+        for (k = 0; k < 40; k = k + 1) begin : stub_bit
+`ifdef SYNTHESIS
+            wire [5:0] in_bank;
+            wire [2:0] bank_pair;
+            wire       low_banks;
+
+            for (b = 0; b < 6; b = b + 1) begin : bank_half
+                LUT4 #(.INIT(16'hcaca)) half (
+                    .A(bank_word[b][k]), .B(bank_word[b][40 + k]), .C(rd_stub[0]), .D(1'b0),
+                    .Z(in_bank[b])
+                );
+            end
+
+            PFUMX pair01 (.ALUT(in_bank[1]), .BLUT(in_bank[0]), .C0(rd_stub[3]), .Z(bank_pair[0]));
+            PFUMX pair23 (.ALUT(in_bank[3]), .BLUT(in_bank[2]), .C0(rd_stub[3]), .Z(bank_pair[1]));
+            PFUMX pair45 (.ALUT(in_bank[5]), .BLUT(in_bank[4]), .C0(rd_stub[3]), .Z(bank_pair[2]));
+            L6MUX21 quad (.D0(bank_pair[0]), .D1(bank_pair[1]), .SD(rd_stub[4]), .Z(low_banks));
+            LUT4 #(.INIT(16'h0aca)) high (
+                .A(low_banks), .B(bank_pair[2]), .C(rd_stub[5]), .D(rd_stub[4]), .Z(stub[k])
+            );
+`else
+            wire [79:0] word = rd_stub[5:3] < 3'd6 ? bank_word[rd_stub[5:3]] : 80'd0;
+            assign stub[k] = word[40*rd_stub[0] + k];
+`endif
+        end
+    endgenerate
+
+    // valid bit, the same select over the eight bits of each bank
+    wire valid;
+
+`ifdef SYNTHESIS
+    wire [23:0] flag_half;
+    wire [11:0] flag_pair;
+    wire [5:0]  bank_valid;
+    wire [2:0]  valid_pick;
+    wire        valid_low;
+
+    generate
+        for (l = 0; l < 24; l = l + 1) begin : flag_bit
+            LUT4 #(.INIT(16'hcaca)) half (
+                .A(link_flags[2*l]), .B(link_flags[2*l + 1]), .C(rd_stub[0]), .D(1'b0),
+                .Z(flag_half[l])
+            );
+        end
+
+        for (b = 0; b < 6; b = b + 1) begin : flag_bank
+            PFUMX pair01 (.ALUT(flag_half[4*b + 1]), .BLUT(flag_half[4*b]), .C0(rd_stub[1]), .Z(flag_pair[2*b]));
+            PFUMX pair23 (.ALUT(flag_half[4*b + 3]), .BLUT(flag_half[4*b + 2]), .C0(rd_stub[1]), .Z(flag_pair[2*b + 1]));
+            L6MUX21 quad (.D0(flag_pair[2*b]), .D1(flag_pair[2*b + 1]), .SD(rd_stub[2]), .Z(bank_valid[b]));
+        end
+    endgenerate
+
+    LUT4 #(.INIT(16'hcaca)) valid01 (.A(bank_valid[0]), .B(bank_valid[1]), .C(rd_stub[3]), .D(1'b0), .Z(valid_pick[0]));
+    LUT4 #(.INIT(16'hcaca)) valid23 (.A(bank_valid[2]), .B(bank_valid[3]), .C(rd_stub[3]), .D(1'b0), .Z(valid_pick[1]));
+    LUT4 #(.INIT(16'hcaca)) valid45 (.A(bank_valid[4]), .B(bank_valid[5]), .C(rd_stub[3]), .D(1'b0), .Z(valid_pick[2]));
+    PFUMX valid03 (.ALUT(valid_pick[1]), .BLUT(valid_pick[0]), .C0(rd_stub[4]), .Z(valid_low));
+    LUT4 #(.INIT(16'h0aca)) valid_high (
+        .A(valid_low), .B(valid_pick[2]), .C(rd_stub[5]), .D(rd_stub[4]), .Z(valid)
+    );
+`else
+    assign valid = link_flags[rd_stub];
+`endif
 
     always @(posedge fit_clk)
-        rd_data <= {link_flags[rd_stub], rd_stub[0] ? link_word[79:40] : link_word[39:0]};
+        rd_data <= {valid, stub};
 
 endmodule

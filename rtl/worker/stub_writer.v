@@ -53,18 +53,32 @@ module stub_writer (
     end
 
     // bank write ports
-    genvar i;
+    genvar i, j;
     generate
         for (i = 0; i < 6; i = i + 1) begin : bank
-            reg [81:0] chosen;
+            wire [81:0] link_word [0:3];
+            wire [81:0] chosen;
 
-            always @(*)
-                case (turn)
-                    2'd0:    chosen = {pending_slot[8*i +: 2], st_wr_stub[320*i +: 80]};
-                    2'd1:    chosen = {pending_slot[8*i + 2 +: 2], st_wr_stub[320*i + 80 +: 80]};
-                    2'd2:    chosen = {pending_slot[8*i + 4 +: 2], st_wr_stub[320*i + 160 +: 80]};
-                    default: chosen = {pending_slot[8*i + 6 +: 2], st_wr_stub[320*i + 240 +: 80]};
-                endcase
+            for (j = 0; j < 4; j = j + 1) begin : link_words
+                assign link_word[j] = {pending_slot[8*i + 2*j +: 2], st_wr_stub[320*i + 80*j +: 80]};
+            end
+
+            // Each bit is two LUT4 muxes joined in the slice mux. Left to itself,
+            // synthesis maps the 4:1 mux into a 6-input LUT of four LUT4s.
+            for (j = 0; j < 82; j = j + 1) begin : chosen_bit
+`ifdef SYNTHESIS
+                wire low, high;
+                LUT4 #(.INIT(16'hcaca)) low_pair (
+                    .A(link_word[0][j]), .B(link_word[1][j]), .C(turn[0]), .D(1'b0), .Z(low)
+                );
+                LUT4 #(.INIT(16'hcaca)) high_pair (
+                    .A(link_word[2][j]), .B(link_word[3][j]), .C(turn[0]), .D(1'b0), .Z(high)
+                );
+                PFUMX pick (.ALUT(high), .BLUT(low), .C0(turn[1]), .Z(chosen[j]));
+`else
+                assign chosen[j] = link_word[turn][j];
+`endif
+            end
 
             // registered, since the port fans out to five stores across the device
             always @(posedge link_clk) begin
