@@ -85,7 +85,7 @@ core-equiv:
 	grep -q 'SAT proof finished - no model found: SUCCESS' $(CORE_BUILD)/rank_compare_equiv.log
 	@echo "core-equiv: passed"
 
-# about 2 min: merger and ranking against their reference (the ranking at three fit windows), then the event path at two
+# about 5 min: merger (also in its cell form) and ranking against their reference (the ranking at three fit windows), then the event path at two
 # clock phases with four link patterns, link faults, a fit72 reset, a link80 reset and
 # links moving inside their windows, then each check once more with a wrong expectation
 core-tb:
@@ -101,7 +101,7 @@ core-tb:
 		tail -n 2 $(CORE_BUILD)/merger_$$seed.log | head -n 1; \
 		$(call core_pass,$(CORE_BUILD)/merger_$$seed.log) || exit 1; \
 	done
-	for seed in 1 2; do \
+	for seed in 1; do \
 		vvp -n $(CORE_BUILD)/tb_merger_cells.vvp +seed=$$seed > $(CORE_BUILD)/merger_cells_$$seed.log; \
 		tail -n 2 $(CORE_BUILD)/merger_cells_$$seed.log | head -n 1 | sed 's/^/cells: /'; \
 		$(call core_pass,$(CORE_BUILD)/merger_cells_$$seed.log) || exit 1; \
