@@ -85,45 +85,47 @@ core-equiv:
 	grep -q 'SAT proof finished - no model found: SUCCESS' $(CORE_BUILD)/rank_compare_equiv.log
 	@echo "core-equiv: passed"
 
-# about 5 min: merger (also in its cell form) and ranking against their reference (the ranking at three fit windows), then the event path at two
+# about 1 min, runs side by side: merger (also in its cell form) and ranking against their reference (the ranking at three fit windows), then the event path at two
 # clock phases with four link patterns, link faults, a fit72 reset, a link80 reset and
 # links moving inside their windows, then each check once more with a wrong expectation
 core-tb:
 	mkdir -p $(CORE_BUILD)
-	iverilog -g2012 -o $(CORE_BUILD)/tb_merger.vvp tb/core/tb_merger.v $(CORE_MERGE)
+	iverilog -g2012 -o $(CORE_BUILD)/tb_merger.vvp tb/core/tb_merger.v $(CORE_MERGE) & \
 	iverilog -g2012 -DSYNTHESIS -I$(CORE_CELLS) -o $(CORE_BUILD)/tb_merger_cells.vvp tb/core/tb_merger.v $(CORE_MERGE) \
-		$(CORE_CELLS)/common_sim.vh
-	iverilog -g2012 -o $(CORE_BUILD)/tb_ranking.vvp tb/core/tb_ranking.v $(CORE_RANK)
+		$(CORE_CELLS)/common_sim.vh & \
+	iverilog -g2012 -o $(CORE_BUILD)/tb_ranking.vvp tb/core/tb_ranking.v $(CORE_RANK) & \
 	iverilog -g2012 -o $(CORE_BUILD)/tb_core_timing.vvp tb/core/tb_core_timing.v \
-		$(CORE_EVENT) $(CORE_TIMER) rtl/merge/merger.v $(CORE_RANK) rtl/rank/output_frames.v
-	for seed in 1 2 3; do \
-		vvp -n $(CORE_BUILD)/tb_merger.vvp +seed=$$seed > $(CORE_BUILD)/merger_$$seed.log; \
-		tail -n 2 $(CORE_BUILD)/merger_$$seed.log | head -n 1; \
-		$(call core_pass,$(CORE_BUILD)/merger_$$seed.log) || exit 1; \
-	done
-	for seed in 1; do \
-		vvp -n $(CORE_BUILD)/tb_merger_cells.vvp +seed=$$seed > $(CORE_BUILD)/merger_cells_$$seed.log; \
-		tail -n 2 $(CORE_BUILD)/merger_cells_$$seed.log | head -n 1 | sed 's/^/cells: /'; \
-		$(call core_pass,$(CORE_BUILD)/merger_cells_$$seed.log) || exit 1; \
-	done
-	for window in 34 54 67; do for seed in 1 2 3 4 5 6 7 8; do \
-		vvp -n $(CORE_BUILD)/tb_ranking.vvp +seed=$$seed +fit_window=$$window > $(CORE_BUILD)/ranking_$${window}_$$seed.log; \
+		$(CORE_EVENT) $(CORE_TIMER) rtl/merge/merger.v $(CORE_RANK) rtl/rank/output_frames.v & \
+	wait
+	@for tb in tb_merger tb_merger_cells tb_ranking tb_core_timing; do \
+		test -s $(CORE_BUILD)/$$tb.vvp || { echo "core-tb: $$tb did not compile"; exit 1; }; done
+	@{ for seed in 1 2 3; do echo "merger_$$seed tb_merger +seed=$$seed"; done; \
+	   echo "merger_cells_1 tb_merger_cells +seed=1"; \
+	   for window in 34 54 67; do for seed in 1 2 3 4 5 6 7 8; do \
+		echo "ranking_$${window}_$$seed tb_ranking +seed=$$seed +fit_window=$$window"; done; done; \
+	   for mode in 0 1 2 3 4 5 6 7; do for phase in 0 8.1; do \
+		echo "timing_$${mode}_$${phase} tb_core_timing +mode=$$mode +phase=$$phase"; done; done; \
+	   echo "merger_wrong tb_merger +seed=1 +wrong_expect"; \
+	   echo "merger_cells_wrong tb_merger_cells +seed=1 +wrong_expect"; \
+	   echo "ranking_wrong tb_ranking +seed=1 +wrong_expect"; \
+	   echo "timing_wrong tb_core_timing +mode=1 +wrong_expect"; } > $(CORE_BUILD)/runs.txt
+	@rm -f $(CORE_BUILD)/merger_*.log $(CORE_BUILD)/ranking_*.log $(CORE_BUILD)/timing_*.log
+	@xargs -P 12 -L 1 sh -c 'name=$$0; tb=$$1; shift 2; vvp -n $(CORE_BUILD)/$$tb.vvp "$$@" > $(CORE_BUILD)/$$name.log 2>&1' \
+		< $(CORE_BUILD)/runs.txt || true
+	@for seed in 1 2 3; do tail -n 2 $(CORE_BUILD)/merger_$$seed.log | head -n 1; \
+		$(call core_pass,$(CORE_BUILD)/merger_$$seed.log) || { echo "core-tb: merger seed $$seed failed"; exit 1; }; done
+	@tail -n 2 $(CORE_BUILD)/merger_cells_1.log | head -n 1 | sed 's/^/cells: /'; \
+		$(call core_pass,$(CORE_BUILD)/merger_cells_1.log) || { echo "core-tb: merger cell form failed"; exit 1; }
+	@for window in 34 54 67; do for seed in 1 2 3 4 5 6 7 8; do \
 		grep -h '^slot header' $(CORE_BUILD)/ranking_$${window}_$$seed.log | sed "s/^/F $$window: /"; \
-		$(call core_pass,$(CORE_BUILD)/ranking_$${window}_$$seed.log) || exit 1; \
-	done; done
-	for mode in 0 1 2 3 4 5 6 7; do for phase in 0 8.1; do \
-		vvp -n $(CORE_BUILD)/tb_core_timing.vvp +mode=$$mode +phase=$$phase > $(CORE_BUILD)/timing_$${mode}_$${phase}.log; \
+		$(call core_pass,$(CORE_BUILD)/ranking_$${window}_$$seed.log) || \
+			{ echo "core-tb: ranking F $$window seed $$seed failed"; exit 1; }; done; done
+	@for mode in 0 1 2 3 4 5 6 7; do for phase in 0 8.1; do \
 		grep '^mode' $(CORE_BUILD)/timing_$${mode}_$${phase}.log; \
-		$(call core_pass,$(CORE_BUILD)/timing_$${mode}_$${phase}.log) || exit 1; \
-	done; done
-	vvp -n $(CORE_BUILD)/tb_merger.vvp +seed=1 +wrong_expect > $(CORE_BUILD)/merger_wrong.log
-	$(call core_fail,$(CORE_BUILD)/merger_wrong.log)
-	vvp -n $(CORE_BUILD)/tb_merger_cells.vvp +seed=1 +wrong_expect > $(CORE_BUILD)/merger_cells_wrong.log
-	$(call core_fail,$(CORE_BUILD)/merger_cells_wrong.log)
-	vvp -n $(CORE_BUILD)/tb_ranking.vvp +seed=1 +wrong_expect > $(CORE_BUILD)/ranking_wrong.log
-	$(call core_fail,$(CORE_BUILD)/ranking_wrong.log)
-	vvp -n $(CORE_BUILD)/tb_core_timing.vvp +mode=1 +wrong_expect > $(CORE_BUILD)/timing_wrong.log
-	$(call core_fail,$(CORE_BUILD)/timing_wrong.log)
+		$(call core_pass,$(CORE_BUILD)/timing_$${mode}_$${phase}.log) || \
+			{ echo "core-tb: timing mode $$mode phase $$phase failed"; exit 1; }; done; done
+	@for name in merger_wrong merger_cells_wrong ranking_wrong timing_wrong; do \
+		$(call core_fail,$(CORE_BUILD)/$$name.log) || { echo "core-tb: $$name was not caught"; exit 1; }; done
 	@echo "core-tb: passed, and each wrong expectation was caught"
 
 # about 3 min, the modules side by side; fails if a report lacks its cell counts
