@@ -105,7 +105,7 @@ pack: synth
 
 # place and route on the committed seed
 pnr: synth
-	$(call top_cached,pnr,$(TOP_BUILD)/lane.json constr/lane.lpf syn/seed syn/pnr.sh syn/pnr_summary.py syn/placement_png.py,\
+	$(call top_cached,pnr,$(TOP_BUILD)/lane.json constr/lane.lpf syn/seed syn/pnr.sh syn/pnr_summary.py syn/placement_png.py syn/dump_placement.py,\
 	    $(TOP_BUILD)/seed$(TOP_SEED)/lane.bit,sh syn/pnr.sh $(TOP_SEED) $(TOP_BUILD)/seed$(TOP_SEED) $(TOP_BUILD)/lane.json)
 	cp $(TOP_BUILD)/seed$(TOP_SEED)/lane.bit $(TOP_BUILD)/lane.bit
 	@cat $(TOP_BUILD)/seed$(TOP_SEED)/summary.txt

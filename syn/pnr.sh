@@ -5,13 +5,15 @@ seed=$1
 out=$2
 netlist=$3
 mkdir -p "$out"
-rm -f "$out/report.json" "$out/routed.json" "$out/lane.config" "$out/lane.bit" "$out/summary.txt"
+rm -f "$out/report.json" "$out/placed.json" "$out/lane.config" "$out/lane.bit" "$out/summary.txt"
 
-# the static placer and router2, since router1 does not converge on the lane
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+# the static placer (PNR_PLACER=heap for the other) and router2, since router1
+# does not converge on the lane;
+# the placement is written before routing starts
+PLACEMENT_DUMP="$out/placed.json" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$netlist" --lpf constr/lane.lpf \
-    --placer static --router router2 --seed "$seed" \
-    --report "$out/report.json" --write "$out/routed.json" \
+    --placer "${PNR_PLACER:-static}" --router router2 --seed "$seed" \
+    --pre-route syn/dump_placement.py --report "$out/report.json" \
     --textcfg "$out/lane.config" --log "$out/nextpnr.log" --quiet
 status=$?
 
@@ -27,9 +29,9 @@ if [ $status != 0 ] && ! grep -q "^ERROR: Max frequency for clock .*FAIL" "$out/
     echo "pnr: nextpnr stopped with status $status" >&2
     exit 1
 fi
-test -s "$out/report.json" && test -s "$out/routed.json" || { echo "pnr: no report or routed netlist" >&2; exit 1; }
+test -s "$out/report.json" && test -s "$out/placed.json" || { echo "pnr: no report or placement" >&2; exit 1; }
 
-python3 syn/placement_png.py "$out/routed.json" "$out/placed.png" > "$out/placed.txt" || exit 1
+python3 syn/placement_png.py "$out/placed.json" "$out/placed.png" > "$out/placed.txt" || exit 1
 python3 syn/pnr_summary.py --lpf constr/lane.lpf "$out/report.json" > "$out/summary.txt"
 summary=$?
 cat "$out/summary.txt"
