@@ -8,8 +8,7 @@ mkdir -p "$out"
 rm -f "$out/report.json" "$out/placed.json" "$out/lane.config" "$out/lane.bit" "$out/summary.txt"
 
 # the static placer (PNR_PLACER=heap for the other) and router2, since router1
-# does not converge on the lane;
-# the placement is written before routing starts
+# does not converge on the lane, and the placement is written before routing
 PLACEMENT_DUMP="$out/placed.json" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$netlist" --lpf constr/lane.lpf \
     --placer "${PNR_PLACER:-static}" --router router2 --seed "$seed" \
