@@ -43,6 +43,8 @@ were placed by hand with the nextpnr options of `make worker-ooc`.
 | 29 | gain and variance changes of run 26 | 83.4 | 96.4 | 9361 | 7682 | 120 | 29 | 27 |
 | 30 | variance change of run 26 alone | 92.6 | 84.5 | 9444 | 7696 | 120 | 29 | 27 |
 | 31 | area rework (below), RTL of commit 0eaae75 | 97.2 | 97.5 | 7768 | 7599 | 112 | 30 | 27 |
+| 32 | track word written at its return, result register held, one truncation counter per slot (below) | 98.7 | 101.3 | 7538 | 7411 | 112 | 30 | 27 |
+| 33 | run 32 with the track word's write blocked during reset, undone | 97.3 | 88.6 | 7540 | 7411 | 112 | 30 | 27 |
 
 Fmax is in MHz. Runs 18 to 25 are `make worker-ooc` with seeds 1 to 4. In run
 18 seeds 3 and 4 reached 93.1 and 94.9 MHz, and the same run on the RTL with
@@ -315,7 +317,82 @@ cases, the two listed known misses, and `make tb-worker` passed. `tb-worker`
 does not reach a seed taken in its dispatch cycle with k of 2 or more, so a
 fault planted in the constants bypass was caught only by `tb-top`.
 
+## Result selector and truncation count
+
+Runs 32 and 33 were undone, because run 33 is slower than run 31 on seeds 2
+and 4, and the committed worker is that of run 31. Run 32 places the worker with three changes to its control and none to the
+planes, seeds 1 to 4 placed by hand with the nextpnr options of
+`make worker-ooc`. It reached 98.72, 101.34, 97.89 and 100.22 MHz. Run 33 is
+`make worker-ooc` with seeds 1 to 3 on the final RTL, which differs from run 32
+only in blocking the track word's write in a reset cycle, as the old write a
+cycle later was blocked. It reached 97.26, 88.57 and 96.99 MHz, and seed 4,
+placed by hand from the same netlist, 93.53 MHz. The narrowed plane shifts of runs
+26 and 27 were already part of run 31, so they offered nothing more.
+
+The best track word was written a cycle after its return, like the rank, so
+the result took a 4-way choice per bit (the new word, the two returns before
+and the EBR read). It is now written at the return by `better` itself, which
+the read for the return two cycles later sees. The return just before is the
+only one left unseen, and when it was better its word is already in
+`res_track`, so the register holds instead of loading the read. That leaves one
+2-way mux per bit and drops `track_last`, `track_before` and `update_track`
+(188 FF fewer in all, since yosys had merged two of them). The rank keeps its
+own forwarding, because the compare needs it.
+The two per-slot tallies of dispatched and finished candidates, their muxes and
+the subtraction became one up/down counter per slot, modulo 32 as before.
+
+| Synthesis | Before (run 31) | After (run 32) |
+|---|---|---|
+| `syn/worker/synth.tcl`, F = 84, LUT4 / CCU2C / FF | 5,392 / 671 / 7,599 | 5,214 / 656 / 7,411 |
+| `syn/worker/synth.tcl`, TRELLIS_COMB | 7,768 | 7,540 |
+| `unit_area.sh`, F = 67, LUT4 / CCU2C / FF | 4,990 / 657 / 7,595 | 4,879 / 642 / 7,407 |
+| `unit_area.sh`, TRELLIS_COMB | 7,238 | 7,077 |
+
+The "after" column is that of run 33. Run 32 gave 7,064 TRELLIS_COMB with
+`unit_area.sh`.
+
+By change (`unit_area.sh`, F = 67), the track word written at the return saved
+91 TRELLIS_COMB, the held result register 42 and the truncation counter 41. The
+worst paths of run 32 are in logic it did not touch, but in run 33 the new
+write enable of the track EBR, which `better` drives at the end of the rank
+compare, is the worst path on seeds 1 and 2.
+
+```
+run 32 seed 1: s_e (plane 1) -> nibble window -> recip_index          10.13 ns
+run 32 seed 2: made_hot -> job_pop -> current_cand                    9.87 ns
+run 33 seed 1: same_last -> rank compare -> best_track write enable   10.28 ns
+run 33 seed 2: same_before -> rank compare -> best_track write enable 11.29 ns
+run 33 seed 3: s_e (plane 1) -> nibble window -> recip address        10.31 ns
+run 33 seed 4: walk0 EBR -> list_now -> rd_stub                      10.69 ns
+```
+
+Each step was compared with the RTL of run 31 in a Verilator testbench kept in
+the build folder, which runs both fitters side by side on random merged
+candidates and compares every output port in every cycle. For F = 67, 15 runs
+of 400 events after each step gave no differing cycle (9,375 results and 43,447
+truncated candidates after the last), and for F = 84, 12 runs of the final RTL
+(10,294 results, 33,281 truncated) gave none. The RTL of run 33 was compared
+in 3 more runs of 400 events for F = 67, with no differing cycle. The
+testbench resets the fitters only at its start, so the write blocked in a
+reset cycle is not reached by it.
+Two planted faults were run against it. Loading the read into
+`res_track` when the return before was better differed in 828 and 1,167 cycles
+of two runs. Counting a dispatch and a finish of the same slot in one cycle as
+a dispatch differed in 2 cycles in 1 of 9 runs, so the testbench reaches that
+case, but rarely. `make worker-lint tb-lint tb-worker worker-map` passed and
+`make tb-top` matched 15 of 16 cases, with the two listed known misses
+(`restart_early_dead` exit time, `late_vs_on_time`).
+
 ## Not met or not run
+
+The worker stays at 7,238 TRELLIS_COMB (run 31), against about 6,500 wanted
+for the lane to route. Run 33 missed 96 MHz on seed 2 (88.57 MHz), because the
+track EBR's write enable ended the rank compare, and on seed 4 (93.53 MHz);
+writing the track word a cycle after the return again would remove that path
+and keep about 83 of the 174 TRELLIS_COMB, but that version was not run. The remaining 96 DPR16X4 are the return and seed queues,
+whose entry behind the head is read asynchronously after any pop of its slot.
+An EBR would need that entry read a cycle ahead for all four slots at once,
+which one read port cannot do, so they were left in LUTRAM.
 
 Before run 31 the 96 MHz target was missed on the committed seed. In run 24
 seeds 1 to 4 reached 94.8, 94.8, 95.97 and 90.3 MHz, with the walk0 EBR to
