@@ -246,14 +246,32 @@ entry keeps only the four stub slots of each layer (264 bits). A list fills its
 slots in order and leaves the others at stub number 63, so the list lengths are
 rebuilt from the slots when the stream reads the entry. Even and odd rows are
 stored apart. The lookups of the Read stage only reach rows of the event under
-assembly, so they use two copies that are not banked, one for each row of the
-pair. The stream reads a third copy, kept per bank (event n in bank n mod 2),
-which holds an event while the next one is assembled. A row whose group was
-added to in the cycle before takes the lists from that write. When both rows of a pair join one group, the second row adds its stubs to
-the first row's result in the same cycle, with both decisions taken from the old
-lists. The merged candidate of a kept candidate is the entry of the last row of
-its group, and its parameters are held per bank in registers loaded with the
-candidate.
+assembly, so they use two copies in distributed RAM that are not banked, one for
+each row of the pair. The stream reads a third copy, kept per bank (event n in
+bank n mod 2), which holds an event while the next one is assembled. It is
+placed in block RAM (14 blocks), apart from the top 12 bits of each entry,
+which go to distributed RAM. The list lengths are written next to it in
+distributed RAM and are read with the pick. A row whose group was added to in
+the cycle before takes the lists from that write. When both rows of a pair join
+one group, the second row adds its stubs to the first row's result in the same
+cycle, with both decisions taken from the old lists. The merged candidate of a
+kept candidate is the entry of the last row of its group.
+
+The track parameters (z0 to rho) of both rows are written in the Add stage to a
+banked block RAM (4 blocks) at the pair's address. They are taken from the
+receivers' candidate registers at that time, not when the candidate is loaded.
+This holds because a link's next candidate section is seen at least 18 cycles
+after the latest one of the event (an event period of 32.4 cycles less the
+16-word deskew window), while the last pair is written 15 cycles after the latest
+one is seen. The stream reads the parameters by the kept row's own number in the
+cycle in which it reads the lists. The seed type is needed a cycle earlier for
+the walk layers, so it is held per bank in registers loaded with the candidate.
+
+The stream of event n must also end before event n + 2 writes its first pair,
+because the stream stores are read and written without collision logic.
+Simulation stops with an error when a streamed candidate's parameters differ
+from those it was loaded with, or when a stream store entry is read and written
+in one cycle.
 
 The stream of an event may start in the cycle that reads its last pair, and
 its first merged candidate is then taken from the write of that pair. When

@@ -46,8 +46,8 @@ module merger (
     reg  [23:0] present;
     reg  [1583:0] stubs;
     reg  [71:0] seeds;
-    // one parameter set per event bank, the stream reads it after the next event loads
-    reg  [1415:0] params_even, params_odd;
+    // seed types per event bank for the stream
+    reg  [71:0] seed_even, seed_odd;
 
     reg  [23:0] take;
     reg  [23:0] drop;
@@ -665,9 +665,9 @@ module merger (
                     stubs[66*load_link +: 66] <= layer_order(candidate[128*load_link+3 +: 66]);
                     seeds[3*load_link +: 3] <= candidate[128*load_link+69 +: 3];
                     if (bank)
-                        params_odd[59*load_link +: 59] <= candidate[128*load_link+69 +: 59];
+                        seed_odd[3*load_link +: 3] <= candidate[128*load_link+69 +: 3];
                     else
-                        params_even[59*load_link +: 59] <= candidate[128*load_link+69 +: 59];
+                        seed_even[3*load_link +: 3] <= candidate[128*load_link+69 +: 3];
                 end
 
             // select
@@ -881,7 +881,7 @@ module merger (
     reg  [4:0]   s2_index;
     reg  [1:0]   s2_slot;
     reg  [32:0]  s2_lengths;
-    reg  [58:0]  s2_params;
+    reg  [2:0]   s2_seed;
     reg  [10:0]  s2_seeds;
     reg  [4:0]   s2_row;
     reg          s2_bank;
@@ -889,24 +889,86 @@ module merger (
     assign bank_busy = (stream_ok && stream_bank == bank) ||
                        ((remain_any || s1_valid) && out_bank == bank);
 
-    // Stream store of the lists, both banks in one block RAM for each row parity. It is
+    // Stream store of the lists, both banks in block RAM for each row parity. It is
     // read a cycle after the lengths, once every write that the pick depends on has
     // landed. A write to the entry being read in the same cycle would need the stream
     // of event n to start after event n + 2 has begun its first pair, which the event
-    // schedule of the timing chapter excludes, so collisions are not handled.
+    // schedule of the timing chapter excludes, so collisions are not handled. The top
+    // 12 bits of each entry go to distributed RAM, which leaves four block RAMs for the
+    // parameters.
     (* ram_style = "block", no_rw_check *)
-    reg [263:0] list_even [0:31];
+    reg [251:0] list_even [0:31];
     (* ram_style = "block", no_rw_check *)
-    reg [263:0] list_odd  [0:31];
+    reg [251:0] list_odd  [0:31];
+    (* ram_style = "distributed" *)
+    reg [11:0]  list_top_even [0:31];
+    (* ram_style = "distributed" *)
+    reg [11:0]  list_top_odd  [0:31];
     reg [263:0] list_even_out, list_odd_out;
 
     always @(posedge fit_clk) begin
-        if (write_a)
-            list_even[{bank, c_pair}] <= slots_a;
-        if (write_b)
-            list_odd[{bank, c_pair}] <= slots_b;
-        list_even_out <= list_even[{s2_bank, s2_row[4:1]}];
-        list_odd_out <= list_odd[{s2_bank, s2_row[4:1]}];
+        if (write_a) begin
+            list_even[{bank, c_pair}] <= slots_a[251:0];
+            list_top_even[{bank, c_pair}] <= slots_a[263:252];
+        end
+        if (write_b) begin
+            list_odd[{bank, c_pair}] <= slots_b[251:0];
+            list_top_odd[{bank, c_pair}] <= slots_b[263:252];
+        end
+        list_even_out <= {list_top_even[{s2_bank, s2_row[4:1]}], list_even[{s2_bank, s2_row[4:1]}]};
+        list_odd_out <= {list_top_odd[{s2_bank, s2_row[4:1]}], list_odd[{s2_bank, s2_row[4:1]}]};
+    end
+
+    // Track parameters (z0 to rho) of the pair, taken from the receivers' registers
+    // when the pair is written. They still hold the event then, because a link's next
+    // candidate comes an event period after its last one.
+    wire [1343:0] pair_params;
+    wire [111:0]  c_params;
+
+    generate
+        for (n = 0; n < 24; n = n + 1) begin : params_in
+            assign pair_params[56*n +: 56] = candidate[128*n+72 +: 56];
+        end
+        for (bit_index = 0; bit_index < 112; bit_index = bit_index + 1) begin : params_select
+`ifdef SYNTHESIS
+            wire [3:0] leaf;
+            wire [1:0] high_leaf;
+            wire [2:0] pair_mux;
+            wire       low_mux;
+            genvar p;
+            for (p = 0; p < 4; p = p + 1) begin : low_leaf
+                LUT4 #(.INIT(LUT_MUX)) mux (.A(pair_params[112*(2*p) + bit_index]), .B(pair_params[112*(2*p+1) + bit_index]),
+                    .C(c_pair[0]), .D(1'b0), .Z(leaf[p]));
+            end
+            for (p = 0; p < 2; p = p + 1) begin : high_leaf_mux
+                LUT4 #(.INIT(LUT_MUX)) mux (.A(pair_params[112*(8+2*p) + bit_index]), .B(pair_params[112*(9+2*p) + bit_index]),
+                    .C(c_pair[0]), .D(1'b0), .Z(high_leaf[p]));
+            end
+            PFUMX low_01 (.ALUT(leaf[1]), .BLUT(leaf[0]), .C0(c_pair[1]), .Z(pair_mux[0]));
+            PFUMX low_23 (.ALUT(leaf[3]), .BLUT(leaf[2]), .C0(c_pair[1]), .Z(pair_mux[1]));
+            PFUMX high_mux (.ALUT(high_leaf[1]), .BLUT(high_leaf[0]), .C0(c_pair[1]), .Z(pair_mux[2]));
+            L6MUX21 low_all (.D0(pair_mux[0]), .D1(pair_mux[1]), .SD(c_pair[2]), .Z(low_mux));
+            LUT4 #(.INIT(LUT_MUX)) top (.A(low_mux), .B(pair_mux[2]), .C(c_pair[3]), .D(1'b0), .Z(c_params[bit_index]));
+`else
+            assign c_params[bit_index] = pair_params[112*c_pair + bit_index];
+`endif
+        end
+    endgenerate
+
+    // parameter store, read with the lists by the kept row's own number
+    (* ram_style = "block", no_rw_check *)
+    reg [55:0] params_even [0:31];
+    (* ram_style = "block", no_rw_check *)
+    reg [55:0] params_odd  [0:31];
+    reg [55:0] params_even_out, params_odd_out;
+
+    always @(posedge fit_clk) begin
+        if (c_valid) begin
+            params_even[{bank, c_pair}] <= c_params[55:0];
+            params_odd[{bank, c_pair}] <= c_params[111:56];
+        end
+        params_even_out <= params_even[{s2_bank, s2_index[4:1]}];
+        params_odd_out <= params_odd[{s2_bank, s2_index[4:1]}];
     end
 
     // list lengths per bank, read with the pick
@@ -945,12 +1007,12 @@ module merger (
         end
     endgenerate
 
-    // parameters of the picked candidate, 48 to 1
-    wire [58:0] out_params;
+    // seed type of the picked candidate, 48 to 1
+    wire [2:0]  out_seed;
     wire [5:0]  param_select = {out_bank, out_index};
 
     generate
-        for (bit_index = 0; bit_index < 59; bit_index = bit_index + 1) begin : param_select_bit
+        for (bit_index = 0; bit_index < 3; bit_index = bit_index + 1) begin : seed_select_bit
 `ifdef SYNTHESIS
             // Links 0 to 15 of each bank and links 16 to 23 of both banks make three
             // 16 to 1 muxes of slice muxes. Their last stage takes the bank for the upper links.
@@ -958,12 +1020,12 @@ module merger (
             wire [2:0]  sixteen;
             genvar l, m;
             for (l = 0; l < 16; l = l + 1) begin : low_links
-                assign source[l] = params_even[59*l + bit_index];
-                assign source[16+l] = params_odd[59*l + bit_index];
+                assign source[l] = seed_even[3*l + bit_index];
+                assign source[16+l] = seed_odd[3*l + bit_index];
             end
             for (l = 0; l < 8; l = l + 1) begin : high_links
-                assign source[32+l] = params_even[59*(16+l) + bit_index];
-                assign source[40+l] = params_odd[59*(16+l) + bit_index];
+                assign source[32+l] = seed_even[3*(16+l) + bit_index];
+                assign source[40+l] = seed_odd[3*(16+l) + bit_index];
             end
             for (m = 0; m < 3; m = m + 1) begin : tree
                 wire [7:0] leaf;
@@ -986,10 +1048,10 @@ module merger (
             LUT4 #(.INIT(LUT_MUX)) bank_mux (.A(sixteen[0]), .B(sixteen[1]), .C(param_select[5]), .D(1'b0),
                 .Z(low_links_out));
             LUT4 #(.INIT(LUT_MUX)) top (.A(low_links_out), .B(sixteen[2]), .C(param_select[4]), .D(1'b0),
-                .Z(out_params[bit_index]));
+                .Z(out_seed[bit_index]));
 `else
-            assign out_params[bit_index] = param_select[5] ? params_odd[59*param_select[4:0] + bit_index] :
-                                                             params_even[59*param_select[4:0] + bit_index];
+            assign out_seed[bit_index] = param_select[5] ? seed_odd[3*param_select[4:0] + bit_index] :
+                                                           seed_even[3*param_select[4:0] + bit_index];
 `endif
         end
     endgenerate
@@ -1065,10 +1127,11 @@ module merger (
     reg  [4:0]   s3_index;
     reg  [1:0]   s3_slot;
     reg  [32:0]  s3_lengths;
-    reg  [58:0]  s3_params;
+    reg  [2:0]   s3_seed;
     reg          s3_odd;
 
     wire [263:0] s3_slots = s3_odd ? list_odd_out : list_even_out;
+    wire [55:0]  s3_raw = s3_index[0] ? params_odd_out : params_even_out;
     reg  [296:0] s3_lists;
     integer      out_layer;
 
@@ -1111,8 +1174,8 @@ module merger (
             s2_index <= out_index;
             s2_slot <= s1_slot;
             s2_lengths <= out_lengths;
-            s2_params <= out_params;
-            s2_seeds <= seed_mask(out_params[2:0]);
+            s2_seed <= out_seed;
+            s2_seeds <= seed_mask(out_seed);
             s2_row <= out_row;
             s2_bank <= out_bank;
 
@@ -1120,13 +1183,13 @@ module merger (
             s3_index <= s2_index;
             s3_slot <= s2_slot;
             s3_lengths <= s2_lengths;
-            s3_params <= s2_params;
+            s3_seed <= s2_seed;
             s3_odd <= s2_row[0];
             s3_length <= walk_length[5:0];
             s3_inner <= inner;
 
             mc_valid <= s3_valid;
-            mc_data <= {s3_lists, s3_params, s3_slot, s3_index, updates};
+            mc_data <= {s3_lists, s3_raw, s3_seed, s3_slot, s3_index, updates};
             if (!running) begin
                 remain <= 24'd0;
                 remain_any <= 1'b0;
@@ -1137,5 +1200,38 @@ module merger (
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // The parameters were held per bank in registers loaded with the candidate before
+    // they moved to block RAM. Simulation keeps those registers and stops when the two
+    // differ, which only a link or stream schedule outside the timing chapter's causes.
+    reg  [1415:0] loaded_even, loaded_odd;
+    reg  [58:0]   loaded_s2, loaded_s3;
+    integer       check_link;
+
+    always @(posedge fit_clk) begin
+        if (!fit_rst) begin
+            for (check_link = 0; check_link < 24; check_link = check_link + 1)
+                if (take[check_link]) begin
+                    if (bank)
+                        loaded_odd[59*check_link +: 59] <= candidate[128*check_link+69 +: 59];
+                    else
+                        loaded_even[59*check_link +: 59] <= candidate[128*check_link+69 +: 59];
+                end
+            loaded_s2 <= out_bank ? loaded_odd[59*out_index +: 59] : loaded_even[59*out_index +: 59];
+            loaded_s3 <= loaded_s2;
+
+            if (running && s3_valid && {s3_raw, s3_seed} !== loaded_s3)
+                $fatal(1, "ERROR merger: candidate %0d of slot %0d streamed with parameters %h, loaded with %h",
+                       s3_index, s3_slot, {s3_raw, s3_seed}, loaded_s3);
+            if (s2_valid && c_valid && bank == s2_bank && c_pair == s2_row[4:1] && (s2_row[0] ? write_b : write_a))
+                $fatal(1, "ERROR merger: list store entry %0d of bank %0d read and written in one cycle",
+                       s2_row, s2_bank);
+            if (s2_valid && c_valid && bank == s2_bank && c_pair == s2_index[4:1])
+                $fatal(1, "ERROR merger: parameter store entry %0d of bank %0d read and written in one cycle",
+                       s2_index, s2_bank);
+        end
+    end
+`endif
 
 endmodule
