@@ -249,8 +249,10 @@ nextpnr-ecp5 times every register path within a clock domain against the
 timed clock has no constraint or misses it. For every pair of clocks, nextpnr
 reports the worst routed path between them (clock-to-output, routing, logic
 and setup), and the summary fails it unless that path is shorter than the
-shorter of the two periods. This bounds every crossing of the pair, including
-the Gray-coded pointers. nextpnr does not report hold time and does not time
+shorter of the two periods. For the two pairs with a fixed phase (``sys_clk``
+and ``sys_clk_90``, ``hram_half_clk`` and ``hram_clk_90``) the bound is the
+window from the launch edge to the next capture edge instead. This bounds
+every crossing of the pair, including the Gray-coded pointers. nextpnr does not report hold time and does not time
 the edge clock against the word clock at the 7:1 cells, on either side of the
 bridge. Its ``set_false_path`` has no effect. The phase convention of the PLL
 model follows the primitive's documented parameters and has not been measured

@@ -164,5 +164,6 @@ passed.
        periods, less clock-to-output and setup, and the bound is checked on
        the routed design.
      - Routed-delay check of every Gray-coded bus.
-     - check in syn/pnr_summary.py run on the placeholder core only; the lane
-       is not routed
+     - check in syn/pnr_summary.py run on the placeholder core and on the
+       generated reports of make pnr-summary-check only; the lane is not
+       placed

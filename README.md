@@ -57,23 +57,25 @@ rebuilds every result from the committed files.
 ## Status
 
 Each figure names the run that made it. Testbench and CI results are from a
-`.ci/run` on a clean clone of commit 9bb6aac with an empty HOME, which passed
-all 24 stages in 9 min 27 s.
+`.ci/run` on a clean clone of commit a101542 with an empty HOME, which passed
+all 26 stages in 13 min 0 s on a machine loaded by place-and-route runs.
+Synthesis, packing and the testbench figures below are from `make test` on
+commit f3804f3.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Bit-exact match, top level | every frame, flag and exit | 15 of 16 cases match every frame; `restart_early_dead` matches every frame but moves its exit by one bit (known issue 4) | `make tb-top`, 9bb6aac |
+| Bit-exact match, top level | every frame, flag and exit | 15 of 16 cases match every frame; `restart_early_dead` matches every frame but moves its exit by one bit (known issue 4) | `make tb-top`, f3804f3 |
 | Resolution | within 5% of double precision | worst ratio 1.0038 (phi0, pT above 10 GeV), 1,000,000 tracks | `make resolution`, seed 1, commit a29816c, `runs/resolution` |
 | Truncation, L = 12 | under 1 event in 1000 | 0.010 per 1000 at the lane's F = 67, 100,000 full-load events | `make truncation`, seed 1, commit a29816c, `runs/truncation` |
 | Truncation, L = 14 (field upgrade) | under 1 event in 1000 | 625.7 per 1000 at F = 67: not met (known issue 2) | same |
 | Products in one MULT18X18D | every product | all operands within 18 bits over 99.29 M products | `make resolution`, seed 1, a29816c |
-| Worker alone at a third above 72 MHz | 96 MHz | 94.8, 94.8, 96.0, 90.3 MHz on seeds 1 to 4 (not met on the committed seed); 97.4 and 96.7 on seeds 5 and 6 | `make worker-ooc`, run 25 of `runs/worker_ooc` |
+| Worker alone at a third above 72 MHz | 96 MHz | 97.2, 97.5, 97.1 and 98.9 MHz on seeds 1 to 4 | `make worker-ooc`, run 31 of `runs/worker_ooc`, 0eaae75 |
 | State loop | at most 12 cycles | 12 | `doc/worker.rst` |
-| Device fit | the LFE5U-85F | 104,771 of 83,640 TRELLIS_COMB (125%) at commit 9bb6aac: not met (known issue 1) | `make pack`, `runs/pnr` |
-| Place and route, every clock | met on the committed seed and one of three others | not run on the lane, because it does not fit; the flow was proven on a placeholder core | `runs/pnr` |
+| Device fit | the LFE5U-85F | 81,127 of 83,640 TRELLIS_COMB (97.0%), 61,750 FF, 173 of 208 DP16KD, 140 of 156 MULT18X18D: fits, but too full to place and route (known issue 1) | `make pack`, f3804f3, `runs/pnr` |
+| Place and route, every clock | met on the committed seed and one of three others | not met: neither placer of nextpnr-ecp5 finishes a placement of the lane at 97% (known issue 1), so no clock has a routed figure; a one-worker trial placed but did not route | `runs/pnr` |
 | Pin plan | every port located and typed | 66 ports on 96 pins, checked against the device database | `make top-pinplan`, 9bb6aac |
 | Host protocol model check | no error, full state space | 3 runs, up to 3,559,772 states, 9 broken variants caught | `make model`, a29816c, `runs/murphi` |
-| Planted faults | every row caught | 6 of 6 caught (link receiver and transmitter, pin constraints, ranking, stub writer) | `make mutants`, 9bb6aac |
+| Planted faults | every row caught | 6 of 6 caught (link receiver and transmitter, pin constraints, ranking, stub writer) | `make mutants`, f3804f3 |
 | Four-state run | no unknown control output after reset | none on `divider_phase_3` (4 events) in Icarus | `make tb-icarus`, a29816c |
 
 Built and tested: the 24 link receivers with their DELAYF sweep and the 4
@@ -86,12 +88,18 @@ and I/O cells are in the top level, held idle), and the status registers.
 
 ## Known issues
 
-1. The lane does not fit the device: 104,771 TRELLIS_COMB against 83,640 in
-   `make pack` at commit 9bb6aac, so `pack` reports a known miss and no place
-   and route of the lane exists. The merger (16,270 LUT4), the workers (6,746
-   LUT4 each, 1.4 times their planned share) and the event builder (6,112
-   LUT4) are the main excess over the plan's 49,600 LUTs; the per-unit table
-   is in `runs/pnr`. The DP16KD count is 150 against 126 planned.
+1. The lane fits the device only just: 81,127 of 83,640 TRELLIS_COMB (97.0%)
+   and 61,750 FF in `make pack` at commit f3804f3, against the plan's 49,600
+   LUTs. Neither placer of nextpnr-ecp5 0.11 finishes a placement at
+   this fill (the heap placer finds no legal site for some FFs, the static
+   placer's legaliser does not converge), so `make pnr` fails and the lane
+   has no routed timing figure and no placement picture of its own. A
+   one-worker trial at 74% placed but did not route (with the merger of
+   before the rework), so about 72,000 TRELLIS_COMB (86%) or less is the
+   working aim; that figure is a judgement, not a measured threshold.
+   The workers (7,238 TRELLIS_COMB each), the merger (11,744)
+   and the 24 receivers (about 470 each) are the largest units; the per-unit
+   table is in `runs/pnr`. The DP16KD count is 173 against 126 planned.
 2. The fit window is F = 67 cycles, not the plan's 84, because the merger's
    18-cycle stream latency sets R0 = 49 and the output slot and ranking banks
    bound R0 + F. At L = 14 (the field upgrade) the truncation bar needs
@@ -110,15 +118,37 @@ and I/O cells are in the top level, held idle), and the status registers.
    (`doc/io_timing.rst`), while the budget arrives at about 750 ps; the
    IDDR71B bit order, the ALIGNWD direction and the 25 ps DELAYF tap are
    assumptions not confirmed by a data sheet.
-6. Out of context the merger reaches 72.1 and 72.8 MHz (seeds 1 and 2, no
-   margin over 72), the ranking into the output slot 88 to 94 MHz, and the
-   event builder 101 and 100 MHz against 107 (a third above 80 MHz). The
-   worker misses 96 MHz on the committed seed (94.8).
+6. Out of context the merger reaches 77.6 and 78.1 MHz (seeds 1 and 2)
+   against the 96 MHz aim, and the ranking into the output slot 88 to 94 MHz.
+   The event builder (119.3 and 114.8 MHz at 107) and the worker (run 31 of
+   `runs/worker_ooc`) meet their aims.
 7. Hold timing is not reported by nextpnr-ecp5 in this flow, and the routed
-   bound on the clock crossings (`syn/pnr_summary.py`) has only run on the
-   placeholder core.
+   bound on the clock crossings (`syn/pnr_summary.py`, now with fixed-phase
+   windows) has only run on the placeholder core. A placement estimate of a
+   one-worker trial put the merger's reads of the receivers' candidate
+   registers at 17.2 ns from link80 to fit72, above the 12.5 ns bound, because
+   they pass through the merger's select logic before their first fit72
+   register.
 8. The register-port cases from the protocol model (`tests/cases/host_protocol`)
    and the recorder tests wait for those units.
 9. The generated full-load events carry about 30 updates each, against the
    architecture's design point of 128; a random mix at 114 updates per event
    truncates most events at F = 67.
+10. `event_timer` compares `tau` with `marker_time` as unsigned 16-bit
+    numbers, so a legal frame step one cycle early or late at the wrap of `tau`
+    (every 65,536 fit72 cycles) would set `timing_error` and stop releases.
+    This was found by reading the code; no testbench reaches it, and the fix
+    (a signed difference) is not made.
+11. The merger writes a pair's parameters into its block RAM two cycles after
+    the lists, from the receivers' hold registers, which relies on a link's
+    next candidate arriving at least 18 cycles after the event's latest while
+    the last pair is written within 15. A simulation check stops on any
+    streamed row whose parameters differ from those loaded; it fired only on
+    out-of-schedule stress inputs. The check for a same-cycle read and write of
+    a list-store entry was never seen to fire.
+12. Parts of the merger, the stub store, the stub writer, the fitter's
+    walk-layer select, the output slots and the transmitter are built from
+    LUT4 and mux cells under `SYNTHESIS`. The merger's cell form is simulated
+    in `core-tb` with the cell models installed with yosys, and the others are
+    proven equal to their behavioural form by `make mux-equiv`; the lane
+    testbench simulates the behavioural form only.

@@ -106,6 +106,108 @@ pack: MISS, the design does not fit the device (known, see tests/known_misses.tx
 
 with 73,963 LUT4, 6,661 CCU2C and 2,124 DPR16X4 in the flattened netlist.
 
+## Lane after the second area rework
+
+Every unit was reworked for area without changing any port in any cycle (each
+against its predecessor in a side-by-side simulation or an equivalence proof,
+and the lane testbench still matches the model in 15 of 16 cases). `make pack`
+on commit f3804f3 gave
+
+```
+Info:      Total DFFs:     61750/83640    73%
+Info: 	              DP16KD:     173/    208    83%
+Info: 	          MULT18X18D:     140/    156    89%
+Info: 	          TRELLIS_FF:   61750/  83640    73%
+Info: 	        TRELLIS_COMB:   81127/  83640    96%
+```
+
+so the lane fits, at 97.0% of the TRELLIS_COMB sites (81,127 of 83,640).
+Synthesis per unit (yosys `stat` of each unit netlist of `syn/synth_units.py`):
+
+| Unit | Copies | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| kf_worker | 5 | 5,043 | 657 | 96 | 7,595 | 30 | 28 |
+| stub_store | 5 | 308 | 0 | 144 | 41 | 0 | 0 |
+| merger | 1 | 9,648 | 63 | 312 | 3,567 | 18 | 0 |
+| event_builder | 1 | 3,830 | 180 | 4 | 1,717 | 0 | 0 |
+| frame_timer | 1 | 589 | 63 | 0 | 175 | 0 | 0 |
+| ranking | 1 | 2,094 | 777 | 160 | 2,856 | 0 | 0 |
+| output_frames | 1 | 137 | 7 | 196 | 824 | 0 | 0 |
+| link_rx | 24 | 430 | 19 | 0 | 501 | 0 | 0 |
+| link_tx | 4 | 250 | 8 | 0 | 257 | 0 | 0 |
+| dispatcher, stub writer, timers, top | 1 | 2,813 | 320 | 0 | 1,554 | 5 | 0 |
+
+Against the 9bb6aac netlist (104,771 TRELLIS_COMB) the workers gave back about
+10,800, the merger about 8,100, the event builder and frame timer about 3,100
+and the receivers, transmitters, stores, dispatcher and output slots about
+3,100. Each DPR16X4 costs six TRELLIS_COMB (4 RAM and 2 RAMW LUTs), so the
+1,872 of them take about 11,200; the stub stores alone take 4,320.
+
+### Trial with one worker
+
+Before the rework was done, a netlist of the 9bb6aac lane with workers 1 to 4
+and their stores tied off (62,058 TRELLIS_COMB, 74%, kept outside the
+repository) was placed and routed on seed 1 with `--timing-allow-fail` to
+learn the flow. Both placers finished (static 764 s, heap 801 s), and their
+estimates after placement were far below the clocks:
+
+| Placer | fit_clk | link_clk | sys_clk |
+|---|---|---|---|
+| static | 43.60 MHz | 45.42 MHz | 215.75 MHz |
+| heap | 40.36 MHz | 39.75 MHz | 253.81 MHz |
+
+The estimate of the worst link80-to-fit72 path was 17.17 ns, against the
+12.5 ns bound of the crossing check: the merger reads the receivers' candidate
+registers through its select logic before the first fit72 register. router1
+stalled on both placements (about 192,000 arcs still queued after 1,700 s,
+with no progress), and router2 on the static placement stopped improving at
+about 27,000 overused wires from its seventh iteration on. Its congestion map
+by net put 44% of the overuse on the merger (42,557 of 96,902), 13% on the
+one worker with the dispatcher, and 8% on the event builder, with `fit_rst`,
+`link_rst` and the merger's bank and row selects as the worst single nets.
+That is why the merger was reworked first and why `syn/pnr.sh` now uses
+router2.
+
+### The whole lane
+
+`syn/pnr.sh` (static placer, router2, no allow-fail option) was run on the
+netlist of commit f0081f7 (81,655 TRELLIS_COMB, 97.6%) and of commit f3804f3
+(81,127, 97.0%), and the heap placer beside it on both. None of the four
+placements finished:
+
+| Netlist | Placer | Seed | Outcome |
+|---|---|---|---|
+| f0081f7 | static | 1 | global placement done, then "Strict legalising 95354 cells..." with no further output for 28 min; stopped |
+| f0081f7 | heap | 1 | no analytical iteration finished in 15 min (up to 71,285,762 attempts per cell); stopped |
+| f3804f3 | heap | 1 and 2 | `Unable to find legal placement for cell 'core.ranking.port[4].lists.order[4]_TRELLIS_FF_Q_1' of type 'TRELLIS_FF' after 10001 attempts`, within 6 min; `--placer-heap-cell-placement-timeout 1` stopped the same way |
+| f3804f3 | static | 1 | global placement done in about 12 min, then "Strict legalising 92702 cells..." with no further output for 34 min; stopped |
+
+So `make pnr` does not complete on the lane, no routed figure exists for any of
+its clocks, and the picture below is of the one-worker trial, not of the lane.
+At 97% of the TRELLIS_COMB sites nearly every slice holds two LUTs, so an FF
+must sit beside the LUT that drives it or in a slice whose M input is free,
+and the many PFUMX selects take most M inputs; the heap legaliser then finds
+no site for some FFs, and the static legaliser does not converge. The one-worker
+trial at 74% placed but did not route, with the merger of before the rework,
+so the lane has to come well below 97%, to about 72,000 TRELLIS_COMB (86%) or
+less, before a placement and a routed timing figure can be expected. That
+figure is a judgement from these runs, not a measured threshold. The largest remaining costs are the
+five workers (36,190), the merger (11,744), the 24 receivers (about 11,200)
+and the DPR16X4 memories (about 11,200, 4,320 of them in the five stub
+stores).
+
+![placement of the one-worker trial](trial_one_worker.png)
+
+Placement of the one-worker trial (static placer, seed 1), one square per
+tile, coloured by the unit with the most cells in it: merger red, worker 0
+dark blue, dispatcher and stub writer orange, event builder and timers green,
+receivers brown, ranking and transmitters magenta, other grey. Row 0 is at the
+top. The receivers fill the lower third of the die between their pins on the
+lower halves of the left and right edges, and the merger takes most of the
+left half above them. Drawn by `syn/placement_png.py` from the placed netlist of
+that run (`--no-route --write`); `syn/pnr.sh` draws the same picture from the
+placement that `syn/dump_placement.py` writes before routing.
+
 ## Not checked
 
-nextpnr-ecp5 reports no hold analysis, and it does not time the edge clock against the word clock at the 7:1 cells on either side of the bridge. The clocks with no paths above are constrained but not timed. The static placer was compared with heap only on the placeholder, where both pass. No run of the real core has reached routing, so none of its clocks has a figure.
+nextpnr-ecp5 reports no hold analysis, and it does not time the edge clock against the word clock at the 7:1 cells on either side of the bridge. The clocks with no paths above are constrained but not timed. The static and heap placers were compared on the placeholder, where both pass, and on the one-worker trial, where both place and neither router finishes. No run of the lane has been placed, so none of its clocks has a routed figure, and the routed crossing check with its fixed-phase windows has run only on the placeholder core and on the generated reports of `make pnr-summary-check`.
