@@ -72,8 +72,8 @@ commit f3804f3.
 | Worker alone at a third above 72 MHz | 96 MHz | 97.2, 97.5, 97.1 and 98.9 MHz on seeds 1 to 4 | `make worker-ooc`, run 31 of `runs/worker_ooc`, 0eaae75 |
 | State loop | at most 12 cycles | 12 | `doc/worker.rst` |
 | Device fit | the LFE5U-85F | 81,127 of 83,640 TRELLIS_COMB (97.0%), 61,750 FF, 173 of 208 DP16KD, 140 of 156 MULT18X18D: fits, but too full to place and route (known issue 1) | `make pack`, f3804f3, `runs/pnr` |
-| Place and route, every clock | met on the committed seed and one of three others | not met: neither placer of nextpnr-ecp5 finishes a placement of the lane at 97% (known issue 1), so no clock has a routed figure; a one-worker trial placed but did not route | `runs/pnr` |
-| Pin plan | every port located and typed | 66 ports on 96 pins, checked against the device database | `make top-pinplan`, 9bb6aac |
+| Place and route, every clock | met on the committed seed and one of three others | not met: neither placer of nextpnr-ecp5 finishes a placement of the lane at 97% (known issue 1), so no clock has a routed figure; a one-worker trial placed but did not route | `syn/pnr.sh` (as `make pnr`), commits f0081f7 and f3804f3, `runs/pnr` |
+| Pin plan | every port located and typed | 66 ports on 96 pins, checked against the device database | `make top-pinplan`, f3804f3 |
 | Host protocol model check | no error, full state space | 3 runs, up to 3,559,772 states, 9 broken variants caught | `make model`, a29816c, `runs/murphi` |
 | Planted faults | every row caught | 6 of 6 caught (link receiver and transmitter, pin constraints, ranking, stub writer) | `make mutants`, f3804f3 |
 | Four-state run | no unknown control output after reset | none on `divider_phase_3` (4 events) in Icarus | `make tb-icarus`, a29816c |
