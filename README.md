@@ -57,8 +57,8 @@ rebuilds every result from the committed files.
 ## Status
 
 Each figure names the run that made it. Testbench and CI results are from a
-`.ci/run` on a clean clone of commit a101542 with an empty HOME, which passed
-all 26 stages in 13 min 0 s on a machine loaded by place-and-route runs.
+`.ci/run` on a clean clone of commit 677418c with an empty HOME, which passed
+all 26 stages in 11 min 10 s.
 Synthesis, packing and the testbench figures below are from `make test` on
 commit f3804f3.
 
