@@ -361,18 +361,29 @@ percent. A CCU2C takes two LUT4 positions.
 ============ ====== ===== ====== ===== ======== ===== ======================
 Unit         LUT4   CCU2C PFUMX  L6MUX FF       EBR   I/O cells
 ============ ====== ===== ====== ===== ======== ===== ======================
-link_rx      345    19    67     13    501      0     DELAYF, IDDR71B
+link_rx      229    10    18     0     487      0     DELAYF, IDDR71B
 link_tx      250    8     94     39    257      0     ODDR71B
 ============ ====== ===== ====== ===== ======== ===== ======================
 
-A receiver therefore needs about 383 LUT4 positions and 501 flip-flops, and the
-24 receivers about 9,200 LUT4 positions and 12,000 flip-flops with no EBR. The
+A receiver therefore needs about 249 LUT4 positions and 487 flip-flops, and the
+24 receivers about 6,000 LUT4 positions and 11,700 flip-flops with no EBR. The
 4 transmitters need about 1,060 LUT4 positions and 1,030 flip-flops.
 
 The receiver decodes its counter thresholds from constant masks instead of
-compares, which synthesis would build as carry chains, and the candidate and
-stub sections share one 7-bit CRC step, because both start at word 2 and never
-take a whole word in the same later cycle. The transmitter holds the frame body
+compares, which synthesis would build as carry chains. One CRC register runs
+over the candidate section and then the stub section, with a single 7-bit step
+whose first 4 bits also give the stub CRC after word 3 and the stub check at
+word 35. The stub CRC waits in a second register while the candidate words
+pass, and the register is loaded with 8'hff between frames, so the step never
+selects its start value. The capture register keeps words 2 and 3 at its top
+while the stub words shift through its low 84 bits, which holds the stub tag
+and valid bits without a header register. The sync search encodes its offset
+without priority, because two offsets can never match together, and takes
+offset 0 from the word-boundary match of the previous cycle. One 6-bit timer
+counts the cycles of the sweep and the seek and then the words of the frame,
+and the runs of the sweep are kept as the half-step index of their centre. The
+capture and CRC registers have no reset, because a section is delivered only
+after a whole frame has passed through them. The transmitter holds the frame body
 for the whole frame and selects each word by the word count, one cycle ahead of
 its slot, through LUT4 pairs and the slice muxes (PFUMX, L6MUX21) instead of
 shifting the body out. The cell-level select has a behavioural twin for
@@ -381,7 +392,8 @@ checked against the previous receiver and transmitter: the receiver by a yosys
 equivalence proof with every register matched, the transmitter by a
 k-induction proof (SymbiYosys, yices) that its ODDR71B input is the same in
 every cycle after reset. Neither proof is part of the repository, because it
-needs the previous source.
+needs the previous source. The later rewrite of the receiver is checked by
+``make rx-equiv`` (see Verification).
 
 Verification
 ------------
@@ -476,6 +488,35 @@ alignment took 512 cycles, the least margin to the bound was 1 cycle, and the
 longest alignment with nothing to add to the 446 cycles took 445. The runs held
 312 dropped sightings and 4 second seeks, and 1,849 locks used a tap of 36 or
 more.
+
+Receiver against its reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rx-equiv`` (CI, about 40 s) runs the receiver beside a reference copy of
+its previous implementation (``tb/link/rx_equiv_gold.v``, made by ``make
+rx-equiv-gold`` from commit ff7deb9) on one pad, with the cell models, and
+compares every output, the DELAYF and IDDR71B pins and the DELAYF tap in every
+cycle. The source of the receiver testbench drives the pad, with its drift and
+jitter, and the testbench adds random resets, realign pulses, silent spells,
+spells of runs of random length that often form the sync pattern, missing
+syncs, section CRC errors and steps of the data phase of up to 7 bits. A run
+passes only with no difference, a lock, bad sections of both kinds and sweeps
+that centred on each of the 7 bit offsets. A realign pulse given to the
+receiver under test alone must show as a difference.
+
+====== ===== ======== ================== ============ ===========
+Seed   Locks Sections Short-run restarts Second seeks Lock losses
+====== ===== ======== ================== ============ ===========
+1      109   3,249    78                 1            39
+2      99    3,143    104                4            45
+3      100   3,230    93                 4            41
+====== ===== ======== ================== ============ ===========
+
+Each seed runs 200,000 cycles, and the sections column counts candidate
+sections. ``make rx-equiv-long`` (release, about 12 min) runs seeds 4 to 23 for
+1,000,000 cycles each. Those runs held 10,056 locks, 326,920 candidate sections,
+454 second seeks, 9,954 dropped sightings and 3,904 lock losses, with no
+difference.
 
 Transmitter testbench
 ~~~~~~~~~~~~~~~~~~~~~

@@ -9,6 +9,7 @@ import subprocess
 import sys
 
 TABLE = "tests/mutations.tsv"
+RETIRED = "tests/mutations_retired.txt"
 COLUMNS = ["id", "file", "occurrence", "operator", "check", "anchor"]
 
 # operator: (pattern that must match the line, replacement applied once)
@@ -157,10 +158,32 @@ def run_row(row, base):
     return row, "CAUGHT", log
 
 
+def read_retired():
+    retired = {}
+    if os.path.exists(RETIRED):
+        with open(RETIRED) as f:
+            for line in f:
+                if line.startswith("#") or not line.strip():
+                    continue
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 2:
+                    sys.exit(f"mutate: unparsed retired line: {line!r}")
+                retired[fields[0]] = fields[1]
+    return retired
+
+
 def run(args):
     rows = read_table()
     if not rows:
         sys.exit("mutate: empty table")
+    retired = read_retired()
+    unknown = [name for name in retired if name not in {r["id"] for r in rows}]
+    if unknown:
+        sys.exit(f"mutate: retired rows not in the table: {unknown}")
+    for row in rows:
+        if row["id"] in retired:
+            print(f"{'RETIRED':12s} {row['id']} {row['file']} {row['operator']} ({retired[row['id']]})")
+    rows = [r for r in rows if r["id"] not in retired]
     if args.only:
         rows = [r for r in rows if r["id"] in args.only]
     base = os.path.abspath(args.work)
@@ -174,7 +197,7 @@ def run(args):
                 caught += 1
             else:
                 failed += 1
-    print(f"planted faults: {caught} passed, {failed} failed")
+    print(f"planted faults: {caught} passed, {failed} failed, {len(retired)} retired")
     return 1 if failed else 0
 
 

@@ -29,13 +29,12 @@ module link_rx (
 
     // sweep: 8 points, 12 taps apart, starting at tap 0
     localparam [2:0] LAST_POINT  = 3'd7;
-    localparam [6:0] POINT_STEP  = 7'd12;
+    localparam [5:0] POINT_STEP  = 6'd12;
     localparam [3:0] MIN_RUN     = 4'd3;
     localparam [6:0] HALF_BIT    = 7'd36;
     localparam [2:0] SETTLE      = 3'd6;
     localparam [6:0] LOOK_LIMIT  = 7'd40;
     localparam [6:0] SEEK_LIMIT  = 7'd44;
-    localparam [1:0] LOCK_FRAMES = 2'd2;
     localparam [1:0] LOSS_FRAMES = 2'd2;
 
     localparam [2:0] ST_LOAD    = 3'd0;
@@ -116,62 +115,69 @@ module link_rx (
 
     // sync on a word boundary: word 0 is presented in the next cycle
     wire sync_next = ({word_next, q_word} == SYNC);
+    reg  sync_now;
 
-    // sync at any bit offset, for the sweep
-    wire [20:0] search_window = {word_now, word_next, q_word};
-    reg         search_found;
-    reg  [2:0]  search_offset;
+    // Sync at any bit offset, for the sweep. Two offsets cannot both match,
+    // because the first zero of one falls among the ones of the other, so the
+    // offset is encoded without priority. Offset 0 is sync_next of the last cycle.
+    wire [18:0] search_window = {word_now[5:0], word_next, q_word[6:1]};
+    wire [6:0]  match;
     reg         search_hit;
     reg  [2:0]  hit_offset;
-    integer     offset;
 
-    always @* begin
-        search_found = 1'b0;
-        search_offset = 3'd0;
-        for (offset = 6; offset >= 0; offset = offset - 1)
-            if (search_window[20 - offset -: 14] == SYNC) begin
-                search_found = 1'b1;
-                search_offset = offset[2:0];
-            end
-    end
+    genvar offset;
+    generate
+        for (offset = 1; offset < 7; offset = offset + 1) begin : search
+            assign match[offset] = (search_window[19 - offset -: 14] == SYNC);
+        end
+    endgenerate
+    assign match[0] = sync_now;
 
     always @(posedge link_clk) begin
-        search_hit <= search_found;
-        hit_offset <= search_offset;
+        sync_now <= sync_next;
+        search_hit <= |match;
+        hit_offset <= {match[4] | match[5] | match[6], match[2] | match[3] | match[6],
+                       match[1] | match[3] | match[5]};
     end
 
     // sweep bookkeeping
     reg  [2:0] state;
-    reg  [2:0] after_settle;
+    reg        seek_after_settle;
     reg  [2:0] point;
-    reg  [6:0] steps_left;
+    reg  [5:0] steps_left;
     reg        move_low;
-    reg  [2:0] settle_count;
-    reg  [6:0] elapsed;
     reg        phase_known;
     reg        phase_tentative;
-    reg  [2:0] tentative_offset;
     reg  [2:0] slip_count;
     reg        seek_retried;
     reg  [2:0] slips_left;
     reg        slip_low;
-    reg  [5:0] word_index;
-    reg  [1:0] syncs_seen;
     reg  [1:0] syncs_missed;
-    reg        frame_valid;
 
-    reg  [2:0] run_start;
+    // One counter serves as the cycles since the last sync while the sweep
+    // and the seek run, and as the word index from the seek's sync on. It
+    // wraps after word 35 only in the confirm and locked states. While it is
+    // compared as a sweep time it has been cleared at most 44 cycles before,
+    // so it needs neither the seventh bit nor saturation.
+    reg  [5:0] timer;
+    wire [5:0] word_index = timer;
+    wire       framed = (state == ST_CONFIRM) || (state == ST_LOCKED);
+
+    // Runs are kept as the half-step index of their centre, 2 x first +
+    // length - 1, so that the centre needs no adder. A sighting starts a run
+    // that counts only once it is confirmed.
+    reg  [3:0] run_halves;
     reg  [3:0] run_length;
     reg  [2:0] run_offset;
-    reg  [2:0] best_start;
+    reg  [3:0] best_halves;
     reg  [3:0] best_length;
     reg  [2:0] best_offset;
 
     // result of the current point
     wire phase_held = phase_known || phase_tentative;
-    wire look_known = phase_held && at_least(elapsed, 7'd35);
+    wire look_known = phase_held && at_least({1'b0, timer}, 7'd35);
     wire look_hit = search_hit && (!phase_held || look_known);
-    wire look_miss = !search_hit && (phase_held ? at_least(elapsed, 7'd37) : at_least(elapsed, LOOK_LIMIT));
+    wire look_miss = !search_hit && (phase_held ? at_least({1'b0, timer}, 7'd37) : at_least({1'b0, timer}, LOOK_LIMIT));
     wire look_done = look_hit || look_miss;
 
     // a first sighting only counts once the next point finds sync a frame later
@@ -179,82 +185,33 @@ module link_rx (
     wire unconfirmed = look_miss && phase_tentative && point != LAST_POINT;
     wire counted_hit = look_hit && phase_held;
 
-    reg  [2:0] new_start;
-    reg  [3:0] new_length;
-    reg  [2:0] new_offset;
-
-    reg  [2:0] prior_start;
-    reg  [3:0] prior_length;
-    reg  [2:0] prior_offset;
-
-    always @* begin
-        prior_start = run_start;
-        prior_length = run_length;
-        prior_offset = run_offset;
-        if (phase_tentative) begin
-            prior_start = point - 3'd1;
-            prior_length = 4'd1;
-            prior_offset = tentative_offset;
-        end
-
-        new_start = prior_start;
-        new_length = prior_length;
-        new_offset = prior_offset;
-        if (counted_hit && prior_length != 4'd0 && hit_offset == prior_offset) begin
-            new_length = prior_length + 4'd1;
-        end else if (counted_hit) begin
-            new_start = point;
-            new_length = 4'd1;
-            new_offset = hit_offset;
-        end else begin
-            new_length = 4'd0;
-        end
-    end
-
-    // new_length > best_length, decided by the highest differing bit
-    reg longer;
-    integer bit_index;
-    always @* begin
-        longer = 1'b0;
-        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1)
-            if (new_length[bit_index] != best_length[bit_index])
-                longer = new_length[bit_index];
-    end
-
-    // centre of the best run, 6 taps per half step
-    wire [3:0] centre_halves = {best_start, 1'b0} + best_length - 4'd1;
+    // Runs only grow by one point and the best run is replaced as soon as a
+    // run exceeds it, so a run never exceeds the best, except the sighting
+    // against an empty best. A run is longer exactly when it extends one as
+    // long as the best, or when the best is empty.
+    wire       extend = counted_hit && run_length != 4'd0 && hit_offset == run_offset;
+    wire       longer = counted_hit && (best_length == 4'd0 || (extend && run_length == best_length));
+    wire [3:0] new_halves = extend ? run_halves + 4'd1 : {point, 1'b0};
+    wire [3:0] new_length = extend ? run_length + 4'd1 : {3'd0, look_hit};
+    wire [2:0] new_offset = extend ? run_offset : hit_offset;
 
     // taps to the centre by the shorter way, up from tap 0 for the centres
     // below tap 42 and down from tap 84 for the others
-    wire       centre_up = centre_halves < 4'd7 || centre_halves == 4'd15;
-    reg  [6:0] centre_steps;
+    wire       centre_up = best_halves < 4'd7 || best_halves == 4'd15;
+    reg  [5:0] centre_steps;
 
     always @* begin
-        case (centre_halves)
-            4'd0, 4'd14: centre_steps = 7'd0;
-            4'd1, 4'd13: centre_steps = 7'd6;
-            4'd2, 4'd12: centre_steps = 7'd12;
-            4'd3, 4'd11: centre_steps = 7'd18;
-            4'd4, 4'd10: centre_steps = 7'd24;
-            4'd5, 4'd9:  centre_steps = 7'd30;
-            4'd6, 4'd8:  centre_steps = 7'd36;
-            4'd7:        centre_steps = 7'd42;
-            // 15 halves (tap 90) would need a run past the last point
-            default:     centre_steps = 7'd90;
-        endcase
-    end
-
-    // pulses that move the boundary by best_offset bits at 2 bits a pulse
-    reg [2:0] slip_pulses;
-    always @* begin
-        case (best_offset)
-            3'd1:    slip_pulses = 3'd4;
-            3'd2:    slip_pulses = 3'd1;
-            3'd3:    slip_pulses = 3'd5;
-            3'd4:    slip_pulses = 3'd2;
-            3'd5:    slip_pulses = 3'd6;
-            3'd6:    slip_pulses = 3'd3;
-            default: slip_pulses = 3'd0;
+        case (best_halves)
+            4'd0, 4'd14: centre_steps = 6'd0;
+            4'd1, 4'd13: centre_steps = 6'd6;
+            4'd2, 4'd12: centre_steps = 6'd12;
+            4'd3, 4'd11: centre_steps = 6'd18;
+            4'd4, 4'd10: centre_steps = 6'd24;
+            4'd5, 4'd9:  centre_steps = 6'd30;
+            4'd6, 4'd8:  centre_steps = 6'd36;
+            // a run of 3 or more points centres at 2 to 12 halves, so
+            // 15 halves (tap 90) never occurs
+            default:     centre_steps = 6'd42;
         endcase
     end
 
@@ -264,26 +221,21 @@ module link_rx (
     always @(posedge link_clk) begin
         if (link_rst) begin
             state <= ST_LOAD;
-            after_settle <= ST_LOOK;
+            seek_after_settle <= 1'b0;
             point <= 3'd0;
-            steps_left <= 7'd0;
+            steps_left <= 6'd0;
             move_low <= 1'b1;
-            settle_count <= 3'd0;
-            elapsed <= 7'd0;
+            timer <= 6'd0;
             phase_known <= 1'b0;
             phase_tentative <= 1'b0;
-            tentative_offset <= 3'd0;
             seek_retried <= 1'b0;
             slips_left <= 3'd0;
             slip_low <= 1'b1;
-            word_index <= 6'd0;
-            syncs_seen <= 2'd0;
             syncs_missed <= 2'd0;
-            frame_valid <= 1'b0;
-            run_start <= 3'd0;
+            run_halves <= 4'd0;
             run_length <= 4'd0;
             run_offset <= 3'd0;
-            best_start <= 3'd0;
+            best_halves <= 4'd0;
             best_length <= 4'd0;
             best_offset <= 3'd0;
             delay_loadn <= 1'b1;
@@ -301,17 +253,16 @@ module link_rx (
             delay_move <= 1'b0;
             word_slip <= 1'b0;
             frame_start <= 1'b0;
-            word_index <= frame_end ? 6'd0 : word_index + 6'd1;
-            if (elapsed != 7'h7f)
-                elapsed <= elapsed + 7'd1;
+            timer <= (frame_end && framed) ? 6'd0 : timer + 6'd1;
 
-            // slip pulses run beside the delay moves
+            // Slip pulses run beside the delay moves. slips_left holds the
+            // bits the boundary still has to move, modulo 7, at 2 bits a pulse.
             if (!slip_low) begin
                 slip_low <= 1'b1;
             end else if (slips_left != 3'd0) begin
                 word_slip <= 1'b1;
                 slip_low <= 1'b0;
-                slips_left <= slips_left - 3'd1;
+                slips_left <= at_least({4'd0, slips_left}, 7'd2) ? slips_left - 3'd2 : slips_left + 3'd5;
                 slip_count <= at_least({4'd0, slip_count}, 7'd5) ? slip_count - 3'd5 : slip_count + 3'd2;
             end
 
@@ -338,8 +289,8 @@ module link_rx (
                     run_length <= 4'd0;
                     best_length <= 4'd0;
                     slips_left <= 3'd0;
-                    settle_count <= SETTLE;
-                    after_settle <= ST_LOOK;
+                    steps_left <= {3'd0, SETTLE};
+                    seek_after_settle <= 1'b0;
                     state <= ST_SETTLE;
                 end
 
@@ -348,61 +299,60 @@ module link_rx (
                 ST_MOVE: begin
                     if (!move_low) begin
                         move_low <= 1'b1;
-                    end else if (steps_left != 7'd0) begin
+                    end else if (steps_left != 6'd0) begin
                         delay_move <= 1'b1;
                         delay_tap <= delay_tap + {{6{delay_down}}, 1'b1};
                         move_low <= 1'b0;
-                        steps_left <= steps_left - 7'd1;
+                        steps_left <= steps_left - 6'd1;
                     end else begin
-                        settle_count <= SETTLE;
+                        steps_left <= {3'd0, SETTLE};
                         state <= ST_SETTLE;
                     end
                 end
 
+                // steps_left counts the settling cycles too
                 ST_SETTLE: begin
-                    if (settle_count != 3'd0) begin
-                        settle_count <= settle_count - 3'd1;
+                    if (steps_left != 6'd0) begin
+                        steps_left <= steps_left - 6'd1;
                     end else if (slips_left == 3'd0 && slip_low) begin
                         if (!phase_held)
-                            elapsed <= 7'd0;
-                        state <= after_settle;
+                            timer <= 6'd0;
+                        state <= seek_after_settle ? ST_SEEK : ST_LOOK;
                     end
                 end
 
-                // one point per frame once the sync phase is known
+                // One point per frame once the sync phase is known. A point
+                // then always starts 34 or 35 cycles after the last sync, so
+                // a miss comes at 37 cycles and leaves the phase at 2. The
+                // timer is cleared before its next use when no phase is held.
                 ST_LOOK: begin
+                    steps_left <= POINT_STEP;
+                    move_low <= 1'b0;
                     if (unconfirmed) begin
                         phase_tentative <= 1'b0;
-                        elapsed <= 7'd0;
+                        timer <= 6'd0;
+                        run_length <= 4'd0;
                     end else if (look_done) begin
+                        timer <= look_hit ? 6'd1 : 6'd2;
                         if (sighting) begin
                             phase_tentative <= 1'b1;
-                            tentative_offset <= hit_offset;
-                            elapsed <= 7'd1;
                         end else if (counted_hit) begin
                             phase_known <= 1'b1;
                             phase_tentative <= 1'b0;
-                            elapsed <= 7'd1;
-                        end else if (phase_known) begin
-                            elapsed <= elapsed - 7'd35;
                         end
-                        if (!sighting) begin
-                            run_start <= new_start;
-                            run_length <= new_length;
-                            run_offset <= new_offset;
-                            if (longer) begin
-                                best_start <= new_start;
-                                best_length <= new_length;
-                                best_offset <= new_offset;
-                            end
+                        run_halves <= new_halves;
+                        run_length <= new_length;
+                        run_offset <= new_offset;
+                        if (longer) begin
+                            best_halves <= new_halves;
+                            best_length <= new_length;
+                            best_offset <= new_offset;
                         end
                         if (point == LAST_POINT) begin
                             state <= ST_CENTRE;
                         end else begin
                             point <= point + 3'd1;
-                            steps_left <= POINT_STEP;
                             delay_down <= 1'b0;
-                            move_low <= 1'b0;
                             state <= ST_MOVE;
                         end
                     end
@@ -411,6 +361,11 @@ module link_rx (
                 // go to the centre of the longest run, whichever way is shorter;
                 // a short run means the signal came up during the sweep
                 ST_CENTRE: begin
+                    steps_left <= centre_steps;
+                    phase_known <= 1'b0;
+                    phase_tentative <= 1'b0;
+                    move_low <= 1'b0;
+                    seek_after_settle <= 1'b1;
                     if (!at_least({3'd0, best_length}, {3'd0, MIN_RUN})) begin
                         state <= ST_LOAD;
                     end else begin
@@ -421,44 +376,36 @@ module link_rx (
                         end else begin
                             delay_down <= 1'b1;
                         end
-                        steps_left <= centre_steps;
-                        slips_left <= slip_pulses;
-                        phase_known <= 1'b0;
-                        phase_tentative <= 1'b0;
-                        move_low <= 1'b0;
-                        after_settle <= ST_SEEK;
+                        slips_left <= best_offset;
                         state <= ST_MOVE;
                     end
                 end
 
                 ST_SEEK: begin
                     if (sync_next) begin
-                        word_index <= 6'd0;
-                        syncs_seen <= 2'd1;
+                        timer <= 6'd0;
                         state <= ST_CONFIRM;
-                    end else if (at_least(elapsed, SEEK_LIMIT)) begin
+                    end else if (at_least({1'b0, timer}, SEEK_LIMIT)) begin
                         state <= ST_LOAD;
                     end
                 end
 
-                // a pattern in the payload can pass for the sync in the seek, so
-                // one unconfirmed seek gets a second try before the sweep restarts
+                // Lock needs the sync in place in 2 frames, the seek's and
+                // the next. A pattern in the payload can pass for the sync in
+                // the seek, so one unconfirmed seek gets a second try before
+                // the sweep restarts, timed from the timer's wrap after word 35.
                 ST_CONFIRM: begin
                     if (frame_end) begin
                         if (!sync_next && !seek_retried) begin
                             seek_retried <= 1'b1;
-                            elapsed <= 7'd0;
                             state <= ST_SEEK;
                         end else if (!sync_next) begin
                             state <= ST_LOAD;
-                        end else if (syncs_seen == LOCK_FRAMES - 2'd1) begin
+                        end else begin
                             aligned <= 1'b1;
                             frame_start <= 1'b1;
-                            frame_valid <= 1'b1;
                             syncs_missed <= 2'd0;
                             state <= ST_LOCKED;
-                        end else begin
-                            syncs_seen <= syncs_seen + 2'd1;
                         end
                     end
                 end
@@ -472,7 +419,6 @@ module link_rx (
                             syncs_missed <= syncs_missed + 2'd1;
                         if (losing) begin
                             aligned <= 1'b0;
-                            frame_valid <= 1'b0;
                             state <= ST_LOAD;
                         end else begin
                             frame_start <= 1'b1;
@@ -486,43 +432,62 @@ module link_rx (
             if (realign) begin
                 aligned <= 1'b0;
                 frame_start <= 1'b0;
-                frame_valid <= 1'b0;
                 state <= ST_LOAD;
             end
         end
     end
 
     // section checks
-    wire       section_open = frame_valid && aligned && !realign;
-    wire [7:0] crc_next;
-    wire [7:0] stub_crc_part;
-    reg  [7:0] cand_crc;
+    wire section_open = aligned && !realign;
+    wire cand_words = in_words(word_index, 6'd2, 6'd21);
+    wire stub_words = in_words(word_index, 6'd23, 6'd34);
+    wire section_words = cand_words || stub_words;
+
+    // One CRC register runs over the candidate section and then the stub
+    // section. The stub CRC after word 2 and the top 4 bits of word 3 waits
+    // in stub_crc while the candidate words pass. Both sections start at
+    // word 2, from the 8'hff loaded in the words between frames.
+    reg  [7:0] crc;
     reg  [7:0] stub_crc;
+    wire [7:0] crc_high;
+    wire [7:0] crc_next;
 
-    // Both sections start with word 2 and never take a whole word in the same
-    // later cycle, so they share one word step.
-    wire       stub_words = in_words(word_index, 6'd23, 6'd34);
-    wire [7:0] crc_start = (word_index == 6'd2) ? 8'hff : stub_words ? stub_crc : cand_crc;
+    crc8 #(.WIDTH(4)) crc_high_step (
+        .crc_in(crc),
+        .data(word_now[6:3]),
+        .crc_out(crc_high)
+    );
 
-    crc8 #(.WIDTH(7)) crc_step (
-        .crc_in(crc_start),
-        .data(word_now),
+    crc8 #(.WIDTH(3)) crc_low_step (
+        .crc_in(crc_high),
+        .data(word_now[2:0]),
         .crc_out(crc_next)
     );
 
-    crc8 #(.WIDTH(4)) stub_crc_tail (
-        .crc_in(stub_crc),
-        .data(word_now[6:3]),
-        .crc_out(stub_crc_part)
-    );
+    always @(posedge link_clk) begin
+        if (section_words)
+            crc <= crc_next;
+        else if (word_index == 6'd22)
+            crc <= stub_crc;
+        else
+            crc <= 8'hff;
+        if (word_index == 6'd3)
+            stub_crc <= crc_high;
+    end
 
-    // capture holds words 2 to 21, then words 23 to 34
+    // Capture takes words 2 to 21, then its low 84 bits take words 23 to 34
+    // while words 2 and 3 stay at the top for the stub tag and valid bits.
+    // No reset, because a section is delivered only after a whole frame.
     /* verilator lint_off UNUSEDSIGNAL */
     reg [139:0] capture;
     /* verilator lint_on UNUSEDSIGNAL */
-    reg [9:0]   header;
 
-    wire cand_words = in_words(word_index, 6'd2, 6'd21);
+    always @(posedge link_clk) begin
+        if (cand_words)
+            capture[139:84] <= capture[132:77];
+        if (section_words)
+            capture[83:0] <= {capture[76:0], word_now};
+    end
 
     always @(posedge link_clk) begin
         if (link_rst) begin
@@ -537,25 +502,9 @@ module link_rx (
             stub0 <= 40'd0;
             stub1 <= 40'd0;
             stub_tag <= 8'd0;
-            cand_crc <= 8'hff;
-            stub_crc <= 8'hff;
-            capture <= 140'd0;
-            header <= 10'd0;
         end else begin
             cand_strobe <= 1'b0;
             stub_strobe <= 1'b0;
-
-            if (in_words(word_index, 6'd2, 6'd22))
-                cand_crc <= crc_next;
-            if (word_index == 6'd2 || stub_words)
-                stub_crc <= crc_next;
-            if (word_index == 6'd3)
-                stub_crc <= stub_crc_part;
-
-            if (cand_words || stub_words)
-                capture <= {capture[132:0], word_now};
-            if (word_index == 6'd3)
-                header <= {capture[6:0], word_now[6], word_now[4:3]};
 
             // candidate section, F[237:99] and its crc
             if (word_index == 6'd22 && section_open) begin
@@ -569,9 +518,9 @@ module link_rx (
             // stub section, F[237:227] then F[90:11] and its crc
             if (word_index == 6'd35 && section_open) begin
                 stub_strobe <= 1'b1;
-                stub_crc_ok <= (stub_crc_part == 8'd0);
-                stub_valid <= {header[0], header[1]};
-                stub_tag <= header[9:2];
+                stub_crc_ok <= (crc_high == 8'd0);
+                stub_valid <= {capture[129], capture[130]};
+                stub_tag <= capture[139:132];
                 stub0 <= capture[83:44];
                 stub1 <= capture[43:4];
             end
