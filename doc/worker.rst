@@ -20,6 +20,8 @@ Module           Contents
 ``kf_prep``      stub preparation (bend, arc length and variances)
 ``kf_updater``   the two planes of the update, chi-square, depth and hits
 ``kf_plane``     the 11 arithmetic stages of one plane
+``kf_product``   signed 18 x 18 product in a MULT18X18D with its own
+                 registers (in ``kf_plane.v``)
 ``kf_track``     track word of a state
 ================ =============================================================
 
@@ -52,15 +54,24 @@ Stub store
 Each worker has its own stub store. The stubs are kept in 6 banks, and bank b
 holds links 4b to 4b + 3. Its 16 words of 80 bits are addressed by {link within
 the bank, event slot}, so a word holds both stubs of one link in one slot. The
-valid bits are kept apart from the stubs, in one memory of 4 words of 2 bits per
-link. A store is 144 TRELLIS_DPR16X4 cells, 20 for each bank and one for each
-link's valid bits.
+valid bits of all 24 links are kept apart from the stubs, in one memory of 4
+words of 48 bits addressed by the event slot. A store is 132 TRELLIS_DPR16X4
+cells, 20 for each bank and 12 for the valid bits.
 
-A link's valid bits have a write port of their own, so every write of the event
-builder reaches them one cycle after its strobe, whatever the other links do.
-This covers the writes that carry no stubs (a section deadline at word 10, an
-absent section at word 11, a failed check), which need only clear the valid
-bits, and it lets a link be strobed in any number of consecutive cycles.
+The ``stub_writer`` keeps the valid bits once more, in one memory of 4 words of
+2 bits per link (24 TRELLIS_DPR16X4 cells). Each has a write port of its own, so
+every write of the event builder is taken in the cycle of its strobe, whatever
+the other links do. This covers the writes that carry no stubs (a section
+deadline at word 10, an absent section at word 11, a failed check), which need
+only clear the valid bits, and it lets a link be strobed in any number of
+consecutive cycles. In every link80 cycle the writer reads slot ``turn`` of all
+24 memories and the stores write that word into their own valid-bit memory, so
+the four slots are copied in turn and a write reaches the stores at most 4
+cycles after its strobe. The copy is not registered, because a register would
+add a fifth cycle and the deadline write of word 47 would then end after the
+stub writes. The writer drives every lane of ``flag_wr_en`` and
+``flag_wr_slot`` with the same enable and slot, and the stores use lane 0. The
+copy stops while ``link_rst`` is asserted.
 
 Only a write with a valid bit set stores stubs, and a link makes at most one
 such write per stub section, 36 link80 cycles apart. The ``stub_writer``
@@ -76,14 +87,13 @@ write cut by the reset can leave valid bits over older stubs, which is harmless
 because no event built before a link80 reset is released after it, and every
 link writes its slot again in every later event.
 
-Both write ports are registered, because they fan out to five stores across the
-device. A write of valid bits is therefore in the stores at the end of the cycle
-after its strobe. A stub write is made in one of the 4 cycles after its strobe
-and is in the stores one cycle later, so every write of an event is complete at
-most 5 link80 cycles (62.5 ns) after the latest ``st_wr_en`` of that event. This
-holds with all 24 links strobing in the same cycle and with every double write
-the event builder can produce, because neither the turns nor the valid-bit
-ports depend on the other links. A stub write can land after a later write of
+The stub write port is registered, because it fans out to five stores across
+the device. A stub write is made in one of the 4 cycles after its strobe and is
+in the stores one cycle later, so every write of an event is complete at most 5
+link80 cycles (62.5 ns) after the latest ``st_wr_en`` of that event. This holds
+with all 24 links strobing in the same cycle and with every double write the
+event builder can produce, because neither the turns nor the copy of the valid
+bits depend on the other links. A stub write can land after a later write of
 the same slot has cleared its valid bits, which is harmless because the stubs of
 an invalid entry are never used by a worker.
 
@@ -93,8 +103,8 @@ stubs change while a write of it is pending.
 
 The read port selects the bank with ``rd_stub[5:3]`` and addresses it with
 {``rd_stub[2:1]``, ``rd_slot``}. ``rd_stub[0]`` then picks one of the two stubs
-of the word, and the valid bit comes from the memory of link ``rd_stub[5:1]``
-at ``rd_slot``. ``rd_data`` = {valid, stub} is registered in fit72 one cycle
+of the word, and the valid bit is bit ``rd_stub`` of the valid-bit word at
+``rd_slot``. ``rd_data`` = {valid, stub} is registered in fit72 one cycle
 later. Stub numbers 48 to 63 read as invalid, with zero stub bits.
 
 The bank, stub and valid selects are built from LUT4 pairs on ``rd_stub[0]``
@@ -281,14 +291,15 @@ Stage Operation
 1     r, z, ps, u = r \|rho\| (MULT18X18D), bend table address from
       u >> 15, variance table addresses
 2     bend table output registered, V_phi partial sum, V_z
-3     rounded bend, r BS (Booth multiplier in LUTs), disk phi term
+3     rounded bend, r BS (MULT18X18D), disk phi term
 4     m_phi, h_phi, s = h_z, valid and layer registered
 ===== ===============================================================
 
-The arc product r BS is mapped to a Booth multiplier in LUTs by the synthesis
-script. The curvature product u stays in a MULT18X18D, because in LUTs it
-misses the clock before the bend table's address, so a worker uses 27
-MULT18X18D (26 in the updater).
+Both products of the stub preparation take a MULT18X18D, so a worker uses 28
+(26 in the updater). The curvature product u addresses the bend table in the
+same cycle and has no register. The arc product r BS is a ``kf_product``
+whose B input register holds the arc part of the bend word, so that part is
+not registered in the fabric in stage 2.
 
 Updater pipeline
 ----------------
@@ -296,8 +307,8 @@ Updater pipeline
 The state mux is a stage of its own. It loads the state register when a job
 starts and holds it while the job's updates issue. The two planes run side by
 side. Each stage holds at most one multiply or one carry chain on any path,
-followed by a shift or saturation mux, and every multiplier takes its operands
-from registers and drives a register.
+followed by a shift or saturation mux, and every product is registered in its
+MULT18X18D.
 
 ===== ============================================================ ========
 Stage Operation                                                    Products
@@ -306,9 +317,9 @@ Stage Operation                                                    Products
 1     h a, h aa, h ab, m - b, V >> e                               3
 2     res, g_a, g_b and G
 3     h g_a, G + 2^12 Vs                                           1
-4     S, its clamp and its leading nibble
+4     S, its clamp, leading nibble, leading bit of every nibble
 5     window below the leading nibble, leading bit, RECIP address
-6     RECIP read, shift amounts from lz and e
+6     RECIP read into the product cells, shifts from lz and e
 7     g_a mant, g_b mant, res mant                                 3
 8     gain shifts and saturation, weight shift by a multiple of 8
 9     K_a res, K_b res, K_a g_a, K_a g_b, K_b g_b, rest of the     5
@@ -333,7 +344,47 @@ Every rounding constant fills zero bits of the shifted operand, so each sum
 has two operands and one carry chain. The renormalization finds
 the steps j below min(7, e) for which aa, bb and the ones' complement of ab
 have no bit at 14 - j or above. Both conditions are monotone in j, so they form
-a thermometer whose edge selects the shift and a precomputed e - n.
+a thermometer whose edge selects the shift and whose count n is subtracted
+from e.
+
+Product cells
+-------------
+
+yosys maps a product to a MULT18X18D without the cell's registers and leaves
+the product register in the fabric, where every bit takes a slice's M input.
+Each product is therefore a ``kf_product``, which under ``SYNTHESIS``
+instantiates the MULT18X18D with its output register (``REG_OUTPUT_CLK``) as
+the product register and, where a plain register feeds nothing but products,
+with that register moved into the cell's A or B input register. Simulation
+uses the plain form ``p <= a * b``, with the operand registers written out, and
+``make worker-lint`` checks both forms. ``make worker-product`` proves the two
+forms equal for every register setting with the cell model of
+``sim/ecp5/mult18x18d.v``.
+
+============================ ================================== ==================
+Product                      Operand registers in the cell      Fabric FF removed
+============================ ================================== ==================
+h a, h aa, h ab              none                               product
+h g_a                        h (A)                              product, h
+g_a mant, g_b mant, res mant mant (B) and the other operand (A) product, mant
+K_a res, K_b res             none                               product
+K_a g_a, K_a g_b, K_b g_b    g_a or g_b (B)                     product, g_a, g_b
+W res                        W and res (A and B)                product, W, res
+r BS (stub preparation)      r (A) and BS (B)                   product, BS
+============================ ================================== ==================
+
+nextpnr times a cell input register as a path through the multiplier (3.06
+ns setup) unless both inputs are registered. The RECIP and bend table outputs
+(5.05 ns clock to output) cannot take that, so both operands of their products
+are held in the cells. The other operand of each of them is also kept in the
+fabric for the later stages, so that register is a copy. Every operand with a
+single input register in its cell comes from a fabric register.
+
+The copies of aa and ab that wait for the sums of stage 10 are held in a block
+RAM of 8 words of 36 bits per plane instead of 8 register stages. It is
+written every cycle at a 3-bit index and read at the next index, so the word
+read was written 7 cycles before, and the stage-9 register of aa and ab adds
+the eighth cycle. The index has no reset and starts at zero.
 
 Results and truncation
 ----------------------
@@ -352,7 +403,9 @@ candidate finishes in cycle r, its best track word and chi-square are on the
 worker's result port in cycle r + 3.
 
 In cycle C(n) + 4 each worker presents the number of candidates of event n that
-were dispatched to it and had not finished before C(n).
+were dispatched to it and had not finished before C(n). The count is kept in
+one counter per slot, raised by a dispatch and lowered by a finished candidate
+of the slot, modulo 32, and cleared at the slot's cut-off.
 
 Ports
 -----
@@ -410,24 +463,26 @@ The figures below come from yosys ``synth_ecp5`` through ``syn/worker/synth.tcl`
 A stub store is synthesized on its own, and the fitter figure is that of one
 synthesis of all five workers with their stores, the write sequencer and the
 seed ROMs, all with the default F = 84. TRELLIS_COMB is the count of nextpnr after packing.
+The stub store, writer and fitter rows were not synthesized again after the
+product cells and the covariance copies were added to the worker.
 
 =============== ====== ====== ======== ====== ========== ============
 Unit            LUT4   FF     DPR16X4  DP16KD MULT18X18D TRELLIS_COMB
 =============== ====== ====== ======== ====== ========== ============
-``kf_worker``   5,392  7,599  112      30     27         7,768
+``kf_worker``   4,946  5,926  112      32     28         7,240
 ``stub_store``  418    41     144      0      0
 ``stub_writer`` 1,556  694    0        0      0
 ``fitter``      32,320 39,407 1,280    155    135        48,904
 =============== ====== ====== ======== ====== ========== ============
 
-A worker's 30 DP16KD are the job state (7), the seed store (5), the walk
-tables (4), the best track words (3), the bend table (2), the job lists, the
-constants, the ledger, the best rank, RECIP, the phi variance, the z variance,
-the disk phi variance and the scatter variance (1 each). The fitter adds 5 for
+A worker's 32 DP16KD are the job state (7), the seed store (5), the walk
+tables (4), the best track words (3), the bend table (2), the covariance
+copies (2), the job lists, the constants, the ledger, the best rank, RECIP,
+the phi variance, the z variance, the disk phi variance and the scatter
+variance (1 each). The fitter adds 5 for
 the seed ROMs. A worker's 112 DPR16X4 are the return queues (80) and the seed
 queues (32). The lane synthesizes its workers with plain ``synth_ecp5`` and
-F = 67, where the arc product takes a MULT18X18D and the return queues 64
-words. A worker then packs into 7,238 TRELLIS_COMB with 96 DPR16X4, 30 DP16KD
-and 28 MULT18X18D. In nextpnr every DPR16X4 takes 4 RAM LUTs and 2 RAMW LUTs. The
+F = 67, where the return queues have 64 words. A worker then packs into 7,147
+TRELLIS_COMB and 5,922 FF with 96 DPR16X4, 32 DP16KD and 28 MULT18X18D. In nextpnr every DPR16X4 takes 4 RAM LUTs and 2 RAMW LUTs. The
 fitter packs into 48,904 of the device's 83,640 TRELLIS_COMB. The timing and
 area of each run are recorded in ``runs/worker_ooc``.

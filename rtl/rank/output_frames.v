@@ -27,8 +27,8 @@ module output_frames #(
     output reg  [31:0]  tx_tag,
     output reg  [23:0]  tx_truncated,
     output reg  [23:0]  tx_dead,
-    output reg  [383:0] tx_track_a,
-    output reg  [383:0] tx_track_b,
+    output wire [383:0] tx_track_a,
+    output wire [383:0] tx_track_b,
     output reg  [11:0]  tx_bit_delay,
 
     output reg          frame_missed
@@ -113,23 +113,6 @@ module output_frames #(
         end
     endgenerate
 
-    // tracks in rank order, absent ranks hold zeros
-    wire [767:0] ranked;
-
-    genvar r;
-    generate
-        for (r = 0; r < 8; r = r + 1) begin : rank
-            (* ram_style = "distributed" *)
-            reg [95:0] tracks [0:3];
-
-            always @(posedge fit_clk)
-                if (ob_track_write && ob_rank == r)
-                    tracks[ob_slot] <= ob_track;
-
-            assign ranked[96*r +: 96] = tracks[read_slot];
-        end
-    endgenerate
-
     wire read_now = timer_aligned && (word == READ_WORD);
     integer p;
 
@@ -158,14 +141,127 @@ module output_frames #(
         end
     end
 
-    // track registers carry no reset, the transmitter ignores them in an idle frame
-    integer pair;
+    // Ranks 4 to 7 are kept in block RAM, whose output register holds the track
+    // from one read word to the next, so they need no registers of their own.
+    wire [383:0] far_tracks;
 
-    always @(posedge link_clk)
-        if (read_now)
-            for (pair = 0; pair < 4; pair = pair + 1) begin
-                tx_track_a[96*pair +: 96] <= ranked[192*pair +: 96];
-                tx_track_b[96*pair +: 96] <= ranked[192*pair+96 +: 96];
+    genvar r;
+    generate
+        for (r = 4; r < 8; r = r + 1) begin : far
+            (* ram_style = "block" *)
+            reg [95:0] tracks [0:3];
+            reg [95:0] held;
+
+            always @(posedge fit_clk)
+                if (ob_track_write && ob_rank == r)
+                    tracks[ob_slot] <= ob_track;
+
+            always @(posedge link_clk)
+                if (read_now)
+                    held <= tracks[read_slot];
+
+            assign far_tracks[96*(r - 4) +: 96] = held;
+        end
+    endgenerate
+
+    // word and event slot of a read made some words before the read word
+    /* verilator lint_off UNUSEDSIGNAL */
+    function [5:0] word_before(input integer lead);
+        integer at;
+        begin
+            at = (READ_AT - lead) % 36;
+            word_before = at[5:0];
+        end
+    endfunction
+
+    function [1:0] frames_before(input integer lead);
+        integer at;
+        begin
+            at = (READ_AT - lead) / 36;
+            frames_before = at[1:0];
+        end
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Ranks 0 to 3 share one distributed memory, word {rank, slot}, read one rank a
+    // cycle from 3 words before the read word, so rank 3 comes at the read word.
+    // Rank r is written 7 - r fit72 cycles before rank 7 and the header, so each
+    // early read still comes at least 4 fit72 cycles after its write. The reads are
+    // not gated by timer_aligned, so that they are made whenever the timer has
+    // counted the words before a read word.
+    (* ram_style = "distributed" *)
+    reg [95:0] near [0:15];
+
+    always @(posedge fit_clk)
+        if (ob_track_write && !ob_rank[2])
+            near[{ob_rank[1:0], ob_slot}] <= ob_track;
+
+    reg [2:0] early;
+    reg [1:0] near_rank;
+    reg [1:0] near_slot;
+    integer   rank_index;
+
+    always @* begin
+        near_rank = 2'd3;
+        near_slot = frame[1:0] - READ_FRAMES[1:0];
+        for (rank_index = 2; rank_index >= 0; rank_index = rank_index - 1) begin
+            early[rank_index] = word == word_before(3 - rank_index);
+            if (early[rank_index]) begin
+                near_rank = rank_index[1:0];
+                near_slot = frame[1:0] - frames_before(3 - rank_index);
             end
+        end
+    end
+
+    wire [95:0]  near_word = near[{near_rank, near_slot}];
+    reg  [287:0] early_tracks;
+    reg  [383:0] near_tracks;
+    integer      stage;
+
+    always @(posedge link_clk) begin
+        for (stage = 0; stage < 3; stage = stage + 1)
+            if (early[stage])
+                early_tracks[96*stage +: 96] <= near_word;
+        if (read_now)
+            near_tracks <= {near_word, early_tracks};
+    end
+
+    // track registers carry no reset, the transmitter ignores them in an idle frame
+    assign tx_track_a = {far_tracks[192 +: 96], far_tracks[0 +: 96], near_tracks[192 +: 96], near_tracks[0 +: 96]};
+    assign tx_track_b = {far_tracks[288 +: 96], far_tracks[96 +: 96], near_tracks[288 +: 96], near_tracks[96 +: 96]};
+
+`ifndef SYNTHESIS
+    // early reads against the memory at the read word, and write to read spacing
+    realtime fit_edge;
+    realtime fit_period;
+    realtime written [0:15];
+    integer  entry_index;
+
+    initial begin
+        fit_edge = 0.0;
+        fit_period = 0.0;
+        for (entry_index = 0; entry_index < 16; entry_index = entry_index + 1)
+            written[entry_index] = -1.0e9;
+    end
+
+    always @(posedge fit_clk) begin
+        fit_period <= $realtime - fit_edge;
+        fit_edge <= $realtime;
+        if (ob_track_write && !ob_rank[2])
+            written[{ob_rank[1:0], ob_slot}] <= $realtime;
+    end
+
+    always @(posedge link_clk) begin : early_checks
+        integer e;
+        if ((|early || read_now) && $realtime - written[{near_rank, near_slot}] < 4.0 * fit_period)
+            $error("output_frames: rank %0d of slot %0d read %0.2f fit72 cycles after its write", near_rank, near_slot,
+                   ($realtime - written[{near_rank, near_slot}]) / fit_period);
+        if (read_now)
+            for (e = 0; e < 3; e = e + 1)
+                if (early_tracks[96*e +: 96] !== near[{e[1:0], read_slot}])
+                    $error("output_frames: early read of rank %0d differs from slot %0d at the read word",
+                           e, read_slot);
+    end
+`endif
 
 endmodule

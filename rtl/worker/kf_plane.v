@@ -51,10 +51,10 @@ module kf_plane #(
     endfunction
 
     // stage 1: projections, offset, variance shift
-    reg signed [35:0] p1_b, p2_b, p3_b;
+    wire signed [35:0] p1_b, p2_b, p3_b;
     reg signed [20:0] offset_b;
     reg        [31:0] vs_b;
-    reg signed [17:0] h_b, slope_b, icept_b, caa_b, cab_b, cbb_b;
+    reg signed [17:0] h_b, slope_b, icept_b, cab_b, cbb_b;
     reg        [5:0]  e_b;
     reg               valid_b;
 
@@ -66,20 +66,39 @@ module kf_plane #(
     // overflow is taken from the unshifted bits rather than the shifter
     wire [13:0] variance_above = variance[45:32] & (14'h3FFF << e);
 
+    kf_product project_slope (.clk(clk), .a(h), .b(slope), .product(p1_b));
+    kf_product project_caa   (.clk(clk), .a(h), .b(caa),   .product(p2_b));
+    kf_product project_cab   (.clk(clk), .a(h), .b(cab),   .product(p3_b));
+
     always @(posedge clk) begin
-        p1_b     <= h * slope;
-        p2_b     <= h * caa;
-        p3_b     <= h * cab;
         offset_b <= value - icept;
         vs_b     <= (|variance_above) ? 32'hFFFFFFFF : variance_shifted[31:0];
         h_b      <= h;
         slope_b  <= slope;
         icept_b  <= icept;
-        caa_b    <= caa;
         cab_b    <= cab;
         cbb_b    <= cbb;
         e_b      <= e;
         valid_b  <= valid;
+    end
+
+    // aa and ab for stage 10
+    // both wait in a block RAM of 8 words instead of 8 register stages. The
+    // word read is the one written next, 7 cycles old, and its register in
+    // stage 9 adds the eighth cycle.
+    reg  [2:0]  copy_index;
+    wire [2:0]  copy_next = copy_index + 3'd1;
+    (* ram_style = "block", no_rw_check *)
+    reg  [35:0] copies [0:7];
+    reg  [35:0] copy_read;
+
+    // the index has no reset, so it starts from its initial value
+    initial copy_index = 3'd0;
+
+    always @(posedge clk) begin
+        copies[copy_index] <= {caa, cab};
+        copy_read          <= copies[copy_next];
+        copy_index         <= copy_next;
     end
 
     // stage 2: residual and C*H'
@@ -92,7 +111,7 @@ module kf_plane #(
     reg signed [17:0] res_c, ga_c, gb_c;
     reg signed [38:0] gb_full_c;
     reg        [31:0] vs_c;
-    reg signed [17:0] h_c, slope_c, icept_c, caa_c, cab_c, cbb_c;
+    reg signed [17:0] slope_c, icept_c, cbb_c;
     reg        [5:0]  e_c;
     reg               valid_c;
 
@@ -102,33 +121,30 @@ module kf_plane #(
         gb_c      <= sat18(gb_sum >>> 16);
         gb_full_c <= gb_sum;
         vs_c      <= vs_b;
-        h_c       <= h_b;
         slope_c   <= slope_b;
         icept_c   <= icept_b;
-        caa_c     <= caa_b;
-        cab_c     <= cab_b;
         cbb_c     <= cbb_b;
         e_c       <= e_b;
         valid_c <= valid_b;
     end
 
     // stage 3: h * ga, variance added
-    reg signed [35:0] p4_d;
+    wire signed [35:0] p4_d;
     reg signed [45:0] sum_d;
-    reg signed [17:0] res_d, ga_d, gb_d, slope_d, icept_d, caa_d, cab_d, cbb_d;
+    reg signed [17:0] res_d, ga_d, gb_d, slope_d, icept_d, cbb_d;
     reg        [5:0]  e_d;
     reg               valid_d;
 
+    // h is held for this product in the cell's input register
+    kf_product #(.REGISTER_A(1)) project_gain (.clk(clk), .a(h_b), .b(ga_c), .product(p4_d));
+
     always @(posedge clk) begin
-        p4_d    <= h_c * ga_c;
         sum_d   <= gb_full_c + $signed({2'b00, vs_c, 12'd0});
         res_d   <= res_c;
         ga_d    <= ga_c;
         gb_d    <= gb_c;
         slope_d <= slope_c;
         icept_d <= icept_c;
-        caa_d   <= caa_c;
-        cab_d   <= cab_c;
         cbb_d   <= cbb_c;
         e_d     <= e_c;
         valid_d <= valid_c;
@@ -145,25 +161,37 @@ module kf_plane #(
     wire               s_low  = s_shifted[34] || ~|s_shifted;
     wire               s_high = |s_shifted[33:32];
 
-    reg  [7:0] nibble_set, nibble_lead;
+    // the nibble tests are kept as nets of their own, because abc9 otherwise
+    // chains them with the zero test of S into 8 LUT levels after the sum
+    (* keep *) reg [7:0] nibble_set;
+    reg  [7:0]  nibble_lead;
+    reg  [15:0] nibble_top;
     always @(*) begin : leading_nibble
         integer n;
         for (n = 0; n < 8; n = n + 1)
             nibble_set[n] = |s_shifted[4*n +: 4];
         for (n = 0; n < 8; n = n + 1)
             nibble_lead[n] = nibble_set[n] && (n == 7 || ~|(nibble_set >> (n + 1)));
+        // leading bit of each nibble, as gates rather than a case, so that no
+        // synchronous reset is made of its zero case
+        for (n = 0; n < 8; n = n + 1) begin
+            nibble_top[2*n + 1] = s_shifted[4*n + 3] || s_shifted[4*n + 2];
+            nibble_top[2*n]     = s_shifted[4*n + 3] || (!s_shifted[4*n + 2] && s_shifted[4*n + 1]);
+        end
     end
 
     reg        [31:0] s_e;
     reg        [7:0]  lead_e;
+    reg        [15:0] top_e;
     reg               low_e, high_e;
-    reg signed [17:0] res_e, ga_e, gb_e, slope_e, icept_e, caa_e, cab_e, cbb_e;
+    reg signed [17:0] res_e, ga_e, gb_e, slope_e, icept_e, cbb_e;
     reg        [5:0]  e_e;
     reg               valid_e;
 
     always @(posedge clk) begin
         s_e     <= s_shifted[31:0];
         lead_e  <= nibble_lead;
+        top_e   <= nibble_top;
         low_e   <= s_low;
         high_e  <= s_high;
         res_e   <= res_d;
@@ -171,15 +199,16 @@ module kf_plane #(
         gb_e    <= gb_d;
         slope_e <= slope_d;
         icept_e <= icept_d;
-        caa_e   <= caa_d;
-        cab_e   <= cab_d;
         cbb_e   <= cbb_d;
         e_e     <= e_d;
         valid_e <= valid_d;
     end
 
     // stage 5: normalize, table address
-    reg [15:0] window;
+    // the leading bit of every nibble comes from stage 4, so the bit index is
+    // formed beside the window and not from it
+    (* keep *) reg [15:0] window;
+    (* keep *) reg [1:0]  bit_index;
     reg [2:0]  nibble_index;
     /* verilator lint_off UNUSEDSIGNAL */
     reg [43:0] padded;
@@ -187,32 +216,29 @@ module kf_plane #(
     always @(*) begin : nibble_window
         integer n;
         window       = 16'd0;
+        bit_index    = 2'd0;
         nibble_index = 3'd0;
         padded       = 44'd0;
         for (n = 0; n < 8; n = n + 1)
             if (lead_e[n]) begin
                 padded       = {s_e, 12'd0} >> (4 * n);
                 window       = window | padded[15:0];
+                bit_index    = bit_index | top_e[2*n +: 2];
                 nibble_index = nibble_index | n[2:0];
             end
         if (low_e) begin
             window       = 16'h1000;
+            bit_index    = 2'd0;
             nibble_index = 3'd0;
         end else if (high_e) begin
             window       = 16'hFFFF;
+            bit_index    = 2'd3;
             nibble_index = 3'd7;
         end
     end
 
-    reg [1:0] bit_index;
     reg [9:0] index;
     always @(*) begin
-        casez (window[15:12])
-            4'b1???: bit_index = 2'd3;
-            4'b01??: bit_index = 2'd2;
-            4'b001?: bit_index = 2'd1;
-            default: bit_index = 2'd0;
-        endcase
         case (bit_index)
             2'd3:    index = window[14:5];
             2'd2:    index = window[13:4];
@@ -226,7 +252,7 @@ module kf_plane #(
     assign recip_index = index;
 
     reg        [4:0]  lz_f;
-    reg signed [17:0] res_f, ga_f, gb_f, slope_f, icept_f, caa_f, cab_f, cbb_f;
+    reg signed [17:0] res_f, ga_f, gb_f, slope_f, icept_f, cbb_f;
     reg        [5:0]  e_f;
     reg               valid_f;
 
@@ -237,30 +263,24 @@ module kf_plane #(
         gb_f    <= gb_e;
         slope_f <= slope_e;
         icept_f <= icept_e;
-        caa_f   <= caa_e;
-        cab_f   <= cab_e;
         cbb_f   <= cbb_e;
         e_f     <= e_e;
         valid_f <= valid_e;
     end
 
-    // stage 6: table read, registered in the fabric
-    reg        [16:0] mant_g;
+    // stage 6: table read, registered in the product cells
     reg        [4:0]  lz_g;
-    reg signed [17:0] res_g, ga_g, gb_g, slope_g, icept_g, caa_g, cab_g, cbb_g;
+    reg signed [17:0] res_g, ga_g, gb_g, slope_g, icept_g, cbb_g;
     reg        [5:0]  e_g;
     reg               valid_g;
 
     always @(posedge clk) begin
-        mant_g  <= recip_mant;
         lz_g    <= lz_f;
         res_g   <= res_f;
         ga_g    <= ga_f;
         gb_g    <= gb_f;
         slope_g <= slope_f;
         icept_g <= icept_f;
-        caa_g   <= caa_f;
-        cab_g   <= cab_f;
         cbb_g   <= cbb_f;
         e_g     <= e_f;
         valid_g <= valid_f;
@@ -271,7 +291,7 @@ module kf_plane #(
     // the product times 2^18, which the shift below clamps to 63 places.
     wire signed [7:0] chi_right = 8'sd18 - ($signed({3'b000, lz_g}) - $signed({2'b00, e_g}) + CHI);
 
-    wire signed [17:0] mant_signed = {1'b0, mant_g};
+    wire signed [17:0] mant_signed = {1'b0, recip_mant};
 
     // bits of the gain product that must be copies of the sign after the
     // shift, so that the saturation test needs no shifted copy of them
@@ -283,19 +303,26 @@ module kf_plane #(
     end
 
     /* verilator lint_off UNUSEDSIGNAL */
-    reg signed [35:0] p5_h, p6_h, p12_h;
+    wire signed [35:0] p5_h, p6_h, p12_h;
     /* verilator lint_on UNUSEDSIGNAL */
     reg        [4:0]  gain_shift_h;
     reg        [14:0] gain_mask_h;
     reg        [5:0]  chi_shift_h;
-    reg signed [17:0] res_h, ga_h, gb_h, slope_h, icept_h, caa_h, cab_h, cbb_h;
+    reg signed [17:0] res_h, ga_h, gb_h, slope_h, icept_h, cbb_h;
     reg        [5:0]  e_h;
     reg               valid_h;
 
+    // nextpnr times an input register of the cell as a path through the
+    // multiplier unless both inputs are registered, and the table output
+    // cannot take that, so both operands are held in the cells
+    kf_product #(.REGISTER_A(1), .REGISTER_B(1)) gain_a_product (.clk(clk), .a(ga_f), .b(mant_signed),
+                                                                .product(p5_h));
+    kf_product #(.REGISTER_A(1), .REGISTER_B(1)) gain_b_product (.clk(clk), .a(gb_f), .b(mant_signed),
+                                                                .product(p6_h));
+    kf_product #(.REGISTER_A(1), .REGISTER_B(1)) weight_product (.clk(clk), .a(res_f), .b(mant_signed),
+                                                                .product(p12_h));
+
     always @(posedge clk) begin
-        p5_h         <= ga_g * mant_signed;
-        p6_h         <= gb_g * mant_signed;
-        p12_h        <= res_g * mant_signed;
         gain_shift_h <= ~lz_g;
         gain_mask_h  <= gain_mask;
         chi_shift_h  <= (chi_right > 8'sd63) ? 6'd63 : chi_right[5:0];
@@ -304,8 +331,6 @@ module kf_plane #(
         gb_h         <= gb_g;
         slope_h      <= slope_g;
         icept_h      <= icept_g;
-        caa_h        <= caa_g;
-        cab_h        <= cab_g;
         cbb_h        <= cbb_g;
         e_h          <= e_g;
         valid_h <= valid_g;
@@ -366,7 +391,7 @@ module kf_plane #(
     reg               weight_sign_i, weight_uniform_i;
     reg        [2:0]  weight_fine_i;
     reg        [7:0]  weight_mask_i;
-    reg signed [17:0] res_i, ga_i, gb_i, slope_i, icept_i, caa_i, cab_i, cbb_i;
+    reg signed [17:0] res_i, slope_i, icept_i, cbb_i;
     reg        [5:0]  e_i;
     reg               valid_i;
 
@@ -381,12 +406,8 @@ module kf_plane #(
         weight_fine_i    <= chi_shift_h[2:0];
         weight_mask_i    <= weight_mask;
         res_i            <= res_h;
-        ga_i             <= ga_h;
-        gb_i             <= gb_h;
         slope_i          <= slope_h;
         icept_i          <= icept_h;
-        caa_i            <= caa_h;
-        cab_i            <= cab_h;
         cbb_i            <= cbb_h;
         e_i              <= e_h;
         valid_i          <= valid_h;
@@ -403,24 +424,23 @@ module kf_plane #(
     wire signed [17:0] weight_sat = weight_fits ? weight_shifted[17:0] :
                                     weight_sign_i ? -18'sd131072 : 18'sd131071;
 
-    reg signed [35:0] p7_j, p8_j, p9_j, p10_j, p11_j;
-    reg signed [17:0] weight_j, res_j;
+    wire signed [35:0] p7_j, p8_j, p9_j, p10_j, p11_j;
     reg signed [17:0] slope_j, icept_j, caa_j, cab_j, cbb_j;
     reg        [5:0]  e_j;
     reg               valid_j;
 
+    kf_product slope_product (.clk(clk), .a(gain_a_i), .b(res_i), .product(p7_j));
+    kf_product icept_product (.clk(clk), .a(gain_b_i), .b(res_i), .product(p8_j));
+    // g_a and g_b are held for their products in the cells' input registers
+    kf_product #(.REGISTER_B(1)) caa_product (.clk(clk), .a(gain_a_i), .b(ga_h), .product(p9_j));
+    kf_product #(.REGISTER_B(1)) cab_product (.clk(clk), .a(gain_a_i), .b(gb_h), .product(p10_j));
+    kf_product #(.REGISTER_B(1)) cbb_product (.clk(clk), .a(gain_b_i), .b(gb_h), .product(p11_j));
+
     always @(posedge clk) begin
-        p7_j     <= gain_a_i * res_i;
-        p8_j     <= gain_b_i * res_i;
-        p9_j     <= gain_a_i * ga_i;
-        p10_j    <= gain_a_i * gb_i;
-        p11_j    <= gain_b_i * gb_i;
-        weight_j <= valid_i ? weight_sat : 18'sd0;
-        res_j    <= res_i;
         slope_j  <= slope_i;
         icept_j  <= icept_i;
-        caa_j    <= caa_i;
-        cab_j    <= cab_i;
+        caa_j    <= copy_read[35:18];
+        cab_j    <= copy_read[17:0];
         cbb_j    <= cbb_i;
         e_j      <= e_i;
         valid_j  <= valid_i;
@@ -438,16 +458,20 @@ module kf_plane #(
 
     reg signed [17:0] slope_k, icept_k, caa_k, cab_k, cbb_k;
     reg        [6:0]  allowed_k;
-    reg        [5:0]  e_less [0:7];
-    reg signed [35:0] p13_k;
+    reg        [5:0]  e_k;
+    wire signed [35:0] p13_k;
+
+    // the weight and the residual are registered in the cell
+    wire signed [17:0] weight_valid = valid_i ? weight_sat : 18'sd0;
+
+    kf_product #(.REGISTER_A(1), .REGISTER_B(1)) chi2_product (.clk(clk), .a(weight_valid), .b(res_i),
+                                                              .product(p13_k));
 
     always @(posedge clk) begin : covariance_update
         integer j;
         for (j = 0; j < 7; j = j + 1)
             allowed_k[j] <= valid_j && e_j > j[5:0];
-        for (j = 0; j < 8; j = j + 1)
-            e_less[j] <= e_j - j[5:0];
-        p13_k   <= weight_j * res_j;
+        e_k     <= e_j;
         slope_k <= sat18(slope_sum >>> KA);
         icept_k <= sat18(icept_sum >>> KB);
         caa_k   <= caa_new[17] && valid_j ? 18'sd0 : caa_new;
@@ -457,9 +481,9 @@ module kf_plane #(
 
     // stage 11: renormalize the covariance
     // the steps j < min(7, e) whose test passes form a thermometer, since both
-    // tests are monotone in j. Its edge selects the shift directly, and e - n
-    // is prepared for every n, so no comparator or adder follows the test. An
-    // invalid stub allows no step.
+    // tests are monotone in j. Its edge selects the shift directly, and its
+    // count n, formed as gates, is subtracted from e. An invalid stub allows
+    // no step.
     (* keep *) wire [17:8] cov_bits = caa_k[17:8] | cbb_k[17:8] | (cab_k[17] ? ~cab_k[17:8] : cab_k[17:8]);
 
     // each step's test is formed from a few kept groups of bits, since a
@@ -479,9 +503,12 @@ module kf_plane #(
     assign steps[6] = allowed_k[5] && !top_group && !upper_group && !cov_bits[9];
     assign steps[7] = allowed_k[6] && !top_group && !upper_group && !lower_pair;
 
+    wire [2:0] step_count = {steps[4],
+                             steps[6] || (steps[2] && !steps[4]),
+                             steps[7] || (steps[5] && !steps[6]) || (steps[3] && !steps[4]) || (steps[1] && !steps[2])};
+
     reg  [7:0]  edge_hot;
     reg  [17:0] caa_shifted, cab_shifted, cbb_shifted;
-    reg  [5:0]  e_shifted;
     always @(*) begin : renormalize
         integer j;
         for (j = 0; j < 7; j = j + 1)
@@ -490,13 +517,11 @@ module kf_plane #(
         caa_shifted = 18'd0;
         cab_shifted = 18'd0;
         cbb_shifted = 18'd0;
-        e_shifted   = 6'd0;
         for (j = 0; j < 8; j = j + 1)
             if (edge_hot[j]) begin
                 caa_shifted = caa_shifted | (caa_k << j);
                 cab_shifted = cab_shifted | (cab_k << j);
                 cbb_shifted = cbb_shifted | (cbb_k << j);
-                e_shifted   = e_shifted | e_less[j];
             end
 
         // any shift of one or more leaves zeros in bits 17:15, or copies of
@@ -513,7 +538,7 @@ module kf_plane #(
         caa_out   <= caa_shifted;
         cab_out   <= cab_shifted;
         cbb_out   <= cbb_shifted;
-        e_out     <= e_shifted;
+        e_out     <= e_k - {3'd0, step_count};
     end
 
     // stage 11: chi-square increment, summed by the updater
@@ -525,3 +550,72 @@ module kf_plane #(
     /* verilator lint_on WIDTHEXPAND */
 
 endmodule
+
+// signed 18 x 18 product with its register in the DSP cell
+// kept in this file, which every flow that reads the updater also reads
+/* verilator lint_off DECLFILENAME */
+module kf_product #(
+    parameter REGISTER_A = 0,
+    parameter REGISTER_B = 0
+) (
+    input  wire               clk,
+    input  wire signed [17:0] a,
+    input  wire signed [17:0] b,
+    output wire signed [35:0] product
+);
+
+`ifdef SYNTHESIS
+    // yosys maps a product without the cell's registers, so the cell is
+    // instantiated here to keep the product and operand registers out of the
+    // fabric. Simulation uses the plain form below.
+    localparam A_CLOCK = REGISTER_A ? "CLK0" : "NONE";
+    localparam B_CLOCK = REGISTER_B ? "CLK0" : "NONE";
+
+    /* verilator lint_off PINMISSING */
+    MULT18X18D #(
+        .REG_INPUTA_CLK   (A_CLOCK),
+        .REG_INPUTB_CLK   (B_CLOCK),
+        .REG_PIPELINE_CLK ("NONE"),
+        .REG_OUTPUT_CLK   ("CLK0"),
+        .GSR              ("DISABLED"),
+        .RESETMODE        ("SYNC")
+    ) multiplier (
+        .A0(a[0]), .A1(a[1]), .A2(a[2]), .A3(a[3]), .A4(a[4]), .A5(a[5]), .A6(a[6]), .A7(a[7]), .A8(a[8]),
+        .A9(a[9]), .A10(a[10]), .A11(a[11]), .A12(a[12]), .A13(a[13]), .A14(a[14]), .A15(a[15]), .A16(a[16]),
+        .A17(a[17]),
+        .B0(b[0]), .B1(b[1]), .B2(b[2]), .B3(b[3]), .B4(b[4]), .B5(b[5]), .B6(b[6]), .B7(b[7]), .B8(b[8]),
+        .B9(b[9]), .B10(b[10]), .B11(b[11]), .B12(b[12]), .B13(b[13]), .B14(b[14]), .B15(b[15]), .B16(b[16]),
+        .B17(b[17]),
+        .C0(1'b0), .C1(1'b0), .C2(1'b0), .C3(1'b0), .C4(1'b0), .C5(1'b0), .C6(1'b0), .C7(1'b0), .C8(1'b0),
+        .C9(1'b0), .C10(1'b0), .C11(1'b0), .C12(1'b0), .C13(1'b0), .C14(1'b0), .C15(1'b0), .C16(1'b0),
+        .C17(1'b0),
+        .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
+        .CLK0(clk), .CE0(1'b1), .RST0(1'b0),
+        .P0(product[0]), .P1(product[1]), .P2(product[2]), .P3(product[3]), .P4(product[4]),
+        .P5(product[5]), .P6(product[6]), .P7(product[7]), .P8(product[8]), .P9(product[9]),
+        .P10(product[10]), .P11(product[11]), .P12(product[12]), .P13(product[13]), .P14(product[14]),
+        .P15(product[15]), .P16(product[16]), .P17(product[17]), .P18(product[18]), .P19(product[19]),
+        .P20(product[20]), .P21(product[21]), .P22(product[22]), .P23(product[23]), .P24(product[24]),
+        .P25(product[25]), .P26(product[26]), .P27(product[27]), .P28(product[28]), .P29(product[29]),
+        .P30(product[30]), .P31(product[31]), .P32(product[32]), .P33(product[33]), .P34(product[34]),
+        .P35(product[35])
+    );
+    /* verilator lint_on PINMISSING */
+`else
+    reg signed [17:0] a_held, b_held;
+    reg signed [35:0] product_held;
+
+    wire signed [17:0] a_used = REGISTER_A ? a_held : a;
+    wire signed [17:0] b_used = REGISTER_B ? b_held : b;
+
+    always @(posedge clk) begin
+        a_held       <= a;
+        b_held       <= b;
+        product_held <= a_used * b_used;
+    end
+
+    assign product = product_held;
+`endif
+
+endmodule
+/* verilator lint_on DECLFILENAME */

@@ -67,9 +67,7 @@ module kf_prep #(
     end
 
     // stage 2: bend tables registered again, variances
-    reg [33:0] bend_3;
-    wire [16:0] bend_phi_3 = bend_3[33:17];
-    wire [16:0] bend_arc_3 = bend_3[16:0];
+    reg [16:0] bend_phi_3;
     reg [11:0] r_3;
     reg signed [13:0] phi_3;
     reg signed [11:0] z_3;
@@ -79,7 +77,7 @@ module kf_prep #(
     reg [23:0] disk_phi_3;
 
     always @(posedge clk) begin
-        bend_3     <= bend_2;
+        bend_phi_3 <= bend_2[33:17];
         r_3        <= r_2;
         phi_3      <= phi_2;
         z_3        <= z_2;
@@ -92,13 +90,16 @@ module kf_prep #(
     end
 
     // stage 3: rounded bend, arc product
-    wire [28:0] arc_product = r_3 * bend_arc_3;
+    // r and the arc part of the bend word are registered in the product cell,
+    // both of them, so that nextpnr times the table output into a register
     /* verilator lint_off UNUSEDSIGNAL */
+    wire [35:0] arc_product;
     wire [16:0] bend_rounded = bend_phi_3 + 17'd8;
     /* verilator lint_on UNUSEDSIGNAL */
+    kf_product #(.REGISTER_A(1), .REGISTER_B(1)) arc (.clk(clk), .a({6'd0, r_2}), .b({1'b0, bend_2[16:0]}),
+                                                     .product(arc_product));
 
     reg [12:0] bend_4;
-    reg [28:0] arc_product_4;
     reg [11:0] r_4;
     reg signed [13:0] phi_4;
     reg signed [11:0] z_4;
@@ -108,7 +109,6 @@ module kf_prep #(
 
     always @(posedge clk) begin
         bend_4        <= bend_rounded[16:4];
-        arc_product_4 <= arc_product;
         r_4           <= r_3;
         phi_4         <= phi_3;
         z_4           <= z_3;
@@ -125,7 +125,7 @@ module kf_prep #(
     // of the other operand, so both sums have two operands
     wire signed [19:0] value0 = $signed({phi_4, 4'd0, neg_4}) + bend_term;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire        [33:0] arc_sum = {r_4, 4'd0, 1'b1, 16'd0} + {5'd0, arc_product_4};
+    wire        [33:0] arc_sum = {r_4, 4'd0, 1'b1, 16'd0} + {5'd0, arc_product[28:0]};
     /* verilator lint_on UNUSEDSIGNAL */
     wire signed [17:0] h0 = -$signed({2'b00, r_4, 4'd0});
 

@@ -335,13 +335,27 @@ module kf_worker #(
             endcase
     end
 
+    // a job started in the previous cycle issues its first update now, with
+    // the job index at 1, so its stub is taken from bits 5:0 of its new list,
+    // which keeps the index mux off the path from the table outputs
+    reg [5:0] started_stub;
+    always @(*)
+        case (started_source)
+            QUEUE, FRESH: started_stub = job_list_data[5:0];
+            BYPASS:       started_stub = bypass_list[5:0];
+            default:      started_stub = started_direct ? direct_list[5:0] : walk0_data[5:0];
+        endcase
+
     reg [5:0] next_stub;
     always @(*)
-        case (job_index)
-            3'd1:    next_stub = list_now[5:0];
-            3'd2:    next_stub = list_now[11:6];
-            default: next_stub = list_now[17:12];
-        endcase
+        if (started)
+            next_stub = started_stub;
+        else
+            case (job_index)
+                3'd1:    next_stub = current_list[5:0];
+                3'd2:    next_stub = current_list[11:6];
+                default: next_stub = current_list[17:12];
+            endcase
 
     // issue and stub read address
     wire issue_now = take || busy;
@@ -575,35 +589,29 @@ module kf_worker #(
     end
 
     // truncation count at the cut-off
-    reg [4:0] dispatched [0:3];
-    reg [4:0] finished [0:3];
+    // one counter per slot of the candidates dispatched and not finished,
+    // modulo 32 like the difference of two tallies
+    reg [4:0] unfinished [0:3];
     reg [7:0] trunc_pipe [1:7];
 
     always @(posedge clk) begin : finish_counts
         integer q;
-        if (rst) begin
-            for (q = 0; q < 4; q = q + 1) begin
-                dispatched[q] <= 5'd0;
-                finished[q]   <= 5'd0;
-            end
-        end else begin
-            for (q = 0; q < 4; q = q + 1) begin
-                if (cut_now_hot[q]) begin
-                    dispatched[q] <= 5'd0;
-                    finished[q]   <= 5'd0;
-                end else begin
-                    if (disp_valid && disp_slot == q[1:0])
-                        dispatched[q] <= dispatched[q] + 5'd1;
-                    if (made_return && made_finish && made_slot == q[1:0])
-                        finished[q] <= finished[q] + 5'd1;
-                end
-            end
+        reg     dispatch, finish;
+        for (q = 0; q < 4; q = q + 1) begin
+            dispatch = disp_valid && disp_slot == q[1:0];
+            finish   = made_return && made_finish && made_slot == q[1:0];
+            if (rst || cut_now_hot[q])
+                unfinished[q] <= 5'd0;
+            else if (dispatch && !finish)
+                unfinished[q] <= unfinished[q] + 5'd1;
+            else if (finish && !dispatch)
+                unfinished[q] <= unfinished[q] - 5'd1;
         end
     end
 
     always @(posedge clk) begin : truncation
         integer q;
-        trunc_pipe[1] <= {!rst && cut_now, cut_slot, dispatched[cut_slot] - finished[cut_slot]};
+        trunc_pipe[1] <= {!rst && cut_now, cut_slot, unfinished[cut_slot]};
         for (q = 2; q <= 7; q = q + 1)
             trunc_pipe[q] <= rst ? 8'd0 : trunc_pipe[q-1];
     end

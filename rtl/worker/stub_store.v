@@ -1,7 +1,10 @@
 module stub_store (
     input  wire         link_clk,
+    // the writer drives every lane of the enable and slot alike, lane 0 is used
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [23:0]  flag_wr_en,
     input  wire [47:0]  flag_wr_slot,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire [47:0]  flag_wr_data,
     input  wire [5:0]   bank_wr_en,
     input  wire [23:0]  bank_wr_addr,
@@ -19,20 +22,18 @@ module stub_store (
     wire [63:0] link_flags;
     wire [79:0] bank_word [0:5];
 
-    // valid bits, word slot, one memory per link
+    // valid bits of every link, word slot, one slot copied from the writer a cycle
+    (* ram_style = "distributed" *)
+    reg [47:0] slot_flags [0:3];
+
+    always @(posedge link_clk)
+        if (flag_wr_en[0])
+            slot_flags[flag_wr_slot[1:0]] <= flag_wr_data;
+
+    assign link_flags[47:0] = slot_flags[rd_slot];
+
     genvar b, l;
     generate
-        for (l = 0; l < 24; l = l + 1) begin : link
-            (* ram_style = "distributed" *)
-            reg [1:0] flags [0:3];
-
-            always @(posedge link_clk)
-                if (flag_wr_en[l])
-                    flags[flag_wr_slot[2*l +: 2]] <= flag_wr_data[2*l +: 2];
-
-            assign link_flags[2*l +: 2] = flags[rd_slot];
-        end
-
         // stubs, four links per bank, word {link in bank, slot}
         for (b = 0; b < 6; b = b + 1) begin : group
             (* ram_style = "distributed" *)
@@ -48,6 +49,21 @@ module stub_store (
 
     // stubs 48 to 63 read as invalid
     assign link_flags[63:48] = 16'd0;
+
+`ifndef SYNTHESIS
+    // the valid bits of each link under a name of its own, for the store testbench
+    /* verilator lint_off UNUSEDSIGNAL */
+    generate
+        for (l = 0; l < 24; l = l + 1) begin : link
+            wire [1:0] flags [0:3];
+
+            for (b = 0; b < 4; b = b + 1) begin : slot
+                assign flags[b] = slot_flags[b][2*l +: 2];
+            end
+        end
+    endgenerate
+    /* verilator lint_on UNUSEDSIGNAL */
+`endif
 
     // Bank and stub select, banks 6 and 7 reading as zero. The muxes are placed
     // by hand, LUT4 pairs on rd_stub[0] joined in the slice muxes, because

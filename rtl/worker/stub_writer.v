@@ -6,21 +6,41 @@ module stub_writer (
     input  wire [47:0]   st_wr_valid,
     input  wire [1919:0] st_wr_stub,
 
-    output reg  [23:0]   flag_wr_en,
-    output reg  [47:0]   flag_wr_slot,
-    output reg  [47:0]   flag_wr_data,
+    output wire [23:0]   flag_wr_en,
+    output wire [47:0]   flag_wr_slot,
+    output wire [47:0]   flag_wr_data,
 
     output reg  [5:0]    bank_wr_en,
     output reg  [23:0]   bank_wr_addr,
     output reg  [479:0]  bank_wr_data
 );
 
-    // valid bits, every link on its own port
-    always @(posedge link_clk) begin
-        flag_wr_en   <= link_rst ? 24'd0 : st_wr_en;
-        flag_wr_slot <= st_wr_slot;
-        flag_wr_data <= st_wr_valid;
-    end
+    reg [1:0] turn;
+
+    // Valid bits, one memory per link, so that every write of the event builder is
+    // kept in the cycle of its strobe. The stores hold the valid bits of all links in
+    // one memory of 4 words, and each cycle they are sent slot turn of every link, so
+    // a write reaches them within 4 cycles. The copy goes out unregistered, because a
+    // register would add a fifth cycle.
+    wire [47:0] turn_flags;
+
+    genvar i, j;
+    generate
+        for (i = 0; i < 24; i = i + 1) begin : link
+            (* ram_style = "distributed" *)
+            reg [1:0] flags [0:3];
+
+            always @(posedge link_clk)
+                if (st_wr_en[i] && !link_rst)
+                    flags[st_wr_slot[2*i +: 2]] <= st_wr_valid[2*i +: 2];
+
+            assign turn_flags[2*i +: 2] = flags[turn];
+        end
+    endgenerate
+
+    assign flag_wr_en = {24{!link_rst}};
+    assign flag_wr_slot = {24{turn}};
+    assign flag_wr_data = turn_flags;
 
     // only a write with valid bits stores stubs, and a link makes at most one per
     // stub section, 36 cycles apart, so one pending slot per link is enough and a
@@ -28,7 +48,6 @@ module stub_writer (
     // write, as the receivers hold them until their next section.
     reg [23:0] pending;
     reg [47:0] pending_slot;
-    reg [1:0]  turn;
     reg [23:0] grant;
 
     always @(*) begin : grants
@@ -53,7 +72,6 @@ module stub_writer (
     end
 
     // bank write ports
-    genvar i, j;
     generate
         for (i = 0; i < 6; i = i + 1) begin : bank
             wire [81:0] link_word [0:3];

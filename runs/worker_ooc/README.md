@@ -45,6 +45,13 @@ were placed by hand with the nextpnr options of `make worker-ooc`.
 | 31 | area rework (below), RTL of commit 0eaae75 | 97.2 | 97.5 | 7768 | 7599 | 112 | 30 | 27 |
 | 32 | track word written at its return, result register held, one truncation counter per slot (below) | 98.7 | 101.3 | 7538 | 7411 | 112 | 30 | 27 |
 | 33 | run 32 with the track word's write blocked during reset, undone | 97.3 | 88.6 | 7540 | 7411 | 112 | 30 | 27 |
+| 34 | products registered in their MULT18X18D, arc product in a MULT18X18D | 90.5 | 94.2 | 7275 | 6668 | 112 | 30 | 28 |
+| 35 | run 34 with aa and ab in block RAM, operand registers in the cells, leading bit of every nibble in stage 4 | 88.3 | 87.8 | 7372 | 6022 | 112 | 32 | 28 |
+| 36 | run 35 with the nibble tests kept and the leading bits formed as gates | 95.4 | 95.2 | 7352 | 6022 | 112 | 32 | 28 |
+| 37 | run 36 with both operands of the RECIP and bend table products in the cells | 93.7 | 95.0 | 7355 | 6022 | 112 | 32 | 28 |
+| 38 | run 37 with e - n from the step count and the first stub of a started job taken without the index mux | 103.1 | 103.6 | 7232 | 5946 | 112 | 32 | 28 |
+| 39 | run 38 with one truncation counter per slot and a held result register, undone | 95.4 | 94.6 | 7161 | 5926 | 112 | 32 | 28 |
+| 40 | run 38 with one truncation counter per slot, final RTL | 105.0 | 100.5 | 7240 | 5926 | 112 | 32 | 28 |
 
 Fmax is in MHz. Runs 18 to 25 are `make worker-ooc` with seeds 1 to 4. In run
 18 seeds 3 and 4 reached 93.1 and 94.9 MHz, and the same run on the RTL with
@@ -383,10 +390,101 @@ case, but rarely. `make worker-lint tb-lint tb-worker worker-map` passed and
 `make tb-top` matched 15 of 16 cases, with the two listed known misses
 (`restart_early_dead` exit time, `late_vs_on_time`).
 
+## Product cells and covariance copies
+
+Runs 34 to 40 are `make worker-ooc` with seeds 1 and 2. yosys maps every
+product to a MULT18X18D without its registers, so the 13 product registers of
+each plane and that of the arc product sat in the fabric, each bit on a slice's
+M input. Moving them into the cells removed 931 FF of the worker in the lane's
+synthesis (run 34). Each product is
+now a `kf_product`, which instantiates the cell with its output register and,
+where a register fed nothing but products, with that register in the cell's
+input register. The worker's 28 MULT18X18D stay 28, since the lane's synthesis
+already put the arc product in a cell, and `syn/worker/synth.tcl` now does as
+well because its Booth selection finds no `$mul` there.
+
+Run 34 lost speed on the normalization window of stage 5 (s_e to the RECIP
+address, 11.05 ns on seed 1), which abc9 had mapped 10 LUTs deep. The leading
+bit of every nibble is now formed in stage 4, so stage 5 selects the bit index
+beside the window instead of from it. In run 35 abc9 then chained the new
+nibble gates with the zero test of S (8 LUT levels after the sum, 11.33 ns) and
+made a synchronous reset of the case statement's zero case. Run 36 keeps the
+nibble tests as nets and writes the leading bits as gates.
+
+```
+run 36 seed 2: recip EBR (5.05 ns) -> gain_b_product B6 (setup 3.06 ns)    10.50 ns
+run 37 seed 1: walk0 EBR -> list_now -> job index mux -> rd_stub           10.67 ns
+```
+
+nextpnr times a cell input register as a path through the multiplier unless
+both inputs are registered, so the table output of run 36 met a 3.06 ns setup.
+Run 37 holds both operands of the three RECIP products and of the arc product
+in the cells. Its worst path, on both seeds, is the stub read address, which
+run 38 shortens. A job that started in the previous cycle always issues with
+the job index at 1, so its stub is taken from bits 5:0 of its new list and the
+index mux is left to the jobs already running. Run 38 also subtracts the count
+of the renormalization steps from e instead of selecting one of 8 registered
+differences. Seeds 3 and 4 of run 38, placed by hand from its netlist, reached
+99.14 and 98.05 MHz.
+
+Run 40 keeps one truncation counter per slot from run 39 and drops the held
+result register. Its worst paths are those of run 38. Seeds 3 and 4, placed by
+hand from its netlist, reached 96.64 and 97.98 MHz, 0.43 and 0.91 MHz below
+run 31 on those seeds.
+
+```
+run 40 seed 1: lead_e (plane 0) -> window -> RECIP address                 9.52 ns
+run 40 seed 2: h g_a product P -> S sum -> low_e                            9.95 ns
+```
+
+| Measure | Run 31 | Run 38 | Run 40 |
+|---|---|---|---|
+| `make worker-ooc`, seeds 1 / 2, MHz | 97.21 / 97.48 | 103.12 / 103.55 | 105.03 / 100.52 |
+| seeds 3 / 4, MHz | 97.07 / 98.89 | 99.14 / 98.05 | 96.64 / 97.98 |
+| `syn/worker/synth.tcl`, F = 84, LUT4 / CCU2C / FF | 5,392 / 671 / 7,599 | 4,928 / 645 / 5,946 | 4,946 / 642 / 5,926 |
+| `syn/worker/synth.tcl`, TRELLIS_COMB | 7,768 | 7,232 | 7,240 |
+| lane synthesis, F = 67, LUT4 / CCU2C / FF | 4,990 / 657 / 7,595 | 4,995 / 645 / 5,942 | 4,949 / 642 / 5,922 |
+| lane synthesis, TRELLIS_COMB | 7,238 | 7,203 | 7,147 |
+
+DP16KD go from 30 to 32 and MULT18X18D from 27 to 28 in the worker's own flow
+(28 in the lane's flow before and after).
+
+The lane's figures are `synth_ecp5` with an out-of-context `--pack-only`. Its
+flattened count does not follow the module-level counts closely. The RTL of
+run 34 gave 26 LUT4 fewer than run 31 with `synth_ecp5 -noflatten` and 119
+more flattened (7,357 TRELLIS_COMB), and that of run 36 gave 7,413.
+
+Run 39 adds the truncation counter and held result register of run 32 to run
+38 (71 TRELLIS_COMB fewer in the worker's flow, 20 more in the lane's) and lost
+the target on both seeds, on the selection to the job-list EBR address (10.48
+ns) and on the rank compare to `same_last` (10.58 ns). It was undone.
+
+The RTL of runs 38 and 40 was compared with that of run 31 in a fitter
+testbench kept in the build folder, which runs both fitters side by side with
+the stub store and writer of run 31, random merged candidates and every output
+port compared in every cycle. For both, F = 67 and F = 84, 18 runs of 400 events each
+(up to 1,298 results and 5,885 truncated candidates per run) gave no differing
+cycle, and 4 runs of each with the cell form of `kf_product` and the
+MULT18X18D model gave none. A planted fault in the step count differed in
+4,875 to 9,670 cycles, and bits 11:6 of a bypassed list taken as the first stub
+in 677 and 9,065. Counting a dispatch and a finish of one slot in the same
+cycle as a dispatch differed in 1 of 8 runs, so that case is reached rarely. A plane
+testbench ran the plane of run 31 and the new one side by side with random
+operands, 1 to 2 million cycles per plane and seed for the planes of runs 35,
+36 and 38 (run 40 has the plane of run 38), with no output or RECIP address
+difference. A RAM read one word late and a
+wrong bit index differed in 88,596 and 1,055 of 100,000 cycles. `make worker-product` proves the cell form of
+`kf_product` equal to its plain form for all four register settings, with the
+cell model written for it, and catches an unsigned B, a missing output
+register and two crossed A bits. The model follows the cell's documented
+register options and has not been checked against silicon.
+
 ## Not met or not run
 
-The worker stays at 7,238 TRELLIS_COMB (run 31), against about 6,500 wanted
-for the lane to route. Run 33 missed 96 MHz on seed 2 (88.57 MHz), because the
+The worker is at 7,147 TRELLIS_COMB in the lane's synthesis (run 40), against
+about 6,500 wanted for the lane to route, and 5,922 FF instead of 7,595. The
+copies of the slope and intercept wait in 9 register stages like aa and ab did,
+and two more DP16KD per worker would hold them. Run 33 missed 96 MHz on seed 2 (88.57 MHz), because the
 track EBR's write enable ended the rank compare, and on seed 4 (93.53 MHz);
 writing the track word a cycle after the return again would remove that path
 and keep about 83 of the 174 TRELLIS_COMB, but that version was not run. The remaining 96 DPR16X4 are the return and seed queues,
@@ -399,7 +497,7 @@ seeds 1 to 4 reached 94.8, 94.8, 95.97 and 90.3 MHz, with the walk0 EBR to
 `rd_stub` (10.55 ns on seeds 1 and 2) and the renormalization steps (11.07 ns
 on seed 4) as the worst paths.
 
-A worker still uses 30 DP16KD, against the 14 wanted.
+A worker uses 32 DP16KD since run 35, against the 14 wanted.
 
 The fitter with five workers and five stub stores was placed once, with the
 RTL of run 11. It needs 81,238 TRELLIS_COMB of 83,640, 41,157 FF, 3,760
@@ -424,4 +522,7 @@ and `restart_early_dead` (exit time) fail, and their logs are the same, line
 for line, with the worker RTL of run 20. The writer's checks reported no error
 in any case.
 
-Hold timing was not examined in these runs.
+Hold timing was not examined in these runs. The product cells' timing is
+nextpnr's model of the MULT18X18D registers, and the cell model used to prove
+`kf_product` was written from the cell's register options, not from a vendor
+model.
