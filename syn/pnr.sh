@@ -7,11 +7,14 @@ netlist=$3
 mkdir -p "$out"
 rm -f "$out/report.json" "$out/placed.json" "$out/lane.config" "$out/lane.bit" "$out/summary.txt"
 
-# the static placer (PNR_PLACER=heap for the other) and router2, since router1
-# does not converge on the lane, and the placement is written before routing
+# the heap placer (PNR_PLACER=static for the other) and router2, since router1
+# does not converge on the lane, and the placement is written before routing.
+# On the lane the heap legaliser's attempt limit stays at 10,000 per cell whatever
+# the timeout option's divisor, and stops it short of a legal placement, so the
+# limit is lifted with 0.
 PLACEMENT_DUMP="$out/placed.json" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$netlist" --lpf constr/lane.lpf \
-    --placer "${PNR_PLACER:-static}" --router router2 --seed "$seed" \
+    --placer "${PNR_PLACER:-heap}" --placer-heap-cell-placement-timeout 0 --router router2 --seed "$seed" \
     --pre-route syn/dump_placement.py --report "$out/report.json" \
     --textcfg "$out/lane.config" --log "$out/nextpnr.log" --quiet
 status=$?

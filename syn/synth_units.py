@@ -15,6 +15,14 @@ import time
 UNITS = ["kf_worker", "stub_store", "merger", "ranking", "output_frames", "event_builder",
          "link_rx", "link_tx", "frame_timer"]
 
+# abc9 delay target in ps, a third below the unit's clock period (fit72 and
+# link80, and link80 for the units on both). Without a target abc9 maps for the
+# least depth, which costs between 1 and 13% more LUTs on these units.
+DELAY = {"kf_worker": 10400, "stub_store": 10400, "merger": 10400, "ranking": 10400,
+         "output_frames": 9400, "event_builder": 9400, "link_rx": 9400, "link_tx": 9400,
+         "frame_timer": 9400}
+REST_DELAY = 9400
+
 
 def yosys(script_path, log_path):
     env = dict(os.environ, TMPDIR="/tmp")
@@ -32,6 +40,11 @@ def write_script(path, lines):
 
 def quote(name):
     return name
+
+
+def unit_base(name):
+    base = re.sub(r"^\$paramod\$[0-9a-f]+\\", "", name)
+    return re.sub(r"^\$paramod\\([^\\]+)\\.*$", r"\1", base)
 
 
 def main():
@@ -63,8 +76,7 @@ def main():
     derived = []
     found = set()
     for name in modules:
-        base = re.sub(r"^\$paramod\$[0-9a-f]+\\", "", name)
-        base = re.sub(r"^\$paramod\\([^\\]+)\\.*$", r"\1", base)
+        base = unit_base(name)
         if base in UNITS:
             derived.append(name)
             found.add(base)
@@ -80,6 +92,7 @@ def main():
         write_script(f"{build}/{tag}.ys", read + [
             f"hierarchy -top {args.top}",
             f"hierarchy -top {quote(name)}",
+            f"scratchpad -set abc9.D {DELAY[unit_base(name)]}",
             f"synth_ecp5 -top {quote(name)}",
             f"tee -q -o {build}/{tag}.stat stat",
             f"write_json {build}/{tag}.json",
@@ -97,6 +110,7 @@ def main():
     write_script(f"{build}/rest.ys", read + [
         f"hierarchy -top {args.top}",
     ] + [f"blackbox {quote(name)}" for name in derived] + [
+        f"scratchpad -set abc9.D {REST_DELAY}",
         f"synth_ecp5 -top {args.top}",
     ] + [f"delete {name}" for name in derived] + [
         f"write_json {build}/rest.json",
