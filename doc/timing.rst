@@ -187,11 +187,19 @@ Merger done before R(n)                     R(n) at least 454.2 ns plus    2.7 n
                                             18 cycles, 704.2 ns
 Stub stores written 4 cycles before release R(n) at least 587.5 + 55.6 ns  4.6 cycles
 Output slot written 4 cycles before read    1857.0 + 55.6 ns, at most 1925 12.4 ns
+Early rank read 4 cycles after its write    rank 2 at 1787.6 + 55.6 ns, at 69.4 ns
+                                            most 1912.5
 Output valid bit through its synchronizer   1857.0 + 37.5 ns, at most      18.0 ns
                                             1912.5
 Bank free for the first result of n + 2     C(n) + 12 before R(n + 2) +    0 cycles
                                             16, F at most 67
 =========================================== ============================== ==================
+
+Ranks 0 to 3 of an output slot share one distributed memory, which is read one
+rank a cycle, rank r at the end of word 150 + r, while ranks 4 to 7 are read
+from block RAM at the end of word 153. Rank r is written 7 - r fit72 cycles
+before rank 7, so every early read comes at least 69.4 ns later than the 4
+cycles that the crossing needs.
 
 The merger sets R0 at 49, and the output slot bounds R0 + F at 116 cycles, so F
 is 67, which is also the most that the ranking banks allow. One cycle more of
@@ -227,9 +235,8 @@ per cycle.
 ========= ======= ==============================================================
 Stage     Cycles  Action
 ========= ======= ==============================================================
-Select    1       both candidates of the pair are read from the candidate
-                  registers, pair 0 from the receivers' registers in the cycle
-                  that loads it
+Select    1       both candidates of the pair are read from the fit72 samples of
+                  the receivers' registers, pair 0 in the cycle that loads it
 Compare   1       each row is compared with every lower candidate on 45
                   comparators and its duplicates are counted
 Resolve   1       row 2p is kept or merged into its lowest kept duplicate, then
@@ -249,13 +256,14 @@ stored apart. The lookups of the Read stage only reach rows of the event under
 assembly, so they use two copies in distributed RAM that are not banked, one for
 each row of the pair. The stream reads a third copy, kept per bank (event n in
 bank n mod 2), which holds an event while the next one is assembled. It is
-placed in block RAM (14 blocks), apart from the top 12 bits of each entry,
-which go to distributed RAM. The list lengths are written next to it in
-distributed RAM and are read with the pick. A row whose group was added to in
-the cycle before takes the lists from that write. When both rows of a pair join
-one group, the second row adds its stubs to the first row's result in the same
-cycle, with both decisions taken from the old lists. The merged candidate of a
-kept candidate is the entry of the last row of its group.
+placed in block RAM (15 blocks), where the two rows of a pair are written as
+one word and the read port, half as wide, selects the row. The list lengths
+are written next to it in distributed RAM and are read with the pick. A row
+whose group was added to in the cycle before takes the lists from that write.
+When both rows of a pair join one group, the second row adds its stubs to the
+first row's result in the same cycle, with both decisions taken from the old
+lists. The merged candidate of a kept candidate is the entry of the last row of
+its group.
 
 The track parameters (z0 to rho) of both rows are written in the Add stage to a
 banked block RAM (4 blocks) at the pair's address. They are taken from the
@@ -263,15 +271,20 @@ receivers' candidate registers at that time, not when the candidate is loaded.
 This holds because a link's next candidate section is seen at least 18 cycles
 after the latest one of the event (an event period of 32.4 cycles less the
 16-word deskew window), while the last pair is written 15 cycles after the latest
-one is seen. The stream reads the parameters by the kept row's own number in the
+one is seen. For the same reason the stubs, seed types and present bits are
+sampled from the receivers' registers into fit72 flops every cycle and used only
+from there. A register has been stable for a fit72 cycle when its toggle leaves
+the synchronizer, so the sample already holds the candidate in the cycle that
+loads it. The stream reads the parameters by the kept row's own number in the
 cycle in which it reads the lists. The seed type is needed a cycle earlier for
 the walk layers, so it is held per bank in registers loaded with the candidate.
 
 The stream of event n must also end before event n + 2 writes its first pair,
 because the stream stores are read and written without collision logic.
 Simulation stops with an error when a streamed candidate's parameters differ
-from those it was loaded with, or when a stream store entry is read and written
-in one cycle.
+from those it was loaded with, when a loaded candidate's receiver register
+changes before its event is complete, or when a stream store entry is read and
+written in one cycle.
 
 The stream of an event may start in the cycle that reads its last pair, and
 its first merged candidate is then taken from the write of that pair. When
@@ -342,7 +355,7 @@ registers (24 x 125 bits) fit72          and stable 35 link80 cycles
 Stub store writes         link80 to      none, the event timer         55.6 ns (4 fit72
                           fit72          releases at least 4 cycles    cycles)
                                          later
-Output slots, 8 track     fit72 to       none, read at least 4 fit72   55.6 ns less link80
+Output slots, 5 track     fit72 to       none, read at least 4 fit72   55.6 ns less link80
 memories and a header     link80         cycles after the write        setup
 (4 x 782 bits)
 Output slot valid bits    fit72 to       two flops per bit             12.5 ns less clock to
@@ -356,9 +369,11 @@ Status bits (11)          link80 and     two flops per bit, levels and 8.0 ns le
                           sys125
 ========================= ============== ============================= ========================
 
-The merger loads a candidate straight from its receiver's registers, which
-change only at the link's next candidate section, 36 link80 cycles (450 ns)
-after the one that set the toggle. A receiver that loses lock sends no new
+The merger loads a candidate's parameters straight from its receiver's
+registers, and samples its stubs, seed types and present bit into fit72 flops
+every cycle. Those registers change only at the link's next candidate
+section, 36 link80 cycles (450 ns) after the one that set the toggle, or at a
+link80 reset, which loses the event anyway. A receiver that loses lock sends no new
 section before it has aligned again, which takes far longer. A candidate waits
 before it is loaded only while the previous event's walk is running, which ends
 by that event's stream cycle at the latest, 870.8 ns after the previous word 0.

@@ -87,7 +87,8 @@ core-equiv:
 
 # about 1 min, runs side by side: merger (also in its cell form) and ranking against their reference (the ranking at three fit windows), then the event path at two
 # clock phases with four link patterns, link faults, a fit72 reset, a link80 reset and
-# links moving inside their windows, then each check once more with a wrong expectation
+# links moving inside their windows, the event timer over 22 wraps of tau, then each
+# check once more with a wrong expectation or a late frame
 core-tb:
 	mkdir -p $(CORE_BUILD)
 	iverilog -g2012 -o $(CORE_BUILD)/tb_merger.vvp tb/core/tb_merger.v $(CORE_MERGE) & \
@@ -96,10 +97,12 @@ core-tb:
 	iverilog -g2012 -o $(CORE_BUILD)/tb_ranking.vvp tb/core/tb_ranking.v $(CORE_RANK) & \
 	iverilog -g2012 -o $(CORE_BUILD)/tb_core_timing.vvp tb/core/tb_core_timing.v \
 		$(CORE_EVENT) $(CORE_TIMER) rtl/merge/merger.v $(CORE_RANK) rtl/rank/output_frames.v & \
+	iverilog -g2012 -o $(CORE_BUILD)/tb_event_timer_wrap.vvp tb/core/tb_event_timer_wrap.v $(CORE_TIMER) & \
 	wait
-	@for tb in tb_merger tb_merger_cells tb_ranking tb_core_timing; do \
+	@for tb in tb_merger tb_merger_cells tb_ranking tb_core_timing tb_event_timer_wrap; do \
 		test -s $(CORE_BUILD)/$$tb.vvp || { echo "core-tb: $$tb did not compile"; exit 1; }; done
-	@{ for seed in 1 2 3; do echo "merger_$$seed tb_merger +seed=$$seed"; done; \
+	@{ echo "timer_wrap tb_event_timer_wrap +on_time"; echo "timer_late tb_event_timer_wrap +late"; \
+	   for seed in 1 2 3; do echo "merger_$$seed tb_merger +seed=$$seed"; done; \
 	   echo "merger_cells_1 tb_merger_cells +seed=1"; \
 	   for window in 34 54 67; do for seed in 1 2 3 4 5 6 7 8; do \
 		echo "ranking_$${window}_$$seed tb_ranking +seed=$$seed +fit_window=$$window"; done; done; \
@@ -109,8 +112,8 @@ core-tb:
 	   echo "merger_cells_wrong tb_merger_cells +seed=1 +wrong_expect"; \
 	   echo "ranking_wrong tb_ranking +seed=1 +wrong_expect"; \
 	   echo "timing_wrong tb_core_timing +mode=1 +wrong_expect"; } > $(CORE_BUILD)/runs.txt
-	@rm -f $(CORE_BUILD)/merger_*.log $(CORE_BUILD)/ranking_*.log $(CORE_BUILD)/timing_*.log
-	@xargs -P 12 -L 1 sh -c 'name=$$0; tb=$$1; shift 2; vvp -n $(CORE_BUILD)/$$tb.vvp "$$@" > $(CORE_BUILD)/$$name.log 2>&1' \
+	@rm -f $(CORE_BUILD)/merger_*.log $(CORE_BUILD)/ranking_*.log $(CORE_BUILD)/timing_*.log $(CORE_BUILD)/timer_*.log
+	@xargs -P 12 -L 1 sh -c 'name=$$0; tb=$$1; shift 1; vvp -n $(CORE_BUILD)/$$tb.vvp "$$@" > $(CORE_BUILD)/$$name.log 2>&1' \
 		< $(CORE_BUILD)/runs.txt || true
 	@for seed in 1 2 3; do tail -n 2 $(CORE_BUILD)/merger_$$seed.log | head -n 1; \
 		$(call core_pass,$(CORE_BUILD)/merger_$$seed.log) || { echo "core-tb: merger seed $$seed failed"; exit 1; }; done
@@ -124,6 +127,8 @@ core-tb:
 		grep '^mode' $(CORE_BUILD)/timing_$${mode}_$${phase}.log; \
 		$(call core_pass,$(CORE_BUILD)/timing_$${mode}_$${phase}.log) || \
 			{ echo "core-tb: timing mode $$mode phase $$phase failed"; exit 1; }; done; done
+	@for name in timer_wrap timer_late; do grep -h '^timer wrap' $(CORE_BUILD)/$$name.log; \
+		$(call core_pass,$(CORE_BUILD)/$$name.log) || { echo "core-tb: $$name failed"; exit 1; }; done
 	@for name in merger_wrong merger_cells_wrong ranking_wrong timing_wrong; do \
 		$(call core_fail,$(CORE_BUILD)/$$name.log) || { echo "core-tb: $$name was not caught"; exit 1; }; done
 	@echo "core-tb: passed, and each wrong expectation was caught"

@@ -103,8 +103,11 @@ module event_timer #(
     reg [15:0] marker_time;
     reg [2:0]  marker_phase;
 
-    wire marker_early = (tau + 16'd1 < marker_time);
-    wire marker_late = (tau > marker_time + 16'd1);
+    // The offset is read as a signed number, because tau and the marker time
+    // both wrap and an unsigned compare fails at the wrap.
+    wire [15:0] marker_offset = tau - marker_time;
+    wire        marker_early = marker_offset[15] && (marker_offset != 16'hffff);
+    wire        marker_late = !marker_offset[15] && (marker_offset[14:1] != 14'd0);
 
     always @(posedge fit_clk) begin
         if (fit_rst) begin

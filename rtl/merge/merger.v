@@ -43,9 +43,6 @@ module merger (
     reg         asm_open;
     reg  [7:0]  asm_frame;
     reg  [23:0] loaded;
-    reg  [23:0] present;
-    reg  [1583:0] stubs;
-    reg  [71:0] seeds;
     // seed types per event bank for the stream
     reg  [71:0] seed_even, seed_odd;
 
@@ -69,6 +66,23 @@ module merger (
                 layer_order[6*k +: 6] = raw[65 - 6*k -: 6];
         end
     endfunction
+
+    // The receivers' registers are sampled every cycle and used only from these flops.
+    // A register is stable from its toggle until the event's last pair is written, as
+    // the timing chapter shows, so the sample taken as the toggle leaves its
+    // synchronizer already holds the candidate.
+    reg  [1583:0] stubs;
+    reg  [71:0]   seeds;
+    reg  [23:0]   present;
+    integer       sample_link;
+
+    always @(posedge fit_clk) begin
+        for (sample_link = 0; sample_link < 24; sample_link = sample_link + 1) begin
+            stubs[66*sample_link +: 66] <= layer_order(candidate[128*sample_link+3 +: 66]);
+            seeds[3*sample_link +: 3] <= candidate[128*sample_link+69 +: 3];
+        end
+        present <= hold_present;
+    end
 
     // seed layers of each seed type, type 7 never reaches the merger
     function [10:0] seed_mask(input [2:0] seed);
@@ -100,7 +114,6 @@ module merger (
     reg  [3:0]  select_pair;
     reg         select_done;
     reg         op_valid;
-    reg  [3:0]  op_pair;
     reg  [65:0] op_stubs_a, op_stubs_b;
     reg  [2:0]  op_seed_a, op_seed_b;
     reg         op_present_a, op_present_b;
@@ -110,24 +123,18 @@ module merger (
     // rows below a held pair are always loaded and only the stream can hold it back.
     wire        compare_go = asm_open && op_valid && !bank_busy;
 
-    // The first pair is taken from the receivers in the cycle that loads it, which
-    // saves a cycle when candidates 0 and 1 are the last to arrive.
+    // The first pair is selected in the cycle that loads it, which saves a cycle when
+    // candidates 0 and 1 are the last to arrive.
     wire        first_ready = (loaded[0] || take[0]) && (loaded[1] || take[1]);
     wire        select_ready = (select_pair == 4'd0) ? first_ready :
                                (loaded[{select_pair, 1'b0}] && loaded[{select_pair, 1'b1}]);
     wire        select_go = asm_open && !select_done && (!op_valid || compare_go) && select_ready;
 
-    wire [131:0] first_stubs = {take[1] ? layer_order(candidate[131 +: 66]) : stubs[66 +: 66],
-                                take[0] ? layer_order(candidate[3 +: 66]) : stubs[0 +: 66]};
-    wire [5:0]   first_seeds = {take[1] ? candidate[197 +: 3] : seeds[3 +: 3],
-                                take[0] ? candidate[69 +: 3] : seeds[0 +: 3]};
-    wire [1583:0] select_stubs = {stubs[1583:132], first_stubs};
-    wire [71:0]  select_seeds = {seeds[71:6], first_seeds};
-    wire [1:0]   first_present = {take[1] ? hold_present[1] : present[1],
-                                  take[0] ? hold_present[0] : present[0]};
-    wire [23:0]  select_present = {present[23:2], first_present};
+    // the pair held in the operands, valid with op_valid
+    wire [3:0]  op_pair = select_done ? 4'd11 : select_pair - 4'd1;
+
     wire [131:0] pick_stubs;
-    wire [5:0]   pick_seeds = select_seeds[6*select_pair +: 6];
+    wire [5:0]   pick_seeds = seeds[6*select_pair +: 6];
 
 `ifdef SYNTHESIS
     // Synthesis maps the wide muxes and compares below to LUT5 to LUT7 trees of up to
@@ -149,15 +156,21 @@ module merger (
     localparam [15:0] LUT_NAND = 16'h7f7f;
     localparam [15:0] LUT_PLACE = 16'h0020;
     localparam [15:0] LUT_CHAIN = 16'h0008;
-    localparam [15:0] LUT_PUT = 16'h0808;
     localparam [15:0] LUT_USED_NEW = 16'h2222;
     localparam [15:0] LUT_STORED = 16'hffca;
-    localparam [15:0] LUT_PASS = 16'haaaa;
+    localparam [15:0] LUT_NEXT_FREE = 16'h00f0;
+    localparam [15:0] LUT_CHAINED = 16'h08f8;
+    localparam [15:0] LUT_NEW_EVEN = 16'hcaaa;
+    localparam [15:0] LUT_NEW_ODD = 16'haaca;
     localparam [15:0] LUT_OR_AND = 16'heaea;
     localparam [15:0] LUT_MUX_NOT = 16'h3a3a;
     localparam [15:0] LUT_ODD = 16'h22f2;
     localparam [15:0] LUT_EVEN = 16'h5d5d;
     localparam [15:0] LUT_ADD = 16'h0202;
+    localparam [15:0] LUT_AND_OR = 16'hf888;
+    localparam [15:0] LUT_ANY_AND = 16'haaa8;
+    localparam [15:0] LUT_PREV_LOW = 16'hbbaa;
+    localparam [15:0] LUT_PREV_HIGH = 16'hf1e0;
 `endif
 
     // pair select, 12 to 1
@@ -172,10 +185,10 @@ module merger (
             wire [2:0] pair_mux;
             genvar p;
             for (p = 0; p < 8; p = p + 1) begin : low_in
-                assign low[p] = select_stubs[132*p + bit_index];
+                assign low[p] = stubs[132*p + bit_index];
             end
             for (p = 0; p < 4; p = p + 1) begin : high_in
-                assign high[p] = select_stubs[132*(p+8) + bit_index];
+                assign high[p] = stubs[132*(p+8) + bit_index];
             end
             for (p = 0; p < 4; p = p + 1) begin : low_leaf
                 LUT4 #(.INIT(LUT_MUX)) mux (.A(low[2*p]), .B(low[2*p+1]), .C(select_pair[0]), .D(1'b0), .Z(leaf[p]));
@@ -190,7 +203,7 @@ module merger (
             L6MUX21 low_all (.D0(pair_mux[0]), .D1(pair_mux[1]), .SD(select_pair[2]), .Z(low_mux));
             LUT4 #(.INIT(LUT_MUX)) top (.A(low_mux), .B(pair_mux[2]), .C(select_pair[3]), .D(1'b0), .Z(pick_stubs[bit_index]));
 `else
-            assign pick_stubs[bit_index] = select_stubs[132*select_pair + bit_index];
+            assign pick_stubs[bit_index] = stubs[132*select_pair + bit_index];
 `endif
         end
     endgenerate
@@ -298,19 +311,78 @@ module merger (
     // lowest kept duplicate as one-hot, and the last row of its group
     wire [23:0] first_a = kept_dup_a & ~(kept_dup_a - 24'd1);
     wire [23:0] first_b = kept_dup_b & ~(kept_dup_b - 24'd1);
-    reg  [4:0]  prev_a, prev_b;
-    integer     group;
+    wire [4:0]  prev_a, prev_b;
 
     // The last-row table is written a cycle after the resolve, so the pair ahead is
     // checked here first.
     reg         b_valid, b_last;
     reg  [3:0]  b_pair;
     reg  [23:0] b_group_a, b_group_b;
+    wire [14:0] lookup_prev;
+
+    // the stream's pick, its bank and last-row table, looked up like the two rows
+    wire [23:0] pick;
+    wire        pick_bank;
+    wire [119:0] pick_last = pick_bank ? last_odd : last_even;
+    wire        pick_ahead = b_valid && bank == pick_bank;
+
+`ifdef SYNTHESIS
+    wire [2:0]  lookup_valid = {pick_ahead, b_valid, b_valid};
+    wire [71:0] lookup_one = {pick, first_b, first_a};
+    wire [359:0] lookup_last = {pick_last, last_row, last_row};
+
+    // The lookups are built from cells as balanced AND-OR trees, which synthesis would
+    // otherwise map as chains.
+    generate
+        for (side = 0; side < 3; side = side + 1) begin : lookup
+            wire [23:0] first = lookup_one[24*side +: 24];
+            wire [119:0] last = lookup_last[120*side +: 120];
+            wire [1:0]  ahead;
+            genvar      check, term;
+            for (check = 0; check < 2; check = check + 1) begin : ahead_check
+                wire [23:0] group_ahead = check ? b_group_b : b_group_a;
+                wire [11:0] both;
+                wire [2:0]  any;
+                for (term = 0; term < 12; term = term + 1) begin : pair_term
+                    LUT4 #(.INIT(LUT_AND_OR)) both_or (.A(first[2*term]), .B(group_ahead[2*term]), .C(first[2*term+1]),
+                        .D(group_ahead[2*term+1]), .Z(both[term]));
+                end
+                for (term = 0; term < 3; term = term + 1) begin : any_term
+                    LUT4 #(.INIT(LUT_OR)) any_or (.A(both[4*term]), .B(both[4*term+1]), .C(both[4*term+2]),
+                        .D(both[4*term+3]), .Z(any[term]));
+                end
+                LUT4 #(.INIT(LUT_ANY_AND)) valid (.A(lookup_valid[side]), .B(any[0]), .C(any[1]), .D(any[2]), .Z(ahead[check]));
+            end
+            for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin : table_bit
+                wire [11:0] both;
+                wire [2:0]  any;
+                wire        found;
+                for (term = 0; term < 12; term = term + 1) begin : pair_term
+                    LUT4 #(.INIT(LUT_AND_OR)) both_or (.A(first[2*term]), .B(last[5*(2*term)+bit_index]),
+                        .C(first[2*term+1]), .D(last[5*(2*term+1)+bit_index]), .Z(both[term]));
+                end
+                for (term = 0; term < 3; term = term + 1) begin : any_term
+                    LUT4 #(.INIT(LUT_OR)) any_or (.A(both[4*term]), .B(both[4*term+1]), .C(both[4*term+2]),
+                        .D(both[4*term+3]), .Z(any[term]));
+                end
+                LUT4 #(.INIT(LUT_OR)) found_or (.A(any[0]), .B(any[1]), .C(any[2]), .D(1'b0), .Z(found));
+                if (bit_index == 0) begin : parity
+                    LUT4 #(.INIT(LUT_PREV_LOW)) prev (.A(ahead[1]), .B(ahead[0]), .C(1'b0), .D(found),
+                        .Z(lookup_prev[5*side]));
+                end else begin : pair
+                    LUT4 #(.INIT(LUT_PREV_HIGH)) prev (.A(ahead[1]), .B(ahead[0]), .C(b_pair[bit_index-1]), .D(found),
+                        .Z(lookup_prev[5*side+bit_index]));
+                end
+            end
+        end
+    endgenerate
+`else
     wire        ahead_b_a = b_valid && (b_group_b & first_a) != 24'd0;
     wire        ahead_a_a = b_valid && (b_group_a & first_a) != 24'd0;
     wire        ahead_b_b = b_valid && (b_group_b & first_b) != 24'd0;
     wire        ahead_a_b = b_valid && (b_group_a & first_b) != 24'd0;
     reg  [4:0]  table_a, table_b;
+    integer     group;
 
     // one-hot selects, merged by OR so that no priority chain forms
     always @* begin
@@ -320,9 +392,15 @@ module merger (
             table_a = table_a | ({5{first_a[group]}} & last_row[5*group +: 5]);
             table_b = table_b | ({5{first_b[group]}} & last_row[5*group +: 5]);
         end
-        prev_a = ahead_b_a ? {b_pair, 1'b1} : ahead_a_a ? {b_pair, 1'b0} : table_a;
-        prev_b = ahead_b_b ? {b_pair, 1'b1} : ahead_a_b ? {b_pair, 1'b0} : table_b;
     end
+
+    assign lookup_prev[4:0] = ahead_b_a ? {b_pair, 1'b1} : ahead_a_a ? {b_pair, 1'b0} : table_a;
+    assign lookup_prev[9:5] = ahead_b_b ? {b_pair, 1'b1} : ahead_a_b ? {b_pair, 1'b0} : table_b;
+    assign lookup_prev[14:10] = group_row(pick, pick_last, pick_ahead);
+`endif
+
+    assign prev_a = lookup_prev[4:0];
+    assign prev_b = lookup_prev[9:5];
 
     // row b adds to the list that row a is writing when both join one group
     wire        chain_b = merged_b && a_present_a &&
@@ -414,8 +492,11 @@ module merger (
             wire [4:0]  full_prev_a = {full_a[4*layer +: 4], 1'b1};
             wire [4:0]  full_prev_b = {full_b[4*layer +: 4], 1'b1};
 `ifdef SYNTHESIS
-            wire [3:0]  same_a, same_b, empty_low_a, empty_low_b, place_a, place_b0, place_b1, place_b, put_a;
+            wire [3:0]  same_a, same_b, empty_low_a, empty_low_b, place_a, place_b0, place_chained, written_b;
+            wire [3:0]  class_a, class_b;
+            wire [11:0] new_b;
             wire [2:0]  b_part;
+            genvar      stub_bit;
             wire        fresh_b_stub;
             for (slot = 0; slot < 4; slot = slot + 1) begin : slot_compare
                 wire [5:0] part;
@@ -452,34 +533,54 @@ module merger (
             for (slot = 0; slot < 4; slot = slot + 1) begin : slot_place
                 LUT4 #(.INIT(LUT_PLACE)) a_place (.A(used_a[layer]), .B(seen_a[layer]), .C(full_prev_a[slot]),
                     .D(full_a[4*layer+slot]), .Z(place_a[slot]));
-                LUT4 #(.INIT(LUT_PUT)) a_put (.A(chain_add[layer]), .B(full_prev_b[slot]), .C(full_b[4*layer+slot]),
-                    .D(1'b0), .Z(put_a[slot]));
                 LUT4 #(.INIT(LUT_PLACE)) b_place_0 (.A(used_b[layer]), .B(seen_b[layer]), .C(full_prev_b[slot]),
                     .D(full_b[4*layer+slot]), .Z(place_b0[slot]));
+
+                // With row a's stub chained, the slot is written when it is the first
+                // free one, or the next when row b adds its own. These terms leave out
+                // the chain so that it drives one LUT before the slot, and a slice mux
+                // takes row b's compare.
                 if (slot == 0) begin : first
-                    assign place_b1[slot] = 1'b0;
+                    LUT4 #(.INIT(LUT_MUX_NOT)) b_written (.A(place_b0[slot]), .B(full_b[4*layer]), .C(chain_add[layer]),
+                        .D(1'b0), .Z(written_b[slot]));
+                    assign place_chained[slot] = 1'b0;
                 end else begin : later
-                    LUT4 #(.INIT(LUT_PLACE)) b_place_1 (.A(fresh_b_stub), .B(seen_b[layer]), .C(full_prev_b[slot-1]),
-                        .D(full_b[4*layer+slot-1]), .Z(place_b1[slot]));
+                    wire [1:0] chained_half;
+                    wire       full_before;
+                    if (slot == 1) begin : second
+                        assign full_before = 1'b1;
+                    end else begin : third
+                        assign full_before = full_b[4*layer+slot-2];
+                    end
+                    LUT4 #(.INIT(LUT_CHAINED)) chained_new (.A(fresh_b_stub), .B(full_before),
+                        .C(full_b[4*layer+slot-1]), .D(full_b[4*layer+slot]), .Z(chained_half[0]));
+                    LUT4 #(.INIT(LUT_NEXT_FREE)) chained_seen (.A(1'b0), .B(1'b0),
+                        .C(full_b[4*layer+slot-1]), .D(full_b[4*layer+slot]), .Z(chained_half[1]));
+                    PFUMX chained (.ALUT(chained_half[1]), .BLUT(chained_half[0]), .C0(seen_b[layer]),
+                        .Z(place_chained[slot]));
+                    LUT4 #(.INIT(LUT_MUX)) b_written (.A(place_b0[slot]), .B(place_chained[slot]), .C(chain_add[layer]),
+                        .D(1'b0), .Z(written_b[slot]));
                 end
-                LUT4 #(.INIT(LUT_MUX)) b_place (.A(place_b0[slot]), .B(place_b1[slot]), .C(chain_add[layer]), .D(1'b0),
-                    .Z(place_b[slot]));
-                genvar stub_bit;
                 for (stub_bit = 0; stub_bit < 6; stub_bit = stub_bit + 1) begin : slot_bit
-                    wire [1:0] b_half;
                     LUT4 #(.INIT(LUT_MUX)) a_bit (.A(old_a[6*slot+stub_bit]), .B(stub_a[stub_bit]), .C(place_a[slot]),
                         .D(1'b0), .Z(slots_a[24*layer+6*slot+stub_bit]));
-                    LUT4 #(.INIT(LUT_MUX)) b_old (.A(old_b[6*slot+stub_bit]), .B(stub_a[stub_bit]), .C(put_a[slot]),
-                        .D(1'b0), .Z(b_half[0]));
-                    LUT4 #(.INIT(LUT_PASS)) b_own (.A(stub_b[stub_bit]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(b_half[1]));
-                    PFUMX b_bit (.ALUT(b_half[1]), .BLUT(b_half[0]), .C0(place_b[slot]),
-                        .Z(slots_b[24*layer+6*slot+stub_bit]));
+                    LUT4 #(.INIT(LUT_MUX)) b_bit (.A(old_b[6*slot+stub_bit]), .B(new_b[6*(slot%2)+stub_bit]),
+                        .C(written_b[slot]), .D(1'b0), .Z(slots_b[24*layer+6*slot+stub_bit]));
                 end
+            end
+
+            // Row b's list takes at most two stubs, row a's chained one and its own in the
+            // slot after it, so the two fall on slots of opposite parity and one value per
+            // parity serves all four slots.
+            for (stub_bit = 0; stub_bit < 6; stub_bit = stub_bit + 1) begin : parity_value
+                LUT4 #(.INIT(LUT_NEW_EVEN)) even (.A(stub_b[stub_bit]), .B(stub_a[stub_bit]), .C(chain_add[layer]),
+                    .D(class_b[3]), .Z(new_b[stub_bit]));
+                LUT4 #(.INIT(LUT_NEW_ODD)) odd (.A(stub_b[stub_bit]), .B(stub_a[stub_bit]), .C(chain_add[layer]),
+                    .D(class_b[3]), .Z(new_b[6+stub_bit]));
             end
 
             // New list lengths from the old length class and the stubs added. Row b's are
             // found for either outcome of row a and chosen by it, as its places are.
-            wire [3:0] class_a, class_b;
             wire [2:0] grow;
             wire [7:0] b_length;
             wire [3:0] f_a = full_a[4*layer +: 4];
@@ -585,28 +686,26 @@ module merger (
     assign lengths_b = grown_lengths_b;
 `endif
 
-    // stubs dropped in the pair before, counted as a tree of three-bit groups
-    reg  [21:0] dropped_last;
-    wire [15:0] dropped_groups;
+    // stubs dropped, counted in groups of three in the pair's cycle and summed a cycle later
+    wire [21:0] dropped_now = {dropped_b, dropped_a};
+    wire [13:0] dropped_counts;
+    reg  [13:0] dropped_groups;
+    reg         dropped_single;
     wire [4:0]  dropped_total;
     genvar      drop_group;
 
     generate
-        for (drop_group = 0; drop_group < 8; drop_group = drop_group + 1) begin : drop_count
-            localparam integer FIRST = (drop_group < 4) ? 3*drop_group : 11 + 3*(drop_group-4);
-            if (drop_group == 3 || drop_group == 7) begin : pair
-                assign dropped_groups[2*drop_group +: 2] = {1'b0, dropped_last[FIRST]} + {1'b0, dropped_last[FIRST+1]};
-            end else begin : triple
-                assign dropped_groups[2*drop_group +: 2] = {1'b0, dropped_last[FIRST]} + {1'b0, dropped_last[FIRST+1]} +
-                                                           {1'b0, dropped_last[FIRST+2]};
-            end
+        for (drop_group = 0; drop_group < 7; drop_group = drop_group + 1) begin : drop_count
+            assign dropped_counts[2*drop_group +: 2] = {1'b0, dropped_now[3*drop_group]} +
+                                                       {1'b0, dropped_now[3*drop_group+1]} +
+                                                       {1'b0, dropped_now[3*drop_group+2]};
         end
     endgenerate
 
     wire [3:0]  dropped_low = ({2'd0, dropped_groups[1:0]} + {2'd0, dropped_groups[3:2]}) +
                               ({2'd0, dropped_groups[5:4]} + {2'd0, dropped_groups[7:6]});
     wire [3:0]  dropped_high = ({2'd0, dropped_groups[9:8]} + {2'd0, dropped_groups[11:10]}) +
-                               ({2'd0, dropped_groups[13:12]} + {2'd0, dropped_groups[15:14]});
+                               ({2'd0, dropped_groups[13:12]} + {3'd0, dropped_single});
     assign dropped_total = {1'b0, dropped_low} + {1'b0, dropped_high};
     wire [16:0] overflow_sum = {1'b0, overflow_count} + {12'd0, dropped_total};
 
@@ -634,7 +733,6 @@ module merger (
             asm_open <= 1'b0;
             asm_frame <= 8'd0;
             loaded <= 24'd0;
-            present <= 24'd0;
             select_pair <= 4'd0;
             select_done <= 1'b0;
             op_valid <= 1'b0;
@@ -644,7 +742,8 @@ module merger (
             c_valid <= 1'b0;
             c_last <= 1'b0;
             kept <= 24'd0;
-            dropped_last <= 22'd0;
+            dropped_groups <= 14'd0;
+            dropped_single <= 1'b0;
             emit_even <= 24'd0;
             emit_odd <= 24'd0;
             bank_done <= 2'b00;
@@ -661,25 +760,21 @@ module merger (
             for (load_link = 0; load_link < 24; load_link = load_link + 1)
                 if (take[load_link]) begin
                     loaded[load_link] <= 1'b1;
-                    present[load_link] <= hold_present[load_link];
-                    stubs[66*load_link +: 66] <= layer_order(candidate[128*load_link+3 +: 66]);
-                    seeds[3*load_link +: 3] <= candidate[128*load_link+69 +: 3];
                     if (bank)
-                        seed_odd[3*load_link +: 3] <= candidate[128*load_link+69 +: 3];
+                        seed_odd[3*load_link +: 3] <= seeds[3*load_link +: 3];
                     else
-                        seed_even[3*load_link +: 3] <= candidate[128*load_link+69 +: 3];
+                        seed_even[3*load_link +: 3] <= seeds[3*load_link +: 3];
                 end
 
             // select
             if (select_go) begin
                 op_valid <= 1'b1;
-                op_pair <= select_pair;
                 op_stubs_a <= pick_stubs[65:0];
                 op_stubs_b <= pick_stubs[131:66];
                 op_seed_a <= pick_seeds[2:0];
                 op_seed_b <= pick_seeds[5:3];
-                op_present_a <= select_present[{select_pair, 1'b0}];
-                op_present_b <= select_present[{select_pair, 1'b1}];
+                op_present_a <= present[{select_pair, 1'b0}];
+                op_present_b <= present[{select_pair, 1'b1}];
                 if (select_pair == 4'd11)
                     select_done <= 1'b1;
                 else
@@ -759,7 +854,8 @@ module merger (
             c_empty_b <= b_kept_b || (b_chain && b_kept_a);
 
             // the count lags the lists by a cycle, off the path through the store
-            dropped_last <= c_valid ? {dropped_b, dropped_a} : 22'd0;
+            dropped_groups <= c_valid ? dropped_counts : 14'd0;
+            dropped_single <= c_valid && dropped_now[21];
             overflow_count <= overflow_sum[16] ? 16'hffff : overflow_sum[15:0];
 
             // event complete, the next one may load
@@ -771,7 +867,6 @@ module merger (
                     bank_frame_even <= asm_frame;
                 asm_frame <= asm_frame + 8'd1;
                 loaded <= 24'd0;
-                present <= 24'd0;
                 kept <= 24'd0;
                 select_pair <= 4'd0;
                 select_done <= 1'b0;
@@ -783,7 +878,6 @@ module merger (
                 late_error <= 1'b1;
                 asm_frame <= stream_frame + 8'd1;
                 loaded <= 24'd0;
-                present <= 24'd0;
                 kept <= 24'd0;
                 select_pair <= 4'd0;
                 select_done <= 1'b0;
@@ -799,7 +893,6 @@ module merger (
             if (!running) begin
                 asm_open <= 1'b0;
                 loaded <= 24'd0;
-                present <= 24'd0;
                 kept <= 24'd0;
                 select_pair <= 4'd0;
                 select_done <= 1'b0;
@@ -828,7 +921,7 @@ module merger (
     reg         out_bank;
 
     // The first pick of a stream and the next pick of the running one are found side by
-    // side, and stream_ok only chooses between them, to keep it off the path into out_row.
+    // side, and stream_ok chooses between them before the pick's group is looked up.
     function [23:0] lowest(input [23:0] from);
         integer k;
         begin
@@ -864,19 +957,15 @@ module merger (
 
     wire [23:0] start_from = stream_bank ? emit_odd : emit_even;
     wire [23:0] start_pick = lowest(start_from);
-    wire [4:0]  start_row = group_row(start_pick, stream_bank ? last_odd : last_even,
-                                      b_valid && bank == stream_bank);
     wire [23:0] next_pick = lowest(remain);
-    wire [4:0]  next_row = group_row(next_pick, out_bank ? last_odd : last_even,
-                                     b_valid && bank == out_bank);
 
+    assign      pick_bank = stream_ok ? stream_bank : out_bank;
     wire [23:0] pick_from = stream_ok ? start_from : remain;
-    wire [23:0] pick = stream_ok ? start_pick : next_pick;
+    assign      pick = stream_ok ? start_pick : next_pick;
     wire [4:0]  pick_index = stream_ok ? lowest_index(start_from) : lowest_index(remain);
-    wire [4:0]  pick_row = stream_ok ? start_row : next_row;
+    wire [4:0]  pick_row = lookup_prev[14:10];
 
     reg          s1_valid;
-    reg  [1:0]   s1_slot;
     reg          s2_valid;
     reg  [4:0]   s2_index;
     reg  [1:0]   s2_slot;
@@ -889,34 +978,27 @@ module merger (
     assign bank_busy = (stream_ok && stream_bank == bank) ||
                        ((remain_any || s1_valid) && out_bank == bank);
 
-    // Stream store of the lists, both banks in block RAM for each row parity. It is
-    // read a cycle after the lengths, once every write that the pick depends on has
-    // landed. A write to the entry being read in the same cycle would need the stream
-    // of event n to start after event n + 2 has begun its first pair, which the event
-    // schedule of the timing chapter excludes, so collisions are not handled. The top
-    // 12 bits of each entry go to distributed RAM, which leaves four block RAMs for the
-    // parameters.
+    // Stream store of the lists, both banks and both rows of a pair in block RAM. The
+    // pair is written as one word of two rows and the stream reads one row, so the
+    // narrower read port selects the row. The store is read a cycle after the lengths,
+    // once every write that the pick depends on has landed. A write to the entry being
+    // read in the same cycle would need the stream of event n to start after event
+    // n + 2 has begun its first pair, which the event schedule of the timing chapter
+    // excludes, so collisions are not handled. The row select keeps its value through
+    // a reset, as the stage registers do.
     (* ram_style = "block", no_rw_check *)
-    reg [251:0] list_even [0:31];
-    (* ram_style = "block", no_rw_check *)
-    reg [251:0] list_odd  [0:31];
-    (* ram_style = "distributed" *)
-    reg [11:0]  list_top_even [0:31];
-    (* ram_style = "distributed" *)
-    reg [11:0]  list_top_odd  [0:31];
-    reg [263:0] list_even_out, list_odd_out;
+    reg [263:0] list_store [0:63];
+    reg [263:0] s3_slots;
+    reg         s3_odd;
+    wire        list_odd = fit_rst ? s3_odd : s2_row[0];
 
     always @(posedge fit_clk) begin
-        if (write_a) begin
-            list_even[{bank, c_pair}] <= slots_a[251:0];
-            list_top_even[{bank, c_pair}] <= slots_a[263:252];
-        end
-        if (write_b) begin
-            list_odd[{bank, c_pair}] <= slots_b[251:0];
-            list_top_odd[{bank, c_pair}] <= slots_b[263:252];
-        end
-        list_even_out <= {list_top_even[{s2_bank, s2_row[4:1]}], list_even[{s2_bank, s2_row[4:1]}]};
-        list_odd_out <= {list_top_odd[{s2_bank, s2_row[4:1]}], list_odd[{s2_bank, s2_row[4:1]}]};
+        if (write_a)
+            list_store[{bank, c_pair, 1'b0}] <= slots_a;
+        if (write_b)
+            list_store[{bank, c_pair, 1'b1}] <= slots_b;
+        s3_slots <= list_store[{s2_bank, s2_row[4:1], list_odd}];
+        s3_odd <= list_odd;
     end
 
     // Track parameters (z0 to rho) of the pair, taken from the receivers' registers
@@ -957,18 +1039,15 @@ module merger (
 
     // parameter store, read with the lists by the kept row's own number
     (* ram_style = "block", no_rw_check *)
-    reg [55:0] params_even [0:31];
-    (* ram_style = "block", no_rw_check *)
-    reg [55:0] params_odd  [0:31];
-    reg [55:0] params_even_out, params_odd_out;
+    reg [55:0] params_store [0:63];
+    reg [55:0] s3_raw;
 
     always @(posedge fit_clk) begin
         if (c_valid) begin
-            params_even[{bank, c_pair}] <= c_params[55:0];
-            params_odd[{bank, c_pair}] <= c_params[111:56];
+            params_store[{bank, c_pair, 1'b0}] <= c_params[55:0];
+            params_store[{bank, c_pair, 1'b1}] <= c_params[111:56];
         end
-        params_even_out <= params_even[{s2_bank, s2_index[4:1]}];
-        params_odd_out <= params_odd[{s2_bank, s2_index[4:1]}];
+        s3_raw <= params_store[{s2_bank, s2_index[4:1], !fit_rst && s2_index[0]}];
     end
 
     // list lengths per bank, read with the pick
@@ -1128,10 +1207,7 @@ module merger (
     reg  [1:0]   s3_slot;
     reg  [32:0]  s3_lengths;
     reg  [2:0]   s3_seed;
-    reg          s3_odd;
 
-    wire [263:0] s3_slots = s3_odd ? list_odd_out : list_even_out;
-    wire [55:0]  s3_raw = s3_index[0] ? params_odd_out : params_even_out;
     reg  [296:0] s3_lists;
     integer      out_layer;
 
@@ -1149,7 +1225,6 @@ module merger (
             out_row <= 5'd0;
             out_index <= 5'd0;
             s1_valid <= 1'b0;
-            s1_slot <= 2'd0;
             s2_valid <= 1'b0;
             s2_index <= 5'd0;
             s2_slot <= 2'd0;
@@ -1168,11 +1243,10 @@ module merger (
             s1_valid <= running && (pick != 24'd0);
             out_row <= pick_row;
             out_index <= pick_index;
-            s1_slot <= stream_ok ? stream_frame[1:0] : out_slot;
 
             s2_valid <= s1_valid;
             s2_index <= out_index;
-            s2_slot <= s1_slot;
+            s2_slot <= out_slot;
             s2_lengths <= out_lengths;
             s2_seed <= out_seed;
             s2_seeds <= seed_mask(out_seed);
@@ -1184,7 +1258,6 @@ module merger (
             s3_slot <= s2_slot;
             s3_lengths <= s2_lengths;
             s3_seed <= s2_seed;
-            s3_odd <= s2_row[0];
             s3_length <= walk_length[5:0];
             s3_inner <= inner;
 
@@ -1203,10 +1276,15 @@ module merger (
 
 `ifndef SYNTHESIS
     // The parameters were held per bank in registers loaded with the candidate before
-    // they moved to block RAM. Simulation keeps those registers and stops when the two
-    // differ, which only a link or stream schedule outside the timing chapter's causes.
+    // they moved to block RAM, and the stubs, seed types and present bits were loaded
+    // when taken before they were sampled every cycle. Simulation keeps those registers
+    // and stops when they differ from what is used, which only a link or stream
+    // schedule outside the timing chapter's causes. A receiver cleared by a link80
+    // reset loses its event anyway, so a register that drops its candidate is not
+    // a change.
     reg  [1415:0] loaded_even, loaded_odd;
     reg  [58:0]   loaded_s2, loaded_s3;
+    reg  [1679:0] taken;
     integer       check_link;
 
     always @(posedge fit_clk) begin
@@ -1220,6 +1298,17 @@ module merger (
                 end
             loaded_s2 <= out_bank ? loaded_odd[59*out_index +: 59] : loaded_even[59*out_index +: 59];
             loaded_s3 <= loaded_s2;
+
+            for (check_link = 0; check_link < 24; check_link = check_link + 1) begin
+                if (take[check_link])
+                    taken[70*check_link +: 70] <= {present[check_link], seeds[3*check_link +: 3],
+                                                   stubs[66*check_link +: 66]};
+                if (loaded[check_link] && taken[70*check_link+69] && present[check_link] &&
+                    {present[check_link], seeds[3*check_link +: 3], stubs[66*check_link +: 66]} !==
+                    taken[70*check_link +: 70])
+                    $fatal(1, "ERROR merger: receiver register of link %0d changed while its event was assembled",
+                           check_link);
+            end
 
             if (running && s3_valid && {s3_raw, s3_seed} !== loaded_s3)
                 $fatal(1, "ERROR merger: candidate %0d of slot %0d streamed with parameters %h, loaded with %h",
