@@ -12,9 +12,10 @@ Module           Contents
 ================ =============================================================
 ``fitter``       dispatcher, walk-layer extraction, seed ROMs and seed former,
                  ``stub_writer``, five ``stub_store`` and five ``kf_worker``
-``stub_writer``  write sequencer of the stub stores, one for all five (link80)
-``stub_store``   6 stub banks and 24 valid-bit memories in distributed RAM,
-                 written in link80 and read in fit72
+``stub_writer``  write sequencer of the stub stores, one for all five, and one
+                 valid-bit memory per link (link80)
+``stub_store``   6 stub banks and one 4 x 48-bit valid-bit memory in
+                 distributed RAM, written in link80 and read in fit72
 ``kf_worker``    queues, issue stage, reservations, stub preparation, updater,
                  result selector and truncation count
 ``kf_prep``      stub preparation (bend, arc length and variances)
@@ -463,14 +464,15 @@ The figures below come from yosys ``synth_ecp5`` through ``syn/worker/synth.tcl`
 A stub store is synthesized on its own, and the fitter figure is that of one
 synthesis of all five workers with their stores, the write sequencer and the
 seed ROMs, all with the default F = 84. TRELLIS_COMB is the count of nextpnr after packing.
-The stub store, writer and fitter rows were not synthesized again after the
-product cells and the covariance copies were added to the worker.
+The stub store row is that of ``make worker-map``. The writer and fitter rows
+were not synthesized again after the product cells, the covariance copies and
+the shared valid-bit memory were added.
 
 =============== ====== ====== ======== ====== ========== ============
 Unit            LUT4   FF     DPR16X4  DP16KD MULT18X18D TRELLIS_COMB
 =============== ====== ====== ======== ====== ========== ============
 ``kf_worker``   4,946  5,926  112      32     28         7,240
-``stub_store``  418    41     144      0      0
+``stub_store``  308    41     132      0      0
 ``stub_writer`` 1,556  694    0        0      0
 ``fitter``      32,320 39,407 1,280    155    135        48,904
 =============== ====== ====== ======== ====== ========== ============
@@ -481,8 +483,10 @@ copies (2), the job lists, the constants, the ledger, the best rank, RECIP,
 the phi variance, the z variance, the disk phi variance and the scatter
 variance (1 each). The fitter adds 5 for
 the seed ROMs. A worker's 112 DPR16X4 are the return queues (80) and the seed
-queues (32). The lane synthesizes its workers with plain ``synth_ecp5`` and
-F = 67, where the return queues have 64 words. A worker then packs into 7,147
-TRELLIS_COMB and 5,922 FF with 96 DPR16X4, 32 DP16KD and 28 MULT18X18D. In nextpnr every DPR16X4 takes 4 RAM LUTs and 2 RAMW LUTs. The
+queues (32). The lane synthesizes its workers through ``syn/synth_units.py``
+with the same abc9 delay target and F = 67, where the return queues have 64
+words. A worker there has 4,883 LUT4, 642 CCU2C, 96 DPR16X4, 5,922 FF, 32
+DP16KD and 28 MULT18X18D (``make synth`` at commit b250be4), about 6,740
+TRELLIS_COMB. In nextpnr every DPR16X4 takes 4 RAM LUTs and 2 RAMW LUTs. The
 fitter packs into 48,904 of the device's 83,640 TRELLIS_COMB. The timing and
 area of each run are recorded in ``runs/worker_ooc``.

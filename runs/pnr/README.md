@@ -182,9 +182,7 @@ placements finished:
 | f3804f3 | heap | 1 and 2 | `Unable to find legal placement for cell 'core.ranking.port[4].lists.order[4]_TRELLIS_FF_Q_1' of type 'TRELLIS_FF' after 10001 attempts`, within 6 min; `--placer-heap-cell-placement-timeout 1` stopped the same way |
 | f3804f3 | static | 1 | global placement done in about 12 min, then "Strict legalising 92702 cells..." with no further output for 34 min; stopped |
 
-So `make pnr` does not complete on the lane, no routed figure exists for any of
-its clocks, and the picture below is of the one-worker trial, not of the lane.
-At 97% of the TRELLIS_COMB sites nearly every slice holds two LUTs, so an FF
+So `make pnr` did not complete on the lane at that commit. At 97% of the TRELLIS_COMB sites nearly every slice holds two LUTs, so an FF
 must sit beside the LUT that drives it or in a slice whose M input is free,
 and the many PFUMX selects take most M inputs; the heap legaliser then finds
 no site for some FFs, and the static legaliser does not converge. The one-worker
@@ -196,18 +194,104 @@ five workers (36,190), the merger (11,744), the 24 receivers (about 11,200)
 and the DPR16X4 memories (about 11,200, 4,320 of them in the five stub
 stores).
 
-![placement of the one-worker trial](trial_one_worker.png)
+## The lane at 86%: placed, not routed
 
-Placement of the one-worker trial (static placer, seed 1), one square per
-tile, coloured by the unit with the most cells in it: merger red, worker 0
-dark blue, dispatcher and stub writer orange, event builder and timers green,
-receivers brown, ranking and transmitters magenta, other grey. Row 0 is at the
-top. The receivers fill the lower third of the die between their pins on the
-lower halves of the left and right edges, and the merger takes most of the
-left half above them. Drawn by `syn/placement_png.py` from the placed netlist of
-that run (`--no-route --write`); `syn/pnr.sh` draws the same picture from the
-placement that `syn/dump_placement.py` writes before routing.
+Three changes took the lane from 97.0% to 85.6% of the TRELLIS_COMB sites.
+`syn/synth_units.py` now gives abc9 a delay target a third below each unit's
+clock period, because without one abc9 maps for the least depth; on its own
+this took the 90fe11e netlist from 81,127 to 76,430 TRELLIS_COMB. The receivers,
+the merger, the output slots and the stub stores were reworked for area, each
+checked against its predecessor cycle by cycle. The workers moved their
+product registers and covariance copies into the MULT18X18D and DP16KD cells,
+which took 1,673 FF out of each. `make pack` on commit b250be4 gave
+
+```
+Info:      TRELLIS_COMB:  71612/ 83640    85%
+Info:        TRELLIS_FF:  52799/ 83640    63%
+Info:      TRELLIS_RAMW:   1656/ 10455    15%
+Info:            DP16KD:    196/   208    94%
+Info:        MULT18X18D:    140/   156    89%
+Info:           EHXPLLL:      3/     4    75%
+Info:        TRELLIS_IO:     66/   365    18%
+```
+
+| Unit | Copies | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| kf_worker | 5 | 4,883 | 642 | 96 | 5,922 | 32 | 28 |
+| stub_store | 5 | 308 | 0 | 132 | 41 | 0 | 0 |
+| merger | 1 | 8,593 | 59 | 300 | 3,533 | 19 | 0 |
+| event_builder | 1 | 3,754 | 180 | 4 | 1,717 | 0 | 0 |
+| frame_timer | 1 | 512 | 63 | 0 | 175 | 0 | 0 |
+| ranking | 1 | 2,084 | 777 | 160 | 2,856 | 0 | 0 |
+| output_frames | 1 | 117 | 7 | 28 | 728 | 12 | 0 |
+| link_rx | 24 | 226 | 10 | 0 | 487 | 0 | 0 |
+| link_tx | 4 | 213 | 8 | 0 | 257 | 0 | 0 |
+| dispatcher, stub writer, timers, top | 1 | 2,529 | 304 | 24 | 1,434 | 5 | 0 |
+
+The heap runs on f3804f3 had stopped because the legaliser's attempt limit per
+cell stayed at 10,000 whatever the divisor given to
+`--placer-heap-cell-placement-timeout` (a run with 50 printed "max placement
+attempts per cell = 10000" and stopped the same way). `syn/pnr.sh` now lifts
+the limit with 0. On the f3804f3 netlist at 97% the heap placer then stopped
+with "Unable to find legal placement for all cells, design is probably at
+utilisation limit" (seeds 1 and 2), and on the same netlist with worker 4's
+cells deleted (87%, kept outside the repository) it placed in 1,575 s.
+
+`syn/pnr.sh` on commit b250be4 (heap placer, router2, the clock constraints of
+`constr/lane.lpf`, no allow-fail option) placed the lane on seeds 1 and 2:
+
+| | Seed 1 | Seed 2 |
+|---|---|---|
+| analytical placement | 1,841 s | 2,014 s |
+| refinement | 1,100 s | 1,092 s |
+| fit_clk, target 72 MHz | 48.43 MHz | 46.22 MHz |
+| link_clk, target 80 MHz | 39.23 MHz | 44.46 MHz |
+| sys_clk, target 125 MHz | 136.37 MHz | 143.31 MHz |
+| rgmii_rxc, target 125 MHz | 589.62 MHz | 552.79 MHz |
+| bx40, target 40 MHz | 1497.01 MHz | 1497.01 MHz |
+| link80 to fit72, bound 12.5 ns | 12.80 ns | 11.89 ns |
+
+These are nextpnr's estimates after placement, before any routing, so they
+are not routed figures. On seed 1 the slack histogram puts at least 4,700
+endpoints below zero (its bins end at +80 ps), the worst at -13.0 ns. nextpnr 0.11 prints no path report
+before routing, and a run with `--no-route --report` writes no critical paths,
+so the worst paths of the lane are not known yet.
+
+router2 then ran on both placements until it was stopped. Its overused wires fell
+slowly from the first iteration and stayed above 100,000:
+
+| Iteration | Seed 1 wires | Seed 1 overused | Seed 2 wires | Seed 2 overused |
+|---|---|---|---|---|
+| 1 | 1,591,292 | 153,274 | 1,594,790 | 154,171 |
+| 2 | 1,669,749 | 133,367 | 1,675,339 | 134,494 |
+| 3 | 1,708,051 | 127,020 |  |  |
+
+So the lane places but does not route. A wire-demand estimate from the
+placement of seed 1 (every net's half-perimeter spread evenly over its
+bounding box, summed per tile; nets of more than 2,000 pins left out) puts the
+hottest tiles at rows 34 to 36 and the next at rows 8 to 10, which are two of
+the three rows of multiplier sites (rows 10, 34 and 58; block RAM sits in rows
+22, 46, 70 and 82). Workers hold 80% of the cells in the hottest 2% of tiles,
+and the workers' nets make 63% of the estimated wire, the merger's 13% and
+the receivers' 7%. With 140 of the 156 multipliers and 196 of the 208
+block RAMs in use, each worker has to take its 28 multipliers and 32 block
+RAMs from long stretches of these rows, and its operand and product buses
+converge on them. That, not the count of logic sites, is what now limits the
+lane: the next steps are fewer block RAMs and multiplier-side wires per
+worker, and regions that keep each worker beside its own multipliers.
+
+![placement of the lane](lane_seed1.png)
+
+Placement of the lane on seed 1 (commit b250be4, heap placer), one square per
+tile, coloured by the unit with the most cells in it: merger red, workers in
+five blues, dispatcher and stub writer orange, event builder and timers
+green, receivers brown, ranking and transmitters magenta, other grey. Row 0
+is at the top. The receivers sit in the four corners by their pins on the
+left and right edges, the merger on the left half, and the workers across
+the middle and right, each spread along the multiplier and block RAM rows.
+Drawn by `syn/placement_png.py` from the placement that `syn/dump_placement.py`
+wrote before routing.
 
 ## Not checked
 
-nextpnr-ecp5 reports no hold analysis, and it does not time the edge clock against the word clock at the 7:1 cells on either side of the bridge. The clocks with no paths above are constrained but not timed. The static and heap placers were compared on the placeholder, where both pass, and on the one-worker trial, where both place and neither router finishes. No run of the lane has been placed, so none of its clocks has a routed figure, and the routed crossing check with its fixed-phase windows has run only on the placeholder core and on the generated reports of `make pnr-summary-check`.
+nextpnr-ecp5 reports no hold analysis, and it does not time the edge clock against the word clock at the 7:1 cells on either side of the bridge. The clocks with no paths above are constrained but not timed. The static and heap placers were compared on the placeholder, where both pass, and on the one-worker trial, where both place and neither router finishes. The lane has been placed but not routed, so none of its clocks has a routed figure, its worst paths are not known, and the routed crossing check with its fixed-phase windows has run only on the placeholder core and on the generated reports of `make pnr-summary-check`. The static placer was not run on the lane at b250be4. router1 and the router2 options were not tried on it.
