@@ -57,25 +57,24 @@ rebuilds every result from the committed files.
 ## Status
 
 Each figure names the run that made it. Testbench and CI results are from a
-`.ci/run` on a clean clone of commit 677418c with an empty HOME, which passed
-all 26 stages in 11 min 10 s.
-Synthesis, packing and the testbench figures below are from `make test` on
-commit f3804f3.
+`.ci/run` on a clean clone of commit 4619281 with an empty HOME, which passed
+all 28 stages in 9 min 30 s. Synthesis, packing and placement figures are from
+commit b250be4, whose design files 4619281 keeps unchanged.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Bit-exact match, top level | every frame, flag and exit | 15 of 16 cases match every frame; `restart_early_dead` matches every frame but moves its exit by one bit (known issue 4) | `make tb-top`, f3804f3 |
+| Bit-exact match, top level | every frame, flag and exit | 15 of 16 cases match every frame; `restart_early_dead` matches every frame but moves its exit by one bit (known issue 4) | `make tb-top`, 4619281 |
 | Resolution | within 5% of double precision | worst ratio 1.0038 (phi0, pT above 10 GeV), 1,000,000 tracks | `make resolution`, seed 1, commit a29816c, `runs/resolution` |
 | Truncation, L = 12 | under 1 event in 1000 | 0.010 per 1000 at the lane's F = 67, 100,000 full-load events | `make truncation`, seed 1, commit a29816c, `runs/truncation` |
 | Truncation, L = 14 (field upgrade) | under 1 event in 1000 | 625.7 per 1000 at F = 67: not met (known issue 2) | same |
 | Products in one MULT18X18D | every product | all operands within 18 bits over 99.29 M products | `make resolution`, seed 1, a29816c |
-| Worker alone at a third above 72 MHz | 96 MHz | 97.2, 97.5, 97.1 and 98.9 MHz on seeds 1 to 4 | `make worker-ooc`, run 31 of `runs/worker_ooc`, 0eaae75 |
+| Worker alone at a third above 72 MHz | 96 MHz | 105.0, 100.5, 96.6 and 98.0 MHz on seeds 1 to 4 | `make worker-ooc` (seeds 1 and 2), seeds 3 and 4 by hand, run 40 of `runs/worker_ooc`, RTL of 300d9ac |
 | State loop | at most 12 cycles | 12 | `doc/worker.rst` |
-| Device fit | the LFE5U-85F | 81,127 of 83,640 TRELLIS_COMB (97.0%), 61,750 FF, 173 of 208 DP16KD, 140 of 156 MULT18X18D: fits, but too full to place and route (known issue 1) | `make pack`, f3804f3, `runs/pnr` |
-| Place and route, every clock | met on the committed seed and one of three others | not met: neither placer of nextpnr-ecp5 finishes a placement of the lane at 97% (known issue 1), so no clock has a routed figure; a one-worker trial placed but did not route | `syn/pnr.sh` (as `make pnr`), commits f0081f7 and f3804f3, `runs/pnr` |
-| Pin plan | every port located and typed | 66 ports on 96 pins, checked against the device database | `make top-pinplan`, f3804f3 |
+| Device fit | the LFE5U-85F | 71,612 of 83,640 TRELLIS_COMB (85.6%), 52,799 FF (63%), 196 of 208 DP16KD, 140 of 156 MULT18X18D, 3 of 4 PLLs, 66 I/O | `make pack`, b250be4, `runs/pnr` |
+| Place and route, every clock | met on the committed seed and one of three others | not met: the lane places on seeds 1 and 2, but router2 does not converge (known issue 1), so no clock has a routed figure; estimates after placement are fit_clk 48.4 and 46.2 MHz (72), link_clk 39.2 and 44.5 MHz (80), sys_clk 136.4 and 143.3 MHz (125) | `syn/pnr.sh` (as `make pnr`), seeds 1 and 2, b250be4, `runs/pnr` |
+| Pin plan | every port located and typed | 66 ports on 96 pins, checked against the device database | `make top-pinplan`, 4619281 |
 | Host protocol model check | no error, full state space | 3 runs, up to 3,559,772 states, 9 broken variants caught | `make model`, a29816c, `runs/murphi` |
-| Planted faults | every row caught | 6 of 6 caught (link receiver and transmitter, pin constraints, ranking, stub writer) | `make mutants`, f3804f3 |
+| Planted faults | every row caught | 6 of 6 caught (link receiver and transmitter, pin constraints, ranking, stub writer); M01 retired because its line was rewritten, M07 drawn in its place | `make mutants`, 4619281 |
 | Four-state run | no unknown control output after reset | none on `divider_phase_3` (4 events) in Icarus | `make tb-icarus`, a29816c |
 
 Built and tested: the 24 link receivers with their DELAYF sweep and the 4
@@ -88,18 +87,18 @@ and I/O cells are in the top level, held idle), and the status registers.
 
 ## Known issues
 
-1. The lane fits the device only just: 81,127 of 83,640 TRELLIS_COMB (97.0%)
-   and 61,750 FF in `make pack` at commit f3804f3, against the plan's 49,600
-   LUTs. Neither placer of nextpnr-ecp5 0.11 finishes a placement at
-   this fill (the heap placer finds no legal site for some FFs, the static
-   placer's legaliser does not converge), so `make pnr` fails and the lane
-   has no routed timing figure and no placement picture of its own. A
-   one-worker trial at 74% placed but did not route (with the merger of
-   before the rework), so about 72,000 TRELLIS_COMB (86%) or less is the
-   working aim; that figure is a judgement, not a measured threshold.
-   The workers (7,238 TRELLIS_COMB each), the merger (11,744)
-   and the 24 receivers (about 470 each) are the largest units; the per-unit
-   table is in `runs/pnr`. The DP16KD count is 173 against 126 planned.
+1. The lane places but does not route. At 71,612 of 83,640 TRELLIS_COMB
+   (85.6%, `make pack` at b250be4) the heap placer places it on seeds 1 and
+   2 in about 50 min, but router2 starts with about 154,000 overused wires,
+   got no lower than 127,020 and rose again in its fourth iteration, when it
+   was stopped (table in `runs/pnr`), so no clock of the lane has a routed figure, no bitstream is
+   made and `make pnr` fails. After placement nextpnr estimates fit_clk at
+   48.4 and 46.2 MHz against 72, link_clk at 39.2 and 44.5 MHz against 80,
+   and sys_clk at 136.4 and 143.3 MHz against 125. A wire-demand estimate of
+   the placement puts the congestion on the multiplier rows: the workers use
+   140 of the 156 multipliers and 160 of the lane's 196 block RAMs, so each
+   spreads along those rows and its operand and product buses converge on
+   them. The worst paths are not known until the lane routes.
 2. The fit window is F = 67 cycles, not the plan's 84, because the merger's
    18-cycle stream latency sets R0 = 49 and the output slot and ranking banks
    bound R0 + F. At L = 14 (the field upgrade) the truncation bar needs
@@ -118,37 +117,54 @@ and I/O cells are in the top level, held idle), and the status registers.
    (`doc/io_timing.rst`), while the budget arrives at about 750 ps; the
    IDDR71B bit order, the ALIGNWD direction and the 25 ps DELAYF tap are
    assumptions not confirmed by a data sheet.
-6. Out of context the merger reaches 77.6 and 78.1 MHz (seeds 1 and 2)
-   against the 96 MHz aim, and the ranking into the output slot 88 to 94 MHz.
-   The event builder (119.3 and 114.8 MHz at 107) and the worker (run 31 of
-   `runs/worker_ooc`) meet their aims.
+6. Out of context the merger reaches 79.7 and 85.1 MHz (seeds 1 and 2,
+   `runs/merger`) against the 96 MHz aim, and the ranking into the output slot
+   88 to 94 MHz. The event builder (119.3 and 114.8 MHz at 107), the
+   receivers (181.2, 170.8, 162.7 and 165.7 MHz at 107) and the worker (run 40
+   of `runs/worker_ooc`) meet their aims. nextpnr times a MULT18X18D with only
+   one of its input registers in use as if neither were (it warns of mixed
+   input register modes), which makes the estimate of the paths into eight
+   products per worker pessimistic.
 7. Hold timing is not reported by nextpnr-ecp5 in this flow, and the routed
-   bound on the clock crossings (`syn/pnr_summary.py`, now with fixed-phase
-   windows) has only run on the placeholder core. A placement estimate of a
-   one-worker trial put the merger's reads of the receivers' candidate
-   registers at 17.2 ns from link80 to fit72, above the 12.5 ns bound, because
-   they pass through the merger's select logic before their first fit72
-   register.
+   bound on the clock crossings (`syn/pnr_summary.py`, with fixed-phase
+   windows) has only run on the placeholder core. After placement the worst
+   link80-to-fit72 path of the lane is estimated at 12.80 ns (seed 1) and
+   11.89 ns (seed 2) against the 12.5 ns bound. The merger now samples the
+   receivers' stubs, seed types and present bits into fit72 flops, but their
+   parameters still pass its 12:1 pair select into block RAM, and the hold
+   frame passes its take logic.
 8. The register-port cases from the protocol model (`tests/cases/host_protocol`)
    and the recorder tests wait for those units.
 9. The generated full-load events carry about 30 updates each, against the
    architecture's design point of 128; a random mix at 114 updates per event
    truncates most events at F = 67.
-10. `event_timer` compares `tau` with `marker_time` as unsigned 16-bit
-    numbers, so a legal frame step one cycle early or late at the wrap of `tau`
-    (every 65,536 fit72 cycles) would set `timing_error` and stop releases.
-    This was found by reading the code; no testbench reaches it, and the fix
-    (a signed difference) is not made.
+10. The output slots read ranks 0 to 2 in the three words before the read
+    word without waiting for `timer_aligned`, so they are exact only when the
+    frame timer has counted those three words. A simulation check compares
+    them with the memory at the read word and never fired in `tb-top` or
+    `core-tb`.
 11. The merger writes a pair's parameters into its block RAM two cycles after
-    the lists, from the receivers' hold registers, which relies on a link's
-    next candidate arriving at least 18 cycles after the event's latest while
-    the last pair is written within 15. A simulation check stops on any
-    streamed row whose parameters differ from those loaded; it fired only on
-    out-of-schedule stress inputs. The check for a same-cycle read and write of
-    a list-store entry was never seen to fire.
+    the lists, from the receivers' hold registers, and now samples their
+    stubs every cycle. Both rely on a receiver's registers staying unchanged
+    until its event's last pair is written (a link's next candidate comes at
+    least 18 cycles after the event's latest, the last pair is written within
+    15). Simulation checks stop on any streamed row whose parameters differ
+    from those loaded and on any loaded register that changes while it still
+    holds a candidate; a register cleared by a link80 reset is exempt, since
+    that event is lost. The checks for a same-cycle read and write of a block
+    RAM entry were never seen to fire.
 12. Parts of the merger, the stub store, the stub writer, the fitter's
     walk-layer select, the output slots and the transmitter are built from
-    LUT4 and mux cells under `SYNTHESIS`. The merger's cell form is simulated
-    in `core-tb` with the cell models installed with yosys, and the others are
-    proven equal to their behavioural form by `make mux-equiv`; the lane
-    testbench simulates the behavioural form only.
+    LUT4 and mux cells under `SYNTHESIS`, and the worker's products from
+    MULT18X18D cells. The merger's cell form is simulated in `core-tb` with the
+    cell models installed with yosys, the products are proven equal to their
+    plain form by `make worker-product` with a project-written cell model, and
+    the others by `make mux-equiv`; the lane testbench simulates the
+    behavioural form only. The receiver is checked against its previous form by
+    simulation (`make rx-equiv`), not by proof.
+13. Until commit b250be4 `core-tb` dropped the first plusarg of every run, so
+    its timing cases all ran in mode 1 and its merger and ranking runs on one
+    seed. Every mode now runs; earlier records that cite those modes rest on
+    mode 1 only.
+14. 196 of the 208 block RAMs are in use, which leaves 12 for the HyperRAM
+    recorder and the register port.

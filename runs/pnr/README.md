@@ -257,14 +257,16 @@ endpoints below zero (its bins end at +80 ps), the worst at -13.0 ns. nextpnr 0.
 before routing, and a run with `--no-route --report` writes no critical paths,
 so the worst paths of the lane are not known yet.
 
-router2 then ran on both placements until it was stopped. Its overused wires fell
-slowly from the first iteration and stayed above 100,000:
+router2 then ran for about 47 min on seed 1 and 36 min on seed 2, when both
+were stopped. The overused wires fell by less each iteration, and on seed 1
+they rose again in the fourth:
 
 | Iteration | Seed 1 wires | Seed 1 overused | Seed 2 wires | Seed 2 overused |
 |---|---|---|---|---|
 | 1 | 1,591,292 | 153,274 | 1,594,790 | 154,171 |
 | 2 | 1,669,749 | 133,367 | 1,675,339 | 134,494 |
-| 3 | 1,708,051 | 127,020 |  |  |
+| 3 | 1,708,051 | 127,020 | 1,713,925 | 129,087 |
+| 4 | 1,739,185 | 129,235 | not reached | not reached |
 
 So the lane places but does not route. A wire-demand estimate from the
 placement of seed 1 (every net's half-perimeter spread evenly over its
