@@ -6,7 +6,7 @@ TOP_CORE ?= rtl/top/lane_core.v
 TOP_RTL = $(sort $(filter-out rtl/top/lane_core.v,$(shell find rtl -name '*.v' ! -name '*_tb.v' ! -name '*_sim.v')) \
     $(TOP_CORE))
 TOP_MODELS = $(sort $(wildcard sim/ecp5/*.v))
-TOP_OWN_MODELS = $(addprefix sim/ecp5/,ehxplll.v eclksyncb.v eclkbridgecs.v clkdivf.v ib.v ob.v bb.v oddrx1f.v iddrx1f.v)
+TOP_OWN_MODELS = $(addprefix sim/ecp5/,ehxplll.v eclksyncb.v eclkbridgecs.v clkdivf.v ib.v ob.v bb.v dcca.v oddrx1f.v iddrx1f.v)
 TOP_SEED = $(shell cat syn/seed)
 TOP_OTHER_SEEDS := 2 3 4
 TOP_DATABASE := /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json

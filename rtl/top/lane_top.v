@@ -97,6 +97,12 @@ module lane_top (
         .link_divider_reset(link_divider_reset)
     );
 
+    // The link reset reaches about 7,800 flip-flops on both sides of the die,
+    // so it is carried on a global line rather than on fabric routing.
+    wire link_rst_global;
+
+    DCCA link_reset_buffer (.CLKI(link_rst), .CE(1'b1), .CLKO(link_rst_global));
+
     bunch_monitor bunch_monitor (
         .bunch_clk(bx40),
         .sys_clk(sys_clk),
@@ -114,7 +120,7 @@ module lane_top (
         .link_eclk_left(link_eclk_left),
         .link_eclk_right(link_eclk_right),
         .link_clk(link_clk),
-        .link_rst(link_rst),
+        .link_rst(link_rst_global),
         .fit_clk(fit_clk),
         .fit_rst(fit_rst),
         .sys_clk(sys_clk),

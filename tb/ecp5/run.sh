@@ -8,7 +8,7 @@ set -- \
     "ehxplll sim/ecp5/ehxplll.v" \
     "clkdivf sim/ecp5/clkdivf.v sim/ecp5/eclksyncb.v" \
     "eclk sim/ecp5/eclksyncb.v sim/ecp5/eclkbridgecs.v" \
-    "io sim/ecp5/ib.v sim/ecp5/ob.v sim/ecp5/bb.v sim/ecp5/oddrx1f.v sim/ecp5/iddrx1f.v" \
+    "io sim/ecp5/ib.v sim/ecp5/ob.v sim/ecp5/bb.v sim/ecp5/dcca.v sim/ecp5/oddrx1f.v sim/ecp5/iddrx1f.v" \
     "clocking rtl/top/clocks.v rtl/top/resets.v rtl/top/bunch_monitor.v rtl/common/reset_sync.v
         rtl/common/sync_bit.v sim/ecp5/ehxplll.v sim/ecp5/eclksyncb.v sim/ecp5/eclkbridgecs.v sim/ecp5/clkdivf.v"
 

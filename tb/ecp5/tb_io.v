@@ -23,6 +23,12 @@ module tb_io;
     OB out_cell (.I(in_value), .O(out_pad));
     BB bus_cell (.I(in_value), .T(tristate), .O(bus_in), .B(bus));
 
+    // global buffer
+    reg global_enable = 1'b1;
+    wire global_out;
+
+    DCCA global_cell (.CLKI(in_value), .CE(global_enable), .CLKO(global_out));
+
     // double data rate cells
     reg [1:0] send;
     reg [1:0] sent;
@@ -48,6 +54,10 @@ module tb_io;
                 $display("FAIL IB or OB");
                 errors = errors + 1;
             end
+            if (global_out !== in_value) begin
+                $display("FAIL DCCA enabled");
+                errors = errors + 1;
+            end
             if (tristate && bus_in !== bus_value) begin
                 $display("FAIL BB input");
                 errors = errors + 1;
@@ -56,6 +66,14 @@ module tb_io;
                 $display("FAIL BB output");
                 errors = errors + 1;
             end
+        end
+
+        in_value = 1'b1;
+        global_enable = 1'b0;
+        #100;
+        if (global_out !== 1'b0) begin
+            $display("FAIL DCCA disabled");
+            errors = errors + 1;
         end
 
         // output halves
