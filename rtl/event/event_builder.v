@@ -19,7 +19,10 @@ module event_builder (
     input  wire [23:0]   stub_crc_ok,
     input  wire [47:0]   stub_valid,
     input  wire [1919:0] stubs,
+    // the receiver takes the stub tag from the same capture as the tag it holds
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [191:0]  stub_tag,
+    /* verilator lint_on UNUSEDSIGNAL */
     output wire [23:0]   realign,
 
     output wire [23:0]   st_wr_en,
@@ -47,7 +50,8 @@ module event_builder (
 
     // calibration and frame timer
     wire [23:0]  cal_valid;
-    wire [119:0] cal_word;
+    wire [23:0]  cal_sign;
+    wire [119:0] cal_key;
     wire [4:0]   ref_link;
     wire [7:0]   ref_link_cal;
     wire [23:0]  record;
@@ -96,7 +100,6 @@ module event_builder (
         .link_clk(link_clk),
         .link_rst(link_rst),
         .cal_clear(cal_clear),
-        .aligned(aligned),
         .frame_start(frame_start),
         .bit_slip(bit_slip),
         .slip_wrap(slip_wrap),
@@ -114,7 +117,8 @@ module event_builder (
         .fetch_link(fetch_link),
         .scan_record(scan_record),
         .cal_valid(cal_valid),
-        .cal_word(cal_word)
+        .cal_sign(cal_sign),
+        .cal_key(cal_key)
     );
 
     // Expected event number, from the first good candidate section. Sections are
@@ -138,11 +142,24 @@ module event_builder (
     // The offset is taken two cycles after the section that gives it, with the frame
     // steps of those two cycles undone. Both cycles are registered to keep the choice
     // among 24 links apart from the arithmetic. The lowest link seen is picked as a
-    // one-hot vector and its tag taken through an AND-OR tree, which maps to about
-    // half the LUTs of a chain of multiplexers.
-    (* keep *) wire [23:0] seen_first = seen & ~(seen - 24'd1);
+    // one-hot vector, first within each group of four links, and its tag taken
+    // through an AND-OR tree, which maps to about half the LUTs of a chain of
+    // multiplexers.
+    reg  [23:0]  seen_first;
+    reg          seen_earlier;
+    reg  [3:0]   quad;
     (* keep *) wire [95:0] seen_pair;
     reg  [7:0]   seen_tag;
+
+    always @* begin
+        seen_earlier = 1'b0;
+        for (i = 0; i < 6; i = i + 1) begin
+            quad = seen[4*i +: 4];
+            seen_first[4*i +: 4] = {quad[3] && quad[2:0] == 3'd0, quad[2] && quad[1:0] == 2'd0,
+                                    quad[1] && !quad[0], quad[0]} & {4{!seen_earlier}};
+            seen_earlier = seen_earlier || quad != 4'd0;
+        end
+    end
 
     generate
         for (n = 0; n < 12; n = n + 1) begin : pick
@@ -167,6 +184,18 @@ module event_builder (
 
     wire [7:0] guess = guess_tag - frame + {7'd0, guess_step};
 
+    // The 8-bit steps are written out for LUTs, because yosys maps every add wider
+    // than 4 bits to a carry chain, and a short chain takes about five more cells to
+    // place than its own.
+    function [7:0] increment(input [7:0] value);
+        increment = {value[7] ^ &value[6:0], value[6] ^ &value[5:0], value[5] ^ &value[4:0],
+                     value[4] ^ &value[3:0], value[3:0] + 4'd1};
+    endfunction
+
+    function [7:0] decrement(input [7:0] value);
+        decrement = ~increment(~value);
+    endfunction
+
     always @(posedge link_clk) begin
         if (link_rst || !timer_aligned) begin
             tag_known <= 1'b0;
@@ -183,34 +212,34 @@ module event_builder (
         else
             frame_valid <= timer_valid && tag_known;
 
-    // Expected tags are registered as frame + tag_offset of the next cycle, which
+    // The expected tag is registered as frame + tag_offset of the next cycle, which
     // keeps the adders off the path through every link's checks.
     reg  [7:0]   tag_now;
-    reg  [7:0]   tag_before;
-    wire [7:0]   tag_taken = guess_tag + {7'd0, guess_step} + {7'd0, frame_step};
+    wire [7:0]   tag_plus = guess_step ? increment(guess_tag) : guess_tag;
+    wire [7:0]   tag_taken = frame_step ? increment(tag_plus) : tag_plus;
 
     always @(posedge link_clk) begin
-        if (!tag_known) begin
+        if (!tag_known)
             tag_now <= tag_taken;
-            tag_before <= tag_taken - 8'd1;
-        end else if (frame_step) begin
-            tag_now <= tag_now + 8'd1;
-            tag_before <= tag_before + 8'd1;
-        end
+        else if (frame_step)
+            tag_now <= increment(tag_now);
     end
 
     // start offsets of the next cycle, registered for the window checks of every link
-    wire         later_early = word_later >= 6'd28;
+    wire         later_early = word_later[5] || word_later[4:2] == 3'b111;
     reg          early;
     reg  [4:0]   offset_biased;
     reg          ahead_near;
     reg          wrapped_near;
+    reg          wrapped_inside;
 
     always @(posedge link_clk) begin
-        early <= word_lead >= 6'd28;
-        offset_biased <= word_later[4:0] + (later_early ? 5'd4 : 5'd8);
-        ahead_near <= later_early || word_later <= 6'd8;
-        wrapped_near <= later_early || word_later <= 6'd9;
+        early <= word_lead[5] || word_lead[4:2] == 3'b111;
+        offset_biased <= {word_later[4:2] + (later_early ? 3'd1 : 3'd2), word_later[1:0]};
+        ahead_near <= later_early || (word_later[5:4] == 2'b00 && (!word_later[3] || word_later[2:0] == 3'd0));
+        wrapped_near <= later_early || (word_later[5:4] == 2'b00 && (!word_later[3] || word_later[2:1] == 2'd0));
+        wrapped_inside <= (later_early && word_later != 6'd28) ||
+                          (word_later[5:4] == 2'b00 && (!word_later[3] || word_later[2:1] == 2'd0));
     end
 
     // word decodes shared by every link
@@ -226,24 +255,16 @@ module event_builder (
         dead_clear <= word_lead == 6'd20;
     end
 
-    // Event slots around the frame index. They are read in words 12 and 20 only,
-    // long after the frame index steps, so they are registered.
-    reg  [1:0]   last_event;
-    reg  [3:0]   next_event;
-
-    always @(posedge link_clk) begin
-        last_event <= frame[1:0] - 2'd1;
-        next_event <= 4'd1 << (frame[1:0] + 2'd1);
-    end
-
     // Calibration as it will be in the next cycle, for the window checks that are
     // registered a cycle ahead. A confirmed capture is left out because a link never
     // starts a frame in the cycle after its candidate section. Survey writes go in
     // link order and only the last two reach a check made while the timer is
     // aligned, so only links 22 and 23 take the survey word as it is written.
     wire [23:0]  cal_valid_next;
-    wire [119:0] cal_word_next;
+    wire [23:0]  cal_sign_next;
+    wire [119:0] cal_key_next;
     wire [23:0]  dead_flag;
+    wire [5:0]   survey_key = {survey_cal[7], survey_cal[7] ? {&survey_cal[6:3], survey_cal[6:3] + 4'd1} : survey_cal[7:3]};
 
     generate
         for (n = 0; n < 24; n = n + 1) begin : next_cal
@@ -251,10 +272,12 @@ module event_builder (
                 wire survey_here = survey_write && survey_link == n;
 
                 assign cal_valid_next[n] = cal_valid[n] || survey_here;
-                assign cal_word_next[5*n +: 5] = survey_here ? survey_cal[7:3] : cal_word[5*n +: 5];
+                assign {cal_sign_next[n], cal_key_next[5*n +: 5]} = survey_here ? survey_key :
+                                                                   {cal_sign[n], cal_key[5*n +: 5]};
             end else begin : direct
                 assign cal_valid_next[n] = cal_valid[n];
-                assign cal_word_next[5*n +: 5] = cal_word[5*n +: 5];
+                assign cal_sign_next[n] = cal_sign[n];
+                assign cal_key_next[5*n +: 5] = cal_key[5*n +: 5];
             end
         end
 
@@ -268,20 +291,18 @@ module event_builder (
                 .cand_last(timer_aligned && cand_last),
                 .dead_clear(dead_clear),
                 .frame(frame[3:0]),
-                .last_event(last_event),
-                .next_event(next_event),
                 .frame_step(frame_step),
                 .early(early),
                 .offset_biased(offset_biased),
                 .ahead_near(ahead_near),
                 .wrapped_near(wrapped_near),
+                .wrapped_inside(wrapped_inside),
                 .tag_known(tag_known),
-                .tag_before(tag_before),
                 .tag_now(tag_now),
                 .cal_clear(cal_clear),
                 .cal_valid(cal_valid_next[n]),
-                .cal_word(cal_word_next[5*n +: 5]),
-                .aligned(aligned[n]),
+                .cal_sign(cal_sign_next[n]),
+                .cal_key(cal_key_next[5*n +: 5]),
                 .frame_start(frame_start[n]),
                 .slip_wrap(slip_wrap[n]),
                 .cand_strobe(cand_strobe[n]),
@@ -292,7 +313,6 @@ module event_builder (
                 .stub_strobe(stub_strobe[n]),
                 .stub_crc_ok(stub_crc_ok[n]),
                 .stub_valid(stub_valid[2*n +: 2]),
-                .stub_tag(stub_tag[8*n +: 8]),
                 .tag_seen(tag_seen[n]),
                 .confirm(confirm[n]),
                 .realign(realign[n]),
@@ -312,7 +332,7 @@ module event_builder (
     assign st_wr_stub = stubs;
 
     // dead-link flags of the last 4 events, {valid, frame, flags} per slot
-    wire [7:0] dead_frame = frame - 8'd1;
+    wire [7:0] dead_frame = decrement(frame);
     wire [1:0] dead_slot = dead_frame[1:0];
     wire       dead_write = timer_aligned && word == 6'd12;
 

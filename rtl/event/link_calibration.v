@@ -3,7 +3,6 @@ module link_calibration (
     input  wire         link_rst,
     input  wire         cal_clear,
 
-    input  wire [23:0]  aligned,
     input  wire [23:0]  frame_start,
     input  wire [71:0]  bit_slip,
     input  wire [23:0]  slip_wrap,
@@ -26,19 +25,21 @@ module link_calibration (
     output wire [9:0]   scan_record,
 
     output reg  [23:0]  cal_valid,
-    output reg  [119:0] cal_word
+    output reg  [23:0]  cal_sign,
+    output reg  [119:0] cal_key
 );
 
     // Calibration has no link_rst because it must survive link and bunch-clock
     // loss. Only cal_clear, from the board reset or the host, empties it.
     initial begin
         cal_valid = 24'd0;
-        cal_word = 120'd0;
+        cal_sign = 24'd0;
+        cal_key = 120'd0;
     end
 
     // Word and bit offsets of every link, even links in one memory and odd links in
     // the other, for the frame timer's reference. The judges read the word offsets
-    // from cal_word, which holds the same values.
+    // from cal_sign and cal_key, in the form of their window check.
     reg [7:0] cal_even [0:15];
     reg [7:0] cal_odd [0:15];
     integer k;
@@ -51,8 +52,8 @@ module link_calibration (
 
     assign ref_cal = ref_link[0] ? cal_odd[ref_link[4:1]] : cal_even[ref_link[4:1]];
 
-    // A link that is not calibrated keeps its word, bit slip, slip_wrap and aligned
-    // at every frame start. Two converters visit the even and the odd links in turn,
+    // A link that is not calibrated keeps its word, bit slip and slip_wrap at every
+    // frame start. Two converters visit the even and the odd links in turn,
     // one pair a cycle, and convert in the next cycle, so a capture is converted
     // within 13 cycles. The candidate section that confirms it is checked 23 cycles
     // after the frame start. While the timer is not aligned the same registers hold
@@ -60,11 +61,9 @@ module link_calibration (
     // word, and are read in link order a cycle ahead.
     reg  [23:0]  converting;
     reg  [23:0]  pending;
-    reg  [23:0]  fresh;
     reg  [143:0] start_word;
     reg  [71:0]  start_slip;
     reg  [23:0]  start_wrap;
-    reg  [23:0]  start_aligned;
     reg  [3:0]   visit;
     reg  [3:0]   visit_last;
     reg          fetch_odd;
@@ -77,7 +76,6 @@ module link_calibration (
             visit <= visit + 4'd1;
         visit_last <= visit;
         fetch_odd <= fetch_link[0];
-        fresh <= capture;
     end
 
     integer i;
@@ -88,49 +86,71 @@ module link_calibration (
                 start_word[6*i +: 6] <= timer_aligned ? word : record_at;
                 start_slip[3*i +: 3] <= bit_slip[3*i +: 3];
                 start_wrap[i] <= slip_wrap[i];
-                start_aligned[i] <= aligned[i];
             end
 
     // offset from the origin, words 28 to 35 count as early
     wire [1:0] convert;
     wire [7:0] converted [0:1];
+    wire [5:0] converted_key [0:1];
     wire [1:0] converted_ok;
     wire [9:0] lane_record [0:1];
+
+    function [4:0] add5(input [4:0] a, input [4:0] b, input carry_in);
+        integer bit_index;
+        reg     carry;
+        begin
+            carry = carry_in;
+            for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin
+                add5[bit_index] = a[bit_index] ^ b[bit_index] ^ carry;
+                carry = (a[bit_index] & b[bit_index]) | (carry & (a[bit_index] ^ b[bit_index]));
+            end
+        end
+    endfunction
+
+    // sign and window key of a word offset c (-8 to 8), the key is c + 17 for c < 0
+    function [5:0] window_key(input [4:0] offset);
+        window_key = {offset[4], offset[4] ? {&offset[3:0], offset[3:0] + 4'd1} : offset};
+    endfunction
 
     genvar p;
     generate
         for (p = 0; p < 2; p = p + 1) begin : lane
             wire [3:0] pair = timer_aligned ? visit : fetch_link[4:1];
-            wire [4:0] link = {pair, 1'b0} + p;
+            wire [4:0] link = {pair, p[0]};
             // link 0 can be recorded in the last survey cycle, as it is fetched
             wire       bypass = (p == 0) && !timer_aligned && record[0] && pair == 4'd0;
             reg  [5:0] at_word;
             reg  [2:0] slip;
             reg        wrap;
-            reg        was_aligned;
             reg        due;
 
             always @(posedge link_clk) begin
                 at_word <= bypass ? record_at : start_word[6*link +: 6];
                 slip <= bypass ? bit_slip[2:0] : start_slip[3*link +: 3];
                 wrap <= bypass ? slip_wrap[0] : start_wrap[link];
-                was_aligned <= start_aligned[link];
                 due <= timer_aligned && converting[link];
             end
 
+            // compares and adds wider than 4 bits are written out for LUTs, see frame_timer
             wire       borrow = (slip < origin_bit);
-            wire [4:0] early_word = (at_word >= 6'd28) ? at_word[4:0] - 5'd4 : at_word[4:0];
-            wire       near = (at_word <= 6'd8) || (at_word >= 6'd28);
-            wire [4:0] word_offset = early_word - {4'd0, borrow} - {4'd0, wrap};
+            wire       early = at_word[5] || at_word[4:2] == 3'b111;
+            wire [4:0] early_word = early ? {at_word[4:2] - 3'd1, at_word[1:0]} : at_word[4:0];
+            wire       near = (at_word[5:4] == 2'b00 && (!at_word[3] || at_word[2:0] == 3'd0)) || early;
+            wire [1:0] late = {borrow && wrap, borrow ^ wrap};
+            wire [4:0] word_offset = add5(early_word, ~{3'd0, late}, 1'b1);
             wire [2:0] bit_offset = borrow ? slip + 3'd7 - origin_bit : slip - origin_bit;
+            // the key of a negative offset is added beside the offset, to keep it off the
+            // path to the key registers
+            wire [4:0] negative_key = add5(early_word, late[1] ? 5'd15 : late[0] ? 5'd16 : 5'd17, 1'b0);
 
             assign lane_record[p] = {at_word, wrap, slip};
             assign convert[p] = due;
             assign converted[p] = {word_offset, bit_offset};
+            assign converted_key[p] = {word_offset[4], word_offset[4] ? negative_key : word_offset};
             // keep 7 words and 6 bits either side, so that a bit carry never moves it past word 8
-            assign converted_ok[p] = was_aligned && near &&
-                                     ($signed(word_offset) < 5'sd8 || (word_offset == 5'd8 && bit_offset == 3'd0)) &&
-                                     ($signed(word_offset) >= -5'sd8);
+            assign converted_ok[p] = near &&
+                                     (word_offset[4] || !word_offset[3] || (word_offset == 5'd8 && bit_offset == 3'd0)) &&
+                                     (!word_offset[4] || word_offset[3]);
         end
     endgenerate
 
@@ -139,6 +159,10 @@ module link_calibration (
     // survey writes and conversions never meet, because the survey ends as the timer aligns
     wire [7:0] write_even = survey_write ? survey_cal : converted[0];
     wire [7:0] write_odd = survey_write ? survey_cal : converted[1];
+
+    wire [5:0] survey_key = window_key(survey_cal[7:3]);
+    wire [5:0] key_even = survey_write ? survey_key : converted_key[0];
+    wire [5:0] key_odd = survey_write ? survey_key : converted_key[1];
 
     always @(posedge link_clk) begin
         if (survey_write ? !survey_link[0] : convert[0])
@@ -153,9 +177,9 @@ module link_calibration (
             wire surveyed = survey_write && survey_link == LINK;
             wire visited = convert[p % 2] && visit_last == LINK[4:1];
 
-            // A conversion counts only if the link still waits for it and was not
-            // captured again in the cycle of its visit, because a clear or a new
-            // frame start can come between the visit and the conversion.
+            // A conversion counts only if the link still waits for it, because a clear
+            // can come between the visit and the conversion. A new frame start can't,
+            // because a receiver's frame starts come 36 cycles apart.
             always @(posedge link_clk) begin
                 if (link_rst || !timer_aligned || cal_valid[p] || cal_clear) begin
                     converting[p] <= 1'b0;
@@ -163,7 +187,7 @@ module link_calibration (
                 end else if (frame_start[p]) begin
                     converting[p] <= 1'b1;
                     pending[p] <= 1'b0;
-                end else if (visited && converting[p] && !fresh[p]) begin
+                end else if (visited && converting[p]) begin
                     converting[p] <= 1'b0;
                     pending[p] <= converted_ok[p % 2];
                 end
@@ -171,7 +195,7 @@ module link_calibration (
 
             always @(posedge link_clk) begin
                 if (surveyed || visited)
-                    cal_word[5*p +: 5] <= (p % 2 == 1) ? write_odd[7:3] : write_even[7:3];
+                    {cal_sign[p], cal_key[5*p +: 5]} <= (p % 2 == 1) ? key_odd : key_even;
 
                 if (cal_clear)
                     cal_valid[p] <= 1'b0;
@@ -182,3 +206,4 @@ module link_calibration (
     endgenerate
 
 endmodule
+

@@ -8,21 +8,19 @@ module link_judge (
     input  wire         cand_last,
     input  wire         dead_clear,
     input  wire [3:0]   frame,
-    input  wire [1:0]   last_event,
-    input  wire [3:0]   next_event,
     input  wire         frame_step,
     input  wire         early,
     input  wire [4:0]   offset_biased,
     input  wire         ahead_near,
     input  wire         wrapped_near,
+    input  wire         wrapped_inside,
     input  wire         tag_known,
-    input  wire [7:0]   tag_before,
     input  wire [7:0]   tag_now,
     input  wire         cal_clear,
     input  wire         cal_valid,
-    input  wire [4:0]   cal_word,
+    input  wire         cal_sign,
+    input  wire [4:0]   cal_key,
 
-    input  wire         aligned,
     input  wire         frame_start,
     input  wire         slip_wrap,
     input  wire         cand_strobe,
@@ -33,7 +31,6 @@ module link_judge (
     input  wire         stub_strobe,
     input  wire         stub_crc_ok,
     input  wire [1:0]   stub_valid,
-    input  wire [7:0]   stub_tag,
 
     output wire         tag_seen,
     output wire         confirm,
@@ -53,64 +50,75 @@ module link_judge (
 
     // hold count, 0 when free, 1 and 2 in the last two events of a hold
     reg  [4:0] hold;
-    reg        started_now;
-    reg        started_next;
     reg        cand_pending;
-    reg        cand_ahead;
     reg        stub_pending;
-    reg  [1:0] stub_rel;
-    reg  [3:0] dead;
-    reg  [3:0] dead_marks;
-    reg  [1:0] range_ok;
+    reg        range_ok;
+    reg        match_before;
 
-    // Some wires are kept to hold the mapping to this structure. Without them abc9
-    // copies the tag compares and hold decodes into every cone that reads them, at
-    // about a third more LUTs.
-    (* keep *) wire free_before = hold == 5'd0;
+    wire free_before = hold == 5'd0;
     wire free_now = hold[4:1] == 4'd0;
     wire free_after = hold[4:2] == 3'd0 && !(hold[1] && hold[0]);
 
-    // Window check, registered a cycle ahead for both values of slip_wrap. A start is
-    // accepted from 8 words before to 8 words after the calibrated offset, and the
-    // biased offset is beyond 17 whenever neither near flag is set, so 5 bits of it
-    // are enough.
-    wire [5:0] centre = (cal_valid && !cal_clear) ? {cal_word[4], cal_word} : 6'd0;
-    wire [5:0] distance = {1'b0, offset_biased} - centre;
-    wire       distance_low = !distance[5] && (!distance[4] || distance[3:0] == 4'd0);
-    wire       distance_high = !distance[5] && distance != 6'd0 && (!distance[4] || distance[3:1] == 3'd0);
+    // Window check, registered a cycle ahead with the slip_wrap of this cycle, which a
+    // receiver holds from well before a lock until it loses it. A start is accepted
+    // from 8 words before to 8 words after the calibrated offset c, and the near
+    // flags keep it within 8 words of the origin (9 with slip_wrap), so one bound
+    // is enough: offset_biased >= c + slip_wrap for c >= 0, and offset_biased <=
+    // c + 16 + slip_wrap for c < 0. The key is c, or c + 17 for c < 0. The compare
+    // is written out in LUTs, because a carry chain this short costs more cells.
+    wire [4:0] biased = offset_biased;
+    wire       above_high = (biased[4] & ~cal_key[4]) | (~(biased[4] ^ cal_key[4]) & biased[3] & ~cal_key[3]);
+    wire       equal_high = ~(biased[4] ^ cal_key[4]) & ~(biased[3] ^ cal_key[3]);
+    wire       above_mid = (biased[2] & ~cal_key[2]) | (~(biased[2] ^ cal_key[2]) & biased[1] & ~cal_key[1]);
+    wire       equal_mid = ~(biased[2] ^ cal_key[2]) & ~(biased[1] ^ cal_key[1]);
+    wire       above = above_high | (equal_high & (above_mid | (equal_mid & biased[0] & ~cal_key[0])));
+    wire       equal = equal_high & equal_mid & ~(biased[0] ^ cal_key[0]);
+    wire       in_bound = equal ? slip_wrap == cal_sign : above ^ cal_sign;
+    wire       near = slip_wrap ? wrapped_near : ahead_near;
+    wire       zero_bound = slip_wrap ? wrapped_inside : ahead_near;
 
     always @(posedge link_clk)
-        range_ok <= {wrapped_near && distance_high, ahead_near && distance_low};
+        range_ok <= (cal_valid && !cal_clear) ? near && in_bound : zero_bound;
 
-    wire in_range = slip_wrap ? range_ok[1] : range_ok[0];
+    // Event of the last start in the window relative to the frame index (stub_rel),
+    // +1, 0 or -1, and 2'b10 once it is older. A receiver presents frame starts only
+    // while aligned, so aligned is not checked.
+    reg  [1:0] stub_rel;
+    wire       started_now = stub_rel == 2'b00;
+    wire       started_next = stub_rel == 2'b01;
+
     wire repeat_start = early ? started_next : started_now;
     wire start_now = timer_aligned && frame_start;
-    wire in_window = start_now && aligned && in_range && !repeat_start;
+    wire in_window = start_now && range_ok && !repeat_start;
     wire out_of_window = start_now && !in_window;
 
     // Section checks, tags compared two bits to a LUT. A receiver delivers the
     // candidate section 23 cycles and the stub section 36 cycles after the frame
     // start of the same frame, so a candidate is always judged after the frame step
     // that follows an early start, and a stub section always one frame step after its
-    // start. The candidate tag is therefore compared with the current event only and
-    // the stub tag with the current or the previous one.
+    // start. The receiver takes the stub tag from the same capture as the candidate
+    // tag and holds the tag until the next candidate section, so the stub section is
+    // judged on the tag held here: against the current event, or against the event
+    // before, whose compare is kept from the last frame step.
+    // The tag compares and the hold selects are kept as wires. Without them abc9
+    // copies them into every cone that reads them, at 2 more LUTs a link.
     (* keep *) wire [3:0] cand_now;
-    (* keep *) wire [3:0] stub_before;
-    (* keep *) wire [3:0] stub_now;
 
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : pair
             assign cand_now[k] = tag[2*k +: 2] == tag_now[2*k +: 2];
-            assign stub_before[k] = stub_tag[2*k +: 2] == tag_before[2*k +: 2];
-            assign stub_now[k] = stub_tag[2*k +: 2] == tag_now[2*k +: 2];
         end
     endgenerate
 
+    always @(posedge link_clk)
+        if (frame_step)
+            match_before <= &cand_now;
+
     wire cand_tag_ok = tag_known && &cand_now;
-    wire stub_tag_ok = tag_known && (stub_rel[1] ? &stub_before : &stub_now);
+    wire stub_tag_ok = tag_known && (stub_rel[1] ? match_before : &cand_now);
     wire cand_judged = cand_pending && cand_strobe;
-    (* keep *) wire stub_judged = stub_pending && stub_strobe;
+    wire stub_judged = stub_pending && stub_strobe;
     (* keep *) wire stub_usable = stub_rel[1] ? free_before : free_now;
     (* keep *) wire start_usable = early ? free_after : free_now;
     wire cand_mark = cand_judged && cand_crc_ok && tag_known && !cand_tag_ok && free_now;
@@ -124,46 +132,34 @@ module link_judge (
 
     // deadlines
     wire cand_absent = window_end && !started_now;
-    wire cand_deadline = cand_last && cand_pending && !cand_ahead && !cand_strobe;
+    wire cand_deadline = cand_last && cand_pending && !started_next && !cand_strobe;
     wire stub_deadline = window_end && stub_pending && stub_rel == 2'b11 && !stub_strobe;
     wire stub_flush = in_window && stub_pending && !stub_strobe;
     wire stub_absent = absent_end && !started_now;
 
-    // dead marks by event slot
-    wire [1:0] mark_slot = frame[1:0] + mark_rel;
-    wire [1:0] stub_slot = frame[1:0] + stub_rel;
-    reg  [3:0] dead_set;
+    // Dead flags of the event before, the current event and the next one, moved down
+    // one place at each frame step. The flags of the event before are read in word
+    // 12, and its last marks come in word 10. The next event's flags are cleared in
+    // word 20, keeping the marks of that word, and no mark for it comes before. They
+    // are left as they are at a frame step, because the clear comes before they are
+    // read.
+    reg  [2:0] dead;
+    wire [2:0] marks = {mark && mark_rel == 2'b01,
+                        (mark && mark_rel == 2'b00) || cand_absent || cand_deadline || (window_end && !free_now),
+                        (mark && mark_rel == 2'b11) || stub_deadline};
+    wire [2:0] dead_next = dead | marks;
 
-    always @* begin
-        dead_set = 4'd0;
-        if (mark)
-            dead_set[mark_slot] = 1'b1;
-        if (cand_absent || cand_deadline || (window_end && !free_now))
-            dead_set[frame[1:0]] = 1'b1;
-        if (stub_deadline)
-            dead_set[stub_slot] = 1'b1;
-    end
-
-    // The flags of an event are read in word 12, so last_event and next_event can be
-    // registered. Marks reach the flags a cycle later, to keep them off the longest
-    // paths. The last marks of an event come in word 10, and no mark for the next
-    // event comes in the clearing word 20, so nothing read or cleared moves.
-    assign dead_flag = dead[last_event];
-
-    always @(posedge link_clk) begin
-        if (link_rst)
-            dead_marks <= 4'd0;
-        else
-            dead_marks <= dead_set;
-    end
+    assign dead_flag = dead[0];
 
     always @(posedge link_clk) begin
         if (link_rst || !timer_aligned)
-            dead <= 4'hf;
+            dead <= 3'b111;
         else if (dead_clear)
-            dead <= (dead | dead_marks) & ~next_event;
+            dead <= {marks[2], dead_next[1:0]};
+        else if (frame_step)
+            dead <= {dead_next[2], dead_next[2:1]};
         else
-            dead <= dead | dead_marks;
+            dead <= dead_next;
     end
 
     // Hold of 16 events after a mark, counted down in LUTs because a carry chain this
@@ -187,18 +183,13 @@ module link_judge (
             hold <= hold_less;
     end
 
-    // started in the current or the next event
     always @(posedge link_clk) begin
-        if (link_rst || !timer_aligned) begin
-            started_now <= 1'b0;
-            started_next <= 1'b0;
-        end else if (in_window) begin
-            started_now <= early == frame_step;
-            started_next <= early && !frame_step;
-        end else if (frame_step) begin
-            started_now <= started_next;
-            started_next <= 1'b0;
-        end
+        if (link_rst || !timer_aligned)
+            stub_rel <= 2'b10;
+        else if (in_window)
+            stub_rel <= {1'b0, early} - {1'b0, frame_step};
+        else if (frame_step && stub_rel != 2'b10)
+            stub_rel <= stub_rel - 2'b01;
     end
 
     always @(posedge link_clk) begin
@@ -211,15 +202,6 @@ module link_judge (
     end
 
     always @(posedge link_clk) begin
-        if (link_rst)
-            cand_ahead <= 1'b0;
-        else if (in_window)
-            cand_ahead <= early && !frame_step;
-        else if (frame_step)
-            cand_ahead <= 1'b0;
-    end
-
-    always @(posedge link_clk) begin
         if (link_rst || !timer_aligned)
             stub_pending <= 1'b0;
         else if (in_window)
@@ -228,16 +210,7 @@ module link_judge (
             stub_pending <= 1'b0;
     end
 
-    always @(posedge link_clk) begin
-        if (link_rst)
-            stub_rel <= 2'b00;
-        else if (in_window)
-            stub_rel <= {1'b0, early} - {1'b0, frame_step};
-        else if (frame_step)
-            stub_rel <= stub_rel - 2'b01;
-    end
-
-    // candidate resolved once per event, never while cand_ahead is set
+    // candidate resolved once per event, never while started_next is set
     always @(posedge link_clk) begin
         if (link_rst) begin
             hold_present <= 1'b0;
@@ -251,6 +224,8 @@ module link_judge (
     end
 
     // stub section, every link writes its slot every event
+    wire [1:0] stub_slot = frame[1:0] + stub_rel;
+
     always @(posedge link_clk) begin
         if (link_rst) begin
             st_wr_en <= 1'b0;
