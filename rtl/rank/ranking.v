@@ -48,117 +48,107 @@ module ranking (
     reg  [1:0]  waiting;
     reg  [7:0]  frame [0:1];
     reg  [7:0]  next_frame [0:1];
-    reg  [5:0]  truncated [0:1];
     reg  [4:0]  results [0:1];
 
     reg         merging;
     reg         merge_bank;
+    reg  [5:0]  merge_truncated;
     reg  [2:0]  merge_rank;
     wire        merge_last = merging && merge_rank == 3'd7;
 
-    // results of an open event go to their port's list in the cycle they arrive
-    reg  [4:0] accept;
+    // Results of an open event go to their port's list in the cycle they arrive. An open
+    // bank's frame is always of its own parity, so only the upper slot bit is compared.
+    (* keep *) reg [4:0] accept;
     integer    w;
 
     always @*
         for (w = 0; w < 5; w = w + 1)
-            accept[w] = res_valid[w] && open[res_slot[2*w]] &&
-                        res_slot[2*w +: 2] == frame[res_slot[2*w]][1:0];
+            accept[w] = res_valid[w] && (res_slot[2*w] ? open[1] && res_slot[2*w+1] == frame[1][1] :
+                                                         open[0] && res_slot[2*w+1] == frame[0][1]);
 
     wire [1:0] closing;
-    wire       close_bank = close_frame[0];
 
-    reg  [4:0]   head_valid;
-    reg  [144:0] head_key;
-    reg  [14:0]  head_slot;
+    wire [4:0]   head_valid;
+    wire [144:0] head_key;
     wire [479:0] head_track;
     wire [4:0]   win;
 
     genvar p;
     generate
         for (p = 0; p < 5; p = p + 1) begin : port
-            wire       bank_in = res_slot[2*p];
-            wire [28:0] key_in = {res_chi2[24*p +: 24], res_cand[5*p +: 5]};
-            wire       keep;
-            wire       keep_first;
-            wire [2:0] write_slot;
-            wire [1:0] valid;
-            wire [1:0] more;
-            wire [5:0] first;
-            wire [5:0] second;
-
             rank_port lists (
                 .fit_clk(fit_clk),
                 .clear({2{fit_rst || !running}} | {merge_last && merge_bank, merge_last && !merge_bank}),
                 .insert(accept[p]),
-                .insert_bank(bank_in),
-                .insert_key(key_in),
-                .keep(keep),
-                .keep_first(keep_first),
-                .keep_slot(write_slot),
+                .insert_bank(res_slot[2*p]),
+                .insert_key({res_chi2[24*p +: 24], res_cand[5*p +: 5]}),
+                .insert_track(res_track[96*p +: 96]),
+                .load_head(close),
+                .load_bank(close_frame[0]),
                 .pop({merging && merge_bank && win[p], merging && !merge_bank && win[p]}),
-                .head_valid(valid),
-                .next_valid(more),
-                .head_slot(first),
-                .next_slot(second)
+                .merge_bank(merge_bank),
+                .head_valid(head_valid[p]),
+                .head_key(head_key[29*p +: 29]),
+                .head_track(head_track[96*p +: 96])
             );
-
-            // kept results by bank and slot, the keys apart so that they have their own read port
-            (* ram_style = "distributed" *)
-            reg  [28:0] key_store [0:15];
-            (* ram_style = "distributed" *)
-            reg  [95:0] track_store [0:15];
-
-            always @(posedge fit_clk)
-                if (keep) begin
-                    key_store[{bank_in, write_slot}] <= key_in;
-                    track_store[{bank_in, write_slot}] <= res_track[96*p +: 96];
-                end
-
-            // The head is taken at the close, with that cycle's result, and again after
-            // each pop. It is loaded on every close pulse, before the bank's frame is
-            // checked, because the heads matter only once the merge has started.
-            wire        loading = close;
-            wire [2:0]  load_slot = close_bank ? first[5:3] : first[2:0];
-            wire [2:0]  pop_slot = merge_bank ? second[5:3] : second[2:0];
-            wire [28:0] stored_key = key_store[loading ? {close_bank, load_slot} : {merge_bank, pop_slot}];
-            wire        load_valid = close_bank ? valid[1] : valid[0];
-
-            wire        new_first = keep_first && bank_in == close_bank;
-
-            always @(posedge fit_clk) begin
-                if (loading) begin
-                    head_valid[p] <= load_valid || (accept[p] && bank_in == close_bank);
-                    head_key[29*p +: 29] <= new_first ? key_in : stored_key;
-                    head_slot[3*p +: 3] <= new_first ? write_slot : load_slot;
-                end else if (merging && win[p]) begin
-                    head_valid[p] <= merge_bank ? more[1] : more[0];
-                    head_key[29*p +: 29] <= stored_key;
-                    head_slot[3*p +: 3] <= pop_slot;
-                end else if (fit_rst || merge_last || !running) begin
-                    head_valid[p] <= 1'b0;
-                end
-            end
-
-            assign head_track[96*p +: 96] = track_store[{merge_bank, head_slot[3*p +: 3]}];
         end
     endgenerate
 
-    // smallest of the five heads, keys are unique because they hold the candidate number
-    reg  [4:0] beaten;
-    integer    q, r;
+    // Smallest of the five heads. Keys are unique because they hold the candidate
+    // number, and a tie between two invalid heads does not matter. The compares use the
+    // list comparator with the bank select tied off, so each result leaves its carry
+    // chain with no LUT after it. Both tables below are indexed by 5 times one head plus
+    // the other, and half of each is unused.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [24:0] lower;
 
-    always @* begin
-        beaten = 5'd0;
-        for (q = 0; q < 5; q = q + 1)
-            for (r = q + 1; r < 5; r = r + 1)
-                if (head_valid[q] && (!head_valid[r] || head_key[29*q +: 29] < head_key[29*r +: 29]))
-                    beaten[r] = 1'b1;
-                else
-                    beaten[q] = 1'b1;
-    end
+    genvar q, r;
+    generate
+        for (q = 0; q < 5; q = q + 1) begin : above
+            for (r = 0; r < 5; r = r + 1) begin : below
+                if (q < r) begin : pair
+                    /* verilator lint_off PINCONNECTEMPTY */
+                    rank_compare compare (
+                        .carry_in(1'b0),
+                        .key(head_key[29*q +: 29]),
+                        .even_key(head_key[29*r +: 29]),
+                        .odd_key(29'd0),
+                        .odd(1'b0),
+                        .less(lower[5*q+r]),
+                        .carry_out()
+                    );
+                    /* verilator lint_on PINCONNECTEMPTY */
+                end else begin : none
+                    assign lower[5*q+r] = 1'b0;
+                end
+            end
+        end
+    endgenerate
 
-    assign win = {5{merging}} & head_valid & ~beaten;
+    // A head is clear of another when that one is invalid or above it. The four terms
+    // of a head are taken two to a LUT and kept, so a win is two LUTs after the compares.
+    wire [24:0] clear;
+    /* verilator lint_on UNUSEDSIGNAL */
+    (* keep *) wire [9:0] clear_pair;
+
+    genvar self, other;
+    generate
+        for (self = 0; self < 5; self = self + 1) begin : head
+            for (other = 0; other < 5; other = other + 1) begin : against
+                if (other < self) begin : lower_other
+                    assign clear[5*self+other] = !head_valid[other] || !lower[5*other+self];
+                end else if (other > self) begin : upper_other
+                    assign clear[5*self+other] = !head_valid[other] || lower[5*self+other];
+                end else begin : itself
+                    assign clear[5*self+other] = 1'b1;
+                end
+            end
+
+            assign clear_pair[2*self] = clear[5*self+(self+1)%5] && clear[5*self+(self+2)%5];
+            assign clear_pair[2*self+1] = clear[5*self+(self+3)%5] && clear[5*self+(self+4)%5];
+            assign win[self] = merging && head_valid[self] && clear_pair[2*self] && clear_pair[2*self+1];
+        end
+    endgenerate
 
     // Each pick goes straight into the output slot memory at the end of its cycle. The
     // pick is not registered first because that would cost a cycle of the fit window.
@@ -178,7 +168,7 @@ module ranking (
     assign ob_write = merge_last;
     assign ob_slot = frame[merge_bank][1:0];
     assign ob_frame = frame[merge_bank];
-    assign ob_truncated = truncated[merge_bank];
+    assign ob_truncated = merge_truncated;
 
     function [2:0] ones5(input [4:0] bits);
         ones5 = ({2'd0, bits[0]} + {2'd0, bits[1]}) + ({2'd0, bits[2]} + {2'd0, bits[3]}) + {2'd0, bits[4]};
@@ -201,7 +191,8 @@ module ranking (
     assign arriving[1] = ones5(counted & counted_odd);
 
     // bank states, an event released while its bank is still being merged waits for it
-    wire [4:0] extra = results[merge_bank] - 5'd8;
+    wire [4:0]  extra = results[merge_bank] - 5'd8;
+    wire [16:0] dropped_sum = {1'b0, dropped_count} + {12'd0, extra};
     integer    k;
 
     always @(posedge fit_clk) begin
@@ -211,10 +202,10 @@ module ranking (
             merging <= 1'b0;
             merge_bank <= 1'b0;
             merge_rank <= 3'd0;
+            merge_truncated <= 6'd0;
             for (k = 0; k < 2; k = k + 1) begin
                 frame[k] <= 8'd0;
                 next_frame[k] <= 8'd0;
-                truncated[k] <= 6'd0;
                 results[k] <= 5'd0;
             end
         end else begin
@@ -250,7 +241,7 @@ module ranking (
             for (k = 0; k < 2; k = k + 1)
                 if (closing[k]) begin
                     open[k] <= 1'b0;
-                    truncated[k] <= trunc_saturated;
+                    merge_truncated <= trunc_saturated;
                     merging <= 1'b1;
                     merge_bank <= k[0];
                     merge_rank <= 3'd0;
@@ -267,8 +258,7 @@ module ranking (
             if (running && |(res_valid & ~accept))
                 result_error <= 1'b1;
             if (merge_last && results[merge_bank] > 5'd8)
-                dropped_count <= (dropped_count > 16'hffff - {11'd0, extra}) ? 16'hffff :
-                                 dropped_count + {11'd0, extra};
+                dropped_count <= dropped_sum[15:0] | {16{dropped_sum[16]}};
         end
     end
 
