@@ -47,7 +47,10 @@ at the end of cycle c.
 Because the control must act on a cut-off 3 cycles before the event timer's
 ``cutoff`` pulse, each worker derives the cut-off of event n from the
 ``release_pulse`` of that event and the parameter F, which must equal the
-event timer's. The dispatcher uses the ``cutoff`` pulse itself.
+event timer's. The dispatcher uses the ``cutoff`` pulse itself. The timer of
+each slot is a 7-bit LFSR loaded at the release with the state that lies F - 4
+steps before its end state, so it needs no carry chain. Its compares with the
+states one and two steps before the end give the registered cut-off flags.
 
 Stub store
 ----------
@@ -223,7 +226,11 @@ fall in cycles R + 16 to C - 1, at most F - 16 of them. Since every queue is
 cleared at its cut-off, its write index never passes F - 16, and the return
 queue is sized to that count rounded up to whole LUTRAM banks of 16 words
 (80 entries for F = 84, the default, and 64 for the lane's F = 67). The job
-state and job list keep 128 words per slot.
+state and job list keep 128 words per slot. The seed queue indices step
+through a 5-bit LFSR sequence of 31 states instead of counting, since only
+their order and their compares are used. The return queue indices count in
+binary, and the write index of the slot that pushes is stepped by one adder
+shared by the four slots.
 
 Issue and selection
 -------------------
@@ -252,9 +259,12 @@ Reservations
 ------------
 
 The reservation for a return is made one cycle before it, from the side band
-that follows every update through the loop (slot, candidate, depth, the k of
-its job and the list of the next walk layer, looked up in the walk tables while
-the update is in flight). A state is final at depth 4, when no walk layer
+that follows every update through the loop (slot, candidate, depth and the k
+of its job) and from the list of the next walk layer. The list and the seed
+type are read from the walk tables two cycles before the return. A
+candidate's entry is written only at its dispatch, and a slot is dispatched
+to again only after its cut-off, so the entry read for any update that returns
+before its cut-off is the one of its issue. A state is final at depth 4, when no walk layer
 follows, or when min(n, budget) is zero, otherwise a job of k = min(n, budget)
 updates is made. The ledger holds the budget and the count of updates reserved
 and not returned. A candidate's entry is started at its first return from
@@ -331,8 +341,8 @@ Stage Operation                                                    Products
 
 The chi-square weight takes two cycles and its product moves to stage 10,
 because it feeds only the chi-square sum of stage 11 and no other part of the
-state. The sum of the two increments and the old chi-square is a carry-save
-stage followed by one carry chain.
+state. The two increments are added to the old chi-square by two carry chains
+in series.
 
 A stub that is marked invalid leaves the state unchanged, with no depth, hit or
 chi-square added, as the model does. Its gains are set to zero in stage 8,
@@ -342,11 +352,19 @@ negative variance needs the valid bit there. Saturation tests the bits above an
 shifted in three steps, largest first, and their saturation tests the product
 bits that must be copies of the sign through a mask formed from lz in stage 7.
 Every rounding constant fills zero bits of the shifted operand, so each sum
-has two operands and one carry chain. The renormalization finds
-the steps j below min(7, e) for which aa, bb and the ones' complement of ab
-have no bit at 14 - j or above. Both conditions are monotone in j, so they form
-a thermometer whose edge selects the shift and whose count n is subtracted
-from e.
+has two operands and one carry chain. In a rounded sum (g_a, the new slope and
+intercept, the bend and arc terms of the stub preparation and the fields of
+the track word) the chain starts at the rounding bit, because the product bits below it cannot carry past the rounding
+constant. A rounded difference (the residual and the covariance terms) keeps
+its full chain, since the bits below carry its borrow. Sums whose operand has
+zero low bits (G + 2^12 Vs, the phi variance) start at the first bit that can
+carry. The renormalization finds the steps j below min(7, e) for which aa, bb
+and the ones' complement of ab have no bit at 14 - j or above. Both conditions
+are monotone in j, so they form a thermometer, and its count n selects the
+shift of a three-level shifter and is subtracted from e. The gain shift is the
+position of the leading one of S (31 - lz), and its saturation mask and the
+chi-square weight shift are formed from that position, the weight shift as the
+carry-in sum of the position and e.
 
 Product cells
 -------------
@@ -396,10 +414,14 @@ or as many and a lower chi-square, so the earliest of equal states stays. The
 first final state of a candidate is always kept. The best entry is read one
 cycle before the return and written one cycle after it, and the values of the
 two returns before it are forwarded when they belong to the same candidate.
-The rank EBR is read one cycle earlier still and registered in the fabric like
-the ledger, with a third write forwarded into that register. The seed type of
-the track word is read from the walk table with the next walk layer and travels
-with the update to its return. When the
+When the return just before was better, its chi-square and track word are
+already in ``res_chi2`` and ``res_track``, so the compare takes the
+chi-square from ``res_chi2`` and ``res_track`` holds. The word written a cycle
+after a better return is also taken from those registers, and the return two
+cycles before is forwarded from a copy of ``res_track``. The rank EBR is read
+one cycle earlier still and registered in the fabric like the ledger, with a
+third write forwarded into that register. The seed type of
+the track word is read from the walk table with the next walk layer. When the
 candidate finishes in cycle r, its best track word and chi-square are on the
 worker's result port in cycle r + 3.
 
@@ -407,6 +429,41 @@ In cycle C(n) + 4 each worker presents the number of candidates of event n that
 were dispatched to it and had not finished before C(n). The count is kept in
 one counter per slot, raised by a dispatch and lowered by a finished candidate
 of the slot, modulo 32, and cleared at the slot's cut-off.
+
+Comparison with the previous worker
+-----------------------------------
+
+The worker is checked cycle by cycle against the worker of commit aeeb5e8 by
+``make worker-equiv``. ``tb/worker/worker_equiv_gold.v`` holds that commit's
+fitter and every module below it with ``_gold`` added to their names, written
+by ``make worker-equiv-gold``, and ``tb/worker/worker_equiv_tb.v`` runs it
+beside the fitter of the tree with the same inputs. Event n is released in
+cycle R0 + ceil(162 n / 5) and cut off F cycles later. Each event gets random
+stubs, written 6 to 26 cycles ahead of its release and at least 8 cycles after
+the previous write, and up to 24 merged candidates of a light, medium or heavy
+load, sent in increasing candidate number from up to 3 cycles after the
+release, one a cycle with occasional gaps. On odd seeds about one release in 60
+is followed within 100 cycles by a fit72 reset of 1 to 12 cycles, after which
+the event timer starts again. In every cycle the result and truncation ports of
+the five workers and their ``issue``, ``issue_slot``, ``rd_slot`` and
+``rd_stub`` ports must be equal. Both planes are also compared on operands of
+their own, drawn with their extremes and with scaled-down values, so that
+saturation and the clamps of S are reached.
+
+===================================== ==========================================
+Result (F = 67, seeds 1 to 3)         Value
+===================================== ==========================================
+Cycles per seed                       100,000
+Candidates, results, truncated        26,030 to 26,606, 13,608 to 14,091,
+                                      11,674 to 12,363 per seed
+fit72 resets                          49 and 56 (seeds 1 and 3)
+Differing cycles                      0 for the workers and the planes
+===================================== ==========================================
+
+A candidate bit given to the new fitter only (``+plant``) and a slope bit given
+to one new plane only (``+plane_plant``) must each be reported as a differing
+cycle. ``make worker-equiv-long`` runs 10 more seeds of 500,000 cycles at
+F = 67 and 4 at F = 84.
 
 Ports
 -----
@@ -464,14 +521,15 @@ The figures below come from yosys ``synth_ecp5`` through ``syn/worker/synth.tcl`
 A stub store is synthesized on its own, and the fitter figure is that of one
 synthesis of all five workers with their stores, the write sequencer and the
 seed ROMs, all with the default F = 84. TRELLIS_COMB is the count of nextpnr after packing.
-The stub store row is that of ``make worker-map``. The writer and fitter rows
-were not synthesized again after the product cells, the covariance copies and
-the shared valid-bit memory were added.
+The worker and stub store rows are those of ``make worker-map``, and the
+worker's TRELLIS_COMB that of run 48 in ``runs/worker_ooc``. The writer and
+fitter rows were not synthesized again after the product cells, the covariance
+copies and the shared valid-bit memory were added.
 
 =============== ====== ====== ======== ====== ========== ============
 Unit            LUT4   FF     DPR16X4  DP16KD MULT18X18D TRELLIS_COMB
 =============== ====== ====== ======== ====== ========== ============
-``kf_worker``   4,946  5,926  112      32     28         7,240
+``kf_worker``   4,666  5,566  112      32     28         6,640
 ``stub_store``  308    41     132      0      0
 ``stub_writer`` 1,556  694    0        0      0
 ``fitter``      32,320 39,407 1,280    155    135        48,904
@@ -485,8 +543,10 @@ variance (1 each). The fitter adds 5 for
 the seed ROMs. A worker's 112 DPR16X4 are the return queues (80) and the seed
 queues (32). The lane synthesizes its workers through ``syn/synth_units.py``
 with the same abc9 delay target and F = 67, where the return queues have 64
-words. A worker there has 4,883 LUT4, 642 CCU2C, 96 DPR16X4, 5,922 FF, 32
-DP16KD and 28 MULT18X18D (``make synth`` at commit b250be4), about 6,740
-TRELLIS_COMB. In nextpnr every DPR16X4 takes 4 RAM LUTs and 2 RAMW LUTs. The
+words. Synthesized that way on its own and packed out of context, a worker has
+4,595 LUT4, 542 CCU2C, 96 DPR16X4, 5,562 FF, 32 DP16KD and 28 MULT18X18D, or
+6,255 LUTs in all and 6,473 TRELLIS_COMB after packing, against 4,878 LUT4,
+642 CCU2C, 96 DPR16X4 and 5,922 FF (6,738 LUTs, 7,076 TRELLIS_COMB) at commit
+aeeb5e8. In nextpnr every DPR16X4 takes 4 RAM LUTs and 2 RAMW LUTs. The
 fitter packs into 48,904 of the device's 83,640 TRELLIS_COMB. The timing and
 area of each run are recorded in ``runs/worker_ooc``.

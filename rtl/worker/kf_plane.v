@@ -51,7 +51,9 @@ module kf_plane #(
     endfunction
 
     // stage 1: projections, offset, variance shift
+    /* verilator lint_off UNUSEDSIGNAL */
     wire signed [35:0] p1_b, p2_b, p3_b;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg signed [20:0] offset_b;
     reg        [31:0] vs_b;
     reg signed [17:0] h_b, slope_b, icept_b, cab_b, cbb_b;
@@ -102,11 +104,13 @@ module kf_plane #(
     end
 
     // stage 2: residual and C*H'
-    // the rounding constants fill zero bits of the shifted operand, so every
-    // sum has two operands and maps onto one carry chain
-    wire signed [38:0] res_sum = $signed({offset_b, 1'b1, {(K1 - 1){1'b0}}}) - p1_b;
-    wire signed [38:0] ga_sum  = $signed({cab_b, 16'h8000}) + p2_b;
-    wire signed [38:0] gb_sum  = $signed({cbb_b, 16'h8000}) + p3_b;
+    // The rounding constants fill zero bits of the shifted operand, so every
+    // sum has two operands and maps onto one carry chain. A rounded sum starts
+    // at the rounding bit, because the product bits below it cannot carry past
+    // it. A difference keeps them, since they carry its borrow.
+    wire signed [38:0] res_sum  = $signed({offset_b, 1'b1, {(K1 - 1){1'b0}}}) - p1_b;
+    wire signed [21:0] ga_round = $signed({cab_b, 1'b1}) + $signed(p2_b[35:15]);
+    wire signed [38:0] gb_sum   = $signed({cbb_b, 16'h8000}) + p3_b;
 
     reg signed [17:0] res_c, ga_c, gb_c;
     reg signed [38:0] gb_full_c;
@@ -117,7 +121,7 @@ module kf_plane #(
 
     always @(posedge clk) begin
         res_c     <= sat18(res_sum >>> K1);
-        ga_c      <= sat18(ga_sum >>> 16);
+        ga_c      <= sat18(ga_round >>> 1);
         gb_c      <= sat18(gb_sum >>> 16);
         gb_full_c <= gb_sum;
         vs_c      <= vs_b;
@@ -139,7 +143,7 @@ module kf_plane #(
     kf_product #(.REGISTER_A(1)) project_gain (.clk(clk), .a(h_b), .b(ga_c), .product(p4_d));
 
     always @(posedge clk) begin
-        sum_d   <= gb_full_c + $signed({2'b00, vs_c, 12'd0});
+        sum_d   <= {$signed(gb_full_c[38:12]) + $signed({2'b00, vs_c}), gb_full_c[11:0]};
         res_d   <= res_c;
         ga_d    <= ga_c;
         gb_d    <= gb_c;
@@ -247,17 +251,18 @@ module kf_plane #(
         endcase
     end
 
-    wire [4:0] lz = 5'd31 - {nibble_index, bit_index};
+    // the gain shift is 31 - lz, the position of the leading one of S
+    wire [4:0] lead = {nibble_index, bit_index};
 
     assign recip_index = index;
 
-    reg        [4:0]  lz_f;
+    reg        [4:0]  lead_f;
     reg signed [17:0] res_f, ga_f, gb_f, slope_f, icept_f, cbb_f;
     reg        [5:0]  e_f;
     reg               valid_f;
 
     always @(posedge clk) begin
-        lz_f    <= lz;
+        lead_f  <= lead;
         res_f   <= res_e;
         ga_f    <= ga_e;
         gb_f    <= gb_e;
@@ -269,13 +274,13 @@ module kf_plane #(
     end
 
     // stage 6: table read, registered in the product cells
-    reg        [4:0]  lz_g;
+    reg        [4:0]  lead_g;
     reg signed [17:0] res_g, ga_g, gb_g, slope_g, icept_g, cbb_g;
     reg        [5:0]  e_g;
     reg               valid_g;
 
     always @(posedge clk) begin
-        lz_g    <= lz_f;
+        lead_g  <= lead_f;
         res_g   <= res_f;
         ga_g    <= ga_f;
         gb_g    <= gb_f;
@@ -288,19 +293,19 @@ module kf_plane #(
 
     // stage 7: gains and chi-square weight
     // the weight shift, from 18 left to 77 right, is done as a right shift of
-    // the product times 2^18, which the shift below clamps to 63 places.
-    wire signed [7:0] chi_right = 8'sd18 - ($signed({3'b000, lz_g}) - $signed({2'b00, e_g}) + CHI);
+    // the product times 2^18, which the shift below clamps to 63 places. It is
+    // 18 - (31 - lead) + e - CHI, and CHI is -13 or -14, so the remainder of
+    // the constant enters as the carry of a sum of lead and e.
+    localparam integer CHI_BIAS = -13 - CHI;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [7:0] chi_sum = {1'b0, e_g, 1'b1} + {2'b00, lead_g, CHI_BIAS[0]};
+    /* verilator lint_on UNUSEDSIGNAL */
 
     wire signed [17:0] mant_signed = {1'b0, recip_mant};
 
     // bits of the gain product that must be copies of the sign after the
     // shift, so that the saturation test needs no shifted copy of them
-    reg [14:0] gain_mask;
-    always @(*) begin : gain_bounds
-        integer j;
-        for (j = 0; j < 15; j = j + 1)
-            gain_mask[j] = ~lz_g <= j[4:0];
-    end
+    wire [14:0] gain_mask = lead_g[4] ? 15'd0 : 15'h7FFF << lead_g[3:0];
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [35:0] p5_h, p6_h, p12_h;
@@ -323,9 +328,9 @@ module kf_plane #(
                                                                 .product(p12_h));
 
     always @(posedge clk) begin
-        gain_shift_h <= ~lz_g;
+        gain_shift_h <= lead_g;
         gain_mask_h  <= gain_mask;
-        chi_shift_h  <= (chi_right > 8'sd63) ? 6'd63 : chi_right[5:0];
+        chi_shift_h  <= chi_sum[7] ? 6'd63 : chi_sum[6:1];
         res_h        <= res_g;
         ga_h         <= ga_g;
         gb_h         <= gb_g;
@@ -424,7 +429,10 @@ module kf_plane #(
     wire signed [17:0] weight_sat = weight_fits ? weight_shifted[17:0] :
                                     weight_sign_i ? -18'sd131072 : 18'sd131071;
 
-    wire signed [35:0] p7_j, p8_j, p9_j, p10_j, p11_j;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [35:0] p7_j, p8_j;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire signed [35:0] p9_j, p10_j, p11_j;
     reg signed [17:0] slope_j, icept_j, caa_j, cab_j, cbb_j;
     reg        [5:0]  e_j;
     reg               valid_j;
@@ -446,12 +454,12 @@ module kf_plane #(
         valid_j  <= valid_i;
     end
 
-    // stage 10: new state and covariance
-    wire signed [38:0] slope_sum = $signed({slope_j, 1'b1, {(KA - 1){1'b0}}}) + p7_j;
-    wire signed [38:0] icept_sum = $signed({icept_j, 1'b1, {(KB - 1){1'b0}}}) + p8_j;
-    wire signed [38:0] caa_sum   = $signed({caa_j, 11'h400}) - p9_j;
-    wire signed [38:0] cab_sum   = $signed({cab_j, 11'h400}) - p10_j;
-    wire signed [38:0] cbb_sum   = $signed({cbb_j, 11'h400}) - p11_j;
+    // stage 10: new state and covariance, rounded as in stage 2
+    wire signed [37-KA:0] slope_round = $signed({slope_j, 1'b1}) + $signed(p7_j[35:KA-1]);
+    wire signed [37-KB:0] icept_round = $signed({icept_j, 1'b1}) + $signed(p8_j[35:KB-1]);
+    wire signed [38:0]    caa_sum     = $signed({caa_j, 11'h400}) - p9_j;
+    wire signed [38:0]    cab_sum     = $signed({cab_j, 11'h400}) - p10_j;
+    wire signed [38:0]    cbb_sum     = $signed({cbb_j, 11'h400}) - p11_j;
 
     wire signed [17:0] caa_new = sat18(caa_sum >>> 11);
     wire signed [17:0] cbb_new = sat18(cbb_sum >>> 11);
@@ -470,10 +478,10 @@ module kf_plane #(
     always @(posedge clk) begin : covariance_update
         integer j;
         for (j = 0; j < 7; j = j + 1)
-            allowed_k[j] <= valid_j && e_j > j[5:0];
+            allowed_k[j] <= valid_j && (|e_j[5:3] || e_j[2:0] > j[2:0]);
         e_k     <= e_j;
-        slope_k <= sat18(slope_sum >>> KA);
-        icept_k <= sat18(icept_sum >>> KB);
+        slope_k <= sat18(slope_round >>> 1);
+        icept_k <= sat18(icept_round >>> 1);
         caa_k   <= caa_new[17] && valid_j ? 18'sd0 : caa_new;
         cab_k   <= sat18(cab_sum >>> 11);
         cbb_k   <= cbb_new[17] && valid_j ? 18'sd0 : cbb_new;
@@ -481,9 +489,8 @@ module kf_plane #(
 
     // stage 11: renormalize the covariance
     // the steps j < min(7, e) whose test passes form a thermometer, since both
-    // tests are monotone in j. Its edge selects the shift directly, and its
-    // count n, formed as gates, is subtracted from e. An invalid stub allows
-    // no step.
+    // tests are monotone in j. Its count n, formed as gates, selects the
+    // shift and is subtracted from e. An invalid stub allows no step.
     (* keep *) wire [17:8] cov_bits = caa_k[17:8] | cbb_k[17:8] | (cab_k[17] ? ~cab_k[17:8] : cab_k[17:8]);
 
     // each step's test is formed from a few kept groups of bits, since a
@@ -493,8 +500,7 @@ module kf_plane #(
     (* keep *) wire upper_three = |cov_bits[13:11];
     (* keep *) wire lower_pair  = |cov_bits[9:8];
 
-    wire [7:0] steps;
-    assign steps[0] = 1'b1;
+    wire [7:1] steps;
     assign steps[1] = allowed_k[0] && !top_group;
     assign steps[2] = allowed_k[1] && !top_group && !cov_bits[13];
     assign steps[3] = allowed_k[2] && !top_group && !cov_bits[13] && !cov_bits[12];
@@ -507,29 +513,18 @@ module kf_plane #(
                              steps[6] || (steps[2] && !steps[4]),
                              steps[7] || (steps[5] && !steps[6]) || (steps[3] && !steps[4]) || (steps[1] && !steps[2])};
 
-    reg  [7:0]  edge_hot;
     reg  [17:0] caa_shifted, cab_shifted, cbb_shifted;
     always @(*) begin : renormalize
-        integer j;
-        for (j = 0; j < 7; j = j + 1)
-            edge_hot[j] = steps[j] && !steps[j+1];
-        edge_hot[7] = steps[7];
-        caa_shifted = 18'd0;
-        cab_shifted = 18'd0;
-        cbb_shifted = 18'd0;
-        for (j = 0; j < 8; j = j + 1)
-            if (edge_hot[j]) begin
-                caa_shifted = caa_shifted | (caa_k << j);
-                cab_shifted = cab_shifted | (cab_k << j);
-                cbb_shifted = cbb_shifted | (cbb_k << j);
-            end
+        caa_shifted = caa_k << step_count;
+        cab_shifted = cab_k << step_count;
+        cbb_shifted = cbb_k << step_count;
 
         // any shift of one or more leaves zeros in bits 17:15, or copies of
         // the sign for ab, because the step tests cleared them, so only the
         // unshifted case reaches those bits
-        caa_shifted[17:15] = edge_hot[0] ? caa_k[17:15] : 3'd0;
-        cab_shifted[17:15] = edge_hot[0] ? cab_k[17:15] : {3{cab_k[17]}};
-        cbb_shifted[17:15] = edge_hot[0] ? cbb_k[17:15] : 3'd0;
+        caa_shifted[17:15] = steps[1] ? 3'd0 : caa_k[17:15];
+        cab_shifted[17:15] = steps[1] ? {3{cab_k[17]}} : cab_k[17:15];
+        cbb_shifted[17:15] = steps[1] ? 3'd0 : cbb_k[17:15];
     end
 
     always @(posedge clk) begin

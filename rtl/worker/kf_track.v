@@ -17,14 +17,22 @@ module kf_track (
         end
     endfunction
 
+    /* verilator lint_off UNUSEDSIGNAL */
     wire signed [17:0] slope0 = state[17:0];
     wire signed [17:0] icept0 = state[35:18];
     wire signed [17:0] slope1 = state[113:96];
     wire signed [17:0] icept1 = state[131:114];
 
-    wire signed [18:0] rho  = ($signed({slope0[17], slope0}) + 19'sd2) >>> 2;
-    wire signed [18:0] phi0 = ($signed({icept0[17], icept0}) + 19'sd4) >>> 3;
-    wire signed [18:0] tanl = ($signed({slope1[17], slope1}) + 19'sd2) >>> 2;
+    // rounded shifts, with the bits below the rounding bit dropped before the
+    // sum, since they cannot carry into it
+    wire signed [17:0] rho_half  = $signed(slope0[17:1]) + 17'sd1;
+    wire signed [16:0] phi0_half = $signed(icept0[17:2]) + 16'sd1;
+    wire signed [17:0] tanl_half = $signed(slope1[17:1]) + 17'sd1;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire signed [18:0] rho  = {{2{rho_half[17]}}, rho_half[17:1]};
+    wire signed [18:0] phi0 = {{3{phi0_half[16]}}, phi0_half[16:1]};
+    wire signed [18:0] tanl = {{2{tanl_half[17]}}, tanl_half[17:1]};
     wire signed [18:0] z0   = ($signed({icept1[17], icept1}) + 19'sd1) >>> 1;
 
     wire [13:0] z0_field = (&z0[18:13] || ~|z0[18:13]) ? z0[13:0] : (z0[18] ? 14'h2000 : 14'h1FFF);

@@ -78,18 +78,12 @@ module kf_updater #(
         end
     end
 
-    // three-input sum as a carry-save stage and one carry chain. All three are
-    // positive and the result saturates at 24 bits, so the increments above
-    // bit 23 only force the saturation.
-    wire        chi2_over = |chi2_inc[0][29:24] || |chi2_inc[1][29:24];
-    wire [25:0] chi2_a = {2'd0, chi2_pipe[10]};
-    wire [25:0] chi2_b = {2'd0, chi2_inc[0][23:0]};
-    wire [25:0] chi2_c = {2'd0, chi2_inc[1][23:0]};
-    wire [25:0] chi2_save  = chi2_a ^ chi2_b ^ chi2_c;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [25:0] chi2_carry = (chi2_a & chi2_b) | (chi2_a & chi2_c) | (chi2_b & chi2_c);
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [25:0] chi2_sum   = chi2_save + {chi2_carry[24:0], 1'b0};
+    // three-input sum as two carry chains. All three are positive and the
+    // result saturates at 24 bits, so the increments above bit 23 only force
+    // the saturation.
+    wire        chi2_over  = |chi2_inc[0][29:24] || |chi2_inc[1][29:24];
+    wire [24:0] chi2_first = {1'b0, chi2_pipe[10]} + {1'b0, chi2_inc[0][23:0]};
+    wire [25:0] chi2_sum   = {1'b0, chi2_first} + {2'd0, chi2_inc[1][23:0]};
 
     reg [23:0] chi2_out;
     reg [2:0]  depth_out;

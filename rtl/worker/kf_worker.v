@@ -53,6 +53,24 @@ module kf_worker #(
     // act on it 3 cycles before the event timer's pulse.
 
     // event slots and cut-off timers
+    // A timer steps through a 7-bit LFSR sequence instead of counting down,
+    // which needs no carry chain. CUT_START lies F - 4 steps before CUT_END,
+    // the state that a binary timer calls zero, and CUT_ONE and CUT_TWO one
+    // and two steps before it.
+    function [6:0] cut_before(input integer steps);
+        integer i;
+        begin
+            cut_before = 7'h01;
+            for (i = 0; i < steps; i = i + 1)
+                cut_before = {cut_before[0] ^ cut_before[6], cut_before[6:1]};
+        end
+    endfunction
+
+    localparam [6:0] CUT_END   = cut_before(0);
+    localparam [6:0] CUT_ONE   = cut_before(1);
+    localparam [6:0] CUT_TWO   = cut_before(2);
+    localparam [6:0] CUT_START = cut_before(F - 4);
+
     reg [3:0] active;
     reg [1:0] oldest;
     reg [6:0] cut_timer [0:3];
@@ -63,8 +81,8 @@ module kf_worker #(
     always @(posedge clk) begin : cut_flags
         integer q;
         for (q = 0; q < 4; q = q + 1) begin
-            cut_now_hot[q]  <= !rst && cut_armed[q] && cut_timer[q] == 7'd1;
-            cut_next_hot[q] <= !rst && cut_armed[q] && cut_timer[q] == 7'd2;
+            cut_now_hot[q]  <= !rst && cut_armed[q] && cut_timer[q] == CUT_ONE;
+            cut_next_hot[q] <= !rst && cut_armed[q] && cut_timer[q] == CUT_TWO;
         end
     end
 
@@ -78,11 +96,11 @@ module kf_worker #(
             oldest    <= 2'd0;
             cut_armed <= 4'd0;
             for (q = 0; q < 4; q = q + 1)
-                cut_timer[q] <= 7'd0;
+                cut_timer[q] <= CUT_END;
         end else begin
             for (q = 0; q < 4; q = q + 1) begin
-                if (cut_armed[q] && cut_timer[q] != 7'd0)
-                    cut_timer[q] <= cut_timer[q] - 7'd1;
+                if (cut_armed[q] && cut_timer[q] != CUT_END)
+                    cut_timer[q] <= {cut_timer[q][5:0], cut_timer[q][6] ^ cut_timer[q][5]};
                 if (cut_now_hot[q]) begin
                     cut_armed[q] <= 1'b0;
                     active[q]    <= 1'b0;
@@ -90,11 +108,11 @@ module kf_worker #(
             end
             if (release_pulse) begin
                 cut_armed[release_slot] <= 1'b1;
-                cut_timer[release_slot] <= F - 4;
+                cut_timer[release_slot] <= CUT_START;
                 active[release_slot]    <= 1'b1;
             end
             if (cut_now)
-                oldest <= cut_slot + 2'd1;
+                oldest <= {cut_slot[1] ^ cut_slot[0], !cut_slot[0]};
             else if (release_pulse && active == 4'd0)
                 oldest <= release_slot;
         end
@@ -115,10 +133,10 @@ module kf_worker #(
     (* no_rw_check *) reg [21:0] constants [0:127];
 
     wire [13:0] rho_magnitude  = disp_rho[13] ? -disp_rho : disp_rho;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [13:0] tanl_magnitude = disp_tanl[13] ? -disp_tanl : disp_tanl;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [6:0]  disk_index     = tanl_magnitude[13] ? 7'd127 : tanl_magnitude[12:6];
+    // only the bits of |tanl| from 6 up are used, and the negation reaches
+    // them through a carry that is set when the bits below are zero
+    wire [7:0]  tanl_magnitude = disp_tanl[13] ? ~disp_tanl[13:6] + {7'd0, ~|disp_tanl[5:0]} : disp_tanl[13:6];
+    wire [6:0]  disk_index     = tanl_magnitude[7] ? 7'd127 : tanl_magnitude[6:0];
 
     always @(posedge clk)
         if (disp_valid) begin
@@ -130,6 +148,15 @@ module kf_worker #(
         end
 
     // seed queues, one per slot, in dispatch order
+    // The pointers step through a 5-bit LFSR sequence of 31 words, which holds
+    // the 24 candidates an event can have.
+    function [4:0] seed_step(input [4:0] index);
+        seed_step = {index[3:0], index[4] ^ index[2]};
+    endfunction
+
+    localparam [4:0] SEED_FIRST  = 5'h01;
+    localparam [4:0] SEED_SECOND = 5'h02;
+
     reg [4:0]  seed_wr [0:3];
     reg [4:0]  seed_rd [0:3];
     reg [3:0]  seed_filled;
@@ -147,9 +174,9 @@ module kf_worker #(
     reg [4:0]  band_cand  [1:12];
     reg [2:0]  band_k     [1:12];
     reg [2:0]  band_depth [2:12];
-    reg [2:0]  band_count [3:12];
-    reg [2:0]  band_seed  [3:11];
-    reg [23:0] band_list  [3:12];
+    reg [2:0]  band_count;
+    reg [2:0]  band_seed;
+    reg [23:0] band_list;
 
     // job made from the return of this control cycle
     reg        made;
@@ -240,12 +267,34 @@ module kf_worker #(
     (* keep *) reg [3:0] pick_hot;
     reg [13:0] meta_here [0:3];
     reg [1:0]  source_here [0:3];
-    reg [1:0]  age [0:3];
+
+    // bit 4c + q is set when slot q is older than slot c, counted from the
+    // oldest slot, so each pick flag is a gate of the candidates and oldest
+    function [15:0] older_slots(input [1:0] first);
+        integer c, q;
+        reg [1:0] age_c, age_q;
+        begin
+            for (c = 0; c < 4; c = c + 1)
+                for (q = 0; q < 4; q = q + 1) begin
+                    age_c = c[1:0] - first;
+                    age_q = q[1:0] - first;
+                    older_slots[4*c + q] = age_q < age_c;
+                end
+        end
+    endfunction
+
+    reg [15:0] older;
+    always @(*)
+        case (oldest)
+            2'd0:    older = older_slots(2'd0);
+            2'd1:    older = older_slots(2'd1);
+            2'd2:    older = older_slots(2'd2);
+            default: older = older_slots(2'd3);
+        endcase
 
     always @(*) begin : selection
-        integer c, q;
+        integer c;
         for (c = 0; c < 4; c = c + 1) begin
-            age[c]           = c[1:0] - oldest;
             job_made_here[c] = made_hot[c];
             seed_here[c]     = disp_valid && disp_slot == c[1:0];
             job_ready[c]     = job_filled[c] || job_made_here[c];
@@ -263,12 +312,8 @@ module kf_worker #(
                 source_here[c] = SEED;
             end
         end
-        for (c = 0; c < 4; c = c + 1) begin
-            pick_hot[c] = candidate[c];
-            for (q = 0; q < 4; q = q + 1)
-                if (q != c && candidate[q] && age[q] < age[c])
-                    pick_hot[c] = 1'b0;
-        end
+        for (c = 0; c < 4; c = c + 1)
+            pick_hot[c] = candidate[c] && ~|(candidate & older[4*c +: 4]);
     end
 
     // pick_hot is one-hot, so the picked fields are and-or selected
@@ -418,6 +463,9 @@ module kf_worker #(
         end
     end
 
+    // one slot pushes in a cycle, so its write index is stepped once for all
+    wire [6:0] push_next = job_wr[made_slot] + 7'd1;
+
     always @(posedge clk) begin : queue_pointers
         integer q;
         if (rst) begin
@@ -426,11 +474,11 @@ module kf_worker #(
             seed_filled <= 4'd0;
             for (q = 0; q < 4; q = q + 1) begin
                 job_rd_next[q]  <= 7'd1;
-                seed_rd_next[q] <= 5'd1;
+                seed_rd_next[q] <= SEED_SECOND;
                 job_rd[q]       <= 7'd0;
                 job_wr[q]       <= 7'd0;
-                seed_rd[q]      <= 5'd0;
-                seed_wr[q]      <= 5'd0;
+                seed_rd[q]      <= SEED_FIRST;
+                seed_wr[q]      <= SEED_FIRST;
             end
         end else begin
             pushed_last  <= push_job;
@@ -441,14 +489,14 @@ module kf_worker #(
                     job_filled[q]  <= 1'b0;
                     seed_filled[q] <= 1'b0;
                     job_rd_next[q]  <= 7'd1;
-                    seed_rd_next[q] <= 5'd1;
+                    seed_rd_next[q] <= SEED_SECOND;
                     job_rd[q]       <= 7'd0;
                     job_wr[q]       <= 7'd0;
-                    seed_rd[q]      <= 5'd0;
-                    seed_wr[q]      <= 5'd0;
+                    seed_rd[q]      <= SEED_FIRST;
+                    seed_wr[q]      <= SEED_FIRST;
                 end else begin
                     if (job_push[q])
-                        job_wr[q] <= job_wr[q] + 7'd1;
+                        job_wr[q] <= push_next;
                     if (job_pop[q]) begin
                         job_rd[q]      <= job_rd_next[q];
                         job_rd_next[q] <= job_rd_next[q] + 7'd1;
@@ -457,10 +505,10 @@ module kf_worker #(
                                      || (job_filled[q] && (job_push[q] || !job_pop[q]));
 
                     if (seed_here[q])
-                        seed_wr[q] <= seed_wr[q] + 5'd1;
+                        seed_wr[q] <= seed_step(seed_wr[q]);
                     if (seed_pop[q]) begin
                         seed_rd[q]      <= seed_rd_next[q];
-                        seed_rd_next[q] <= seed_rd_next[q] + 5'd1;
+                        seed_rd_next[q] <= seed_step(seed_rd_next[q]);
                     end
                     seed_filled[q] <= seed_many[q] || (seed_here[q] && !seed_pop[q])
                                       || (seed_filled[q] && (seed_here[q] || !seed_pop[q]));
@@ -471,19 +519,23 @@ module kf_worker #(
 
     // side band: walk lookup for the next layer of every update in flight,
     // and the seed type that the track word of its return needs
+    // The tables are read two cycles before the return rather than at the
+    // issue, which spares the side band carrying the list. Their entry for a
+    // candidate is written only at its dispatch, so both reads give the same
+    // word for every update that returns before its cut-off.
     reg [29:0] walk1_data;
     reg [26:0] walk2_data, walk3_data;
     always @(posedge clk) begin
-        walk1_data <= walk1[{band_slot[1], band_cand[1]}];
-        walk2_data <= walk2[{band_slot[1], band_cand[1]}];
-        walk3_data <= walk3[{band_slot[1], band_cand[1]}];
+        walk1_data <= walk1[{band_slot[9], band_cand[9]}];
+        walk2_data <= walk2[{band_slot[9], band_cand[9]}];
+        walk3_data <= walk3[{band_slot[9], band_cand[9]}];
     end
 
     wire [2:0] depth_now = {1'b0, walk_now} + 3'd1;
 
     reg [26:0] next_layer;
     always @(*)
-        case (band_depth[2])
+        case (band_depth[10])
             3'd1:    next_layer = walk1_data[26:0];
             3'd2:    next_layer = walk2_data;
             3'd3:    next_layer = walk3_data;
@@ -498,11 +550,9 @@ module kf_worker #(
         band_cand[1]  <= take ? pick_cand : current_cand;
         band_k[1]     <= take ? pick_k : current_k;
         band_depth[2] <= depth_now;
-        band_count[3] <= next_layer[2:0];
-        band_list[3]  <= {next_layer[26:9], next_layer[8:3]};
-        band_seed[3]  <= walk1_data[29:27];
-        for (s = 4; s <= 11; s = s + 1)
-            band_seed[s] <= band_seed[s-1];
+        band_count    <= next_layer[2:0];
+        band_list     <= {next_layer[26:9], next_layer[8:3]};
+        band_seed     <= walk1_data[29:27];
         for (s = 2; s <= 11; s = s + 1)
             band_first[s] <= band_first[s-1];
         for (s = 2; s <= 12; s = s + 1) begin
@@ -513,10 +563,6 @@ module kf_worker #(
         end
         for (s = 3; s <= 12; s = s + 1)
             band_depth[s] <= band_depth[s-1];
-        for (s = 4; s <= 12; s = s + 1) begin
-            band_count[s] <= band_count[s-1];
-            band_list[s]  <= band_list[s-1];
-        end
     end
 
     // reservations for the return of the next control cycle
@@ -545,11 +591,11 @@ module kf_worker #(
 
     wire       return_live = band_valid[11] && active[band_slot[11]] && !cut_now_hot[band_slot[11]]
                              && !cut_next_hot[band_slot[11]];
-    wire       has_next    = band_depth[11] != 3'd4 && band_count[11] != 3'd0;
+    wire       has_next    = band_depth[11] != 3'd4 && band_count != 3'd0;
 
     // both outcomes of min(n, budget) are summed beside the comparison, so one
     // carry chain deep
-    wire [4:0] count       = {2'd0, band_count[11]};
+    wire [4:0] count       = {2'd0, band_count};
     wire       count_fits  = count < budget;
     wire [4:0] open_count  = open - 5'd1 + count;
     wire [4:0] open_budget = open - 5'd1 + budget;
@@ -580,12 +626,12 @@ module kf_worker #(
         made_final  <= !job_follows;
         made_finish <= open_next == 5'd0;
         made_seen   <= final_seen;
-        made_seed   <= band_seed[11];
+        made_seed   <= band_seed;
         made_slot   <= band_slot[11];
         made_cand   <= band_cand[11];
         made_k      <= reserve;
         made_walk   <= band_depth[11][1:0];
-        made_list   <= band_list[11];
+        made_list   <= band_list;
     end
 
     // truncation count at the cut-off
@@ -602,10 +648,8 @@ module kf_worker #(
             finish   = made_return && made_finish && made_slot == q[1:0];
             if (rst || cut_now_hot[q])
                 unfinished[q] <= 5'd0;
-            else if (dispatch && !finish)
-                unfinished[q] <= unfinished[q] + 5'd1;
-            else if (finish && !dispatch)
-                unfinished[q] <= unfinished[q] - 5'd1;
+            else if (dispatch != finish)
+                unfinished[q] <= unfinished[q] + {{4{finish}}, 1'b1};
         end
     end
 
@@ -757,14 +801,16 @@ module kf_worker #(
 
     wire [6:0]  ahead_ret_cid = control_pipe[4][6:0];
     wire [6:0]  early_ret_cid = control_pipe[3][6:0];
-    reg  [26:0] rank_read, rank_last, rank_before, rank_early;
-    reg  [95:0] track_read, track_last, track_before;
+    reg  [26:0] rank_read, rank_before, rank_early;
+    reg  [95:0] track_read, track_before;
     reg         same_last, same_before, rank_written_early;
 
+    // The return of the previous cycle is written a cycle later, and when it
+    // was better its chi-square and track word are already in res_chi2 and
+    // res_track, so those registers stand in for the words to be written.
     reg         update_valid;
     reg  [6:0]  update_cid;
-    reg  [26:0] update_rank;
-    reg  [95:0] update_track;
+    reg  [2:0]  update_depth;
 
     wire [95:0] track_now;
     wire [23:0] chi2_now;
@@ -787,15 +833,12 @@ module kf_worker #(
         rank_read          <= rank_written_early ? rank_before : rank_early;
         track_read     <= best_track[ahead_ret_cid];
         same_last      <= better && ahead_ret_cid == ret_cid;
-        rank_last      <= {depth_now_state, chi2_now};
-        track_last     <= track_now;
         same_before    <= update_valid && ahead_ret_cid == update_cid;
-        rank_before    <= update_rank;
-        track_before   <= update_track;
+        rank_before    <= {update_depth, res_chi2};
+        track_before   <= res_track;
     end
 
-    wire [26:0] rank_stored  = same_last ? rank_last : same_before ? rank_before : rank_read;
-    wire [95:0] track_stored = same_last ? track_last : same_before ? track_before : track_read;
+    wire [26:0] rank_stored = same_last ? {update_depth, res_chi2} : same_before ? rank_before : rank_read;
 
     assign better = ret_valid && ret_final &&
                     (!ret_seen || depth_now_state > rank_stored[26:24] ||
@@ -804,11 +847,10 @@ module kf_worker #(
     always @(posedge clk) begin
         update_valid <= !rst && better;
         update_cid   <= ret_cid;
-        update_rank  <= {depth_now_state, chi2_now};
-        update_track <= track_now;
+        update_depth <= depth_now_state;
         if (update_valid) begin
-            best_rank[update_cid]  <= update_rank;
-            best_track[update_cid] <= update_track;
+            best_rank[update_cid]  <= {update_depth, res_chi2};
+            best_track[update_cid] <= res_track;
         end
     end
 
@@ -817,7 +859,9 @@ module kf_worker #(
         res_slot  <= ret_cid[6:5];
         res_cand  <= ret_cid[4:0];
         res_chi2  <= better ? chi2_now : rank_stored[23:0];
-        res_track <= better ? track_now : track_stored;
+        // after a better return of the same candidate the register holds
+        if (better || !same_last)
+            res_track <= better ? track_now : same_before ? track_before : track_read;
     end
 
 endmodule

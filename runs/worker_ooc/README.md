@@ -52,6 +52,14 @@ were placed by hand with the nextpnr options of `make worker-ooc`.
 | 38 | run 37 with e - n from the step count and the first stub of a started job taken without the index mux | 103.1 | 103.6 | 7232 | 5946 | 112 | 32 | 28 |
 | 39 | run 38 with one truncation counter per slot and a held result register, undone | 95.4 | 94.6 | 7161 | 5926 | 112 | 32 | 28 |
 | 40 | run 38 with one truncation counter per slot, final RTL | 105.0 | 100.5 | 7240 | 5926 | 112 | 32 | 28 |
+| 41 | rounded sums from the rounding bit, differences with a borrow flag, LFSR timers and seed indices, selection from a table, prep and track sums trimmed | 97.3 | 96.5 | 6731 | 5910 | 112 | 32 | 28 |
+| 42 | run 41 with the full chain for differences, res_track held after a better return | 102.4 | 101.7 | 6679 | 5814 | 112 | 32 | 28 |
+| 43 | run 42 with the rank compare as one chain, shared push-index adder, chi-square as two chains | 103.0 | 95.7 | 6663 | 5814 | 112 | 32 | 28 |
+| 44 | run 43 with the rank compare of run 42 again | 99.2 | 102.0 | 6641 | 5814 | 112 | 32 | 28 |
+| 45 | run 44 with the walk tables read two cycles before the return | 99.6 | 103.1 | 6636 | 5574 | 112 | 32 | 28 |
+| 46 | run 45 with both operands of all stage-9 products in the cells, undone | 93.3 | 98.3 | 6650 | 5502 | 112 | 32 | 28 |
+| 47 | run 45 with both operands of h g_a in the cell, undone | 99.7 | 91.3 | 6654 | 5574 | 112 | 32 | 28 |
+| 48 | run 45 with the PS test of the stub preparation as a gate and h_phi negated before its shift, final RTL | 101.0 | 98.6 | 6640 | 5566 | 112 | 32 | 28 |
 
 Fmax is in MHz. Runs 18 to 25 are `make worker-ooc` with seeds 1 to 4. In run
 18 seeds 3 and 4 reached 93.1 and 94.9 MHz, and the same run on the RTL with
@@ -478,6 +486,73 @@ wrong bit index differed in 88,596 and 1,055 of 100,000 cycles. `make worker-pro
 cell model written for it, and catches an unsigned B, a missing output
 register and two crossed A bits. The model follows the cell's documented
 register options and has not been checked against silicon.
+
+## Area for routing
+
+Runs 41 to 48 place the worker with seeds 1 and 2 side by side, with the
+options of `make worker-ooc`, after changes that keep every port of the worker
+equal in every cycle to the worker of commit aeeb5e8 (`make worker-equiv`).
+The lane does not route, with overuse spread over 91% of its logic tiles, so
+the aim was fewer cells and connections in the worker, which the lane has five
+times.
+
+Most of the saving is in carry chains. A rounded sum such as
+`{slope, 1, 0...} + P` now starts at the rounding bit, since the product bits
+below it cannot carry past the rounding constant, and sums with zero low
+operand bits start at the first bit that can carry. The compares with
+constants (the gain mask, the renormalization limits, the weight clamp, the
+selection ages) had each become a short chain and are now gates, and so are
+the cut-off timers and the seed queue indices, which step through LFSR
+sequences. The renormalization shifts by the step count through three levels
+instead of selecting one of eight shifted words. In the result selector,
+`res_track` holds when the return before was better and of the same
+candidate, because it already carries that word, so the forwarded copy and its
+mux went, and the best words are written from `res_chi2` and `res_track`.
+The walk tables are read two cycles before the return instead of at the issue,
+which removes 240 FF of side band.
+
+| Synthesis | Before (run 40) | After (run 48) |
+|---|---|---|
+| `unit_area.sh`, F = 67, LUT4 / CCU2C / DPR16X4 / FF | 4,878 / 642 / 96 / 5,922 | 4,595 / 542 / 96 / 5,562 |
+| LUT4 + 2 CCU2C + 6 DPR16X4 | 6,738 | 6,255 |
+| `unit_area.sh` TRELLIS_COMB after packing | 7,076 | 6,473 |
+| worker-ooc, F = 84, TRELLIS_COMB / FF | 7,240 / 5,926 | 6,640 / 5,566 |
+| worker-ooc seeds 1 / 2, MHz | 105.0 / 100.5 | 101.0 / 98.6 |
+
+Run 41 formed the rounded differences from the bits at the rounding bit and a
+flag for any lower product bit set, which replaced part of each chain with an
+OR of 10 to 15 bits. The OR added two LUT levels in front of the covariance
+chains of stage 10, the worst path of seed 2:
+
+```
+run 41 seed 2: cbb product P -> borrow OR -> cbb chain -> cbb_k   10.36 ns
+run 43 seed 2: chi2_out -> 27-bit rank compare -> res_track CE    10.45 ns
+```
+
+Run 42 keeps the full chain for every difference. Run 43 also merged the rank
+compare into one 27-bit chain, which lost 96 MHz on seed 2 and was undone in
+run 44. Run 46 held both operands of the five stage-9 products in their cells,
+with the gains' saturation logic feeding the A input registers directly,
+which removed 72 FF but put the cells' input setup at the end of the gain
+shift (10.72 ns, gain_b product P to the icept product A17). Run 47 held both
+operands of h g_a only. Its worst path on seed 2 (10.96 ns) is the rank
+compare to `same_last` over 47 tiles, which the change does not touch, but it
+missed 96 MHz and was undone as well, so six products of each worker (aa, ab
+and bb terms of both planes) and h g_a still hold one operand in the cell.
+
+The worst path of runs 45 and 48 on both seeds is the h g_a product through
+the S sum to `low_e` (10.04 and 9.70 ns in run 45, 9.90 and 10.14 ns in run
+48), the path of seed 2 in run 40. Seeds 3 and 4 of run 45 reached 93.80 and
+102.26 MHz (96.64 and 97.98 in run 40), so seed 3 misses 96 MHz, on the
+selection to the walk0 EBR address:
+
+```
+run 45 seed 3: job_filled -> selection -> walk0 ADB4   10.66 ns, 8.35 ns routing
+```
+
+Seeds 3 and 4 were not placed for the other runs (run 48 differs from run 45
+only in two gates of the stub preparation), and the fitter and the lane were
+not placed.
 
 ## Not met or not run
 
