@@ -29,6 +29,15 @@ and the stub tag with that of the current or the previous frame. For inputs with
 this timing the result is the same as a check against all three neighbouring
 event numbers.
 
+The event builder also relies on three other properties of the receiver's
+outputs. A frame start comes only while ``aligned`` is high, so ``aligned`` is
+not checked with it. ``slip_wrap`` holds from well before a lock until the lock
+is lost, so the window check is registered with the value of the cycle before
+the frame start. The stub tag comes from the same capture as the candidate tag,
+and ``tag`` holds until the next candidate section, so the stub section is judged
+on the held candidate tag. Its compare with the previous frame's event number is
+the compare with the current one, kept from the last frame step.
+
 Offsets are counted from a link's arrival position as the receiver chapter
 defines it, so a link whose ``slip_wrap`` is set presents its word 0
 (``frame_start``) one cycle after its arrival cycle. The frame timer's word 0 is
@@ -62,18 +71,25 @@ Offsets from 8 words early to 8 words late are accepted, and one of 8 words late
 only with a bit count of 0. This keeps a link inside word 8 whatever bit carry a
 new divider phase brings.
 
-Every link's word offset is held in registers, because each link's window check
-reads its own. The frame timer reads one link at a time, so it takes the full
-offsets from two distributed memories of 16 words, one for the even and one for
-the odd links, which are written together with the registers. A link that is not
-calibrated records its word, bit slip, ``slip_wrap`` and ``aligned`` at each of
-its frame starts. Two converters visit the even and the odd links in turn, one
-pair a cycle, and convert the visited record in the next cycle, so every record
-is converted within 13 cycles of its frame start. The candidate section that
-confirms it is checked 23 cycles after that frame start (the receiver's output
-timing), so the converted offset is always in place when it is stored. While the
-frame timer is not aligned the same registers hold its survey records, with the
-survey position in place of the word.
+Every link's word offset c is held in registers, because each link's window
+check reads its own. The registers keep its sign and a window key, which is c
+for c >= 0 and c + 17 for c < 0. A start is also accepted only within 8 words of
+the origin (9 words late with ``slip_wrap``), so one bound decides the check. A
+start at word offset w from the origin is in the window when w + 8 >= c +
+``slip_wrap`` for c >= 0, or w + 8 < c + 17 + ``slip_wrap`` for c < 0, which is
+one compare of w + 8 with the key in both cases.
+
+The frame timer reads one link at a time, so it takes the full offsets from two
+distributed memories of 16 words, one for the even and one for the odd links,
+which are written together with the registers. A link that is not calibrated
+records its word, bit slip and ``slip_wrap`` at each of its frame starts. Two
+converters visit the even and the odd links in turn, one pair a cycle, and
+convert the visited record in the next cycle, so every record is converted
+within 13 cycles of its frame start. The candidate section that confirms it is
+checked 23 cycles after that frame start (the receiver's output timing), so the
+converted offset is always in place when it is stored. While the frame timer is
+not aligned the same registers hold its survey records, with the survey position
+in place of the word.
 
 Frame timer
 -----------
@@ -240,8 +256,9 @@ Select    1       both candidates of the pair are read from the fit72 samples of
 Compare   1       each row is compared with every lower candidate on 45
                   comparators and its duplicates are counted
 Resolve   1       row 2p is kept or merged into its lowest kept duplicate, then
-                  row 2p + 1 with row 2p's decision, and the last row of each
-                  row's group so far is looked up
+                  row 2p + 1 with row 2p's decision, the last row of each
+                  row's group so far is looked up, and the pair's rows enter
+                  the table of last rows that the next pair and the stream read
 Read      1       the lists left by that last row are read from the group store
 Add       1       the row's stubs are added and the result is written as the
                   row's own entry

@@ -22,8 +22,6 @@ module merger (
     output reg           late_error
 );
 
-    localparam NO_STUB = 6'd63;
-
     // a toggle per link marks a new candidate in its hold register
     wire [23:0] toggle_sync;
 
@@ -128,13 +126,24 @@ module merger (
     wire        first_ready = (loaded[0] || take[0]) && (loaded[1] || take[1]);
     wire        select_ready = (select_pair == 4'd0) ? first_ready :
                                (loaded[{select_pair, 1'b0}] && loaded[{select_pair, 1'b1}]);
-    wire        select_go = asm_open && !select_done && (!op_valid || compare_go) && select_ready;
+    wire        op_free = !op_valid || compare_go;
+    wire        select_go = asm_open && !select_done && op_free && select_ready;
 
     // the pair held in the operands, valid with op_valid
     wire [3:0]  op_pair = select_done ? 4'd11 : select_pair - 4'd1;
 
-    wire [131:0] pick_stubs;
-    wire [5:0]   pick_seeds = seeds[6*select_pair +: 6];
+    // each pair's stubs, seed types and present bits, as the select reads them
+    wire [1679:0] pair_source;
+    wire [139:0]  pick_pair;
+    wire [131:0]  pick_stubs = pick_pair[131:0];
+    wire [5:0]    pick_seeds = pick_pair[137:132];
+    wire [1:0]    pick_present = pick_pair[139:138];
+
+    generate
+        for (n = 0; n < 12; n = n + 1) begin : pair_in
+            assign pair_source[140*n +: 140] = {present[2*n +: 2], seeds[6*n +: 6], stubs[132*n +: 132]};
+        end
+    endgenerate
 
 `ifdef SYNTHESIS
     // Synthesis maps the wide muxes and compares below to LUT5 to LUT7 trees of up to
@@ -146,37 +155,33 @@ module merger (
     localparam [15:0] LUT_AND = 16'h8080;
     localparam [15:0] LUT_COUNT4_HIGH = 16'hfee8;
     localparam [15:0] LUT_COUNT4_LOW = 16'he996;
-    localparam [15:0] LUT_COUNT3_HIGH = 16'he8e8;
-    localparam [15:0] LUT_COUNT3_LOW = 16'h9696;
     localparam [15:0] LUT_SUM_HIGH = 16'hffec;
     localparam [15:0] LUT_SUM_LOW = 16'hfeda;
-    localparam [15:0] LUT_SUM_THREE = 16'hfec8;
+    localparam [15:0] LUT_THREE_SAME = 16'hecc8;
+    localparam [15:0] LUT_THREE_MORE = 16'hfeec;
     localparam [15:0] LUT_OR = 16'hfffe;
-    localparam [15:0] LUT_AND4 = 16'h8000;
     localparam [15:0] LUT_NAND = 16'h7f7f;
     localparam [15:0] LUT_PLACE = 16'h0020;
     localparam [15:0] LUT_CHAIN = 16'h0008;
     localparam [15:0] LUT_USED_NEW = 16'h2222;
+    localparam [15:0] LUT_BELOW = 16'h000e;
+    localparam [15:0] LUT_PARITY_LOW = 16'he11e;
+    localparam [15:0] LUT_PARITY_HIGH = 16'h111e;
     localparam [15:0] LUT_STORED = 16'hffca;
     localparam [15:0] LUT_NEXT_FREE = 16'h00f0;
     localparam [15:0] LUT_CHAINED = 16'h08f8;
     localparam [15:0] LUT_NEW_EVEN = 16'hcaaa;
     localparam [15:0] LUT_NEW_ODD = 16'haaca;
-    localparam [15:0] LUT_OR_AND = 16'heaea;
     localparam [15:0] LUT_MUX_NOT = 16'h3a3a;
-    localparam [15:0] LUT_ODD = 16'h22f2;
     localparam [15:0] LUT_EVEN = 16'h5d5d;
-    localparam [15:0] LUT_ADD = 16'h0202;
     localparam [15:0] LUT_AND_OR = 16'hf888;
-    localparam [15:0] LUT_ANY_AND = 16'haaa8;
-    localparam [15:0] LUT_PREV_LOW = 16'hbbaa;
-    localparam [15:0] LUT_PREV_HIGH = 16'hf1e0;
+    localparam [15:0] LUT_PICK = 16'ha820;
 `endif
 
     // pair select, 12 to 1
     genvar bit_index;
     generate
-        for (bit_index = 0; bit_index < 132; bit_index = bit_index + 1) begin : pair_select
+        for (bit_index = 0; bit_index < 140; bit_index = bit_index + 1) begin : pair_select
 `ifdef SYNTHESIS
             // Slice muxes take the upper select bits, so a bit costs seven LUTs.
             wire [7:0] low;
@@ -185,10 +190,10 @@ module merger (
             wire [2:0] pair_mux;
             genvar p;
             for (p = 0; p < 8; p = p + 1) begin : low_in
-                assign low[p] = stubs[132*p + bit_index];
+                assign low[p] = pair_source[140*p + bit_index];
             end
             for (p = 0; p < 4; p = p + 1) begin : high_in
-                assign high[p] = stubs[132*(p+8) + bit_index];
+                assign high[p] = pair_source[140*(p+8) + bit_index];
             end
             for (p = 0; p < 4; p = p + 1) begin : low_leaf
                 LUT4 #(.INIT(LUT_MUX)) mux (.A(low[2*p]), .B(low[2*p+1]), .C(select_pair[0]), .D(1'b0), .Z(leaf[p]));
@@ -201,9 +206,9 @@ module merger (
             PFUMX high_mux (.ALUT(high_leaf[1]), .BLUT(high_leaf[0]), .C0(select_pair[1]), .Z(pair_mux[2]));
             wire low_mux;
             L6MUX21 low_all (.D0(pair_mux[0]), .D1(pair_mux[1]), .SD(select_pair[2]), .Z(low_mux));
-            LUT4 #(.INIT(LUT_MUX)) top (.A(low_mux), .B(pair_mux[2]), .C(select_pair[3]), .D(1'b0), .Z(pick_stubs[bit_index]));
+            LUT4 #(.INIT(LUT_MUX)) top (.A(low_mux), .B(pair_mux[2]), .C(select_pair[3]), .D(1'b0), .Z(pick_pair[bit_index]));
 `else
-            assign pick_stubs[bit_index] = stubs[132*select_pair + bit_index];
+            assign pick_pair[bit_index] = pair_source[140*select_pair + bit_index];
 `endif
         end
     endgenerate
@@ -250,7 +255,8 @@ module merger (
                 wire [65:0] held = stubs[66*row +: 66];
 `ifdef SYNTHESIS
                 // Three LUTs compare a layer two bits at a time and a fourth joins them.
-                // The eleven layers are counted in groups of 4, 4 and 3 up to three.
+                // Layers 0 to 7 are counted up to three in two groups, and the last three
+                // layers join in one LUT5 of two LUTs and a slice mux.
                 wire [32:0] equal;
                 wire [10:0] same;
                 genvar layer;
@@ -264,17 +270,17 @@ module merger (
                     LUT4 #(.INIT(LUT_AND)) all (.A(equal[3*layer]), .B(equal[3*layer+1]),
                         .C(equal[3*layer+2]), .D(1'b0), .Z(same[layer]));
                 end
-                wire [5:0] count;
-                wire [1:0] sum;
+                wire [3:0] count;
+                wire [3:0] sum;
                 LUT4 #(.INIT(LUT_COUNT4_LOW)) count_0 (.A(same[0]), .B(same[1]), .C(same[2]), .D(same[3]), .Z(count[0]));
                 LUT4 #(.INIT(LUT_COUNT4_HIGH)) count_1 (.A(same[0]), .B(same[1]), .C(same[2]), .D(same[3]), .Z(count[1]));
                 LUT4 #(.INIT(LUT_COUNT4_LOW)) count_2 (.A(same[4]), .B(same[5]), .C(same[6]), .D(same[7]), .Z(count[2]));
                 LUT4 #(.INIT(LUT_COUNT4_HIGH)) count_3 (.A(same[4]), .B(same[5]), .C(same[6]), .D(same[7]), .Z(count[3]));
-                LUT4 #(.INIT(LUT_COUNT3_LOW)) count_4 (.A(same[8]), .B(same[9]), .C(same[10]), .D(1'b0), .Z(count[4]));
-                LUT4 #(.INIT(LUT_COUNT3_HIGH)) count_5 (.A(same[8]), .B(same[9]), .C(same[10]), .D(1'b0), .Z(count[5]));
                 LUT4 #(.INIT(LUT_SUM_LOW)) sum_0 (.A(count[0]), .B(count[1]), .C(count[2]), .D(count[3]), .Z(sum[0]));
                 LUT4 #(.INIT(LUT_SUM_HIGH)) sum_1 (.A(count[0]), .B(count[1]), .C(count[2]), .D(count[3]), .Z(sum[1]));
-                LUT4 #(.INIT(LUT_SUM_THREE)) three (.A(sum[0]), .B(sum[1]), .C(count[4]), .D(count[5]), .Z(dup[row]));
+                LUT4 #(.INIT(LUT_THREE_SAME)) three_same (.A(sum[0]), .B(sum[1]), .C(same[8]), .D(same[9]), .Z(sum[2]));
+                LUT4 #(.INIT(LUT_THREE_MORE)) three_more (.A(sum[0]), .B(sum[1]), .C(same[8]), .D(same[9]), .Z(sum[3]));
+                PFUMX three (.ALUT(sum[3]), .BLUT(sum[2]), .C0(same[10]), .Z(dup[row]));
 `else
                 assign dup[row] = three_or_more(layer_matches(held, operand));
 `endif
@@ -313,74 +319,65 @@ module merger (
     wire [23:0] first_b = kept_dup_b & ~(kept_dup_b - 24'd1);
     wire [4:0]  prev_a, prev_b;
 
-    // The last-row table is written a cycle after the resolve, so the pair ahead is
-    // checked here first.
+    // The last-row table is written in the resolve stage, so that the lookups of the
+    // next pair and of the stream see this pair without a check of their own. A pair
+    // that is given up or stopped here is not written, as it never resolved.
     reg         b_valid, b_last;
     reg  [3:0]  b_pair;
-    reg  [23:0] b_group_a, b_group_b;
+    wire [23:0] group_a = a_present_a ? (kept_a ? (24'd1 << row_a) : first_a) : 24'd0;
+    wire [23:0] group_b = a_present_b ? (kept_b ? (24'd1 << row_b) : b_joins_a ? (24'd1 << row_a) : first_b) : 24'd0;
+    wire        give_up;
+    wire        table_write = a_valid && running && !give_up;
     wire [14:0] lookup_prev;
 
-    // the stream's pick, its bank and last-row table, looked up like the two rows
+    // the stream's pick and its bank, looked up like the two rows
     wire [23:0] pick;
     wire        pick_bank;
-    wire [119:0] pick_last = pick_bank ? last_odd : last_even;
-    wire        pick_ahead = b_valid && bank == pick_bank;
 
 `ifdef SYNTHESIS
-    wire [2:0]  lookup_valid = {pick_ahead, b_valid, b_valid};
-    wire [71:0] lookup_one = {pick, first_b, first_a};
-    wire [359:0] lookup_last = {pick_last, last_row, last_row};
+    wire [47:0] lookup_one = {first_b, first_a};
 
     // The lookups are built from cells as balanced AND-OR trees, which synthesis would
-    // otherwise map as chains.
+    // otherwise map as chains. The stream's lookup takes its bank in the first level.
     generate
-        for (side = 0; side < 3; side = side + 1) begin : lookup
+        for (side = 0; side < 2; side = side + 1) begin : lookup
             wire [23:0] first = lookup_one[24*side +: 24];
-            wire [119:0] last = lookup_last[120*side +: 120];
-            wire [1:0]  ahead;
-            genvar      check, term;
-            for (check = 0; check < 2; check = check + 1) begin : ahead_check
-                wire [23:0] group_ahead = check ? b_group_b : b_group_a;
-                wire [11:0] both;
-                wire [2:0]  any;
-                for (term = 0; term < 12; term = term + 1) begin : pair_term
-                    LUT4 #(.INIT(LUT_AND_OR)) both_or (.A(first[2*term]), .B(group_ahead[2*term]), .C(first[2*term+1]),
-                        .D(group_ahead[2*term+1]), .Z(both[term]));
-                end
-                for (term = 0; term < 3; term = term + 1) begin : any_term
-                    LUT4 #(.INIT(LUT_OR)) any_or (.A(both[4*term]), .B(both[4*term+1]), .C(both[4*term+2]),
-                        .D(both[4*term+3]), .Z(any[term]));
-                end
-                LUT4 #(.INIT(LUT_ANY_AND)) valid (.A(lookup_valid[side]), .B(any[0]), .C(any[1]), .D(any[2]), .Z(ahead[check]));
-            end
+            genvar      term;
             for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin : table_bit
                 wire [11:0] both;
                 wire [2:0]  any;
-                wire        found;
                 for (term = 0; term < 12; term = term + 1) begin : pair_term
-                    LUT4 #(.INIT(LUT_AND_OR)) both_or (.A(first[2*term]), .B(last[5*(2*term)+bit_index]),
-                        .C(first[2*term+1]), .D(last[5*(2*term+1)+bit_index]), .Z(both[term]));
+                    LUT4 #(.INIT(LUT_AND_OR)) both_or (.A(first[2*term]), .B(last_row[5*(2*term)+bit_index]),
+                        .C(first[2*term+1]), .D(last_row[5*(2*term+1)+bit_index]), .Z(both[term]));
                 end
                 for (term = 0; term < 3; term = term + 1) begin : any_term
                     LUT4 #(.INIT(LUT_OR)) any_or (.A(both[4*term]), .B(both[4*term+1]), .C(both[4*term+2]),
                         .D(both[4*term+3]), .Z(any[term]));
                 end
-                LUT4 #(.INIT(LUT_OR)) found_or (.A(any[0]), .B(any[1]), .C(any[2]), .D(1'b0), .Z(found));
-                if (bit_index == 0) begin : parity
-                    LUT4 #(.INIT(LUT_PREV_LOW)) prev (.A(ahead[1]), .B(ahead[0]), .C(1'b0), .D(found),
-                        .Z(lookup_prev[5*side]));
-                end else begin : pair
-                    LUT4 #(.INIT(LUT_PREV_HIGH)) prev (.A(ahead[1]), .B(ahead[0]), .C(b_pair[bit_index-1]), .D(found),
-                        .Z(lookup_prev[5*side+bit_index]));
-                end
+                LUT4 #(.INIT(LUT_OR)) found_or (.A(any[0]), .B(any[1]), .C(any[2]), .D(1'b0),
+                    .Z(lookup_prev[5*side+bit_index]));
             end
+        end
+        for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin : pick_lookup
+            wire [23:0] term;
+            wire [5:0]  any;
+            wire [1:0]  half;
+            genvar      group;
+            for (group = 0; group < 24; group = group + 1) begin : group_term
+                LUT4 #(.INIT(LUT_PICK)) pick_term (.A(pick[group]), .B(pick_bank), .C(last_even[5*group+bit_index]),
+                    .D(last_odd[5*group+bit_index]), .Z(term[group]));
+            end
+            for (group = 0; group < 6; group = group + 1) begin : any_term
+                LUT4 #(.INIT(LUT_OR)) any_or (.A(term[4*group]), .B(term[4*group+1]), .C(term[4*group+2]),
+                    .D(term[4*group+3]), .Z(any[group]));
+            end
+            LUT4 #(.INIT(LUT_OR)) half_0 (.A(any[0]), .B(any[1]), .C(any[2]), .D(1'b0), .Z(half[0]));
+            LUT4 #(.INIT(LUT_OR)) half_1 (.A(any[3]), .B(any[4]), .C(any[5]), .D(1'b0), .Z(half[1]));
+            LUT4 #(.INIT(LUT_OR)) found_or (.A(half[0]), .B(half[1]), .C(1'b0), .D(1'b0),
+                .Z(lookup_prev[10+bit_index]));
         end
     endgenerate
 `else
-    wire        ahead_b_a = b_valid && (b_group_b & first_a) != 24'd0;
-    wire        ahead_a_a = b_valid && (b_group_a & first_a) != 24'd0;
-    wire        ahead_b_b = b_valid && (b_group_b & first_b) != 24'd0;
-    wire        ahead_a_b = b_valid && (b_group_a & first_b) != 24'd0;
     reg  [4:0]  table_a, table_b;
     integer     group;
 
@@ -394,9 +391,9 @@ module merger (
         end
     end
 
-    assign lookup_prev[4:0] = ahead_b_a ? {b_pair, 1'b1} : ahead_a_a ? {b_pair, 1'b0} : table_a;
-    assign lookup_prev[9:5] = ahead_b_b ? {b_pair, 1'b1} : ahead_a_b ? {b_pair, 1'b0} : table_b;
-    assign lookup_prev[14:10] = group_row(pick, pick_last, pick_ahead);
+    assign lookup_prev[4:0] = table_a;
+    assign lookup_prev[9:5] = table_b;
+    assign lookup_prev[14:10] = group_row(pick, pick_bank ? last_odd : last_even);
 `endif
 
     assign prev_a = lookup_prev[4:0];
@@ -476,7 +473,7 @@ module merger (
     // Both decisions of row b are taken from the old list, so one level of compares
     // serves the pair, and row b's places are found for either outcome of row a. Stub
     // numbers 48 to 62 count as empty and are never added, so the lists hold 0 to 47
-    // and NO_STUB in empty slots.
+    // and 63 in empty slots, and the top two bits of a slot tell whether it is full.
     wire [10:0] seen_a, seen_b, used_a, used_b, b_is_a, chain_add;
     wire [43:0] full_a, full_b;
     reg  [10:0] dropped_a, dropped_b;
@@ -492,8 +489,8 @@ module merger (
             wire [4:0]  full_prev_a = {full_a[4*layer +: 4], 1'b1};
             wire [4:0]  full_prev_b = {full_b[4*layer +: 4], 1'b1};
 `ifdef SYNTHESIS
-            wire [3:0]  same_a, same_b, empty_low_a, empty_low_b, place_a, place_b0, place_chained, written_b;
-            wire [3:0]  class_a, class_b;
+            wire [3:0]  same_a, same_b, place_a, place_b0, place_chained, written_b;
+            wire        even_b;
             wire [11:0] new_b;
             wire [2:0]  b_part;
             genvar      stub_bit;
@@ -508,13 +505,9 @@ module merger (
                 LUT4 #(.INIT(LUT_EQUAL)) b_1 (.A(old_b[6*slot+2]), .B(stub_b[2]), .C(old_b[6*slot+3]), .D(stub_b[3]), .Z(part[4]));
                 LUT4 #(.INIT(LUT_EQUAL)) b_2 (.A(old_b[6*slot+4]), .B(stub_b[4]), .C(old_b[6*slot+5]), .D(stub_b[5]), .Z(part[5]));
                 LUT4 #(.INIT(LUT_AND)) b_all (.A(part[3]), .B(part[4]), .C(part[5]), .D(1'b0), .Z(same_b[slot]));
-                LUT4 #(.INIT(LUT_AND4)) a_low (.A(old_a[6*slot]), .B(old_a[6*slot+1]), .C(old_a[6*slot+2]), .D(old_a[6*slot+3]),
-                    .Z(empty_low_a[slot]));
-                LUT4 #(.INIT(LUT_NAND)) a_full (.A(empty_low_a[slot]), .B(old_a[6*slot+4]), .C(old_a[6*slot+5]), .D(1'b0),
+                LUT4 #(.INIT(LUT_NAND)) a_full (.A(1'b1), .B(old_a[6*slot+4]), .C(old_a[6*slot+5]), .D(1'b0),
                     .Z(full_a[4*layer+slot]));
-                LUT4 #(.INIT(LUT_AND4)) b_low (.A(old_b[6*slot]), .B(old_b[6*slot+1]), .C(old_b[6*slot+2]), .D(old_b[6*slot+3]),
-                    .Z(empty_low_b[slot]));
-                LUT4 #(.INIT(LUT_NAND)) b_full (.A(empty_low_b[slot]), .B(old_b[6*slot+4]), .C(old_b[6*slot+5]), .D(1'b0),
+                LUT4 #(.INIT(LUT_NAND)) b_full (.A(1'b1), .B(old_b[6*slot+4]), .C(old_b[6*slot+5]), .D(1'b0),
                     .Z(full_b[4*layer+slot]));
             end
             LUT4 #(.INIT(LUT_NAND)) a_used (.A(stub_a[4]), .B(stub_a[5]), .C(1'b1), .D(1'b0), .Z(used_a[layer]));
@@ -571,51 +564,45 @@ module merger (
 
             // Row b's list takes at most two stubs, row a's chained one and its own in the
             // slot after it, so the two fall on slots of opposite parity and one value per
-            // parity serves all four slots.
+            // parity serves all four slots. The old length's parity tells which is which.
+            LUT4 #(.INIT(LUT_EVEN)) b_even (.A(full_b[4*layer]), .B(full_b[4*layer+1]), .C(full_b[4*layer+2]), .D(1'b0),
+                .Z(even_b));
             for (stub_bit = 0; stub_bit < 6; stub_bit = stub_bit + 1) begin : parity_value
                 LUT4 #(.INIT(LUT_NEW_EVEN)) even (.A(stub_b[stub_bit]), .B(stub_a[stub_bit]), .C(chain_add[layer]),
-                    .D(class_b[3]), .Z(new_b[stub_bit]));
+                    .D(even_b), .Z(new_b[stub_bit]));
                 LUT4 #(.INIT(LUT_NEW_ODD)) odd (.A(stub_b[stub_bit]), .B(stub_a[stub_bit]), .C(chain_add[layer]),
-                    .D(class_b[3]), .Z(new_b[6+stub_bit]));
+                    .D(even_b), .Z(new_b[6+stub_bit]));
             end
 
-            // New list lengths from the old length class and the stubs added. Row b's are
-            // found for either outcome of row a and chosen by it, as its places are.
-            wire [2:0] grow;
-            wire [7:0] b_length;
+            // New list lengths from the slots that are full or written now, which fill
+            // in order. A row writes at most two slots from the old length on, so a
+            // slice mux on the old slot 1 picks the parity from the slots that can change.
             wire [3:0] f_a = full_a[4*layer +: 4];
             wire [3:0] f_b = full_b[4*layer +: 4];
-            LUT4 #(.INIT(LUT_USED_NEW)) a_two (.A(f_a[1]), .B(f_a[3]), .C(1'b0), .D(1'b0), .Z(class_a[0]));
-            LUT4 #(.INIT(LUT_USED_NEW)) a_one (.A(f_a[0]), .B(f_a[2]), .C(1'b0), .D(1'b0), .Z(class_a[1]));
-            LUT4 #(.INIT(LUT_ODD)) a_odd (.A(f_a[0]), .B(f_a[1]), .C(f_a[2]), .D(f_a[3]), .Z(class_a[2]));
-            LUT4 #(.INIT(LUT_EVEN)) a_even (.A(f_a[0]), .B(f_a[1]), .C(f_a[2]), .D(1'b0), .Z(class_a[3]));
-            LUT4 #(.INIT(LUT_USED_NEW)) b_two (.A(f_b[1]), .B(f_b[3]), .C(1'b0), .D(1'b0), .Z(class_b[0]));
-            LUT4 #(.INIT(LUT_USED_NEW)) b_one (.A(f_b[0]), .B(f_b[2]), .C(1'b0), .D(1'b0), .Z(class_b[1]));
-            LUT4 #(.INIT(LUT_ODD)) b_odd (.A(f_b[0]), .B(f_b[1]), .C(f_b[2]), .D(f_b[3]), .Z(class_b[2]));
-            LUT4 #(.INIT(LUT_EVEN)) b_even (.A(f_b[0]), .B(f_b[1]), .C(f_b[2]), .D(1'b0), .Z(class_b[3]));
-            LUT4 #(.INIT(LUT_ADD)) a_grow (.A(used_a[layer]), .B(seen_a[layer]), .C(f_a[3]), .D(1'b0), .Z(grow[0]));
-            LUT4 #(.INIT(LUT_ADD)) b_grow (.A(used_b[layer]), .B(seen_b[layer]), .C(f_b[3]), .D(1'b0), .Z(grow[1]));
-            LUT4 #(.INIT(LUT_ADD)) b_grow_chained (.A(fresh_b_stub), .B(seen_b[layer]), .C(f_b[2]), .D(1'b0), .Z(grow[2]));
-            LUT4 #(.INIT(LUT_OR_AND)) a_length_2 (.A(f_a[3]), .B(f_a[2]), .C(grow[0]), .D(1'b0), .Z(lengths_a[3*layer+2]));
-            LUT4 #(.INIT(LUT_MUX)) a_length_1 (.A(class_a[0]), .B(class_a[1]), .C(grow[0]), .D(1'b0), .Z(lengths_a[3*layer+1]));
-            LUT4 #(.INIT(LUT_MUX)) a_length_0 (.A(class_a[2]), .B(class_a[3]), .C(grow[0]), .D(1'b0), .Z(lengths_a[3*layer]));
-            LUT4 #(.INIT(LUT_OR_AND)) b_length_2a (.A(f_b[3]), .B(f_b[2]), .C(grow[1]), .D(1'b0), .Z(b_length[0]));
-            LUT4 #(.INIT(LUT_OR_AND)) b_length_2b (.A(f_b[2]), .B(f_b[1]), .C(grow[2]), .D(1'b0), .Z(b_length[1]));
-            PFUMX b_length_2 (.ALUT(b_length[1]), .BLUT(b_length[0]), .C0(chain_add[layer]), .Z(lengths_b[3*layer+2]));
-            LUT4 #(.INIT(LUT_MUX)) b_length_1a (.A(class_b[0]), .B(class_b[1]), .C(grow[1]), .D(1'b0), .Z(b_length[2]));
-            LUT4 #(.INIT(LUT_MUX_NOT)) b_length_1b (.A(class_b[1]), .B(f_b[1]), .C(grow[2]), .D(1'b0), .Z(b_length[3]));
-            PFUMX b_length_1 (.ALUT(b_length[3]), .BLUT(b_length[2]), .C0(chain_add[layer]), .Z(lengths_b[3*layer+1]));
-            LUT4 #(.INIT(LUT_MUX)) b_length_0a (.A(class_b[2]), .B(class_b[3]), .C(grow[1]), .D(1'b0), .Z(b_length[4]));
-            LUT4 #(.INIT(LUT_MUX)) b_length_0b (.A(class_b[3]), .B(class_b[2]), .C(grow[2]), .D(1'b0), .Z(b_length[5]));
-            PFUMX b_length_0 (.ALUT(b_length[5]), .BLUT(b_length[4]), .C0(chain_add[layer]), .Z(lengths_b[3*layer]));
-            assign b_length[7:6] = 2'b00;
+            wire [3:0] parity_half;
+            LUT4 #(.INIT(LUT_OR)) a_length_2 (.A(f_a[3]), .B(place_a[3]), .C(1'b0), .D(1'b0), .Z(lengths_a[3*layer+2]));
+            LUT4 #(.INIT(LUT_BELOW)) a_length_1 (.A(f_a[1]), .B(place_a[1]), .C(f_a[3]), .D(place_a[3]),
+                .Z(lengths_a[3*layer+1]));
+            LUT4 #(.INIT(LUT_PARITY_LOW)) a_odd_low (.A(f_a[0]), .B(place_a[0]), .C(place_a[1]), .D(place_a[2]),
+                .Z(parity_half[0]));
+            LUT4 #(.INIT(LUT_PARITY_HIGH)) a_odd_high (.A(f_a[2]), .B(place_a[2]), .C(f_a[3]), .D(place_a[3]),
+                .Z(parity_half[1]));
+            PFUMX a_length_0 (.ALUT(parity_half[1]), .BLUT(parity_half[0]), .C0(f_a[1]), .Z(lengths_a[3*layer]));
+            LUT4 #(.INIT(LUT_OR)) b_length_2 (.A(f_b[3]), .B(written_b[3]), .C(1'b0), .D(1'b0), .Z(lengths_b[3*layer+2]));
+            LUT4 #(.INIT(LUT_BELOW)) b_length_1 (.A(f_b[1]), .B(written_b[1]), .C(f_b[3]), .D(written_b[3]),
+                .Z(lengths_b[3*layer+1]));
+            LUT4 #(.INIT(LUT_PARITY_LOW)) b_odd_low (.A(f_b[0]), .B(written_b[0]), .C(written_b[1]), .D(written_b[2]),
+                .Z(parity_half[2]));
+            LUT4 #(.INIT(LUT_PARITY_HIGH)) b_odd_high (.A(f_b[2]), .B(written_b[2]), .C(f_b[3]), .D(written_b[3]),
+                .Z(parity_half[3]));
+            PFUMX b_length_0 (.ALUT(parity_half[3]), .BLUT(parity_half[2]), .C0(f_b[1]), .Z(lengths_b[3*layer]));
 `else
             reg [23:0] grown_a, grown_b;
             reg        place_x, place_y;
             integer    k;
             for (slot = 0; slot < 4; slot = slot + 1) begin : slot_full
-                assign full_a[4*layer+slot] = old_a[6*slot +: 6] != NO_STUB;
-                assign full_b[4*layer+slot] = old_b[6*slot +: 6] != NO_STUB;
+                assign full_a[4*layer+slot] = old_a[6*slot+4 +: 2] != 2'b11;
+                assign full_b[4*layer+slot] = old_b[6*slot+4 +: 2] != 2'b11;
             end
             assign used_a[layer] = stub_a[5:4] != 2'b11;
             assign used_b[layer] = stub_b[5:4] != 2'b11;
@@ -720,6 +707,8 @@ module merger (
     wire        asm_ahead = (asm_lead != 8'd0) && !asm_lead[7];
     wire [7:0]  stream_bank_frame = stream_bank ? bank_frame_odd : bank_frame_even;
 
+    assign      give_up = stream_start && asm_open && !asm_ahead && !completing;
+
     wire        stream_ok = stream_start && running &&
                             ((bank_done[stream_bank] && stream_bank_frame == stream_frame) || completing);
 
@@ -766,15 +755,20 @@ module merger (
                         seed_even[3*load_link +: 3] <= seeds[3*load_link +: 3];
                 end
 
-            // select
-            if (select_go) begin
-                op_valid <= 1'b1;
+            // The operands load whenever the stage is free, so that their enable does not
+            // wait for the pair's own conditions. They are used only with op_valid.
+            if (op_free) begin
                 op_stubs_a <= pick_stubs[65:0];
                 op_stubs_b <= pick_stubs[131:66];
                 op_seed_a <= pick_seeds[2:0];
                 op_seed_b <= pick_seeds[5:3];
-                op_present_a <= present[{select_pair, 1'b0}];
-                op_present_b <= present[{select_pair, 1'b1}];
+                op_present_a <= pick_present[0];
+                op_present_b <= pick_present[1];
+            end
+
+            // select
+            if (select_go) begin
+                op_valid <= 1'b1;
                 if (select_pair == 4'd11)
                     select_done <= 1'b1;
                 else
@@ -799,20 +793,18 @@ module merger (
             b_valid <= a_valid;
             b_last <= a_valid && a_pair == 4'd11;
             b_pair <= a_pair;
-            b_group_a <= a_present_a ? (kept_a ? (24'd1 << row_a) : first_a) : 24'd0;
-            b_group_b <= a_present_b ? (kept_b ? (24'd1 << row_b) : b_joins_a ? (24'd1 << row_a) : first_b) : 24'd0;
-            if (b_valid)
+            if (table_write)
                 for (table_group = 0; table_group < 24; table_group = table_group + 1) begin
-                    if (b_group_b[table_group]) begin
+                    if (group_b[table_group]) begin
                         if (bank)
-                            last_odd[5*table_group +: 5] <= {b_pair, 1'b1};
+                            last_odd[5*table_group +: 5] <= row_b;
                         else
-                            last_even[5*table_group +: 5] <= {b_pair, 1'b1};
-                    end else if (b_group_a[table_group]) begin
+                            last_even[5*table_group +: 5] <= row_b;
+                    end else if (group_a[table_group]) begin
                         if (bank)
-                            last_odd[5*table_group +: 5] <= {b_pair, 1'b0};
+                            last_odd[5*table_group +: 5] <= row_a;
                         else
-                            last_even[5*table_group +: 5] <= {b_pair, 1'b0};
+                            last_even[5*table_group +: 5] <= row_a;
                     end
                 end
             b_kept_a <= kept_a;
@@ -874,7 +866,7 @@ module merger (
             end
 
             // an event not resolved by its stream start is given up
-            if (stream_start && asm_open && !asm_ahead && !completing) begin
+            if (give_up) begin
                 late_error <= 1'b1;
                 asm_frame <= stream_frame + 8'd1;
                 loaded <= 24'd0;
@@ -932,26 +924,22 @@ module merger (
         end
     endfunction
 
-    function [4:0] lowest_index(input [23:0] from);
+    // number of the one set bit, by OR so that no priority chain forms
+    function [4:0] one_index(input [23:0] one);
         integer k;
         begin
-            lowest_index = 5'd0;
-            for (k = 23; k >= 0; k = k - 1)
-                if (from[k])
-                    lowest_index = k[4:0];
+            one_index = 5'd0;
+            for (k = 0; k < 24; k = k + 1)
+                one_index = one_index | ({5{one[k]}} & k[4:0]);
         end
     endfunction
 
-    function [4:0] group_row(input [23:0] one, input [119:0] last, input ahead);
+    function [4:0] group_row(input [23:0] one, input [119:0] last);
         integer k;
         begin
             group_row = 5'd0;
             for (k = 0; k < 24; k = k + 1)
                 group_row = group_row | ({5{one[k]}} & last[5*k +: 5]);
-            if (ahead && (b_group_b & one) != 24'd0)
-                group_row = {b_pair, 1'b1};
-            else if (ahead && (b_group_a & one) != 24'd0)
-                group_row = {b_pair, 1'b0};
         end
     endfunction
 
@@ -962,7 +950,7 @@ module merger (
     assign      pick_bank = stream_ok ? stream_bank : out_bank;
     wire [23:0] pick_from = stream_ok ? start_from : remain;
     assign      pick = stream_ok ? start_pick : next_pick;
-    wire [4:0]  pick_index = stream_ok ? lowest_index(start_from) : lowest_index(remain);
+    wire [4:0]  pick_index = one_index(pick);
     wire [4:0]  pick_row = lookup_prev[14:10];
 
     reg          s1_valid;
