@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# runs each make stage on its own and prints one summary line; the stages named
-# in BACKGROUND_STAGES run one after another beside the rest, because synthesis
-# is long and shares no files with the simulations
+# runs each make stage on its own and prints one summary line; BACKGROUND_STAGES
+# holds chains of stages separated by "|", each chain run one stage after another
+# beside the rest, because synthesis and the long compares share no files with
+# the other stages
 set -u
 passed=0
 failed=0
@@ -39,6 +40,7 @@ report() {
     fi
 }
 
+IFS='|' read -r -a chains <<< "${BACKGROUND_STAGES:-}"
 background=()
 foreground=()
 for stage in "$@"; do
@@ -50,18 +52,29 @@ for stage in "$@"; do
     fi
 done
 
-if [ "${#background[@]}" -gt 0 ]; then
-    ( for stage in "${background[@]}"; do run_stage "$stage"; done ) &
-    chain=$!
-fi
+pids=()
+for chain in "${chains[@]}"; do
+    members=()
+    for stage in $chain; do
+        if [[ " ${background[*]} " == *" $stage "* ]]; then
+            members+=("$stage")
+        fi
+    done
+    if [ "${#members[@]}" -gt 0 ]; then
+        ( for stage in "${members[@]}"; do run_stage "$stage"; done ) &
+        pids+=($!)
+    fi
+done
 for stage in "${foreground[@]}"; do
     run_stage "$stage"
     report "$stage"
 done
-if [ "${#background[@]}" -gt 0 ]; then
-    wait "$chain"
-    for stage in "${background[@]}"; do report "$stage"; done
-fi
+for pid in "${pids[@]}"; do
+    wait "$pid"
+done
+for stage in "${background[@]}"; do
+    report "$stage"
+done
 
 if [ "$failed" -gt 0 ]; then
     echo "failed stages: ${failed_names[*]}"
