@@ -171,6 +171,13 @@ A CRC is good when running it over the data and the received CRC leaves zero.
 valid bits are given as received, and the event builder gates them with
 ``stub_crc_ok``. The tag is not compared here.
 
+The event builder relies on four properties of these outputs. ``frame_start``
+comes only while ``aligned`` is high, and frame starts are at least 36 cycles
+apart. ``slip_wrap`` is stable in the cycle before every ``frame_start``, from
+before lock until lock is lost. ``stub_tag`` comes from the same capture as
+``tag``, and ``tag`` holds until the next candidate section, so the builder
+judges a stub section on ``tag`` and leaves ``stub_tag`` unread.
+
 Output timing
 ~~~~~~~~~~~~~
 

@@ -333,12 +333,13 @@ The merge of a bank starts at its close and takes one rank a cycle.
 Stage     Cycles  Action
 ========= ======= ===============================================================
 Insert    1       every cycle up to and including C(n) + 4, one result per port
-Head      0       in C(n) + 4 each port's best key is loaded into a register,
-                  or that cycle's result when it is better
-Merge     8       C(n) + 5 to C(n) + 12, the smallest of the five heads is taken
-                  on 10 comparators and its track is written to the output slot
-                  at its rank, zeros once every list is empty, and the winning
-                  port's next key is read into its head register
+Head      0       in C(n) + 4 each port's best slot is loaded into a register,
+                  or that cycle's result's slot when it is better
+Merge     8       C(n) + 5 to C(n) + 12, the five heads are read from the ports'
+                  stores at their head slots, the smallest is taken on 10
+                  comparators and its track is written to the output slot at
+                  its rank, zeros once every list is empty, and the winning
+                  port's next slot is loaded into its head register
 Header    0       slot header and valid bit with rank 7, at the end of C(n) + 12
 ========= ======= ===============================================================
 
