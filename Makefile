@@ -12,6 +12,6 @@ include $(sort $(wildcard mk/*.mk))
 
 .PHONY: test release
 test:
-	@BACKGROUND_STAGES="synth pack | merger-equiv rank-equiv-cells event-equiv" scripts/run_stages.sh $(TEST_TARGETS)
+	@BACKGROUND_STAGES="synth pack model-faults | merger-equiv rank-equiv-cells event-equiv worker-equiv rank-equiv" scripts/run_stages.sh $(TEST_TARGETS)
 
 release: $(RELEASE_TARGETS)

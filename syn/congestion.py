@@ -94,7 +94,7 @@ def main():
         print("congestion: no overused wire in this iteration")
         return 0
     hot = [value for value in tiles if value > 0]
-    print(f"overused wires {total} in {len(hot)} of {len(tiles)} tiles")
+    print(f"map total {total} in {len(hot)} of {len(tiles)} tiles (a wire can count in more than one tile)")
     for share in (0.1, 0.3, 0.5):
         count = int(len(hot) * share)
         print(f"  hottest {share:.0%} of those tiles hold {sum(hot[:count]) / total:.0%}")
