@@ -68,10 +68,10 @@ commit b250be4, whose design files 4619281 keeps unchanged.
 | Truncation, L = 12 | under 1 event in 1000 | 0.010 per 1000 at the lane's F = 67, 100,000 full-load events | `make truncation`, seed 1, commit a29816c, `runs/truncation` |
 | Truncation, L = 14 (field upgrade) | under 1 event in 1000 | 625.7 per 1000 at F = 67: not met (known issue 2) | same |
 | Products in one MULT18X18D | every product | all operands within 18 bits over 99.29 M products | `make resolution`, seed 1, a29816c |
-| Worker alone at a third above 72 MHz | 96 MHz | 105.0, 100.5, 96.6 and 98.0 MHz on seeds 1 to 4 | `make worker-ooc` (seeds 1 and 2), seeds 3 and 4 by hand, run 40 of `runs/worker_ooc`, RTL of 300d9ac |
+| Worker alone at a third above 72 MHz | 96 MHz | 101.0 and 98.6 MHz on seeds 1 and 2; not met on seed 3 (93.8 MHz, run 45) | `make worker-ooc`, run 48 of `runs/worker_ooc`, RTL of dd34864 |
 | State loop | at most 12 cycles | 12 | `doc/worker.rst` |
-| Device fit | the LFE5U-85F | 71,612 of 83,640 TRELLIS_COMB (85.6%), 52,799 FF (63%), 196 of 208 DP16KD, 140 of 156 MULT18X18D, 3 of 4 PLLs, 66 I/O | `make pack`, b250be4, `runs/pnr` |
-| Place and route, every clock | met on the committed seed and one of three others | not met: the lane places on seeds 1 and 2, but router2 does not converge (known issue 1), so no clock has a routed figure; estimates after placement are fit_clk 48.4 and 46.2 MHz (72), link_clk 39.2 and 44.5 MHz (80), sys_clk 136.4 and 143.3 MHz (125) | `syn/pnr.sh` (as `make pnr`), seeds 1 and 2, b250be4, `runs/pnr` |
+| Device fit | the LFE5U-85F | 66,359 of 83,640 TRELLIS_COMB (79.3%), 50,566 FF (60%), 196 of 208 DP16KD, 140 of 156 MULT18X18D, 3 of 4 PLLs, 66 I/O | `make pack`, f613892, `runs/pnr` |
+| Place and route, every clock | met on the committed seed and one of three others | not met: the lane places, but router2 does not converge (known issue 1), so no clock has a routed figure; estimates after placement of aeeb5e8 with the static placer are fit_clk 45.5 and 41.6 MHz (72), link_clk 54.8 and 49.4 MHz (80), sys_clk 233.2 and 162.9 MHz (125) | `syn/pnr.sh` (as `make pnr`), seeds 1 and 2, aeeb5e8, `runs/pnr` |
 | Pin plan | every port located and typed | 66 ports on 96 pins, checked against the device database | `make top-pinplan`, 4619281 |
 | Host protocol model check | no error, full state space | 3 runs, up to 3,559,772 states, 9 broken variants caught | `make model`, a29816c, `runs/murphi` |
 | Planted faults | every row caught | 6 of 6 caught (link receiver and transmitter, pin constraints, ranking, stub writer); M01 retired because its line was rewritten, M07 drawn in its place | `make mutants`, 4619281 |
@@ -87,18 +87,25 @@ and I/O cells are in the top level, held idle), and the status registers.
 
 ## Known issues
 
-1. The lane places but does not route. At 71,612 of 83,640 TRELLIS_COMB
-   (85.6%, `make pack` at b250be4) the heap placer places it on seeds 1 and
-   2 in about 50 min, but router2 starts with about 154,000 overused wires,
-   got no lower than 127,020 and rose again in its fourth iteration, when it
-   was stopped (table in `runs/pnr`), so no clock of the lane has a routed figure, no bitstream is
-   made and `make pnr` fails. After placement nextpnr estimates fit_clk at
-   48.4 and 46.2 MHz against 72, link_clk at 39.2 and 44.5 MHz against 80,
-   and sys_clk at 136.4 and 143.3 MHz against 125. A wire-demand estimate of
-   the placement puts the congestion on the multiplier rows: the workers use
-   140 of the 156 multipliers and 160 of the lane's 196 block RAMs, so each
-   spreads along those rows and its operand and product buses converge on
-   them. The worst paths are not known until the lane routes.
+1. The lane places but does not route, so no clock of the lane has a routed
+   figure, its worst paths are not known, no bitstream is made and
+   `make pnr` fails. On the aeeb5e8 netlist (71,600 TRELLIS_COMB, 85.6%)
+   router2 got no lower than about 121,000 overused wires on either placer
+   and rose again from its fourth iteration. The router's congestion maps
+   show a shortage of wires over 91% of the logic tiles, worst where the
+   front end sits: the merger, the stub stores and the stub writer carry 1.5
+   to 2.2 times their share of cells in overuse, the workers less than their
+   share. Netlists with one and two workers deleted (75.8% and 66.0%) also
+   stopped improving, at about 71,000 and 35,600 overused wires, so fewer
+   workers do not make the lane routable; the 24 candidate and stub
+   sections converging on the merger and stub writer, and the merger's
+   all-pairs compares, do. From these three points the lane would have to
+   come down to somewhere near 45,000 to 50,000 TRELLIS_COMB, about the
+   requirements' plan of 49,000 LUTs, with the front end cut the most. That
+   is an estimate, not a measured threshold. The area work of f613892
+   (66,359 TRELLIS_COMB) is a step of that size; its routing is recorded in
+   `runs/pnr`. A wire-demand estimate of the b250be4 placement had pointed at
+   the multiplier rows instead; the router's maps do not confirm it.
 2. The fit window is F = 67 cycles, not the plan's 84, because the merger's
    18-cycle stream latency sets R0 = 49 and the output slot and ranking banks
    bound R0 + F. At L = 14 (the field upgrade) the truncation bar needs
@@ -117,11 +124,14 @@ and I/O cells are in the top level, held idle), and the status registers.
    (`doc/io_timing.rst`), while the budget arrives at about 750 ps; the
    IDDR71B bit order, the ALIGNWD direction and the 25 ps DELAYF tap are
    assumptions not confirmed by a data sheet.
-6. Out of context the merger reaches 79.7 and 85.1 MHz (seeds 1 and 2,
-   `runs/merger`) against the 96 MHz aim, and the ranking into the output slot
-   88 to 94 MHz. The event builder (119.3 and 114.8 MHz at 107), the
-   receivers (181.2, 170.8, 162.7 and 165.7 MHz at 107) and the worker (run 40
-   of `runs/worker_ooc`) meet their aims. nextpnr times a MULT18X18D with only
+6. Out of context the merger reaches 84.9, 79.1, 79.2 and 84.2 MHz (seeds 1
+   to 4, f613892, synthesized without the lane's abc9 delay target) against
+   the 96 MHz aim, and only 61.9 and 61.2 MHz (seeds 1 and 2) as the lane's
+   synthesis maps it with the delay target (59.1 and 57.1 MHz before the
+   rework). The worker misses the aim on seed 3 (93.8 MHz, run 45 of
+   `runs/worker_ooc`). The event builder (110.1 and 108.3 MHz at 107 as the
+   lane maps it), the ranking (101.3 and 101.6 MHz at 96) and the receivers
+   (181.2, 170.8, 162.7 and 165.7 MHz at 107) meet their aims. nextpnr times a MULT18X18D with only
    one of its input registers in use as if neither were (it warns of mixed
    input register modes), which makes the estimate of the paths into eight
    products per worker pessimistic.
@@ -161,7 +171,14 @@ and I/O cells are in the top level, held idle), and the status registers.
     plain form by `make worker-product` with a project-written cell model, and
     the others by `make mux-equiv`; the lane testbench simulates the
     behavioural form only. The receiver is checked against its previous form by
-    simulation (`make rx-equiv`), not by proof.
+    simulation (`make rx-equiv`), not by proof, and so are the event builder,
+    the ranking, the merger and the worker against their aeeb5e8 forms
+    (`make event-equiv rank-equiv rank-equiv-cells merger-equiv
+    worker-equiv`), each with stimulus that keeps to the unit's input rules.
+    `worker-equiv` assumes that a candidate is not dispatched again to the
+    same slot before its event's cut-off and that a slot takes at most 31
+    seeds an event; the event builder relies on the four receiver properties
+    listed in `doc/links.rst`.
 13. Until commit b250be4 `core-tb` dropped the first plusarg of every run, so
     its timing cases all ran in mode 1 and its merger and ranking runs on one
     seed. Every mode now runs; earlier records that cite those modes rest on

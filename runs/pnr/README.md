@@ -282,18 +282,142 @@ converge on them. That, not the count of logic sites, is what now limits the
 lane: the next steps are fewer block RAMs and multiplier-side wires per
 worker, and regions that keep each worker beside its own multipliers.
 
+The picture of this placement is replaced by the one of commit f613892 below.
+
+## Why the lane does not route
+
+The wire-demand estimate above pointed at the multiplier rows. The router's
+own congestion maps (`--router2-heatmap`, one set per iteration, now kept by
+`syn/pnr.sh`) point elsewhere. On commit aeeb5e8's netlist (the b250be4 lane
+with the link reset on a global line, the same cells otherwise) the heap
+placement of seed 1 and static placements of seeds 1 and 2 were routed with
+router2 on two to four threads, and the maps were read with
+`syn/congestion.py` and `syn/net_classes.py`:
+
+| Run | Placer | Iteration 1 | 2 | 3 | 4 | 5 | Outcome |
+|---|---|---|---|---|---|---|---|
+| seed 1 (b250be4 placement) | heap | 153,238 | 133,401 | 126,750 | | | stopped |
+| seed 1 | static | 150,906 | 126,875 | 120,844 | 123,382 | 130,286 | stopped, rising |
+| seed 2 | static | 153,477 | 129,491 | 123,824 | 126,432 | | stopped, rising |
+| seed 1, `--no-tmdriv` | static | 158,835 | 138,387 | | | | stopped, worse |
+
+(overused wires at the end of each router2 iteration; router2 raises the
+weight of present congestion every iteration, so a rise after the third means
+the nets are detouring without finding room.) The static placer placed the
+lane in about 25 minutes against 50 for the heap placer and left about 5% fewer
+overused wires, so `syn/pnr.sh` now uses it. Without timing-driven placement
+the static placer's wirelength came out higher (about 1.09 million against
+0.98 million in its own measure), so that option is not used.
+
+On the static placement of seed 1 after iteration 3, the map is spread over
+the whole die:
+
+```
+map total 253950 in 11082 of 12416 tiles (a wire can count in more than one tile)
+  hottest 10% of those tiles hold 23%
+  hottest 30% of those tiles hold 54%
+  hottest 50% of those tiles hold 76%
+unit, share of cells, share of overuse at its cells, ratio
+  workers                       50.7%  46.8%  0.92
+  receivers                     13.9%  12.3%  0.89
+  merger                        11.4%  16.8%  1.48
+  ranking                        6.0%   3.9%  0.65
+  stub stores                    5.0%   8.5%  1.68
+  event builder                  4.6%   4.2%  0.90
+  dispatcher and stub writer     3.2%   3.5%  1.10
+```
+
+Every kind of general wire is overused (V02 29,245 of 143,675 in use, H06
+18,050 of 66,486, H02 17,087 of 143,964, and the short H00 to V01 wires), so
+this is a shortage of wires, not one blocked channel. By the kind of cell
+that drives each net, nets from flip-flops into logic carry 48% of the
+overuse, LUT outputs 29%, multiplier outputs 9%, nets from a flip-flop to
+flip-flops only 8% and block RAM outputs 6% (heap seed 1, iteration 2).
+32,792 of the 52,799 flip-flops take their input straight from another
+flip-flop, 8,592 of them in the receivers' capture and section registers.
+
+Removing workers does not make the lane routable. Netlists with workers 3
+and 4, or worker 4 alone, deleted together with their stub stores (kept
+outside the repository) were placed with the static placer, seed 1:
+
+| Netlist | TRELLIS_COMB | Iteration 1 | 3 | 5 | 7 | 8 | Outcome |
+|---|---|---|---|---|---|---|---|
+| five workers | 71,600 (85.6%) | 150,906 | 120,844 | 130,286 | | | stopped, rising |
+| four workers | 63,420 (75.8%) | 117,937 | 75,756 | 70,785 | 77,156 | | stopped, rising |
+| three workers | 55,240 (66.0%) | 94,663 | 49,783 | 37,619 | 35,569 | 35,848 | stopped, flat |
+| three workers, heap, `--placer-heap-beta 0.7` | 55,240 | 97,448 | 50,050 | 38,245 | 36,725 | 38,094 | stopped, flat |
+
+With three workers a third of the die is empty, and the overuse still
+collects where the front end sits: the merger holds 14.7% of the cells and
+32.6% of the overuse at its cells (ratio 2.2), the stub stores 2.1, the
+dispatcher and stub writer 1.4, the receivers 1.2, the workers 0.5 (static,
+iteration 8). Spreading the heap placement to 70% density did not change
+that. The nets with the most overuse there are the receivers' capture
+registers (9.1% of it), the merger's sampled candidate stubs (6.3%), the
+candidate registers from the receivers into the merger (4.6%), the
+receivers' section enables (4.4%), the stub stores' bank words (3.8%) and the
+stub write bus (3.5% and 2.3%). So the limit is the front end, where the 24
+links' candidate and stub sections (24 times 128 and 80 bits) converge on the
+merger and the stub writer and the merger compares all candidates in pairs,
+and a smaller lane alone does not remove it.
+
+## The lane at 79%
+
+The event builder, ranking, worker and merger were then reworked for area,
+each compared with its aeeb5e8 form in every cycle (`event-equiv`,
+`rank-equiv`, `worker-equiv`, `merger-equiv`). `make pack` on commit f613892
+gave
+
+```
+Info:            DP16KD:    196/   208    94%
+Info:        MULT18X18D:    140/   156    89%
+Info:        TRELLIS_FF:  50566/ 83640    60%
+Info:      TRELLIS_COMB:  66359/ 83640    79%
+```
+
+| Unit (unit_area, lane's abc9 delay) | aeeb5e8 COMB | f613892 COMB | aeeb5e8 FF | f613892 FF |
+|---|---|---|---|---|
+| event builder with frame timer | 4,347 | 3,221 | 1,717 | 1,486 |
+| ranking | 4,821 | 4,232 | 2,856 | 2,701 |
+| kf_worker, each of 5 (packed) | 7,076 | 6,473 | 5,922 | 5,562 |
+| merger | 10,567 | 10,089 | 3,533 | 3,486 |
+
+`syn/pnr.sh` (static placer, router2 on three threads) on seeds 1 and 2:
+
+| | Seed 1 | Seed 2 |
+|---|---|---|
+| fit_clk after placement, target 72 MHz | 30.73 MHz | 37.32 MHz |
+| link_clk after placement, target 80 MHz | 52.11 MHz | 40.55 MHz |
+| sys_clk after placement, target 125 MHz | 147.60 MHz | 143.10 MHz |
+| link80 to fit72 after placement, bound 12.5 ns | 9.32 ns | 10.24 ns |
+| overused wires, router2 iteration 1 | 144,471 | 144,012 |
+| iteration 2 | 122,146 | 120,604 |
+| iteration 3 | 117,238 | 116,575 |
+
+A tree between these commits (66,577 TRELLIS_COMB, not committed) had reached
+100,644 overused wires at iteration 3 on seed 1 and 103,906 at iteration 5,
+so seeds and small netlist changes move the figure by about 15%. 5,200 fewer
+TRELLIS_COMB, mostly outside the front end, is not enough, as the trials with
+fewer workers predicted.
+
 ![placement of the lane](lane_seed1.png)
 
-Placement of the lane on seed 1 (commit b250be4, heap placer), one square per
-tile, coloured by the unit with the most cells in it: merger red, workers in
-five blues, dispatcher and stub writer orange, event builder and timers
+Placement of the lane on seed 1 (commit f613892, static placer), one square
+per tile, coloured by the unit with the most cells in it: merger red, workers
+in five blues, dispatcher and stub writer orange, event builder and timers
 green, receivers brown, ranking and transmitters magenta, other grey. Row 0
-is at the top. The receivers sit in the four corners by their pins on the
-left and right edges, the merger on the left half, and the workers across
-the middle and right, each spread along the multiplier and block RAM rows.
+is at the top. The receivers sit along the left and right edges by their pins
+and along the bottom, the merger across the lower left, the event builder at
+the lower right, and the five workers share the upper two thirds, intermixed.
 Drawn by `syn/placement_png.py` from the placement that `syn/dump_placement.py`
 wrote before routing.
 
+Two placements with the receivers held in 13-column regions at the left and
+right edges (a `--pre-place` script, kept outside the repository) did not
+finish: the heap placer printed no analytical iteration in 40 minutes and the
+static placer's strict legaliser ran 20 minutes without output, and both were
+stopped.
+
 ## Not checked
 
-nextpnr-ecp5 reports no hold analysis, and it does not time the edge clock against the word clock at the 7:1 cells on either side of the bridge. The clocks with no paths above are constrained but not timed. The static and heap placers were compared on the placeholder, where both pass, and on the one-worker trial, where both place and neither router finishes. The lane has been placed but not routed, so none of its clocks has a routed figure, its worst paths are not known, and the routed crossing check with its fixed-phase windows has run only on the placeholder core and on the generated reports of `make pnr-summary-check`. The static placer was not run on the lane at b250be4. router1 and the router2 options were not tried on it.
+nextpnr-ecp5 reports no hold analysis, and it does not time the edge clock against the word clock at the 7:1 cells on either side of the bridge. The clocks with no paths above are constrained but not timed. The static and heap placers were compared on the placeholder, where both pass, and on the one-worker trial, where both place and neither router finishes. The lane has been placed but not routed, so none of its clocks has a routed figure, its worst paths are not known, and the routed crossing check with its fixed-phase windows has run only on the placeholder core and on the generated reports of `make pnr-summary-check`. router1 and the other router2 options (`--router2-alt-weights`, `--tmg-ripup`) were not tried on the lane. No router2 run was left longer than eight iterations, so a late convergence is not ruled out, but none of the runs above was still falling when it was stopped, except the f613892 runs, which were stopped at the end of the working period. `syn/worst_paths.py` has run only on the placeholder's report, because the lane has none.
