@@ -57,13 +57,14 @@ rebuilds every result from the committed files.
 ## Status
 
 Each figure names the run that made it. Testbench and CI results are from a
-`.ci/run` on a clean clone of commit 4619281 with an empty HOME, which passed
-all 28 stages in 9 min 30 s. Synthesis, packing and placement figures are from
-commit b250be4, whose design files 4619281 keeps unchanged.
+`.ci/run` on a clean clone of commit cb742c7 with an empty HOME, which passed
+all 33 stages in 11 min 1 s beside two place-and-route runs. Synthesis and
+packing figures are from commit f613892, whose design files cb742c7 keeps
+unchanged.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Bit-exact match, top level | every frame, flag and exit | 15 of 16 cases match every frame; `restart_early_dead` matches every frame but moves its exit by one bit (known issue 4) | `make tb-top`, 4619281 |
+| Bit-exact match, top level | every frame, flag and exit | 15 of 16 cases match every frame; `restart_early_dead` matches every frame but moves its exit by one bit (known issue 4) | `make tb-top`, cb742c7 |
 | Resolution | within 5% of double precision | worst ratio 1.0038 (phi0, pT above 10 GeV), 1,000,000 tracks | `make resolution`, seed 1, commit a29816c, `runs/resolution` |
 | Truncation, L = 12 | under 1 event in 1000 | 0.010 per 1000 at the lane's F = 67, 100,000 full-load events | `make truncation`, seed 1, commit a29816c, `runs/truncation` |
 | Truncation, L = 14 (field upgrade) | under 1 event in 1000 | 625.7 per 1000 at F = 67: not met (known issue 2) | same |
@@ -72,9 +73,9 @@ commit b250be4, whose design files 4619281 keeps unchanged.
 | State loop | at most 12 cycles | 12 | `doc/worker.rst` |
 | Device fit | the LFE5U-85F | 66,359 of 83,640 TRELLIS_COMB (79.3%), 50,566 FF (60%), 196 of 208 DP16KD, 140 of 156 MULT18X18D, 3 of 4 PLLs, 66 I/O | `make pack`, f613892, `runs/pnr` |
 | Place and route, every clock | met on the committed seed and one of three others | not met: the lane places, but router2 does not converge (known issue 1), so no clock has a routed figure; estimates after placement of aeeb5e8 with the static placer are fit_clk 45.5 and 41.6 MHz (72), link_clk 54.8 and 49.4 MHz (80), sys_clk 233.2 and 162.9 MHz (125) | `syn/pnr.sh` (as `make pnr`), seeds 1 and 2, aeeb5e8, `runs/pnr` |
-| Pin plan | every port located and typed | 66 ports on 96 pins, checked against the device database | `make top-pinplan`, 4619281 |
+| Pin plan | every port located and typed | 66 ports on 96 pins, checked against the device database | `make top-pinplan`, cb742c7 |
 | Host protocol model check | no error, full state space | 3 runs, up to 3,559,772 states, 9 broken variants caught | `make model`, a29816c, `runs/murphi` |
-| Planted faults | every row caught | 6 of 6 caught (link receiver and transmitter, pin constraints, ranking, stub writer); M01 retired because its line was rewritten, M07 drawn in its place | `make mutants`, 4619281 |
+| Planted faults | every row caught | 6 of 6 caught (link receiver and transmitter, pin constraints, ranking, stub writer); M01 retired because its line was rewritten, M07 drawn in its place | `make mutants`, cb742c7 |
 | Four-state run | no unknown control output after reset | none on `divider_phase_3` (4 events) in Icarus | `make tb-icarus`, a29816c |
 
 Built and tested: the 24 link receivers with their DELAYF sweep and the 4
