@@ -72,7 +72,7 @@ unchanged.
 | Worker alone at a third above 72 MHz | 96 MHz | 101.0 and 98.6 MHz on seeds 1 and 2; not met on seed 3 (93.8 MHz, run 45) | `make worker-ooc`, run 48 of `runs/worker_ooc`, RTL of dd34864 |
 | State loop | at most 12 cycles | 12 | `doc/worker.rst` |
 | Device fit | the LFE5U-85F | 66,359 of 83,640 TRELLIS_COMB (79.3%), 50,566 FF (60%), 196 of 208 DP16KD, 140 of 156 MULT18X18D, 3 of 4 PLLs, 66 I/O | `make pack`, f613892, `runs/pnr` |
-| Place and route, every clock | met on the committed seed and one of three others | not met: the lane places, but router2 does not converge (known issue 1), so no clock has a routed figure; estimates after placement of aeeb5e8 with the static placer are fit_clk 45.5 and 41.6 MHz (72), link_clk 54.8 and 49.4 MHz (80), sys_clk 233.2 and 162.9 MHz (125) | `syn/pnr.sh` (as `make pnr`), seeds 1 and 2, aeeb5e8, `runs/pnr` |
+| Place and route, every clock | met on the committed seed and one of three others | not met: the lane places, but router2 does not converge (known issue 1), so no clock has a routed figure; estimates after placement are fit_clk 30.7 and 37.3 MHz (72), link_clk 52.1 and 40.6 MHz (80), sys_clk 147.6 and 143.1 MHz (125) | `syn/pnr.sh` (as `make pnr`), seeds 1 and 2, f613892, `runs/pnr` |
 | Pin plan | every port located and typed | 66 ports on 96 pins, checked against the device database | `make top-pinplan`, cb742c7 |
 | Host protocol model check | no error, full state space | 3 runs, up to 3,559,772 states, 9 broken variants caught | `make model`, a29816c, `runs/murphi` |
 | Planted faults | every row caught | 6 of 6 caught (link receiver and transmitter, pin constraints, ranking, stub writer); M01 retired because its line was rewritten, M07 drawn in its place | `make mutants`, cb742c7 |
@@ -139,8 +139,8 @@ and I/O cells are in the top level, held idle), and the status registers.
 7. Hold timing is not reported by nextpnr-ecp5 in this flow, and the routed
    bound on the clock crossings (`syn/pnr_summary.py`, with fixed-phase
    windows) has only run on the placeholder core. After placement the worst
-   link80-to-fit72 path of the lane is estimated at 12.80 ns (seed 1) and
-   11.89 ns (seed 2) against the 12.5 ns bound. The merger now samples the
+   link80-to-fit72 path of the lane is estimated at 9.32 ns (seed 1) and
+   10.24 ns (seed 2) at f613892 against the 12.5 ns bound. The merger now samples the
    receivers' stubs, seed types and present bits into fit72 flops, but their
    parameters still pass its 12:1 pair select into block RAM, and the hold
    frame passes its take logic.
