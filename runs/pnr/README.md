@@ -337,8 +337,9 @@ flip-flops only 8% and block RAM outputs 6% (heap seed 1, iteration 2).
 flip-flop, 8,592 of them in the receivers' capture and section registers.
 
 Removing workers does not make the lane routable. Netlists with workers 3
-and 4, or worker 4 alone, deleted together with their stub stores (kept
-outside the repository) were placed with the static placer, seed 1:
+and 4, or worker 4 alone, deleted together with their stub stores
+(`syn/drop_workers.sh` on the aeeb5e8 netlist, first worker 3 or 4) were
+placed with the static placer, seed 1:
 
 | Netlist | TRELLIS_COMB | Iteration 1 | 3 | 5 | 7 | 8 | Outcome |
 |---|---|---|---|---|---|---|---|
