@@ -394,7 +394,7 @@ Info:      TRELLIS_COMB:  66359/ 83640    79%
 | overused wires, router2 iteration 1 | 144,471 | 144,012 |
 | iteration 2 | 122,146 | 120,604 |
 | iteration 3 | 117,238 | 116,575 |
-| iteration 4 | 121,127 | not reached when recorded |
+| iteration 4 | 121,127 | 120,106 |
 
 A tree between these commits (66,577 TRELLIS_COMB, not committed) had reached
 100,644 overused wires at iteration 3 on seed 1 and 103,906 at iteration 5,
@@ -422,4 +422,4 @@ stopped.
 
 ## Not checked
 
-nextpnr-ecp5 reports no hold analysis, and it does not time the edge clock against the word clock at the 7:1 cells on either side of the bridge. The clocks with no paths above are constrained but not timed. The static and heap placers were compared on the placeholder, where both pass, and on the one-worker trial, where both place and neither router finishes. The lane has been placed but not routed, so none of its clocks has a routed figure, its worst paths are not known, and the routed crossing check with its fixed-phase windows has run only on the placeholder core and on the generated reports of `make pnr-summary-check`. router1 and the other router2 options (`--router2-alt-weights`, `--tmg-ripup`) were not tried on the lane. No router2 run was left longer than eight iterations, so a late convergence is not ruled out. Most runs above were flat or rising again when they were stopped; the heap run on the b250be4 placement (stopped after iteration 3) and seed 2 of f613892 (recorded at iteration 3) were still falling slowly. `syn/worst_paths.py` has run only on the placeholder's report, because the lane has none.
+nextpnr-ecp5 reports no hold analysis, and it does not time the edge clock against the word clock at the 7:1 cells on either side of the bridge. The clocks with no paths above are constrained but not timed. The static and heap placers were compared on the placeholder, where both pass, and on the one-worker trial, where both place and neither router finishes. The lane has been placed but not routed, so none of its clocks has a routed figure, its worst paths are not known, and the routed crossing check with its fixed-phase windows has run only on the placeholder core and on the generated reports of `make pnr-summary-check`. router1 and the other router2 options (`--router2-alt-weights`, `--tmg-ripup`) were not tried on the lane. No router2 run was left longer than eight iterations, so a late convergence is not ruled out. Most runs above were flat or rising again when they were stopped; the heap run on the b250be4 placement was still falling slowly when it was stopped after iteration 3, and both seeds of f613892 rose again in their fourth iteration. `syn/worst_paths.py` has run only on the placeholder's report, because the lane has none.
