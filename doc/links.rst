@@ -58,19 +58,31 @@ offset. A point that does not find it is unstable.
 Until the frame phase is known, a point waits at most 40 cycles for the pattern.
 A pattern found there is only a sighting, because the same 14 bits can occur in
 the payload or be made by spoiled samples near a data edge. The next point must
-find the pattern 35 to 37 cycles later, and only then do both points count and
-the frame phase become known. Otherwise the sighting is dropped and the next
-point searches afresh for up to 40 cycles, so a false sighting costs one frame
-and leaves the later points unharmed. A sighting at the last point cannot be
-confirmed and counts as unstable.
+find the pattern again one frame later, within the limits given below, and only
+then do both points count and the frame phase become known. Otherwise the
+sighting is dropped and the next point searches afresh for up to 40 cycles, so a
+false sighting costs one frame and leaves the later points unharmed. A sighting
+at the last point cannot be confirmed and counts as unstable.
 
 Once the phase is known the sweep takes exactly one frame per point. The next
 point's 12 MOVE pulses (one every second cycle) and a settling time of 6 cycles
-fit between two sync patterns, and the pattern is then accepted only 35 to 37
-cycles after the previous one. A pattern 37 cycles later is the normal result of
-crossing a bit boundary with a wrap of the offset from 6 to 0. A point that finds
-nothing in its window is unstable, and the sweep carries the frame phase forward
-by 36 cycles.
+fit between two sync patterns. A tap step delays the data by about a sixth of a
+bit, and a spoiled sample can move the pattern by one bit, so the sync of the
+next frame lies within one bit of 252 bits after the last one. In bit times,
+with the pattern found c cycles after the last one at offset o and the last one
+at offset o', the point accepts only 7 c + o - o' = 251 to 253.
+
+====== ====================================================================
+Cycles Offsets accepted
+====== ====================================================================
+35     6, after offset 0
+36     the last offset or one either side of it
+37     0, after offset 6 (crossing a bit boundary with a wrap of the offset)
+====== ====================================================================
+
+Any other pattern in the window is payload and is passed over. A point that
+finds no accepted pattern is unstable, and the sweep carries the frame phase
+forward by 36 cycles with the last offset.
 
 The decision rule is the centre of the longest run of consecutive stable points
 that share one bit offset, ties going to the lower taps. The centre is
@@ -98,14 +110,25 @@ receiver issues (4 x o) mod 7 pulses, one every second cycle, while the delay
 moves. The receiver counts the pulses modulo 7 and clears the count only on
 ``link_rst``, because the IDDR71B keeps its slip state through a realignment.
 
-The receiver then waits at most 44 cycles for word 0 = 7'h7F and word 1 = 7'h00
-at a word boundary, and confirms the position with the next frame, 36 words
-later. Lock therefore needs the sync pattern in place in 2 consecutive frames.
-``aligned`` rises in the cycle in which the confirming frame's word 0 is
-presented, together with its ``frame_start``, and the sections of that frame are
-delivered. A pattern in the payload can also sit at a word boundary, so when the
-confirming frame lacks the pattern the receiver seeks once more. A second miss,
-or no pattern within the 44 cycles, restarts the whole alignment.
+The receiver then seeks word 0 = 7'h7F and word 1 = 7'h00 at a word boundary
+over one frame (36 word positions) and checks the frame found there. The frame
+counts when its candidate CRC and its stub CRC both pass and the sync pattern of
+the next frame is in place 36 words later. ``aligned`` then rises in the cycle in
+which the next frame's word 0 is presented, together with its ``frame_start``,
+and the sections of that frame are delivered. Both sections are required because
+a frame read at a place in the payload passes one of two CRC-8 checks once in 128
+frames, but both only once in 65,536.
+
+A copy of the pattern in the payload can sit at a word boundary, in one frame or
+in every frame (a stub that repeats, for example). When the checked frame fails,
+the seek resumes at the word after the failed place and leaves that place out
+when it comes round again, so it takes the patterns of a frame in time order
+until one passes. The sweep may also have followed a copy whose bit offset
+differs from that of the sync. The seek after a failed frame therefore also
+takes a pattern at another bit offset, slips the boundary onto it with the tap
+left in place, and checks it in the next frame. A seek that finds nothing at the
+word boundaries in a frame goes on in the same way for one more frame, and a
+frame without any pattern restarts the whole alignment.
 
 Arrival position
 ~~~~~~~~~~~~~~~~
@@ -141,12 +164,19 @@ arrival.
 Loss of lock and realignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While locked, the receiver expects the sync pattern at every word 0. One missing
-pattern is tolerated: ``frame_start`` still follows the word count and the
-frame's sections are judged by their CRCs. Lock is lost when the pattern is
-missing in 2 consecutive frames. ``aligned`` then falls in the cycle in which
-the second of those frames would have presented word 0, that frame gets no
-``frame_start``, and a new alignment starts at once.
+While locked, a frame is missed when the sync pattern of the next frame is
+absent or when its candidate and stub CRCs both fail. One missed frame is
+tolerated: ``frame_start`` still follows the word count and the sections are
+judged by their CRCs. Lock is lost after 2 consecutive missed frames, even while
+the sync pattern keeps arriving. ``aligned`` then falls in the cycle in which the
+next frame would have presented word 0, that frame gets no ``frame_start``, and
+a new alignment starts at once.
+
+A bit error spoils the sync pattern or one section, except in the tag and valid
+bits (F[237:227]), which both CRCs cover. A frame is therefore missed with a
+probability of about 25 r at a bit error rate r (14 sync bits and 11 shared
+bits). A loss needs errors in two frames running and happens about once in
+1 / (625 r^2) frames.
 
 A ``realign`` pulse clears ``aligned`` in the next cycle and starts a new
 alignment from the sweep. A section whose checked word arrives in the cycle of
@@ -201,14 +231,18 @@ point stable and no false sighting, it is at most 446 cycles: 9 cycles of load
 and settling, up to 39 cycles to the first sighting, 7 frames for the other
 points with up to 2 cycles for offset wraps, and 4 frames from the last point to
 ``aligned``. Those 4 frames hold the way to the centre (at most 98 cycles with
-settling), the seek of the next sync and the confirming frame.
+settling), the seek of the next sync and the frame it checks.
 
 Each unstable point before the first confirmed sighting and each dropped
-sighting adds at most 37 cycles, and a second seek adds 36. The bound is
-therefore 446 + 37 u + 36 s cycles, with u unstable points and dropped sightings
-and s second seeks. The 16-frame limit (576 cycles) for a dead link's
-realignment holds for u up to 3 without a second seek, and for u up to 2 with
-one.
+sighting adds at most 37 cycles. Each extra seek adds 36 cycles, that is each
+seek frame that fails, each slip onto a pattern at another bit offset and each
+seek that finds nothing at the word boundaries. When the sweep followed a copy
+of the sync that recurs in every frame, the distance from the copy to the sync
+(at most 35 cycles) is added once. The bound is therefore 446 + 37 u + 36 s + d
+cycles, with u unstable points and dropped sightings, s extra seeks and d that
+distance, which is 0 when the sweep followed the sync. The 16-frame limit (576
+cycles) for a dead link's realignment holds while u + s <= 3 with d = 0, and
+while u + s <= 2 otherwise.
 
 A link that comes up during a sweep can need a second sweep, and a link without
 signal never locks. The sweep repeats until the signal is present.
@@ -368,12 +402,15 @@ percent. A CCU2C takes two LUT4 positions.
 ============ ====== ===== ====== ===== ======== ===== ======================
 Unit         LUT4   CCU2C PFUMX  L6MUX FF       EBR   I/O cells
 ============ ====== ===== ====== ===== ======== ===== ======================
-link_rx      229    10    18     0     487      0     DELAYF, IDDR71B
+link_rx      318    10    67     23    488      0     DELAYF, IDDR71B
 link_tx      250    8     94     39    257      0     ODDR71B
 ============ ====== ===== ====== ===== ======== ===== ======================
 
-A receiver therefore needs about 249 LUT4 positions and 487 flip-flops, and the
-24 receivers about 6,000 LUT4 positions and 11,700 flip-flops with no EBR. The
+A receiver therefore needs about 338 LUT4 positions and 488 flip-flops, and the
+24 receivers about 8,100 LUT4 positions and 11,700 flip-flops with no EBR. This
+synthesis has no delay target, and its LUT count moves by tens of LUTs between
+equivalent codings. With the lane's delay target the receiver maps to 251 LUT4
+and 22 PFUMX. The
 4 transmitters need about 1,060 LUT4 positions and 1,030 flip-flops.
 
 The receiver decodes its counter thresholds from constant masks instead of
@@ -446,11 +483,13 @@ before it.
 A monitor watches the DELAYF tap and the IDDR71B outputs and judges every sweep
 point without looking inside the receiver. Until the phase is known a point is
 judged on the sync pattern the receiver left it after, and that sighting counts
-only when the next point shows the pattern 35 to 37 cycles later. After that
-only a pattern 35 to 37 cycles after the previous one counts, and a miss carries
-the phase 36 cycles on. From these judgements the monitor finds the longest run
-of one offset and the tap and slip the receiver must reach. Second seeks are the
-one thing taken from the receiver's state.
+only when the next point shows the pattern within one bit of 252 bits later.
+After that only a pattern within one bit of 252 bits after the previous one
+counts, and a miss carries the phase 36 cycles on with the same offset. From
+these judgements the monitor finds the longest run of one offset and the tap and
+slip the receiver must reach. Extra seeks, with the offsets of the slips onto a
+pattern at another bit offset, are the one thing taken from the receiver's
+state.
 
 ================ ==================================================================
 Check            Rule
@@ -460,19 +499,44 @@ sweep            once a sighting is held, the tap has settled before the sync
                  5 for the last point, by the way to the centre)
 centre           at lock the tap is 6 x (2 x first + length - 1) of the longest run,
                  ties to the lower taps, ``delay_tap`` equals the cell's tap, and the
-                 slip count has moved on by the run's offset
+                 slip count has moved on by the run's offset and the offsets of the
+                 seek's slips
 arrival          ``frame_start``, ``bit_slip``, ``slip_wrap`` and the tap give the
                  edge that sampled the first bit of a frame, and the reported
                  position is that edge less the tap delay rounded to a bit
 eye              at lock the sampling edge lies outside the window by at least the
                  jitter
-alignment time   one sweep per alignment, at most 446 + 37 u + 36 s cycles, within
-                 16 frames
+alignment time   one sweep per alignment, at most 446 + 37 u + 36 s + d cycles,
+                 within 16 frames
 sections         every candidate and stub section against the frame sent, strobe
                  timing, a candidate CRC error only, a stub CRC error only, both
 lock             one missing sync keeps lock, two drop it and lock returns,
                  ``realign`` clears ``aligned`` and lock returns
 ================ ==================================================================
+
+Three more cases send legal frames whose payload copies the sync pattern. They
+are chosen with ``+case``.
+
+============== ==================================================================
+Case           Payload
+============== ==================================================================
+``stub_copy``  stub 0 of every frame is a barrel L6 stub with coord1 = 508 + 512k
+               and phi 0 to 511, which puts 7'h7F and 7'h00 in words 24 and 25
+``crc_copy``   no frame has stub 0, and every candidate is drawn until its CRC
+               ends in seven ones, which puts 7'h7F and 7'h00 in words 22 and 23
+``sweep_copy`` random content and 10 realignments, each with a data edge between
+               sweep points 0 and 1, so that point 1 finds the sync 37 cycles
+               after point 0's sighting, and with the pattern in words 34 and 35
+               of the sighted frame, 35 cycles after the sighting
+============== ==================================================================
+
+``stub_copy`` and ``crc_copy`` run the sequence of a seed and are held to the
+alignment bound, which can exceed 16 frames. ``sweep_copy`` must lock within
+16 frames in every realignment, and the monitor must see the copy out of step
+in the window of a sweep point each time. In all three every lock must present
+the true word 0 (the arrival check). ``links-tb`` runs each case with Icarus
+seed 1 and Verilator seeds 1 to 8, and ``links-tb-long`` with Verilator seeds 1
+to 200.
 
 The receiver runs must also cover the sweep. Over all CI seeds, the average run
 must hold at least one point missed after the phase is known and before point 4,
@@ -493,7 +557,7 @@ dropped sightings                                               56
 In the 2,600 alignments of ``links-tb-long`` no sweep was repeated. The longest
 alignment took 512 cycles, the least margin to the bound was 1 cycle, and the
 longest alignment with nothing to add to the 446 cycles took 445. The runs held
-312 dropped sightings and 4 second seeks, and 1,849 locks used a tap of 36 or
+312 dropped sightings and 4 extra seeks, and 1,849 locks used a tap of 36 or
 more.
 
 Receiver against its reference
@@ -533,6 +597,9 @@ the 7 divider phases twice, each run after a reset in mid-traffic and so with a
 new alignment. It checks receiver lock, output frames from the frame origin
 (event and idle), every output frame at the pin (sync, pair, CRC, fields) and
 the loopback of the output into a second receiver through a 700 ps board delay.
+An output frame carries one CRC over the whole frame, so the testbench forces
+the loopback receiver's section checks to pass and that receiver locks and
+holds on the sync pattern alone.
 The origin follows the rule of the divider phase compensation, with
 ``tx_bit_delay`` = ``bit_slip`` and the origin one cycle earlier when
 ``slip_wrap`` is set.
@@ -574,12 +641,14 @@ fail:
 * ideal sampling (``+setup_ps=0 +hold_ps=0 +jitter_ps=0``), which must fall short
   of the coverage because no point misses after the phase is known,
 * the transmitter without bit-delay compensation in ``tb_link_tx``.
+* word 0 expected on the payload copy in each of the three copy cases
+  (``+wrong_origin``), which must fail on the arrival check.
 
 With the half-bit threshold raised above the sweep, so that the position is
 never rounded, Icarus receiver seed 1 failed on the arrival check and
-transmitter seed 2 on the exit time. With the sign of the phase carry in the
-``ST_LOOK`` state reversed, the receiver fails on points left out of step with
-their sync window and on locks beyond 16 frames.
+transmitter seed 2 on the exit time. With the frame phase carried 35 cycles
+instead of 36 after a missed point, the receiver fails on points left out of
+step with their sync window and on locks beyond 16 frames.
 
 Limits
 ~~~~~~
@@ -592,14 +661,16 @@ run of 3 points and, for comparison, of 4.
 Window, ps             Region      Minimum run 3                Minimum run 4
 ====================== =========== ============================ ============================
 120 + 80               10 taps     200 pass                     200 pass
-180 + 120              14 taps     197 pass, 3 repeated sweeps  191 pass, 9 repeated sweeps
-300 + 200              22 taps     197 pass, 1 repeated sweep,  139 pass, 106 repeated
-                                   1 lock inside the window     sweeps
+180 + 120              14 taps     199 pass, 1 repeated sweep   193 pass, 7 repeated sweeps
+300 + 200              22 taps     198 pass, 2 centres inside   139 pass, 105 repeated
+                                   the window                   sweeps
 ====================== =========== ============================ ============================
 
 The receiver is therefore robust to a region narrower than one point step (12
 taps, 300 ps). Up to two point steps the minimum run of 3 keeps most alignments
 within 16 frames, but a point inside the region that still finds the sync can
-extend a run, and then the receiver may lock inside the window. A robust sweep
-at that width needs either finer steps, which do not fit in 16 frames, or points
-judged on more than the sync pattern.
+extend a run and move the centre into the window. The frame checked before lock
+then fails its CRCs, and the receiver sweeps again instead of locking there,
+which takes longer than 16 frames. A robust sweep at that width needs either
+finer steps, which do not fit in 16 frames, or points judged on more than the
+sync pattern.

@@ -14,6 +14,11 @@ LINKS_TX_VERILATOR_SEEDS := 2 7
 LINKS_RX_RUNS := $(words $(LINKS_RX_ICARUS_SEEDS) $(LINKS_RX_VERILATOR_SEEDS))
 LINKS_LONG_SEEDS := $(shell seq 1 200)
 
+# receiver cases whose legal payload copies the sync pattern: a hot strip in
+# stub 0, a candidate crc ending in seven ones, a copy ahead of the sync in the sweep
+LINKS_RX_CASES := stub_copy crc_copy sweep_copy
+LINKS_RX_CASE_SEEDS := $(shell seq 1 8)
+
 # a run passes on its PASS line and no ERROR or FAIL line
 links_pass = grep -q '^PASS' $(1) && ! grep -q '^FAIL\|^ERROR' $(1)
 # a run with a planted wrong expectation must report FAIL
@@ -27,7 +32,7 @@ links_coverage = awk '/^coverage:/ { runs++; early += $$5; later += $$12; first 
 	5 * first >= runs && 2 * wraps >= runs && 2 * dropped >= runs) }' $(1)
 
 .PHONY: links-lint links-tb links-synth links-tb-long
-# about 75 s together on a clean build, 60 s of it for links-tb
+# about 85 s together on a clean build, 70 s of it for links-tb
 TEST_TARGETS += links-lint links-tb links-synth
 RELEASE_TARGETS += links-tb-long
 
@@ -40,7 +45,7 @@ links-lint:
 
 links-tb:
 	mkdir -p $(LINKS_BUILD)
-	rm -f $(LINKS_BUILD)/rx_*.log
+	rm -f $(LINKS_BUILD)/rx_*.log $(LINKS_BUILD)/case_*.log
 
 # icarus
 	iverilog -g2012 -o $(LINKS_BUILD)/tb_crc8.vvp tb/link/tb_crc8.v rtl/link/crc8.v
@@ -72,6 +77,16 @@ links-tb:
 		grep '^seed\|^exit\|^PASS\|^FAIL\|^ERROR' $(LINKS_BUILD)/tx_verilator_$$seed.log; \
 		$(call links_pass,$(LINKS_BUILD)/tx_verilator_$$seed.log) || exit 1; \
 	done
+	for case in $(LINKS_RX_CASES); do \
+		vvp -n $(LINKS_BUILD)/tb_link_rx.vvp +seed=1 +case=$$case > $(LINKS_BUILD)/case_$${case}_icarus_1.log; \
+		grep '^PASS\|^FAIL\|^ERROR' $(LINKS_BUILD)/case_$${case}_icarus_1.log | sed "s/^/$$case: /"; \
+		$(call links_pass,$(LINKS_BUILD)/case_$${case}_icarus_1.log) || exit 1; \
+		for seed in $(LINKS_RX_CASE_SEEDS); do \
+			$(LINKS_BUILD)/vl_rx/tb_link_rx +seed=$$seed +case=$$case > $(LINKS_BUILD)/case_$${case}_verilator_$$seed.log; \
+			grep '^PASS\|^FAIL\|^ERROR' $(LINKS_BUILD)/case_$${case}_verilator_$$seed.log | sed "s/^/$$case: /"; \
+			$(call links_pass,$(LINKS_BUILD)/case_$${case}_verilator_$$seed.log) || exit 1; \
+		done; \
+	done
 	$(call links_coverage,$(LINKS_BUILD)/rx_icarus_*.log $(LINKS_BUILD)/rx_verilator_*.log,$(LINKS_RX_RUNS))
 
 # the checks must catch a wrong expectation, a missing compensation, a delay
@@ -86,9 +101,14 @@ links-tb:
 	! $(call links_coverage,$(LINKS_BUILD)/ideal_edges.log,1)
 	vvp -n $(LINKS_BUILD)/tb_link_tx.vvp +seed=1 +no_compensation > $(LINKS_BUILD)/tx_wrong.log
 	$(call links_fail,$(LINKS_BUILD)/tx_wrong.log)
+	for case in $(LINKS_RX_CASES); do \
+		vvp -n $(LINKS_BUILD)/tb_link_rx.vvp +seed=1 +case=$$case +wrong_origin > $(LINKS_BUILD)/case_$${case}_wrong.log; \
+		$(call links_fail,$(LINKS_BUILD)/case_$${case}_wrong.log) && grep -q '^  word 0 taken' $(LINKS_BUILD)/case_$${case}_wrong.log \
+			|| { echo "links-tb: $$case passes with word 0 expected on the copy"; exit 1; }; \
+	done
 	@echo "links-tb: all runs passed, planted faults caught"
 
-# 200 receiver seeds and 20 transmitter seeds with Verilator, about 1 min
+# 200 receiver seeds, 200 of each receiver case and 20 transmitter seeds with Verilator, about 2 min
 links-tb-long:
 	mkdir -p $(LINKS_BUILD)/long
 	$(LINKS_VERILATOR) --top-module tb_link_rx -Mdir $(LINKS_BUILD)/long/vl_rx -o tb_link_rx \
@@ -103,6 +123,12 @@ links-tb-long:
 	for seed in $$(seq 1 20); do \
 		$(LINKS_BUILD)/long/vl_tx/tb_link_tx +seed=$$seed > $(LINKS_BUILD)/long/tx_$$seed.log; \
 		$(call links_pass,$(LINKS_BUILD)/long/tx_$$seed.log) || failed="$$failed tx:$$seed"; \
+	done; \
+	for case in $(LINKS_RX_CASES); do \
+		for seed in $(LINKS_LONG_SEEDS); do \
+			$(LINKS_BUILD)/long/vl_rx/tb_link_rx +seed=$$seed +case=$$case > $(LINKS_BUILD)/long/case_$${case}_$$seed.log; \
+			$(call links_pass,$(LINKS_BUILD)/long/case_$${case}_$$seed.log) || failed="$$failed $$case:$$seed"; \
+		done; \
 	done; \
 	cat $(LINKS_BUILD)/long/rx_*.log | grep -c 'sweep repeats' | sed 's/$$/ repeated sweeps/'; \
 	cat $(LINKS_BUILD)/long/rx_*.log | grep '^ERROR' | sed 's/^ERROR at cycle [0-9]*: //' | sort | uniq -c; \

@@ -1,6 +1,6 @@
 # receiver against its previous implementation, cycle by cycle
 RX_BUILD := $(BUILD)/rx
-RX_EQUIV_SEEDS := 1 2 3
+RX_EQUIV_SEEDS := 2 3 4
 RX_EQUIV_REFERENCE := ff7deb9
 RX_EQUIV_SOURCES := tb/link/rx_equiv_tb.v tb/link/rx_equiv_gold.v tb/link/link_source.v \
 	rtl/link/link_rx.v rtl/link/crc8.v sim/ecp5/delayf.v sim/ecp5/iddr71b.v
@@ -9,7 +9,7 @@ RX_EQUIV_SOURCES := tb/link/rx_equiv_tb.v tb/link/rx_equiv_gold.v tb/link/link_s
 # about 40 s; the long run takes about 12 min
 TEST_TARGETS += rx-equiv
 RELEASE_TARGETS += rx-equiv-long
-RX_EQUIV_LONG_SEEDS := $(shell seq 4 23)
+RX_EQUIV_LONG_SEEDS := $(shell seq 5 24)
 
 # every output and cell pin must match in 200k cycles a seed, and a realign
 # pulse given to one receiver only must show

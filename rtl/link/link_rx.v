@@ -34,7 +34,7 @@ module link_rx (
     localparam [6:0] HALF_BIT    = 7'd36;
     localparam [2:0] SETTLE      = 3'd6;
     localparam [6:0] LOOK_LIMIT  = 7'd40;
-    localparam [6:0] SEEK_LIMIT  = 7'd44;
+    localparam [6:0] SEEK_LIMIT  = 7'd35;
     localparam [1:0] LOSS_FRAMES = 2'd2;
 
     localparam [2:0] ST_LOAD    = 3'd0;
@@ -149,7 +149,7 @@ module link_rx (
     reg        phase_known;
     reg        phase_tentative;
     reg  [2:0] slip_count;
-    reg        seek_retried;
+    reg        walking;
     reg  [2:0] slips_left;
     reg        slip_low;
     reg  [1:0] syncs_missed;
@@ -157,7 +157,7 @@ module link_rx (
     // One counter serves as the cycles since the last sync while the sweep
     // and the seek run, and as the word index from the seek's sync on. It
     // wraps after word 35 only in the confirm and locked states. While it is
-    // compared as a sweep time it has been cleared at most 44 cycles before,
+    // compared as a sweep time it has been cleared at most 40 cycles before,
     // so it needs neither the seventh bit nor saturation.
     reg  [5:0] timer;
     wire [5:0] word_index = timer;
@@ -173,11 +173,20 @@ module link_rx (
     reg  [3:0] best_length;
     reg  [2:0] best_offset;
 
+    // Once the phase is held the sync must come back within one bit of 252
+    // bits after the last one, because a tap step delays the data by a sixth
+    // of a bit and a spoiled sample moves the pattern by at most one bit. Any
+    // other pattern in the window is payload. run_offset holds the offset of
+    // the last sync, and offsets 6 and 0 a cycle apart are one bit apart.
+    wire [2:0] offset_step = hit_offset - run_offset;
+    wire       in_step = (timer == 6'd36 && (offset_step == 3'd0 || offset_step == 3'd1 || offset_step == 3'd7))
+                      || (timer == 6'd35 && run_offset == 3'd0 && hit_offset == 3'd6)
+                      || (timer == 6'd37 && run_offset == 3'd6 && hit_offset == 3'd0);
+
     // result of the current point
     wire phase_held = phase_known || phase_tentative;
-    wire look_known = phase_held && at_least({1'b0, timer}, 7'd35);
-    wire look_hit = search_hit && (!phase_held || look_known);
-    wire look_miss = !search_hit && (phase_held ? at_least({1'b0, timer}, 7'd37) : at_least({1'b0, timer}, LOOK_LIMIT));
+    wire look_hit = search_hit && (!phase_held || in_step);
+    wire look_miss = !look_hit && (phase_held ? at_least({1'b0, timer}, 7'd37) : at_least({1'b0, timer}, LOOK_LIMIT));
     wire look_done = look_hit || look_miss;
 
     // a first sighting only counts once the next point finds sync a frame later
@@ -193,7 +202,7 @@ module link_rx (
     wire       longer = counted_hit && (best_length == 4'd0 || (extend && run_length == best_length));
     wire [3:0] new_halves = extend ? run_halves + 4'd1 : {point, 1'b0};
     wire [3:0] new_length = extend ? run_length + 4'd1 : {3'd0, look_hit};
-    wire [2:0] new_offset = extend ? run_offset : hit_offset;
+    wire [2:0] new_offset = look_hit ? hit_offset : run_offset;
 
     // taps to the centre by the shorter way, up from tap 0 for the centres
     // below tap 42 and down from tap 84 for the others
@@ -215,8 +224,21 @@ module link_rx (
         endcase
     end
 
+    // Frame checks at frame_end, which is also the cycle of the stub check.
+    // Lock needs both sections of the seek's frame, because a place in the
+    // payload passes one of two CRC-8 checks in 128 frames. A locked frame
+    // counts when one section passes, so that a bit error outside the tag and
+    // valid bits, which spoils one section only, keeps the lock.
+    reg  [7:0] crc;
+    reg  [7:0] stub_crc;
+    wire [7:0] crc_high;
+    wire [7:0] crc_next;
+    reg        cand_passed;
+    wire stub_passed = (crc_high == 8'd0);
     wire frame_end = (word_index == 6'd35);
-    wire losing = frame_end && !sync_next && (syncs_missed == LOSS_FRAMES - 2'd1);
+    wire frame_clean = sync_next && cand_passed && stub_passed;
+    wire frame_good = sync_next && (cand_passed || stub_passed);
+    wire losing = frame_end && !frame_good && (syncs_missed == LOSS_FRAMES - 2'd1);
 
     always @(posedge link_clk) begin
         if (link_rst) begin
@@ -228,7 +250,7 @@ module link_rx (
             timer <= 6'd0;
             phase_known <= 1'b0;
             phase_tentative <= 1'b0;
-            seek_retried <= 1'b0;
+            walking <= 1'b0;
             slips_left <= 3'd0;
             slip_low <= 1'b1;
             syncs_missed <= 2'd0;
@@ -285,7 +307,7 @@ module link_rx (
                     point <= 3'd0;
                     phase_known <= 1'b0;
                     phase_tentative <= 1'b0;
-                    seek_retried <= 1'b0;
+                    walking <= 1'b0;
                     run_length <= 4'd0;
                     best_length <= 4'd0;
                     slips_left <= 3'd0;
@@ -333,7 +355,7 @@ module link_rx (
                         timer <= 6'd0;
                         run_length <= 4'd0;
                     end else if (look_done) begin
-                        timer <= look_hit ? 6'd1 : 6'd2;
+                        timer <= look_miss ? 6'd2 : 6'd1;
                         if (sighting) begin
                             phase_tentative <= 1'b1;
                         end else if (counted_hit) begin
@@ -381,39 +403,51 @@ module link_rx (
                     end
                 end
 
+                // A seek covers one frame of word boundaries. After a failed
+                // frame or an empty seek the sweep may have followed a pattern
+                // in the payload, so the next frame's seek also takes a
+                // pattern off the boundary and slips the boundary onto it. The
+                // tap stays, and ST_SETTLE only waits for the slips because
+                // steps_left is still 0. A frame without any pattern restarts
+                // the sweep.
                 ST_SEEK: begin
                     if (sync_next) begin
                         timer <= 6'd0;
                         state <= ST_CONFIRM;
+                    end else if (walking && search_hit && hit_offset != 3'd0) begin
+                        walking <= 1'b0;
+                        slips_left <= hit_offset;
+                        state <= ST_SETTLE;
                     end else if (at_least({1'b0, timer}, SEEK_LIMIT)) begin
-                        state <= ST_LOAD;
+                        if (walking)
+                            state <= ST_LOAD;
+                        walking <= 1'b1;
+                        timer <= 6'd0;
                     end
                 end
 
-                // Lock needs the sync in place in 2 frames, the seek's and
-                // the next. A pattern in the payload can pass for the sync in
-                // the seek, so one unconfirmed seek gets a second try before
-                // the sweep restarts, timed from the timer's wrap after word 35.
+                // A frame that fails sends the seek on from the word after its
+                // sync. The timer restarts at 1 to leave out the failed place
+                // when it comes round again.
                 ST_CONFIRM: begin
                     if (frame_end) begin
-                        if (!sync_next && !seek_retried) begin
-                            seek_retried <= 1'b1;
-                            state <= ST_SEEK;
-                        end else if (!sync_next) begin
-                            state <= ST_LOAD;
-                        end else begin
+                        if (frame_clean) begin
                             aligned <= 1'b1;
                             frame_start <= 1'b1;
                             syncs_missed <= 2'd0;
                             state <= ST_LOCKED;
+                        end else begin
+                            timer <= 6'd1;
+                            walking <= 1'b1;
+                            state <= ST_SEEK;
                         end
                     end
                 end
 
-                // lock holds while sync keeps arriving in place
+                // lock holds while frames keep counting
                 ST_LOCKED: begin
                     if (frame_end) begin
-                        if (sync_next)
+                        if (frame_good)
                             syncs_missed <= 2'd0;
                         else
                             syncs_missed <= syncs_missed + 2'd1;
@@ -447,11 +481,6 @@ module link_rx (
     // section. The stub CRC after word 2 and the top 4 bits of word 3 waits
     // in stub_crc while the candidate words pass. Both sections start at
     // word 2, from the 8'hff loaded in the words between frames.
-    reg  [7:0] crc;
-    reg  [7:0] stub_crc;
-    wire [7:0] crc_high;
-    wire [7:0] crc_next;
-
     crc8 #(.WIDTH(4)) crc_high_step (
         .crc_in(crc),
         .data(word_now[6:3]),
@@ -473,6 +502,8 @@ module link_rx (
             crc <= 8'hff;
         if (word_index == 6'd3)
             stub_crc <= crc_high;
+        if (word_index == 6'd22)
+            cand_passed <= (crc_next == 8'd0);
     end
 
     // Capture takes words 2 to 21, then its low 84 bits take words 23 to 34
@@ -518,7 +549,7 @@ module link_rx (
             // stub section, F[237:227] then F[90:11] and its crc
             if (word_index == 6'd35 && section_open) begin
                 stub_strobe <= 1'b1;
-                stub_crc_ok <= (crc_high == 8'd0);
+                stub_crc_ok <= stub_passed;
                 stub_valid <= {capture[129], capture[130]};
                 stub_tag <= capture[139:132];
                 stub0 <= capture[83:44];

@@ -22,6 +22,11 @@ module link_source #(
     reg        corrupt_stub = 1'b0;
     integer    corrupt_sync = 0;
 
+    // legal payload that copies the sync pattern
+    reg        hot_strip = 1'b0;
+    reg        crc_copy = 1'b0;
+    integer    end_copy = 0;
+
     // what was sent, by tag
     reg [251:0] sent_frame [0:255];
     reg         sent_cand_bad [0:255];
@@ -68,6 +73,7 @@ module link_source #(
     reg         cvalid;
     reg         svalid0;
     reg         svalid1;
+    reg [31:0]  draw;
 
     task build_frame;
         begin
@@ -80,10 +86,53 @@ module link_source #(
             if (!cvalid) cand = 128'd0;
             if (!svalid0) stub_a = 40'd0;
             if (!svalid1) stub_b = 40'd0;
+
+            // a barrel L6 stub with coord1 = 508 + 512k and phi 0 to 511
+            // puts 7F 00 in words 24 and 25
+            if (hot_strip) begin
+                draw = random(0);
+                svalid0 = 1'b1;
+                stub_a = {4'd5, draw[2:0], 9'd508, 5'd0, draw[11:3], draw[21:12]};
+            end
+            if (crc_copy) begin
+                cvalid = 1'b1;
+                svalid0 = 1'b0;
+                stub_a = 40'd0;
+            end
             frame = {SYNC, next_tag, cvalid, svalid0, svalid1, cand, 8'd0,
                      stub_a, stub_b, 8'd0, 3'd0};
             frame[98:91] = crc_bits({117'd0, frame[237:99]}, 139);
+
+            // without stub 0, a candidate crc ending in seven ones puts
+            // 7F 00 in words 22 and 23
+            while (crc_copy && frame[97:91] != 7'h7f) begin
+                frame[226:99] = {random(0), random(0), random(0), random(0) & 32'hffff_fff8};
+                frame[98:91] = crc_bits({117'd0, frame[237:99]}, 139);
+            end
             frame[10:3] = crc_bits({165'd0, frame[237:227], frame[90:11]}, 91);
+
+            // Stub 1 ending in 3'b111 and a stub crc of 8'hf0 put the pattern
+            // in words 34 and 35, right before the next sync. The frame before
+            // is kept free of it, so that the copy does not recur.
+            while (end_copy == 2 && frame[13:0] == SYNC) begin
+                frame[50:11] = {random(0), random(0)};
+                frame[227] = 1'b1;
+                frame[98:91] = crc_bits({117'd0, frame[237:99]}, 139);
+                frame[10:3] = crc_bits({165'd0, frame[237:227], frame[90:11]}, 91);
+            end
+            if (end_copy == 1) begin
+                frame[227] = 1'b1;
+                frame[98:91] = crc_bits({117'd0, frame[237:99]}, 139);
+                frame[13:11] = 3'b111;
+                frame[10:3] = crc_bits({165'd0, frame[237:227], frame[90:11]}, 91);
+                while (frame[10:3] != 8'hf0) begin
+                    frame[50:11] = {random(0), random(0)};
+                    frame[13:11] = 3'b111;
+                    frame[10:3] = crc_bits({165'd0, frame[237:227], frame[90:11]}, 91);
+                end
+            end
+            if (end_copy != 0)
+                end_copy = end_copy - 1;
 
             sent_cand_bad[next_tag] = corrupt_cand;
             sent_stub_bad[next_tag] = corrupt_stub;

@@ -140,9 +140,9 @@ module rx_equiv_tb;
         if (gold.state == 3'd4 && gold.best_length < 4'd3) restarts = restarts + 1;
         if (gold.state == 3'd4 && gold.best_length >= 4'd3) begin
             offsets_seen[gold.best_offset] = 1'b1;
-            centres_seen[gold.centre_halves] = 1'b1;
+            centres_seen[gold.best_halves] = 1'b1;
         end
-        if (gold.state == 3'd6 && gold.frame_end && !gold.sync_next && !gold.seek_retried) retries = retries + 1;
+        if (gold.state == 3'd6 && gold.frame_end && !gold.frame_clean) retries = retries + 1;
         if (gold.state == 3'd3 && gold.unconfirmed) dropped = dropped + 1;
         if (gold.state == 3'd7 && gold.losing) losses = losses + 1;
         if (cand_strobe[0]) cand_strobes = cand_strobes + 1;
@@ -226,7 +226,7 @@ module rx_equiv_tb;
             @(posedge sclk);
         $display("seed %0d: %0d cycles, %0d locks, %0d and %0d sections (%0d and %0d bad), %0d resets, %0d realigns, %0d noise spells",
                  seed, cycle, locks, cand_strobes, stub_strobes, cand_bad, stub_bad, resets, realigns, noise_spells);
-        $display("seed %0d: %0d short runs, %0d second seeks, %0d dropped sightings, %0d lock losses, offsets %b, centres %b",
+        $display("seed %0d: %0d short runs, %0d failed seek frames, %0d dropped sightings, %0d lock losses, offsets %b, centres %b",
                  seed, restarts, retries, dropped, losses, offsets_seen, centres_seen);
         if (errors == 0 && locks > 0 && cand_bad > 0 && stub_bad > 0 && offsets_seen == 7'h7f)
             $display("PASS rx_equiv_tb seed %0d", seed);

@@ -20,6 +20,11 @@ module tb_link_rx;
     // realignments after the fixed sequence, each with a new data phase
     localparam integer EXTRA_ALIGNS = 10;
 
+    // realignments with a sync copy in the sweep, and the realign's lead on
+    // the sighted frame
+    localparam integer COPY_ROUNDS = 10;
+    localparam integer COPY_LEAD = 25;
+
     // edge clock, one bit per edge
     reg eclk = 1'b0;
     always #(BIT_PS) eclk = ~eclk;
@@ -205,6 +210,7 @@ module tb_link_rx;
     integer     first_hit = -1;
     integer     tentative = -1;
     reg  [2:0]  tentative_offset = 3'd0;
+    reg  [2:0]  sync_offset = 3'd0;
     reg  [2:0]  sweep_slip = 3'd0;
 
     // decision expected from the last complete sweep
@@ -220,10 +226,12 @@ module tb_link_rx;
     integer align_start = 0;
     integer align_sweeps = 0;
     integer seek_retries = 0;
+    integer extra_slip = 0;
     integer seek_retries_seen = 0;
     integer align_time = 0;
     integer alignments = 0;
     reg     realign_before = 1'b0;
+    reg     confirm_ended = 1'b0;
 
     // coverage
     integer late_misses = 0;
@@ -234,6 +242,7 @@ module tb_link_rx;
     integer wrapped_sweeps = 0;
     integer dropped_sightings = 0;
     integer wide_taps = 0;
+    integer stray_patterns = 0;
     integer restarts = 0;
     integer worst_margin = BIT_PS;
 
@@ -243,6 +252,14 @@ module tb_link_rx;
             y = x ^ (x << 13);
             y = y ^ (y >> 17);
             xorshift = y ^ (y << 5);
+        end
+    endfunction
+
+    function in_step(input integer m);
+        integer distance;
+        begin
+            distance = 7 * m + offset_at[m % 64] - (7 * sync_seen + sync_offset) - 252;
+            in_step = match_at[m % 64] && distance >= -1 && distance <= 1;
         end
     endfunction
 
@@ -258,11 +275,18 @@ module tb_link_rx;
         begin
             point_hit[sweep_point] = 1'b0;
             point_offset[sweep_point] = 3'd0;
+            if (first_hit < 0 && tentative >= 0)
+                sync_offset = tentative_offset;
+            if (first_hit >= 0 || tentative >= 0)
+                for (m = sync_seen + 35; m <= sync_seen + 37; m = m + 1)
+                    if (m < leave && match_at[m % 64] && !in_step(m))
+                        stray_patterns = stray_patterns + 1;
+
             if (first_hit < 0 && tentative >= 0) begin
-                // a sighting on the point before must recur 35 to 37 cycles later
+                // a sighting on the point before must recur within a bit of one frame
                 judged = sync_seen + 37;
                 for (m = sync_seen + 37; m >= sync_seen + 35; m = m - 1)
-                    if (m < leave && match_at[m % 64]) begin
+                    if (m < leave && in_step(m)) begin
                         point_hit[sweep_point] = 1'b1;
                         point_offset[sweep_point] = offset_at[m % 64];
                         judged = m;
@@ -274,6 +298,7 @@ module tb_link_rx;
                     point_offset[tentative] = tentative_offset;
                     first_hit = tentative;
                     sync_seen = judged;
+                    sync_offset = point_offset[sweep_point];
                 end else if (sweep_point < POINTS - 1) begin
                     // unconfirmed: the point searches afresh for one frame
                     unconfirmed = unconfirmed + 1;
@@ -303,11 +328,11 @@ module tb_link_rx;
                     leading_misses = leading_misses + 1;
                 end
             end else begin
-                // phase known: only a sync 35 to 37 cycles after the last one counts,
-                // and a miss carries the phase 36 cycles on
+                // phase known: only a sync within a bit of one frame after the last
+                // one counts, and a miss carries the phase 36 cycles on
                 judged = sync_seen + 37;
                 for (m = sync_seen + 37; m >= sync_seen + 35; m = m - 1)
-                    if (m < leave && match_at[m % 64]) begin
+                    if (m < leave && in_step(m)) begin
                         point_hit[sweep_point] = 1'b1;
                         point_offset[sweep_point] = offset_at[m % 64];
                         judged = m;
@@ -316,6 +341,8 @@ module tb_link_rx;
                     fail("sweep point not settled before its sync window");
                 if (leave - sync_seen > 64)
                     fail("sweep point held past its sync window");
+                if (point_hit[sweep_point])
+                    sync_offset = point_offset[sweep_point];
                 sync_seen = point_hit[sweep_point] ? judged : sync_seen + 36;
                 if (!point_hit[sweep_point]) begin
                     late_misses = late_misses + 1;
@@ -407,14 +434,27 @@ module tb_link_rx;
             align_start = cycle;
             align_sweeps = 0;
             seek_retries = 0;
+            extra_slip = 0;
         end
-        realign_before = realign;
 
-        // a second seek is taken from the receiver's state
-        if (dut.state == 3'd6 && dut.seek_retried == 1'b0 && dut.frame_end && !dut.sync_next) begin
+        // extra seeks are taken from the receiver's state: a checked frame
+        // that ends without lock, a slip onto a pattern off the word boundary
+        // and a frame of seeking that finds nothing at the boundary
+        if (confirm_ended && dut.state != 3'd7 && !rst && !realign_before) begin
             seek_retries = seek_retries + 1;
             seek_retries_seen = seek_retries_seen + 1;
         end
+        confirm_ended = dut.state == 3'd6 && dut.frame_end;
+        if (dut.state == 3'd5 && dut.walking && !dut.sync_next && dut.search_hit && dut.hit_offset != 3'd0) begin
+            seek_retries = seek_retries + 1;
+            seek_retries_seen = seek_retries_seen + 1;
+            extra_slip = (extra_slip + dut.hit_offset) % 7;
+        end
+        if (dut.state == 3'd5 && !dut.walking && !dut.sync_next && dut.timer == 6'd35) begin
+            seek_retries = seek_retries + 1;
+            seek_retries_seen = seek_retries_seen + 1;
+        end
+        realign_before = realign;
 
         // a settled tap that moves again closes a dwell
         if (cell_tap != tap_last) begin
@@ -429,6 +469,7 @@ module tb_link_rx;
                     unconfirmed = 0;
                     decided = 1'b0;
                     sweep_slip = bit_slip;
+                    extra_slip = 0;
                     align_sweeps = align_sweeps + 1;
                 end
                 if (sweep_point >= 0 && sweep_point < POINTS) begin
@@ -454,6 +495,12 @@ module tb_link_rx;
     integer   frame_edge;
     integer   sample_edge;
     integer   reported;
+    integer   word_boundary = 0;
+    integer   expected_word = 0;
+    integer   copy_word = 0;
+    integer   misplaced_locks = 0;
+    integer   phase_gap;
+    integer   copy_distance;
     integer   rounded;
     reg signed [63:0] into_frame;
 
@@ -461,8 +508,22 @@ module tb_link_rx;
         if (aligned && !was_aligned) begin
             alignments = alignments + 1;
             centre = 6 * (2 * best_start + best_length - 1) + (wrong_centre ? 6 : 0);
-            slip_expected = (sweep_slip + best_offset) % 7;
-            bound = ALIGN_STABLE + UNSTABLE_COST * (leading_misses + unconfirmed) + SEEK_COST * seek_retries;
+            slip_expected = (sweep_slip + best_offset + extra_slip) % 7;
+
+            // A sweep that followed a copy recurring in every frame ends out of
+            // phase with the true frames, and the bound then holds the copy's
+            // distance to the sync once. A sweep that followed the sync ends
+            // within a cycle of the lock's frame phase.
+            phase_gap = (cycle - sync_seen) % FRAME_CYCLES;
+            copy_distance = 0;
+            if (phase_gap > 1 && phase_gap < FRAME_CYCLES - 1) begin
+                if (copy_word != 0 && phase_gap >= FRAME_CYCLES - copy_word - 1 && phase_gap <= FRAME_CYCLES - copy_word + 1)
+                    copy_distance = FRAME_CYCLES - copy_word;
+                else
+                    fail("sweep followed neither the sync nor the copy");
+            end
+            bound = ALIGN_STABLE + UNSTABLE_COST * (leading_misses + unconfirmed) + SEEK_COST * seek_retries
+                    + copy_distance;
             align_time = cycle - align_start;
 
             // word 0 was presented in the previous cycle, whose link80 edge trails
@@ -470,13 +531,17 @@ module tb_link_rx;
             slip_raw = (delay_tap >= HALF_BIT_TAPS) ? (bit_slip == 3'd6 ? 3'd0 : bit_slip + 3'd1) : bit_slip;
             frame_edge = ($time - 7 * BIT_PS - 50) / BIT_PS;
             sample_edge = frame_edge - 26 + slip_raw;
-            into_frame = $signed({1'b0, sample_edge * BIT_PS}) - TAP_PS * cell_tap - $signed({1'b0, source.origin})
-                         - source.skew_ps - source.drift;
-            into_frame = into_frame % (252 * BIT_PS);
+            into_frame = $signed({1'b0, sample_edge * BIT_PS}) - TAP_PS * $signed({1'b0, cell_tap})
+                         - $signed({1'b0, source.origin}) - source.skew_ps - source.drift;
+            into_frame = (into_frame - 7 * BIT_PS * expected_word) % (252 * BIT_PS);
             if (into_frame < 0)
                 into_frame = into_frame + 252 * BIT_PS;
-            if (into_frame >= BIT_PS)
+            if (into_frame >= BIT_PS) begin
                 fail("frame_start and bit_slip do not give the sampled first bit");
+                $display("  word 0 taken %0d bits after the first bit of word %0d", into_frame / BIT_PS, expected_word);
+                misplaced_locks = misplaced_locks + 1;
+            end
+            word_boundary = sample_edge % 7;
 
             // the reported position must be the fine arrival rounded to a bit
             reported = frame_edge - 7 * slip_wrap - 26 + bit_slip;
@@ -521,17 +586,24 @@ module tb_link_rx;
         end
     endtask
 
+    // a case whose payload holds a copy of the sync is held to the bound
+    // alone, which can exceed 16 frames
+    integer align_wait = ALIGN_LIMIT;
+
     task wait_aligned(input [8*32-1:0] what);
         integer waited;
         begin
             waited = 0;
-            while (!aligned && waited <= ALIGN_LIMIT) begin
+            while (!aligned && waited <= align_wait) begin
                 @(posedge sclk);
                 waited = waited + 1;
             end
             #1;
             if (!aligned) begin
-                fail("no lock within 16 frames");
+                if (align_wait == ALIGN_LIMIT)
+                    fail("no lock within 16 frames");
+                else
+                    fail("no lock within 32 frames");
                 $display("%0s: no lock after %0d cycles", what, cycle - align_start);
             end else begin
                 $display("%0s: aligned after %0d cycles (%0d.%0d frames, bound %0d), bit_slip %0d",
@@ -539,6 +611,8 @@ module tb_link_rx;
                          (align_time % FRAME_CYCLES) * 10 / FRAME_CYCLES, bound, bit_slip);
                 if (align_time > worst_align)
                     worst_align = align_time;
+                if (align_wait == ALIGN_LIMIT && align_time > ALIGN_LIMIT)
+                    fail("no lock within 16 frames");
             end
         end
     endtask
@@ -563,6 +637,59 @@ module tb_link_rx;
         end
     endtask
 
+    // Realign with a data edge between sweep points 0 and 1, so that point 1
+    // finds the sync 37 cycles after point 0's sighting, and with a copy of
+    // the pattern in the last two words of the sighted frame, 35 cycles after
+    // the sighting.
+    task sweep_copy_rounds;
+        integer target;
+        integer step;
+        integer frames_before;
+        integer strays_before;
+        integer copies_in_window;
+        integer copy_round;
+        reg signed [63:0] first_edge;
+        begin
+            copies_in_window = 0;
+            for (copy_round = 0; copy_round < COPY_ROUNDS; copy_round = copy_round + 1) begin
+                strays_before = stray_patterns;
+                frames_before = source.frames_sent;
+                wait (source.frames_sent != frames_before);
+                source.end_copy = 2;
+                wait (source.frames_sent != frames_before + 1);
+                wait_cycles(COPY_LEAD);
+                realign_request = 1'b1;
+                wait_cycles(3);
+                if (aligned)
+                    fail("aligned after realign");
+                target = BIT_PS - (POINT_TAPS * TAP_PS + dut.deserializer.setup_ps - dut.deserializer.hold_ps) / 2
+                         - (source.start_ps + source.drift + BIT_PS) % BIT_PS;
+                step = (target - source.skew_ps) % BIT_PS;
+                if (step < 0)
+                    step = step + BIT_PS;
+                source.skew_ps = source.skew_ps + step;
+
+                // whole bits that put the sync at offset 6 at point 0, against
+                // the word boundary that the last lock left
+                first_edge = ($signed({1'b0, source.origin}) + source.skew_ps + source.drift + BIT_PS - 1) / BIT_PS;
+                source.skew_ps = source.skew_ps + BIT_PS * ((word_boundary + 13 - first_edge % 7) % 7);
+                wait_aligned("after a sync copy in the sweep");
+                if (stray_patterns != strays_before)
+                    copies_in_window = copies_in_window + 1;
+                wait_cycles(6 * FRAME_CYCLES);
+            end
+
+            // a random pattern can take point 0 away from the true sync now and then
+            if (copies_in_window < COPY_ROUNDS - 2)
+                fail("sync copies not in the window of a sweep point");
+            $display("%0d of %0d realignments with the copy in the window of a sweep point", copies_in_window,
+                     COPY_ROUNDS);
+        end
+    endtask
+
+    reg [8*16-1:0] case_name = "";
+    integer sections_asked = 60;
+    integer aligns_asked = EXTRA_ALIGNS + 3;
     integer seed = 1;
     integer value;
     reg [31:0] pick;
@@ -575,6 +702,25 @@ module tb_link_rx;
         if ($test$plusargs("wrong_expect")) wrong_expect = 1'b1;
         if ($test$plusargs("wrong_centre")) wrong_centre = 1'b1;
         if ($test$plusargs("trace")) trace = 1'b1;
+
+        // payload that copies the sync; a wrong expectation takes the copy as word 0
+        if ($value$plusargs("case=%s", case_name)) ;
+        if (case_name == "stub_copy") begin
+            source.hot_strip = 1'b1;
+            copy_word = 24;
+            align_wait = 2 * ALIGN_LIMIT;
+        end else if (case_name == "crc_copy") begin
+            source.crc_copy = 1'b1;
+            copy_word = 22;
+            align_wait = 2 * ALIGN_LIMIT;
+        end else if (case_name == "sweep_copy") begin
+            aligns_asked = COPY_ROUNDS + 1;
+            sections_asked = 40;
+            copy_word = 34;
+        end else if (case_name != "") begin
+            fail("unknown case");
+        end
+        if ($test$plusargs("wrong_origin")) expected_word = copy_word;
         pick = xorshift(32'h9e37_79b9 ^ seed);
         source.rng = pick;
         pick = xorshift(pick);
@@ -603,66 +749,72 @@ module tb_link_rx;
         wait_aligned("after reset");
         wait_cycles(6 * FRAME_CYCLES);
 
-        // one bad section at a time, then both
-        source.corrupt_cand = 1'b1;
-        wait_cycles(3 * FRAME_CYCLES);
-        source.corrupt_stub = 1'b1;
-        wait_cycles(3 * FRAME_CYCLES);
-        source.corrupt_cand = 1'b1;
-        source.corrupt_stub = 1'b1;
-        wait_cycles(3 * FRAME_CYCLES);
-        if (cand_errors_seen != 2 || stub_errors_seen != 2)
-            fail("section errors not seen exactly twice each");
+        if (case_name == "sweep_copy") begin
+            sweep_copy_rounds;
+        end else begin
+            // one bad section at a time, then both
+            source.corrupt_cand = 1'b1;
+            wait_cycles(3 * FRAME_CYCLES);
+            source.corrupt_stub = 1'b1;
+            wait_cycles(3 * FRAME_CYCLES);
+            source.corrupt_cand = 1'b1;
+            source.corrupt_stub = 1'b1;
+            wait_cycles(3 * FRAME_CYCLES);
+            if (cand_errors_seen != 2 || stub_errors_seen != 2)
+                fail("section errors not seen exactly twice each");
 
-        // one missing sync keeps the lock
-        drops_before = drops;
-        source.corrupt_sync = 1;
-        wait_cycles(4 * FRAME_CYCLES);
-        if (drops != drops_before)
-            fail("lock lost on one missing sync");
+            // one missing sync keeps the lock
+            drops_before = drops;
+            source.corrupt_sync = 1;
+            wait_cycles(4 * FRAME_CYCLES);
+            if (drops != drops_before)
+                fail("lock lost on one missing sync");
 
-        // two missing syncs drop it, then it comes back by itself
-        source.corrupt_sync = 2;
-        waited = 0;
-        while (aligned && waited < 4 * FRAME_CYCLES) begin
-            @(posedge sclk);
-            waited = waited + 1;
-        end
-        if (aligned)
-            fail("lock held through two missing syncs");
-        wait_aligned("after loss of sync");
-        wait_cycles(6 * FRAME_CYCLES);
+            // two missing syncs drop it, then it comes back by itself
+            source.corrupt_sync = 2;
+            waited = 0;
+            while (aligned && waited < 4 * FRAME_CYCLES) begin
+                @(posedge sclk);
+                waited = waited + 1;
+            end
+            if (aligned)
+                fail("lock held through two missing syncs");
+            wait_aligned("after loss of sync");
+            wait_cycles(6 * FRAME_CYCLES);
 
-        // realign request
-        realign_request = 1'b1;
-        wait_cycles(3);
-        if (aligned)
-            fail("aligned after realign");
-        wait_aligned("after realign");
-        wait_cycles(6 * FRAME_CYCLES);
-
-        // realign onto a new data phase, every other one with a data edge
-        // placed in the sampling window at one of the first sweep points
-        for (round = 0; round < EXTRA_ALIGNS; round = round + 1) begin
-            pick = xorshift(pick);
-            wait_cycles(pick % FRAME_CYCLES);
+            // realign request
             realign_request = 1'b1;
             wait_cycles(3);
             if (aligned)
                 fail("aligned after realign");
-            pick = xorshift(pick);
-            move_phase(round % 2 ? -1 : (round / 2 + 1) % 4, pick);
-            wait_aligned("after a phase step");
-            wait_cycles(4 * FRAME_CYCLES);
+            wait_aligned("after realign");
+            wait_cycles(6 * FRAME_CYCLES);
+
+            // realign onto a new data phase, every other one with a data edge
+            // placed in the sampling window at one of the first sweep points
+            for (round = 0; round < EXTRA_ALIGNS; round = round + 1) begin
+                pick = xorshift(pick);
+                wait_cycles(pick % FRAME_CYCLES);
+                realign_request = 1'b1;
+                wait_cycles(3);
+                if (aligned)
+                    fail("aligned after realign");
+                pick = xorshift(pick);
+                move_phase(round % 2 ? -1 : (round / 2 + 1) % 4, pick);
+                wait_aligned("after a phase step");
+                wait_cycles(4 * FRAME_CYCLES);
+            end
         end
 
-        if (cand_checked < 60 || stub_checked < 60)
+        if (cand_checked < sections_asked || stub_checked < sections_asked)
             fail("too few sections checked");
-        if (alignments != EXTRA_ALIGNS + 3)
+        if (alignments != aligns_asked)
             fail("lock count differs from the alignments asked for");
         $display("checked %0d candidate and %0d stub sections, %0d lock drops, worst alignment %0d cycles",
                  cand_checked, stub_checked, drops, worst_align);
         $display("%0d samples in the window, worst margin %0d ps", dut.deserializer.spoiled_samples, worst_margin);
+        if (misplaced_locks != 0)
+            $display("%0d of %0d locks away from word %0d", misplaced_locks, alignments, expected_word);
         $display("coverage: %0d late misses, %0d before point %0d, %0d split sweeps, %0d later runs, %0d unstable first points, %0d wraps, %0d restarts, %0d dropped sightings, %0d wide taps, %0d second seeks",
                  late_misses, early_late_misses, EARLY_POINTS, split_sweeps, later_runs, unstable_first,
                  wrapped_sweeps, restarts, dropped_sightings, wide_taps, seek_retries_seen);

@@ -334,6 +334,13 @@ module tb_link_tx;
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
+    // an output frame has one crc over the whole frame and fails the receiver's
+    // section checks, so the loopback receiver locks and holds on the sync alone
+    initial begin
+        force loopback.cand_passed = 1'b1;
+        force loopback.stub_passed = 1'b1;
+    end
+
     // the receiver sees F[237:99] and F[90:11] of the output frame
     reg [251:0] loop_expected;
     integer     loop_checked = 0;
