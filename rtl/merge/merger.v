@@ -66,7 +66,7 @@ module merger (
     endfunction
 
     // The receivers' registers are sampled every cycle and used only from these flops.
-    // A register is stable from its toggle until the event's last pair is written, as
+    // A register is stable from its toggle until the event's last pair is compared, as
     // the timing chapter shows, so the sample taken as the toggle leaves its
     // synchronizer already holds the candidate.
     reg  [1583:0] stubs;
@@ -989,11 +989,11 @@ module merger (
         s3_odd <= list_odd;
     end
 
-    // Track parameters (z0 to rho) of the pair, taken from the receivers' registers
-    // when the pair is written. They still hold the event then, because a link's next
-    // candidate comes an event period after its last one.
+    // Track parameters (z0 to rho) of the pair are taken with its operands, not in the
+    // Add stage. An early link's next section can rewrite its register 13 cycles after
+    // the event's latest toggle is seen, before the last pair's Add stage.
     wire [1343:0] pair_params;
-    wire [111:0]  c_params;
+    wire [111:0]  pick_params;
 
     generate
         for (n = 0; n < 24; n = n + 1) begin : params_in
@@ -1008,22 +1008,39 @@ module merger (
             genvar p;
             for (p = 0; p < 4; p = p + 1) begin : low_leaf
                 LUT4 #(.INIT(LUT_MUX)) mux (.A(pair_params[112*(2*p) + bit_index]), .B(pair_params[112*(2*p+1) + bit_index]),
-                    .C(c_pair[0]), .D(1'b0), .Z(leaf[p]));
+                    .C(select_pair[0]), .D(1'b0), .Z(leaf[p]));
             end
             for (p = 0; p < 2; p = p + 1) begin : high_leaf_mux
                 LUT4 #(.INIT(LUT_MUX)) mux (.A(pair_params[112*(8+2*p) + bit_index]), .B(pair_params[112*(9+2*p) + bit_index]),
-                    .C(c_pair[0]), .D(1'b0), .Z(high_leaf[p]));
+                    .C(select_pair[0]), .D(1'b0), .Z(high_leaf[p]));
             end
-            PFUMX low_01 (.ALUT(leaf[1]), .BLUT(leaf[0]), .C0(c_pair[1]), .Z(pair_mux[0]));
-            PFUMX low_23 (.ALUT(leaf[3]), .BLUT(leaf[2]), .C0(c_pair[1]), .Z(pair_mux[1]));
-            PFUMX high_mux (.ALUT(high_leaf[1]), .BLUT(high_leaf[0]), .C0(c_pair[1]), .Z(pair_mux[2]));
-            L6MUX21 low_all (.D0(pair_mux[0]), .D1(pair_mux[1]), .SD(c_pair[2]), .Z(low_mux));
-            LUT4 #(.INIT(LUT_MUX)) top (.A(low_mux), .B(pair_mux[2]), .C(c_pair[3]), .D(1'b0), .Z(c_params[bit_index]));
+            PFUMX low_01 (.ALUT(leaf[1]), .BLUT(leaf[0]), .C0(select_pair[1]), .Z(pair_mux[0]));
+            PFUMX low_23 (.ALUT(leaf[3]), .BLUT(leaf[2]), .C0(select_pair[1]), .Z(pair_mux[1]));
+            PFUMX high_mux (.ALUT(high_leaf[1]), .BLUT(high_leaf[0]), .C0(select_pair[1]), .Z(pair_mux[2]));
+            L6MUX21 low_all (.D0(pair_mux[0]), .D1(pair_mux[1]), .SD(select_pair[2]), .Z(low_mux));
+            LUT4 #(.INIT(LUT_MUX)) top (.A(low_mux), .B(pair_mux[2]), .C(select_pair[3]), .D(1'b0), .Z(pick_params[bit_index]));
 `else
-            assign c_params[bit_index] = pair_params[112*c_pair + bit_index];
+            assign pick_params[bit_index] = pair_params[112*select_pair + bit_index];
 `endif
         end
     endgenerate
+
+    // the selected pair's parameters, written to the store in the next cycle
+    reg  [111:0] op_params;
+    reg          params_write;
+    reg          params_bank;
+    reg  [3:0]   params_pair;
+
+    always @(posedge fit_clk) begin
+        if (op_free)
+            op_params <= pick_params;
+        if (fit_rst)
+            params_write <= 1'b0;
+        else
+            params_write <= select_go;
+        params_bank <= bank;
+        params_pair <= select_pair;
+    end
 
     // parameter store, read with the lists by the kept row's own number
     (* ram_style = "block", no_rw_check *)
@@ -1031,9 +1048,9 @@ module merger (
     reg [55:0] s3_raw;
 
     always @(posedge fit_clk) begin
-        if (c_valid) begin
-            params_store[{bank, c_pair, 1'b0}] <= c_params[55:0];
-            params_store[{bank, c_pair, 1'b1}] <= c_params[111:56];
+        if (params_write) begin
+            params_store[{params_bank, params_pair, 1'b0}] <= op_params[55:0];
+            params_store[{params_bank, params_pair, 1'b1}] <= op_params[111:56];
         end
         s3_raw <= params_store[{s2_bank, s2_index[4:1], !fit_rst && s2_index[0]}];
     end
@@ -1263,13 +1280,12 @@ module merger (
     end
 
 `ifndef SYNTHESIS
-    // The parameters were held per bank in registers loaded with the candidate before
-    // they moved to block RAM, and the stubs, seed types and present bits were loaded
-    // when taken before they were sampled every cycle. Simulation keeps those registers
-    // and stops when they differ from what is used, which only a link or stream
-    // schedule outside the timing chapter's causes. A receiver cleared by a link80
-    // reset loses its event anyway, so a register that drops its candidate is not
-    // a change.
+    // Simulation keeps every candidate as it was taken, the parameters per bank, and
+    // stops when what is used differs from it, which only a link or stream schedule
+    // outside the timing chapter's causes. The samples are checked in the cycles that
+    // select or compare a pair, the only ones that read them. A receiver cleared by a
+    // link80 reset loses its event anyway, so a register that drops its candidate is
+    // not a change.
     reg  [1415:0] loaded_even, loaded_odd;
     reg  [58:0]   loaded_s2, loaded_s3;
     reg  [1679:0] taken;
@@ -1291,7 +1307,7 @@ module merger (
                 if (take[check_link])
                     taken[70*check_link +: 70] <= {present[check_link], seeds[3*check_link +: 3],
                                                    stubs[66*check_link +: 66]};
-                if (loaded[check_link] && taken[70*check_link+69] && present[check_link] &&
+                if ((select_go || compare_go) && loaded[check_link] && taken[70*check_link+69] && present[check_link] &&
                     {present[check_link], seeds[3*check_link +: 3], stubs[66*check_link +: 66]} !==
                     taken[70*check_link +: 70])
                     $fatal(1, "ERROR merger: receiver register of link %0d changed while its event was assembled",
@@ -1304,7 +1320,7 @@ module merger (
             if (s2_valid && c_valid && bank == s2_bank && c_pair == s2_row[4:1] && (s2_row[0] ? write_b : write_a))
                 $fatal(1, "ERROR merger: list store entry %0d of bank %0d read and written in one cycle",
                        s2_row, s2_bank);
-            if (s2_valid && c_valid && bank == s2_bank && c_pair == s2_index[4:1])
+            if (s2_valid && params_write && params_bank == s2_bank && params_pair == s2_index[4:1])
                 $fatal(1, "ERROR merger: parameter store entry %0d of bank %0d read and written in one cycle",
                        s2_index, s2_bank);
         end

@@ -60,10 +60,15 @@ module merger_equiv_tb;
     integer errors;
     integer cell_errors;
 
-    // compare every output in every cycle
-    wire [385:0] gold_out = {mc_valid[0], mc_data[0], overflow_count[0], late_error[0]};
-    wire [385:0] dut_out = {mc_valid[1], mc_data[1], overflow_count[1], late_error[1]};
-    wire [385:0] cells_out = {mc_valid[2], mc_data[2], overflow_count[2], late_error[2]};
+    // compare every output in every cycle, the data only while valid, because the
+    // parameter store is written earlier than in the reference and the fitter reads
+    // mc_data only with mc_valid
+    wire [367:0] gold_data = mc_valid[0] ? mc_data[0] : 368'd0;
+    wire [367:0] dut_data = mc_valid[1] ? mc_data[1] : 368'd0;
+    wire [367:0] cells_data = mc_valid[2] ? mc_data[2] : 368'd0;
+    wire [385:0] gold_out = {mc_valid[0], gold_data, overflow_count[0], late_error[0]};
+    wire [385:0] dut_out = {mc_valid[1], dut_data, overflow_count[1], late_error[1]};
+    wire [385:0] cells_out = {mc_valid[2], cells_data, overflow_count[2], late_error[2]};
     integer    streamed;
     integer    late_flags;
     integer    overflows;
@@ -78,14 +83,14 @@ module merger_equiv_tb;
                 if (errors <= 5)
                     $display("ERROR at cycle %0d: behavioural outputs differ, valid %b %b, count %0d %0d, late %b %b, data bits %h",
                              cycle, mc_valid[0], mc_valid[1], overflow_count[0], overflow_count[1],
-                             late_error[0], late_error[1], mc_data[0] ^ mc_data[1]);
+                             late_error[0], late_error[1], gold_data ^ dut_data);
             end
             if (gold_out !== cells_out) begin
                 cell_errors = cell_errors + 1;
                 if (cell_errors <= 5)
                     $display("ERROR at cycle %0d: cell form outputs differ, valid %b %b, count %0d %0d, late %b %b, data bits %h",
                              cycle, mc_valid[0], mc_valid[2], overflow_count[0], overflow_count[2],
-                             late_error[0], late_error[2], mc_data[0] ^ mc_data[2]);
+                             late_error[0], late_error[2], gold_data ^ cells_data);
             end
             if (mc_valid[0])
                 streamed = streamed + 1;

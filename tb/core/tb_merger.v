@@ -156,32 +156,67 @@ module tb_merger;
         end
     endtask
 
-    // random event: candidates follow a few tracks so that duplicates are common
-    task make_event(input integer mode);
-        integer i, k, track, r;
+    // random candidates that follow a few tracks, so that duplicates are common
+    task make_link(input integer i, input integer mode);
+        integer k, track, r;
         begin
-            for (i = 0; i < 24; i = i + 1) begin
-                present[i] = ($urandom(seed) % 100) < 85;
-                seed = seed + 1;
-                seedt[i] = $urandom(seed) % 7;
-                track = $urandom(seed) % ((mode == 2) ? 2 : 6);
-                fields[i] = {$urandom(seed), $urandom(seed)};
-                for (k = 0; k < 11; k = k + 1) begin
-                    r = $urandom(seed) % 100;
-                    if (r < 55)
-                        stub[i][k] = (track * 7 + k * 3) % 48;
-                    else if (r < 70)
-                        stub[i][k] = $urandom(seed) % 48;
-                    else if (r < 73)
-                        stub[i][k] = 48 + $urandom(seed) % 15;
-                    else
-                        stub[i][k] = 63;
-                end
+            present[i] = ($urandom(seed) % 100) < 85;
+            seed = seed + 1;
+            seedt[i] = $urandom(seed) % 7;
+            track = $urandom(seed) % ((mode == 2) ? 2 : 6);
+            fields[i] = {$urandom(seed), $urandom(seed)};
+            for (k = 0; k < 11; k = k + 1) begin
+                r = $urandom(seed) % 100;
+                if (r < 55)
+                    stub[i][k] = (track * 7 + k * 3) % 48;
+                else if (r < 70)
+                    stub[i][k] = $urandom(seed) % 48;
+                else if (r < 73)
+                    stub[i][k] = 48 + $urandom(seed) % 15;
+                else
+                    stub[i][k] = 63;
             end
         end
     endtask
 
-    task put_candidate(input integer i, input integer frame_tag);
+    // the early link's candidate of the next event, sent while this one is merged
+    integer    carry_link = -1;
+    reg        carry_busy = 1'b0;
+    integer    carry_present;
+    integer    carry_seedt;
+    integer    carry_stub [0:10];
+    reg [55:0] carry_fields;
+
+    task make_event(input integer mode);
+        integer i, k;
+        begin
+            for (i = 0; i < 24; i = i + 1)
+                make_link(i, mode);
+            if (carry_link >= 0) begin
+                present[carry_link] = carry_present;
+                seedt[carry_link] = carry_seedt;
+                fields[carry_link] = carry_fields;
+                for (k = 0; k < 11; k = k + 1)
+                    stub[carry_link][k] = carry_stub[k];
+            end
+        end
+    endtask
+
+    task make_carry(input integer i);
+        integer k;
+        begin
+            make_link(i, 0);
+            carry_present = present[i];
+            carry_seedt = seedt[i];
+            carry_fields = fields[i];
+            for (k = 0; k < 11; k = k + 1)
+                carry_stub[k] = stub[i][k];
+        end
+    endtask
+
+    // The receiver writes its candidate register a link80 cycle before the event
+    // builder toggles, so the two are set apart here.
+    task put_register(input integer i);
         integer k;
         reg [124:0] word;
         begin
@@ -191,32 +226,99 @@ module tb_merger;
             for (k = 0; k < 11; k = k + 1)
                 word[65-6*k -: 6] = stub[i][k];
             candidate[128*i+3 +: 125] = word;
+        end
+    endtask
+
+    task put_toggle(input integer i, input integer frame_tag);
+        begin
             hold_present[i] = present[i];
             hold_frame[4*i +: 4] = frame_tag;
             hold_toggle[i] = ~hold_toggle[i];
         end
     endtask
 
-    // arrivals at link80 edges: mode 0 spread over 9 words, 1 one early and 23 late, 2 all together
+    task put_candidate(input integer i, input integer frame_tag);
+        begin
+            put_register(i);
+            put_toggle(i, frame_tag);
+        end
+    endtask
+
+    // Widest spread: the early link (22 or 23) is 17 words ahead of the others, and
+    // its next frame rewrites its register 19 link80 cycles after theirs. The late
+    // toggles come a fit72 cycle late, as from a synchronizer that takes three cycles.
+    task put_widest(input integer frame, input integer early);
+        integer i;
+        begin
+            @(posedge link_clk);
+            #1000;
+            put_register(early);
+            @(posedge link_clk);
+            #1000;
+            put_toggle(early, frame % 16);
+            repeat (16) @(posedge link_clk);
+            #1000;
+            for (i = 0; i < 24; i = i + 1)
+                if (i != early)
+                    put_register(i);
+            @(posedge link_clk);
+            #1000;
+            carry_busy = 1'b1;
+            fork
+                begin
+                    make_carry(early);
+                    repeat (18) @(posedge link_clk);
+                    #1000;
+                    put_register(early);
+                    @(posedge link_clk);
+                    #1000;
+                    put_toggle(early, (frame + 1) % 16);
+                    carry_link = early;
+                    carry_busy = 1'b0;
+                end
+            join_none
+            #12889;
+            for (i = 0; i < 24; i = i + 1)
+                if (i != early)
+                    put_toggle(i, frame % 16);
+        end
+    endtask
+
+    // arrivals at link80 edges: mode 0 spread over 9 words, 1 one early and 23 late, 2 all
+    // together, 3 the widest spread
     integer arrive_word [0:23];
 
     task run_event(input integer frame, input integer mode);
-        integer i, w, got, errors, stream_at;
+        integer i, k, w, got, errors, stream_at, early;
         reg [367:0] data;
         begin
             make_event(mode);
+            // the widest spread's early candidate is kept and streamed, on a track of its own
+            early = (frame % 8 == 3) ? 23 : 22;
+            if (mode == 3) begin
+                present[early] = 1;
+                for (k = 0; k < 11; k = k + 1)
+                    stub[early][k] = (42 + 3 * k) % 48;
+            end
             reference(frame % 4);
             if (wrong_expect && expect_count > 0)
                 expect_data[0][4:0] = expect_data[0][4:0] ^ 5'd1;
             for (i = 0; i < 24; i = i + 1)
                 arrive_word[i] = (mode == 0) ? ($urandom(seed) % 9) : (mode == 1) ? ((i == 5) ? 0 : 8) : 8;
+            if (carry_link >= 0)
+                arrive_word[carry_link] = -1;
+            carry_link = -1;
 
-            for (w = 0; w <= 8; w = w + 1) begin
-                @(posedge link_clk);
-                #1000;
-                for (i = 0; i < 24; i = i + 1)
-                    if (arrive_word[i] == w)
-                        put_candidate(i, frame % 16);
+            if (mode == 3) begin
+                put_widest(frame, early);
+            end else begin
+                for (w = 0; w <= 8; w = w + 1) begin
+                    @(posedge link_clk);
+                    #1000;
+                    for (i = 0; i < 24; i = i + 1)
+                        if (arrive_word[i] == w)
+                            put_candidate(i, frame % 16);
+                end
             end
 
             // stream start 14 fit72 cycles after the cycle that sees the last arrival,
@@ -257,6 +359,7 @@ module tb_merger;
                 errors = errors + 1;
                 $display("event %0d: merger reported a late event", frame);
             end
+            wait (!carry_busy);
             if (errors == 0)
                 passed = passed + 1;
             else
@@ -278,7 +381,7 @@ module tb_merger;
         running = 1'b1;
         repeat (4) @(posedge fit_clk);
         for (event_number = 4; event_number < 64; event_number = event_number + 1) begin
-            run_event(event_number, event_number % 3);
+            run_event(event_number, event_number % 4);
             overflow_expected = overflow_expected + overflow_total;
         end
         if (overflow_count != overflow_expected) begin
