@@ -42,12 +42,17 @@ led[7:0]          out       LVCMOS33  status lights, table below
 The Ethernet port and the spy recorder are not built yet, so their outputs sit
 at the levels given above and the PHY and the memory are held in reset.
 
-Each input link carries one frame per event. Frames must arrive within 8 words
-of the link's calibrated offset. Each output pair sends one frame per event
-period, its first bit 80 bunch crossings (2000 ns) after the leading edge of the
-event's first word at the pins, to within one bit, whatever the divider phase
-and whichever links are alive. An output pair sends idle frames while the lane
-is not aligned and for every event that it has no tracks buffered for.
+Each input link carries one frame per event. A frame is used when its first
+word arrives within 56 bits (8 words) of the link's calibrated offset and of the
+origin, both edges included. Each output pair sends one frame per event
+period. Its first bit leaves 1119.5 bit times (1999.1 ns) after the leading
+edge of the event's first word at the pins as calibrated (the origin of the
+timing chapter), within half a bit and the centring error of the sweep
+(±1063 ps), whatever the divider phase and whichever links are alive. That is
+in the 80th bunch crossing after the event's first word. An output pair is held
+low until the frame timer is aligned. It then sends an event frame for every
+released event, absent tracks as zeros, and an idle frame in every other frame
+period.
 
 === ======================================================================
 LED Meaning
@@ -56,10 +61,13 @@ LED Meaning
 1   bunch clock present
 2   bunch-clock PLL and fit PLL locked
 3   link80 and fit72 out of reset
-4   event timer aligned
+4   frame timer aligned
 5   events running
-6   a link was flagged dead (sticky until the board reset)
-7   an output frame found no buffered event (sticky until the board reset)
+6   a link was flagged dead (sticky until the board reset; also during a
+    start-up: links not yet aligned, idle frames before the first event)
+7   an output frame found no buffered event (sticky until the board reset;
+    also during a start-up: links not yet aligned, idle frames before the
+    first event)
 === ======================================================================
 
 Host registers

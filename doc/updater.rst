@@ -104,13 +104,20 @@ entries) and the r-z ROM by {seed, tb} (256 entries). Each entry is 60 bits,
 plane directly.
 
 A ROM entry is the covariance of the two-point solution through the two seed
-stubs, computed at the centre of its bin (tanl = (tb + 0.5)/4, rho^2 the mean of
-its bin). A disk seed layer sits at r = abs(z_disk) / tanl, clamped to the disk
-radii, and two clamped radii are kept 5 cm apart. The stub variances are those
-of Measurement variances below, including the scattering term for the r-phi
-plane. The quantization of the candidate fields is added to the diagonal. The
-exponent e is the smallest value for which every entry is below 2^15. Seed
-type 7 never reaches a worker, and its entries repeat those of seed type 0.
+stubs, computed at the centre of its tanl bin (tanl = (tb + 0.5)/4) with rho
+the root mean square of its rho bin. The layer radii and disk positions are
+those of the geometry table of the generator chapter, with PS modules below
+60 cm. A disk seed layer sits at r = abs(z_disk) / tanl, clamped to the disk
+radii. When the two radii are closer than 5 cm, the first seed layer's radius
+is set 5 cm below the second's if that layer is a disk, and otherwise the
+second's is set 5 cm above the first's. The r-z two-point solution uses
+h = r/128. The stub variances are those of Measurement variances below,
+including the scattering term for the r-phi plane. The quantization of the
+candidate fields adds LSB^2/12 of each field in plane units to the diagonal
+(2^-28/12 and 2^-26/12 rad^2, 2^-6/12 and 2^-18/12 cm^2). The exponent e is the
+smallest value for which every entry is below 2^15, and each entry is rounded
+to nearest at LSB 2^(e - Lc). Seed type 7 never reaches a worker, and its
+entries repeat those of seed type 0.
 
 Stub preparation
 ----------------
