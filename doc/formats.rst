@@ -168,7 +168,11 @@ frame has bit 237 clear and every field other than sync, pair and crc zero.
 Event numbers
 -------------
 
-Event numbers count frame periods. The lane's expected event number is taken
-from the first candidate section with a good CRC after the frame timer is
-aligned, and is incremented once per frame period after that. Tags compare
-modulo 256.
+Event numbers count frame periods, and tags compare modulo 256. The lane takes
+its expected event number whenever the frame timer aligns, at start-up and
+after every link80 reset, from the good candidate sections of the links that
+its survey recorded. It is the number that the most links carry, each counted in the frame
+of its own section, and a tie goes to the number of the lowest link among the
+tied ones (Timing and clock crossings, Frame timer). The number is incremented
+once per frame period and kept until the next link80 reset, and a link whose
+good section carries another number is marked dead.

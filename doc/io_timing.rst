@@ -154,23 +154,53 @@ therefore judge its points on more than the sync pattern, or use finer steps
 near the edges of the run, before the input budget closes. Until then the
 input links have no proven margin.
 
+Edge clock against word clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The IDDR71B passes each word from its edge clock (ECLK) to the word clock
+(SCLK) inside the cell, so the two must keep the phase that a ``CLKDIVF`` on
+the same edge clock gives them. On the right side ``link_clk`` is that divider's
+own output, as the technical note's 7:1 arrangement has it. The left receivers
+(links 0 to 11) take ECLK from the bank 6 ``ECLKSYNCB`` straight from the PLL,
+while their SCLK is the same ``link_clk``, so their relation also contains the
+terms in the table, which the left edge clock does not have.
+
+================================================= ============== ===============
+Term in the left ECLK to SCLK relation            Value          Source
+================================================= ============== ===============
+``ECLKBRIDGECS`` and the right ``ECLKSYNCB``      not known      not measured
+Right ``CLKDIVF``, clock-to-output                not known      not measured
+Primary clock insertion to the left I/O cells     not known      not measured
+Tolerance of the IDDR71B gearbox                  not known      not published
+                                                                 in the sources
+Bound of the sum                                  none           not bounded
+================================================= ============== ===============
+
+nextpnr does not time this relation (Clocks, Limits of the checks), no routed
+design exists yet, and the cell model treats the two clocks as ideal, so no
+check covers it. A CLKDIVF for each side would fix the relation but would make
+the left receivers a second word-clock domain with its own crossing into the
+frame timer and event builder.
+
 Deskew window and alignment time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A link is used while its frame starts within 8 words of its calibrated offset,
-and never later than word 8 after the origin (Timing, Time origin). At
-calibration every link must arrive within 8 words of the earliest one.
+A link is used while its frame starts within 56 bits (8 words) of its
+calibrated offset and of the origin, both edges included (Timing, Time
+origin). At calibration every link must arrive within 8 words of the earliest
+one.
 
 ================================================ ====================== ================
 Item                                             Value                  Source
 ================================================ ====================== ================
-Deskew window around the calibrated offset       ±8 words (±100 ns)     Timing
+Deskew window around the calibrated offset       ±56 bits (±100 ns)     Timing
 Spread of first-word arrival at calibration      8 words (100 ns) at    Timing
                                                  most
 Upstream spread between links                    2 words (25 ns)        assumed
 Margin                                           6 words (75 ns)        derived
 Alignment time bound, u unstable points or       446 + 37 u + 36 s      Links
-dropped sightings, s second seeks                cycles
+dropped sightings, s extra seeks, d a copy's     + d cycles
+distance
 Limit for a dead link (16 frames)                576 cycles (7.2 us)    Links
 Margin with u = s = 0                            130 cycles (1.63 us)   derived
 Longest alignment, 2,600 alignments, 10 taps     512 cycles             Links
@@ -178,8 +208,9 @@ Longest alignment, 2,600 alignments, 10 taps     512 cycles             Links
 
 A link that comes back with a new latency after calibration is accepted within
 the window, so a change of up to 8 words in upstream latency or cable delay
-costs nothing. The bit part of the skew only sets each link's calibrated bit
-offset.
+costs nothing. Nor does the change move the exit, because after a link80 reset
+the frame timer takes the origin that the most calibrated links imply (Timing,
+Frame timer). The bit part of the skew only sets each link's calibrated bit offset.
 
 Track links
 -----------
@@ -203,8 +234,8 @@ bank)
 
 The downstream receiver must therefore accept an eye of 1536 ps less its own
 board, a skew of 150 ps between pairs plus its board, idle frames between
-events, and a step of one bit in phase after any realignment of the lane's
-reference link.
+events, and a step in phase of one bit after a board reset, which calibrates
+the lane afresh.
 
 Latency at the pins
 ~~~~~~~~~~~~~~~~~~~
@@ -213,12 +244,13 @@ The first bit of an output frame leaves 26 + 7 x 154 + 15 = 1119 bit times
 after the arrival position of the origin (Timing, Latency), in all 7 divider
 phases. The arrival position is the sampling edge less the tap delay rounded to
 a bit, about half a bit after the leading edge of the first bit, so the exit is
-nominally 2000.0 ns after that leading edge and moves with the rounding.
+nominally 1119.5 bit times (1999.1 ns) after that leading edge and moves with
+the rounding, within half a bit and the centring error of the sweep (±1063 ps).
 
 ================================================= ================ ==================
 Item                                              Value            Source
 ================================================= ================ ==================
-Nominal exit after the first leading edge         2000.0 ns        Timing
+Nominal exit after the first leading edge         1999.1 ns        Timing
 Rounding of the arrival position                  ±893 ps          Links
 Centring error and window asymmetry, 10 taps      ±170 ps          Links
 Bound checked by ``tb_link_tx``                   ±1063 ps         derived
@@ -230,14 +262,20 @@ Input and output buffers and edge-clock           0 to 3 ns        assumed
 insertion, not in the cell models
 Exit after the fine arrival                       -1.1 to +4.1 ns  derived
                                                   from nominal
-Margin to half a bunch crossing (12.5 ns)         8.4 ns           derived
+Exit from 2000 ns                                 -2.0 to +3.2 ns  derived
+Margin to half a bunch crossing (12.5 ns)         9.3 ns           derived
 ================================================= ================ ==================
 
 The exit stays inside the 80th bunch crossing as long as its deviation from
-2000 ns is under half a crossing. Between realignments the exit is fixed. At a
-realignment it can move by one bit when the fine arrival lies close to half a
-bit, which happened in 3 of the 20 transmitter seeds (Links, Transmitter
-testbench).
+2000 ns is under half a crossing. The exit is fixed from one calibration to the
+next, across link80 resets, because the frame timer restores the calibrated
+origin from the links that realign, with or without the link that set it, as
+long as the receivers centre within the limits stated for it (Timing, Frame
+timer). The rounding of the origin's arrival position, which can differ by one
+bit between alignments when the fine arrival lies close to half a bit (3 of the
+20 transmitter seeds, Links, Transmitter testbench), is thus taken once, at
+calibration. A board reset clears the calibration, and the exit after it can
+differ from the one before by that bit.
 
 Bunch clock and PLLs
 --------------------

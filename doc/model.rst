@@ -57,8 +57,11 @@ Each link is judged once per event, in this order:
    dead. It is not marked, so no hold follows. A frame without the sync
    pattern does not count as unaligned, because the receiver tolerates one
    missing pattern and hands the frame over to be judged by its CRCs.
-#. A link whose frame start lies more than 8 words from its calibrated offset
-   (either side) is marked dead.
+#. A link whose arrival position lies more than 56 bits (8 words) from its
+   calibrated offset or from the origin, on either side, is marked dead. A
+   position exactly 56 bits away is used. A link without calibration is judged
+   against the origin alone. The timing chapter defines the arrival position
+   and gives the window's edges.
 #. A link whose candidate or stub section passes its CRC while carrying a tag
    other than the expected event number is marked dead. A tag read from a
    section that failed its CRC is not compared.
@@ -70,9 +73,13 @@ A marked link is not used and is flagged dead in the event where it is marked
 and in the 16 events that follow. The dead flags of the output frames are these
 flags. CRC errors are counted only on links that are not dead in the event.
 
-The expected event number is the tag of the first candidate section with a
-good CRC, in link order, on an aligned link. It is incremented once per event
-after that. Events before it produce idle frames.
+The expected event number is taken in the first event that has a candidate
+section with a good CRC on an aligned link. It is the tag that the most of
+those sections carry, and a tie goes to the tag of the lowest link among the
+tied ones. It is incremented once per event after that. Events before it
+produce idle frames. The frame timer takes the same vote over the links of its
+survey, each with the last candidate section it delivered, so the two agree
+while every link's tag error is constant.
 
 Schedule details
 ----------------
@@ -163,15 +170,18 @@ Timing
 Event e of the input file starts at the pins at time T0 + 450 e ns, where T0 is
 chosen by the testbench. Link i sends word 0 of its frame for event e
 ``word_skew[i]`` words and ``bit_skew[i]`` bits after that time (words of
-12.5 ns, bits of 12.5/7 ns). The skews are constant for the whole case, and at
-least one link has zero word skew. The lane calibrates its link offsets on
-these skews during the warm-up, and the model takes each link's word skew as
-its calibrated offset.
+12.5 ns, bits of 12.5/7 ns). The skews hold for the whole case unless a
+``move`` line of the testbench chapter changes them, and at least one link has
+zero word skew. The lane calibrates its link offsets on these skews during the
+warm-up. The model takes each link's position, 7 x ``word_skew`` +
+``bit_skew`` bits, less that of the link that sets the origin, as its
+calibrated offset and, with the moves added, as its arrival in every event.
 
-The first word of the output frame of event e must appear at the pins exactly
-80 bunch crossings (2000 ns) after the start of event e, on every output pair
-and for every divider phase. The bit times of the output are those of the
-frame timer, independent of the input bit skews.
+The first bit of the output frame of event e must appear at the pins 1119.5
+bit times (1999.1 ns) after the leading edge of the event's first word as
+calibrated, within half a bit and the centring error of the sweep (±1063 ps),
+on every output pair and for every divider phase. The bit times of the output
+are those of the frame timer, independent of the input bit skews.
 
 Configuration file
 ~~~~~~~~~~~~~~~~~~
@@ -282,7 +292,8 @@ whose event bit is set must equal the expected frame of the compared event with
 the same tag, frames with a tag outside the compared events are errors, and
 idle frames are accepted. Every compared event must appear, except one that
 starts less than 6 events before a reset or bunch-clock gap (its output is
-still in flight) or within 32 events after its end. Counters are not compared. The expected files of
+still in flight) or within 56 events after its end, in which the lane
+realigns its links, surveys them and votes on the origin. Counters are not compared. The expected files of
 these cases are valid for every phase and for any restart of the event timer,
 because ``mkcases`` only loads every third event in them, and a loaded event
 is cut off before the next one is released.
@@ -324,8 +335,12 @@ restart_early_dead 132      a generated event every third event, link 0 six
                             compared event 24
 ================== ======== =======================================================
 
-Every case has L = 12 and F = 84. The cases other than restart_early_dead have
-16 warm-up events and, except links_late_23, random bit skews. links_late_23
+The cases that check the link timing rules and the resets (early_link_aligns_late
+to board_reset_loaded) are listed in the testbench chapter.
+
+Every case has L = 12 and F = 67. The cases have 16 warm-up events, except
+restart_early_dead and window_edge_borrow with 40 and wrong_tag_at_start with
+56, and, except links_late_23, random bit skews. links_late_23
 gives the same expected frames as full_load.
 
 restart_early_dead has 40 warm-up events. Links 1 to 23 are unplugged up to

@@ -13,11 +13,29 @@ Time origin
 -----------
 
 The origin of an event is the nominal first word of its frames at the input
-pins. Each input link keeps a calibrated offset from the origin in words and
-bits. A link whose frame starts within 8 words of its calibrated offset is used
-for the event, and one outside that window is marked dead. The late side of the
-window is also limited to word 8 after the origin, which is the latest permitted
-link of the table below.
+pins. Each input link keeps a calibrated offset c from the origin, in bits. The
+arrival position of a link's frame, in bits from the origin, is
+
+    a = 7 x (w - ``slip_wrap``) + ``bit_slip`` - o
+
+where w is the frame timer word of its ``frame_start`` (words 28 to 35 counting
+as -8 to -1) and o is the origin's bit offset (``tx_bit_delay``). This is the
+receiver chapter's arrival position, counted from the origin. A frame start is
+used for the event when a lies within 56 bits (8 words) of c and within 56 bits
+of the origin, both edges included, and any other frame start marks the link
+dead. A link without calibration is judged against the origin alone.
+
+===================== ================= =================
+Calibrated offset     Earliest a used   Latest a used
+===================== ================= =================
+none                  -56               56
+c >= 0                c - 56            56
+c < 0                 -56               c + 56
+===================== ================= =================
+
+A position of 56 bits lies in word 8 after the origin, or in word 9 when
+``slip_wrap`` is set, which is the latest permitted link of the table below,
+and a position of -56 bits lies in word -8.
 
 The event builder judges each link's sections at the receiver's output timing.
 While a link stays aligned its frame starts come at least 36 cycles apart
@@ -38,12 +56,11 @@ and ``tag`` holds until the next candidate section, so the stub section is judge
 on the held candidate tag. Its compare with the previous frame's event number is
 the compare with the current one, kept from the last frame step.
 
-Offsets are counted from a link's arrival position as the receiver chapter
-defines it, so a link whose ``slip_wrap`` is set presents its word 0
-(``frame_start``) one cycle after its arrival cycle. The frame timer's word 0 is
-the arrival cycle of a link with zero calibrated offset. A frame start up to
-word 9 can therefore belong to the latest permitted link, and frame timer words
-28 to 35 hold the early starts of the next event.
+A link whose ``slip_wrap`` is set presents its word 0 (``frame_start``) one
+cycle after its arrival cycle. The frame timer's word 0 is the arrival cycle of
+a link with zero calibrated offset. A frame start up to word 9 can therefore
+belong to the latest permitted link, and frame timer words 28 to 35 hold the
+early starts of the next event.
 
 Calibration
 -----------
@@ -56,10 +73,12 @@ the register port exists.
 ============================= =================================================
 Case                          Action
 ============================= =================================================
-No link calibrated            The frame timer surveys one frame period of frame
-                              starts from every aligned link. The earliest one
-                              becomes the origin and every link within 8 words
-                              of it is calibrated at once.
+No link calibrated            The frame timer surveys the links for 8 frame
+                              periods. The earliest survey record becomes the
+                              origin, and every recorded link within 8 words of
+                              it is calibrated at once.
+Calibration present, after a  The origin is the implied origin that the most
+link80 reset                  calibrated links share.
 Frame timer aligned, link not The link's offset is measured at its frame start
 calibrated                    and stored when its candidate section of that
                               frame passes its CRC and carries the expected
@@ -71,13 +90,32 @@ Offsets from 8 words early to 8 words late are accepted, and one of 8 words late
 only with a bit count of 0. This keeps a link inside word 8 whatever bit carry a
 new divider phase brings.
 
-Every link's word offset c is held in registers, because each link's window
-check reads its own. The registers keep its sign and a window key, which is c
-for c >= 0 and c + 17 for c < 0. A start is also accepted only within 8 words of
-the origin (9 words late with ``slip_wrap``), so one bound decides the check. A
-start at word offset w from the origin is in the window when w + 8 >= c +
-``slip_wrap`` for c >= 0, or w + 8 < c + 17 + ``slip_wrap`` for c < 0, which is
-one compare of w + 8 with the key in both cases.
+Every link's calibrated offset is held in registers (``cal_offset``), because
+each link's window check reads its own. The check is made in the word of the
+link's arrival. With l set when ``bit_slip`` is less than o, the arrival lies in
+frame timer word v = w - ``slip_wrap`` - l, at bit e = ``bit_slip`` - o modulo 7.
+``slip_wrap`` comes only with ``bit_slip`` 6, so it is never set together with
+l. The check is registered a cycle ahead, and a link with ``slip_wrap`` or l set
+takes the check made for the cycle before its frame start. With c = 7 k + d and
+d from 0 to 6, a start is used when
+
+- v + 8 >= k for c >= 0, with e >= d when the two sides are equal, or
+  v + 8 <= k + 16 for c < 0, with e <= d when they are equal, and
+- -8 <= v <= 7, or v = 8 with e = 0.
+
+The other two bounds of the window follow from these, because c lies between
+-56 and 56 bits. The low four bits of k are k for c >= 0 and k + 16 for c < 0,
+so one compare of v + 8 with them serves both signs.
+
+Each judge keeps its own l and e in registers. A probe shared by the judges
+steps through the 7 values of ``bit_slip``, one a cycle, with their l and e,
+and a judge takes the pair when the probe shows its own ``bit_slip``. A new
+``bit_slip`` or origin bit offset is therefore in place 8 cycles later. A
+receiver settles ``bit_slip`` a frame before it aligns. The judges start 10
+cycles after the frame timer aligns, and the calibration must be written by
+then. A frame start before that is not judged, and it belongs to an event whose
+dead flags are all set, because the judges clear the flags of an event in word
+20 of the frame before it.
 
 The frame timer reads one link at a time, so it takes the full offsets from two
 distributed memories of 16 words, one for the even and one for the odd links,
@@ -89,40 +127,123 @@ within 13 cycles of its frame start. The candidate section that confirms it is
 checked 23 cycles after that frame start (the receiver's output timing), so the
 converted offset is always in place when it is stored. While the frame timer is
 not aligned the same registers hold its survey records, with the survey position
-in place of the word.
+of the recorded section in place of the word. Every record and every
+calibration also keeps two bits of the receiver's centre tap (``delay_tap``),
+which the memories hold next to the offset for the frame timer's vote:
+
+============== ==================================================================
+Bit            Set when the centre tap is
+============== ==================================================================
+``tap_high``   36 or more, where the receiver rounds its position one bit
+               earlier (Serial links, Arrival position)
+``tap_middle`` 24 to 55, the middle band of the frame timer
+============== ==================================================================
 
 Frame timer
 -----------
 
-After a link80 reset the frame timer waits for a frame start from a calibrated,
-aligned link (the lowest-numbered one if several arrive together). That link's
-bit-slip count less its calibrated bit offset gives the origin's bit offset,
-which is the TX bit-delay compensation (``tx_bit_delay``), and its calibrated
-word offset sets the word counter. The offset arithmetic takes two cycles, so
-the timer leaves waiting three cycles after the frame start, with the word count
-it would have had if it had started at once. It is declared aligned when the
-same link's next candidate section passes its CRC. A link whose
-section fails, or that loses alignment first, sends the timer back to waiting.
+After a link80 reset the frame timer surveys the links, votes on the records
+of the survey and then aligns. It waits for the first good candidate section
+(``cand_strobe`` with ``cand_crc_ok``) of any link, and from that cycle on it
+records the first good section of every link for 288 cycles (8 frame periods).
+A record holds the survey position of the section's ``cand_strobe``, which comes
+23 cycles after the frame start of the same frame (Serial links, Output timing),
+together with the link's ``bit_slip``, ``slip_wrap`` and tap bits
+(Calibration). A receiver delivers sections only while it is aligned and holds
+these values while it is aligned, so a link whose sections never pass sets no
+record. The survey position is 19 at
+the first record and counts modulo 36, so a record whose position lies up to
+19 cycles before that of the first, modulo the frame, sorts as an earlier one,
+and a record up to 16 cycles after it as a later one.
 
-The frame starts of the calibrated links are registered before the lowest one
-is chosen, and that link's bit slip and ``slip_wrap`` are read a cycle after its
-frame start. This is exact because a receiver holds both while it is aligned.
+A receiver needs at least 326 cycles to align after the end of ``link_rst``: 9
+cycles of load and settling, 35 cycles or more for each of the 7 sweep points
+after the first sighting, and a frame each for the seek and the confirming sync.
+The first record therefore comes at least 349 cycles after the reset, and the
+survey takes in every link that aligns within 326 + 288 - 1 = 613 cycles of the
+reset. That covers the 16-frame limit for the realignment of a link (576
+cycles), so links that align frames apart all reach the survey.
+
+The vote takes one record a cycle. Each record in turn is the candidate and is
+compared with all 24 records, 576 compares in all. A record counts while its
+link stays aligned and its last candidate section passed its CRC. Two classes
+are counted for every candidate.
+
+=============== =================================================================
+Class           Records in it
+=============== =================================================================
+origin          calibrated links whose implied origin (below) lies within one
+                bit of the candidate's
+event number    links whose tag less the survey frame of their section equals
+                the candidate's, a record more than half a frame from the
+                candidate's counting its frame one up or down
+=============== =================================================================
+
+The largest class of each kind wins. Of two origin classes of one size the one
+with more records at exactly the candidate's origin wins, and a remaining tie
+goes to the class of the lowest candidate. Without calibration the earliest
+record becomes the origin instead, compared by its position less ``slip_wrap``
+and then by its bit slip, and the calibration of every record within the limits
+above is then written in 24 cycles. With calibration present the winning origin
+is the origin. A link that is not calibrated votes on the event number only and
+is calibrated later as above. When no calibrated link is recorded the timer
+surveys again.
+
+A link's implied origin is its position less its calibrated offset, in bits
+modulo the frame. The position is the sampling edge, one bit earlier at tap 36
+or more, and for a fine arrival close to half a bit the centre can fall on
+either side of tap 36 in different alignments, so the position can move by a bit
+although the link did not. The sampling edge (position plus ``tap_high``) does
+not move there. It can move only where the sweep can centre in either of two
+neighbouring eyes, near the ends of the sweep, and there the position does not
+move. For a link calibrated with ``tap_middle`` set the implied origin is
+therefore moved by ``tap_high`` at the record less ``tap_high`` at calibration,
+which makes it the origin of the link's edge. A link calibrated with
+``tap_middle`` clear implies the origin of its position. Every link whose
+arrival did not change then implies exactly the calibrated origin, whichever
+links realign, so the origin after a link80 reset is the one set at calibration
+and a minority of links whose latency moved, inside or outside its window, never
+moves it. The class window of one bit keeps that origin when links that centre
+beyond the limits below imply origins a bit to either side, and the count of
+exact records keeps a single link that moved by one bit from tying with the
+others.
+
+The band follows from the sweep (Serial links, Bit alignment) at the assumed 25
+ps a tap, 71.4 taps a bit. A centre is a multiple of 6 taps. It lies within half
+a point step (6 taps) of its eye's centre, and a spoiled point that joins the
+run moves it by another half step, so two alignments of a link that did not move
+centre in one eye at most 12 taps apart. Its rounding can therefore flip only
+for centres of 24 to 42 taps. The eye can change only when the runs in two
+neighbouring eyes can each be the longest, and because a tie goes to the lower
+taps that happens only with 3 stable points in the lower eye, 4 in the upper one
+and the point at tap 36 joining either run or neither. The lower run then
+centres at tap 18 and the upper run at tap 60 or 66. The band of 24 to 55 taps
+(centres 24 to 54) therefore holds every centre whose rounding can flip and none
+whose eye can change. These limits hold while the spoiled region covers at most
+one point. A link that centres further off can imply an origin a bit away.
+
+The origin's bit offset is the TX bit-delay compensation (``tx_bit_delay``) and
+its position sets the word counter. The timer is aligned 893 cycles (11.2 us)
+after the first record, 288 of the survey, 580 of the vote and 25 for the
+calibration writes, which are made at start-up only.
 
 Once aligned the timer runs freely and is left alone until the next link80
-reset. At every frame start of a calibrated link it compares the word and bit
-offsets that the link implies with its own, three cycles after the frame start,
-and sets a sticky status bit on a difference.
+reset. At every frame start of a calibrated link it compares the origin that
+the link implies, as in the vote, with its own, four cycles after the frame
+start, and sets a sticky status bit on a difference.
 
 The frame index counts frame periods. It increments in word 0 and is passed to
 fit72 as an 8-bit Gray code, one word later, together with a valid level. The
-expected event number of a frame is its frame index plus an offset that is taken
-once, from the first good candidate section after alignment, as the data formats
-chapter defines. The offset is taken two cycles after that section is checked,
-and sections are judged with it from the cycle after that. A section checked in
-either of the two cycles after the first good one is therefore judged without
-the offset, like one checked in the same cycle. Such sections belong to the frame in which the
-offset is taken, and that frame is never released, because the valid level
-rises only once the offset is known.
+expected event number of frame f is f + ``number_offset`` modulo 256, where
+``number_offset`` is the winning event-number class of the vote, taken one
+frame up or down when its record lies more than half a frame from the origin.
+It is valid while ``number_known`` is high, which it is from the first aligned
+cycle to the next link80 reset. The frame index goes on from the survey frame
+count, which is exact because the timer always aligns at survey position 12,
+where the ``cand_strobe`` of the origin's current frame falls in the same
+survey frame. The tag of a record is read from its receiver at the vote, where
+it holds the tag of the link's last candidate section, at most 35 cycles old
+while the link is aligned.
 
 Event timer
 -----------
@@ -157,11 +278,13 @@ frame's first bit on the pin 15 + b bit times after ``tx_frame_start``, as the
 receiver chapter gives. With ``tx_frame_start`` in word 154 the first output
 bit leaves 26 + 7 x 154 + 15 = 1119 bit times after the arrival position. The
 arrival position refers to the sampling point, which the receiver centres about
-half a bit after the leading edge of a bit, so the first output bit leaves
-2000 ns (1120 bit times, 80 bunch crossings) after the leading edge of the
-event's first word at the pins, to within one bit (1786 ps). The top-level
-testbench measures 0 ps in all 7 divider phases and -1786 to +1786 ps over its
-other cases, where the input phases differ from link to link. A fit72 time is given as the range over the clock
+half a bit after the leading edge of a bit and rounds to a bit. The first
+output bit therefore leaves 1119.5 bit times (1999.1 ns) after the leading edge
+of the event's first word at the pins as calibrated (the origin), within half a
+bit and the centring error of the sweep (±1063 ps), which is inside the 80th
+bunch crossing. The top-level testbench (``make tb-top``) measures +972 ps
+from the nominal in all 7 divider phases and -1028 to +972 ps over its 28
+cases, where the input phases differ from link to link. A fit72 time is given as the range over the clock
 phase, the synchronizer decision and the fraction of ceil(162 n / 5), so an
 event can fall anywhere in it. Durations are in cycles of the clock of their
 step, and each step follows the one above it. The ranking rows hold for any
@@ -229,14 +352,20 @@ bound of its own between events n and n + 1.
 One early link and 23 late links
 --------------------------------
 
-With one link 8 words early and the other 23 at 8 words late, the early link's
-candidate section is checked at 187.5 ns and its stubs are written at 375 ns.
-The late candidates reach fit72 by 454.2 ns and all stub stores are written by
-587.5 ns. Because the merger takes the rows in candidate order, it needs the
-same 24 rows as when all links arrive together, and its first merged candidate
-is ready by 704.2 ns. The release at 706.9 ns or later follows the last
-stub-store write by 119.4 ns, or 8.6 fit72 cycles, against the 4 that are
-required.
+With one link 8 words early and the other 23 at 8 words late (9 after a wrap),
+the early link's candidate section is checked at 187.5 ns and its stubs are
+written at 375 ns. The late candidates reach fit72 by 454.2 ns and all stub
+stores are written by 587.5 ns. Because the merger takes the rows in candidate
+order, it needs the same 24 rows as when all links arrive together, and its
+first merged candidate is ready by 704.2 ns. The release at 706.9 ns or later
+follows the last stub-store write by 119.4 ns, or 8.6 fit72 cycles, against the
+4 that are required.
+
+The early link's next candidate section rewrites its receiver register at
+637.5 ns, while the merger reads the receivers' registers for the event for the
+last time by 620.8 ns (the bound of the merger schedule below). The early
+candidate therefore keeps its own stubs, seed type, present bit and parameters
+whichever row it takes, including rows 22 and 23 of the last pair.
 
 Merger schedule
 ---------------
@@ -252,7 +381,8 @@ per cycle.
 Stage     Cycles  Action
 ========= ======= ==============================================================
 Select    1       both candidates of the pair are read from the fit72 samples of
-                  the receivers' registers, pair 0 in the cycle that loads it
+                  the receivers' registers, pair 0 in the cycle that loads it,
+                  and their track parameters from the registers themselves
 Compare   1       each row is compared with every lower candidate on 45
                   comparators and its duplicates are counted
 Resolve   1       row 2p is kept or merged into its lowest kept duplicate, then
@@ -282,26 +412,60 @@ first row's result in the same cycle, with both decisions taken from the old
 lists. The merged candidate of a kept candidate is the entry of the last row of
 its group.
 
-The track parameters (z0 to rho) of both rows are written in the Add stage to a
-banked block RAM (4 blocks) at the pair's address. They are taken from the
-receivers' candidate registers at that time, not when the candidate is loaded.
-This holds because a link's next candidate section is seen at least 18 cycles
-after the latest one of the event (an event period of 32.4 cycles less the
-16-word deskew window), while the last pair is written 15 cycles after the latest
-one is seen. For the same reason the stubs, seed types and present bits are
-sampled from the receivers' registers into fit72 flops every cycle and used only
-from there. A register has been stable for a fit72 cycle when its toggle leaves
-the synchronizer, so the sample already holds the candidate in the cycle that
-loads it. The stream reads the parameters by the kept row's own number in the
-cycle in which it reads the lists. The seed type is needed a cycle earlier for
-the walk layers, so it is held per bank in registers loaded with the candidate.
+The track parameters (z0 to rho) of both rows are read in the Select stage
+through the pair select straight from the receivers' candidate registers, into
+flops that write them to a banked block RAM (4 blocks) at the pair's address in
+the next cycle. The stubs, seed types and present bits are sampled from those
+registers into fit72 flops every cycle and used only from there. A register has
+been stable for a fit72 cycle when its toggle leaves the synchronizer, so the
+sample already holds the candidate in the cycle that loads it. The stream reads
+the parameters by the kept row's own number in the cycle in which it reads the
+lists. The seed type is needed a cycle earlier for the walk layers, so it is
+held per bank in registers loaded with the candidate.
 
-The stream of event n must also end before event n + 2 writes its first pair,
-because the stream stores are read and written without collision logic.
+A receiver rewrites its candidate register at each candidate section of its
+link (``cand_strobe``), whatever the merger is doing, so every read of the
+register for an event must come before the link's next section. The last reads
+are those of pair 11. Its parameters are taken at the end of its Select cycle,
+and its Compare stage reads the samples taken at that same clock edge, after
+which the registers are not read again for the event. Pairs are taken one per
+cycle from the latest load, so that edge comes at most 12 fit72 cycles after the
+start of the cycle that loads the latest candidate. The bound below is taken at
+the widest spread that the windows allow, in ns from the start of frame timer
+word 0 as in the latency table.
+
+================================ ===================================== =========
+Time                             Arithmetic                            ns
+================================ ===================================== =========
+Latest register write            word 9 after a wrap, 112.5 + 23       400.0
+                                 link80 cycles
+Latest load                      1 link80 cycle to the toggle and 3    454.2
+                                 fit72 cycles through the synchronizer
+Last read                        12 fit72 cycles later                 620.8
+Earliest next write              word -8, -100.0 + (23 + 36) link80    637.5
+                                 cycles
+Spare                                                                  16.7
+================================ ===================================== =========
+
+The last read thus comes 12.5 + 15 x 13.89 = 220.8 ns after the latest register
+write, and the earliest next write 19 link80 cycles (237.5 ns) after it.
+
+The bound needs the pairs to follow the latest load one per cycle. Only the
+stream of the same bank holds the Compare stage, and the stream of event n - 2
+reads its stores for the last time in cycle R(n - 2) + 21 (24 picks from
+R(n - 2) - 4, then two stages), at most 137.5 ns after word 0 of event n. No
+toggle of event n is seen before 213.9 ns, so nothing holds its pairs. The same
+margin keeps event n from writing the stream stores of bank n mod 2 before the
+stream of event n - 2 has ended, which matters because the stores are read and
+written without collision logic. A candidate of event n waits for event n - 1
+to be complete or dropped only until 268.0 ns at the latest, two cycles after
+that event's stream cycle, which is well before the latest load.
+
 Simulation stops with an error when a streamed candidate's parameters differ
-from those it was loaded with, when a loaded candidate's receiver register
-changes before its event is complete, or when a stream store entry is read and
-written in one cycle.
+from those it was loaded with, when a loaded candidate's sampled stubs, seed
+type or present bit differ from those it was loaded with in a cycle that selects
+or compares a pair, or when a stream store entry is read and written in one
+cycle.
 
 The stream of an event may start in the cycle that reads its last pair, and
 its first merged candidate is then taken from the write of that pair. When
@@ -387,9 +551,9 @@ Status bits (11)          link80 and     two flops per bit, levels and 8.0 ns le
                           sys125
 ========================= ============== ============================= ========================
 
-The merger loads a candidate's parameters straight from its receiver's
-registers, and samples its stubs, seed types and present bit into fit72 flops
-every cycle. Those registers change only at the link's next candidate
+The merger reads a candidate's parameters straight from its receiver's
+registers when the candidate's pair is selected, and samples its stubs, seed
+types and present bit into fit72 flops every cycle. Those registers change only at the link's next candidate
 section, 36 link80 cycles (450 ns) after the one that set the toggle, or at a
 link80 reset, which loses the event anyway. A receiver that loses lock sends no new
 section before it has aligned again, which takes far longer. A candidate waits
@@ -397,8 +561,10 @@ before it is loaded only while the previous event's walk is running, which ends
 by that event's stream cycle at the latest, 870.8 ns after the previous word 0.
 The earliest candidate of the next event is checked 637.5 ns after that word 0
 and its link sends no new section before 1087.5 ns, so the registers are still
-stable 216.7 ns after the latest load. The stub store write bus is taken from
-the receivers' stub registers in the same way, one cycle after ``stub_strobe``.
+stable 216.7 ns after the latest load. The reads after the load end by
+620.8 ns, 16.7 ns before the earliest next write, as the merger schedule shows.
+The stub store write bus is taken from the receivers' stub registers in the
+same way, one cycle after ``stub_strobe``.
 
 Resets
 ------
@@ -423,10 +589,13 @@ fit72 alone         The event timer, merger, ranking and output slot valid bits 
                     from before the reset, and the timer releases only events that
                     start after it aligns again, so no stale slot is fitted.
 Board reset         Both of the above, and the calibration is cleared.
+sys125 alone        As the board reset, because ``sys_rst`` holds the link start
+                    sequence, which restarts link80 and fit72, and clears the
+                    calibration.
 =================== ==================================================================
 
-After either reset the first output frame belongs to the first event whose
-frame starts after the event timer aligns.
+After either reset the first output frame belongs to event 0, the frame whose
+counter step aligns the event timer.
 
 Status
 ------
@@ -439,8 +608,12 @@ Bit   Name                  Set when
 ===== ===================== ===========================================================
 0     frame_aligned         the frame timer is aligned
 1     events_running        the event timer is aligned
-2     link_lost             an event had a dead-link flag
+2     link_lost             an event had a dead-link flag (also during a start-up:
+                            links not yet aligned, idle frames before the first
+                            event)
 3     frame_missed          an idle frame went out in place of an event frame
+                            (also during a start-up: links not yet aligned, idle
+                            frames before the first event)
 4     timing_error          a frame-counter step fell outside its cycle
 5     merge_late            the merger had not finished an event at its stream cycle
 6     origin_moved          a calibrated link implied another origin

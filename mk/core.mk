@@ -17,6 +17,9 @@ CORE_LINT := verilator --lint-only -Wall
 # once more with the cell models installed with yosys
 CORE_CELLS := $(shell yosys-config --datdir)/lattice
 
+# survey, vote and restart cases of the frame timer
+CORE_TIMER_CASES := $(shell seq 0 16)
+
 # a run passes on its PASS line and no FAIL line, a planted wrong expectation must FAIL
 core_pass = grep -q '^PASS' $(1) && ! grep -q '^FAIL' $(1)
 core_fail = grep -q '^FAIL' $(1) && ! grep -q '^PASS' $(1)
@@ -91,6 +94,7 @@ core-equiv:
 # check once more with a wrong expectation or a late frame
 core-tb:
 	mkdir -p $(CORE_BUILD)
+	rm -f $(CORE_BUILD)/*.vvp
 	iverilog -g2012 -o $(CORE_BUILD)/tb_merger.vvp tb/core/tb_merger.v $(CORE_MERGE) & \
 	iverilog -g2012 -DSYNTHESIS -I$(CORE_CELLS) -o $(CORE_BUILD)/tb_merger_cells.vvp tb/core/tb_merger.v $(CORE_MERGE) \
 		$(CORE_CELLS)/common_sim.vh & \
@@ -98,10 +102,14 @@ core-tb:
 	iverilog -g2012 -o $(CORE_BUILD)/tb_core_timing.vvp tb/core/tb_core_timing.v \
 		$(CORE_EVENT) $(CORE_TIMER) rtl/merge/merger.v $(CORE_RANK) rtl/rank/output_frames.v & \
 	iverilog -g2012 -o $(CORE_BUILD)/tb_event_timer_wrap.vvp tb/core/tb_event_timer_wrap.v $(CORE_TIMER) & \
+	iverilog -g2012 -o $(CORE_BUILD)/tb_judge_window.vvp tb/core/tb_judge_window.v rtl/event/link_judge.v & \
+	iverilog -g2012 -o $(CORE_BUILD)/tb_frame_timer.vvp tb/core/tb_frame_timer.v $(CORE_EVENT) & \
 	wait
-	@for tb in tb_merger tb_merger_cells tb_ranking tb_core_timing tb_event_timer_wrap; do \
+	@for tb in tb_merger tb_merger_cells tb_ranking tb_core_timing tb_event_timer_wrap tb_judge_window tb_frame_timer; do \
 		test -s $(CORE_BUILD)/$$tb.vvp || { echo "core-tb: $$tb did not compile"; exit 1; }; done
 	@{ echo "timer_wrap tb_event_timer_wrap +on_time"; echo "timer_late tb_event_timer_wrap +late"; \
+	   echo "judge_window tb_judge_window"; \
+	   for case in $(CORE_TIMER_CASES); do echo "frame_timer_$$case tb_frame_timer +case=$$case +seed=1"; done; \
 	   for seed in 1 2 3; do echo "merger_$$seed tb_merger +seed=$$seed"; done; \
 	   echo "merger_cells_1 tb_merger_cells +seed=1"; \
 	   for window in 34 54 67; do for seed in 1 2 3 4 5 6 7 8; do \
@@ -112,7 +120,8 @@ core-tb:
 	   echo "merger_cells_wrong tb_merger_cells +seed=1 +wrong_expect"; \
 	   echo "ranking_wrong tb_ranking +seed=1 +wrong_expect"; \
 	   echo "timing_wrong tb_core_timing +mode=1 +wrong_expect"; } > $(CORE_BUILD)/runs.txt
-	@rm -f $(CORE_BUILD)/merger_*.log $(CORE_BUILD)/ranking_*.log $(CORE_BUILD)/timing_*.log $(CORE_BUILD)/timer_*.log
+	@rm -f $(CORE_BUILD)/merger_*.log $(CORE_BUILD)/ranking_*.log $(CORE_BUILD)/timing_*.log $(CORE_BUILD)/timer_*.log \
+		$(CORE_BUILD)/judge_*.log $(CORE_BUILD)/frame_timer_*.log
 	@xargs -P 12 -L 1 sh -c 'name=$$0; tb=$$1; shift 1; vvp -n $(CORE_BUILD)/$$tb.vvp "$$@" > $(CORE_BUILD)/$$name.log 2>&1' \
 		< $(CORE_BUILD)/runs.txt || true
 	@for seed in 1 2 3; do tail -n 2 $(CORE_BUILD)/merger_$$seed.log | head -n 1; \
@@ -129,6 +138,11 @@ core-tb:
 			{ echo "core-tb: timing mode $$mode phase $$phase failed"; exit 1; }; done; done
 	@for name in timer_wrap timer_late; do grep -h '^timer wrap' $(CORE_BUILD)/$$name.log; \
 		$(call core_pass,$(CORE_BUILD)/$$name.log) || { echo "core-tb: $$name failed"; exit 1; }; done
+	@for case in $(CORE_TIMER_CASES); do \
+		$(call core_pass,$(CORE_BUILD)/frame_timer_$$case.log) || { echo "core-tb: frame timer case $$case failed"; exit 1; }; \
+	done; echo "frame timer: cases $(firstword $(CORE_TIMER_CASES)) to $(lastword $(CORE_TIMER_CASES)) passed"
+	@grep -h '^tb_judge_window' $(CORE_BUILD)/judge_window.log; \
+		$(call core_pass,$(CORE_BUILD)/judge_window.log) || { echo "core-tb: judge window failed"; exit 1; }
 	@for name in merger_wrong merger_cells_wrong ranking_wrong timing_wrong; do \
 		$(call core_fail,$(CORE_BUILD)/$$name.log) || { echo "core-tb: $$name was not caught"; exit 1; }; done
 	@echo "core-tb: passed, and each wrong expectation was caught"

@@ -83,8 +83,8 @@ OutputFrame decode_output(const Frame& f, bool* crc_ok) {
     return out;
 }
 
-LinkRules::LinkRules(const std::array<int, kLinks>& calibrated_offset)
-    : calibrated_(calibrated_offset) {}
+LinkRules::LinkRules(const std::array<int, kLinks>& calibration)
+    : calibration_(calibration) {}
 
 bool LinkRules::judge(const std::array<LinkInput, kLinks>& links, EventLinks& out) {
     out = EventLinks();
@@ -92,16 +92,23 @@ bool LinkRules::judge(const std::array<LinkInput, kLinks>& links, EventLinks& ou
     std::array<DecodedFrame, kLinks> frames;
     for (int i = 0; i < kLinks; ++i) frames[i] = decode_input(links[i].frame);
 
-    // event numbering starts at the first good candidate section
+    // The event number is taken in the first event with a good candidate section, as
+    // the tag that most good sections of aligned links carry. A tie goes to the tag
+    // of the lowest link among the tied ones.
     if (!numbered_) {
+        int votes = 0;
         for (int i = 0; i < kLinks; ++i) {
-            if (links[i].aligned && frames[i].cand_crc_ok) {
-                numbered_ = true;
+            if (!links[i].aligned || !frames[i].cand_crc_ok) continue;
+            int count = 0;
+            for (int j = i; j < kLinks; ++j)
+                count += links[j].aligned && frames[j].cand_crc_ok && frames[j].tag == frames[i].tag;
+            if (count > votes) {
+                votes = count;
                 expected_ = frames[i].tag;
-                break;
             }
         }
-        if (!numbered_) return false;
+        if (votes == 0) return false;
+        numbered_ = true;
     } else {
         expected_ = (expected_ + 1) & 0xFF;
     }
@@ -125,7 +132,8 @@ bool LinkRules::judge(const std::array<LinkInput, kLinks>& links, EventLinks& ou
         }
 
         // a tag only counts when its section passed the crc
-        const bool outside = std::abs(link.offset - calibrated_[i]) > kDeskewWindow;
+        const bool outside = std::abs(link.arrival) > kWindowBits ||
+                             std::abs(link.arrival - calibration_[i]) > kWindowBits;
         const bool mismatch = d.tag != expected_ && (d.cand_crc_ok || d.stub_crc_ok);
         if (outside || mismatch) {
             out.dead[i] = true;

@@ -8,7 +8,7 @@
 namespace lane {
 
 constexpr uint64_t kSync = 0x3F80;  // 14'b11111110000000
-constexpr int kDeskewWindow = 8;     // words either side of the calibrated offset
+constexpr int kWindowBits = 56;      // bits either side of the calibrated offset and the origin
 constexpr int kDeadHold = 16;        // events skipped after a dead mark
 
 // contents of one input frame before encoding
@@ -56,7 +56,7 @@ OutputFrame decode_output(const Frame& f, bool* crc_ok = nullptr);
 // a link's frame in one frame period, as seen at the event builder
 struct LinkInput {
     Frame frame;
-    int offset = 0;  // frame start in words from the frame origin
+    int arrival = 0;  // arrival position of word 0 in bits from the origin
     bool aligned = true;
 };
 
@@ -77,7 +77,9 @@ struct EventLinks {
 // link usage rules, with the dead-link hold carried from event to event
 class LinkRules {
 public:
-    explicit LinkRules(const std::array<int, kLinks>& calibrated_offset = {});
+    // calibrated offsets in bits from the origin; a link without calibration is
+    // judged against the origin alone, as one calibrated at 0
+    explicit LinkRules(const std::array<int, kLinks>& calibration = {});
 
     // false while no expected event number exists yet
     bool judge(const std::array<LinkInput, kLinks>& links, EventLinks& out);
@@ -86,7 +88,7 @@ public:
     int expected_tag() const { return expected_; }
 
 private:
-    std::array<int, kLinks> calibrated_;
+    std::array<int, kLinks> calibration_;
     std::array<int, kLinks> held_{};  // events still to skip
     bool numbered_ = false;
     int expected_ = 0;

@@ -58,7 +58,7 @@ struct Prepared {
 std::vector<EventResult> run_lane(const LaneConfig& config, const std::vector<LaneInput>& events) {
     std::vector<EventResult> results(events.size());
     std::vector<Prepared> prepared(events.size());
-    LinkRules rules(config.calibrated);
+    LinkRules rules(config.calibration);
     int first = -1;
 
     // link rules and merge

@@ -13,7 +13,7 @@ namespace lane {
 struct LaneConfig {
     SchedParams sched;
     int first_phase = 0;  // event_phase of the first numbered event
-    std::array<int, kLinks> calibrated{};
+    std::array<int, kLinks> calibration{};  // calibrated offsets in bits from the origin
 };
 
 struct EventCounters {

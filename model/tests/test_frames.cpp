@@ -178,20 +178,33 @@ static void link_rules() {
     CHECK(rules.judge(links, out));
     CHECK(!out.dead[3] && !out.cand_present[3] && !out.stub_valid[6]);
 
-    // deskew window around the calibrated offset
-    std::array<int, kLinks> calibrated{};
-    calibrated[2] = 8;
-    LinkRules windowed(calibrated);
-    links = event_links(50);
-    links[2].offset = 16;
-    links[4].offset = -8;
-    CHECK(windowed.judge(links, out));
-    CHECK(!out.dead[2] && !out.dead[4]);
-    links = event_links(51);
-    links[2].offset = 17;
-    links[4].offset = 9;
-    CHECK(windowed.judge(links, out));
-    CHECK(out.dead[2] && out.dead[4]);
+    // window of 56 bits around the calibrated offset, within 56 bits of the origin
+    std::array<int, kLinks> calibration{};
+    calibration[2] = 20;
+    calibration[3] = -1;
+    calibration[5] = 56;
+    calibration[6] = -56;
+    struct Edge {
+        int link, arrival;
+        bool used;
+    };
+    const Edge edges[] = {
+        {2, -36, true}, {2, -37, false}, {2, 56, true}, {2, 57, false},
+        {3, 55, true}, {3, 56, false}, {3, 52, true}, {3, -56, true}, {3, -57, false},
+        {5, 0, true}, {5, -1, false}, {6, 0, true}, {6, 1, false},
+        {4, 56, true}, {4, 57, false}, {4, -56, true}, {4, -57, false},
+    };
+    for (const Edge& edge : edges) {
+        LinkRules windowed(calibration);
+        links = event_links(50);
+        links[edge.link].arrival = edge.arrival;
+        CHECK(windowed.judge(links, out));
+        if (out.dead[edge.link] == edge.used)
+            std::printf("window: link %d at %d bits\n", edge.link, edge.arrival);
+        CHECK(out.dead[edge.link] != edge.used);
+        CHECK(windowed.judge(event_links(51), out));
+        CHECK(out.dead[edge.link] != edge.used);
+    }
 
     // unaligned link: flagged, not held
     LinkRules plain;
@@ -212,11 +225,72 @@ static void link_rules() {
     CHECK(!silent.judge(links, out));
 }
 
+static void numbering() {
+    EventLinks out;
+
+    // a minority link with a constant tag error at start is marked, the others are used
+    LinkRules start;
+    int tag = 40;
+    auto links = event_links(tag);
+    links[0].frame = encode_input(sample(tag + 87, 0));
+    CHECK(start.judge(links, out));
+    CHECK(out.tag == 40 && start.expected_tag() == 40);
+    CHECK(out.dead[0] && !out.cand_present[0]);
+    for (int i = 1; i < kLinks; ++i) CHECK(!out.dead[i] && out.cand_present[i]);
+    for (int n = 1; n <= kDeadHold; ++n) {
+        links = event_links(++tag);
+        links[0].frame = encode_input(sample(tag + 87, 0));
+        CHECK(start.judge(links, out));
+        CHECK(out.dead[0] && !out.dead[1] && out.tag == tag);
+    }
+    links = event_links(++tag);
+    CHECK(start.judge(links, out));
+    CHECK(!out.dead[0] && out.cand_present[0]);
+
+    // the tag of the most links wins, wherever the others sit
+    LinkRules majority;
+    links = event_links(200);
+    for (int i = 0; i < 5; ++i) links[i].frame = encode_input(sample(33, i));
+    for (int i = 5; i < 9; ++i) links[i].frame = encode_input(sample(34 + i, i));
+    CHECK(majority.judge(links, out));
+    CHECK(out.tag == 200);
+    for (int i = 0; i < kLinks; ++i) CHECK(out.dead[i] == (i < 9));
+
+    // sections that failed their crc and links that are not aligned cast no vote
+    LinkRules filtered;
+    links = event_links(7);
+    for (int i = 0; i < 10; ++i) {
+        links[i].frame = encode_input(sample(90, i));
+        links[i].frame.flip(150);
+    }
+    for (int i = 10; i < 16; ++i) {
+        links[i].frame = encode_input(sample(91, i));
+        links[i].aligned = false;
+    }
+    CHECK(filtered.judge(links, out));
+    CHECK(out.tag == 7 && !out.dead[16] && !out.dead[23]);
+    CHECK(out.dead[0] && out.dead[10]);
+
+    // a tie goes to the tag of the lowest link among the tied ones
+    LinkRules tie;
+    links = event_links(0);
+    for (int i = 0; i < kLinks; i += 2) links[i].frame = encode_input(sample(6, i));
+    for (int i = 1; i < kLinks; i += 2) links[i].frame = encode_input(sample(5, i));
+    CHECK(tie.judge(links, out));
+    CHECK(out.tag == 6 && !out.dead[0] && out.dead[1]);
+
+    // the number is kept, and a majority that changes later is marked
+    links = event_links(8);
+    CHECK(tie.judge(links, out));
+    CHECK(out.tag == 7 && out.dead[0] && out.dead[3] && out.dead[2]);
+}
+
 int main() {
     input_layout();
     section_checks();
     output_layout();
     link_rules();
+    numbering();
     if (failures) std::printf("test_frames: %d failures\n", failures);
     else std::printf("test_frames: pass\n");
     return failures ? 1 : 0;

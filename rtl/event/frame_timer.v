@@ -8,19 +8,22 @@ module frame_timer (
     input  wire [23:0]  slip_wrap,
     input  wire [23:0]  cand_strobe,
     input  wire [23:0]  cand_crc_ok,
+    input  wire [191:0] tag,
+    input  wire [23:0]  tap_high,
 
     input  wire [23:0]  cal_valid,
     output reg  [4:0]   ref_link,
-    input  wire [7:0]   ref_link_cal,
+    input  wire [9:0]   ref_link_cal,
 
     output wire [23:0]  record,
     output wire [5:0]   record_at,
     output reg  [4:0]   fetch_link,
-    input  wire [9:0]   scan_record,
+    input  wire [11:0]  scan_record,
+    input  wire         fetch_high,
 
     output reg          survey_write,
     output reg  [4:0]   survey_link,
-    output reg  [7:0]   survey_cal,
+    output reg  [9:0]   survey_cal,
 
     output wire         timer_aligned,
     output reg  [5:0]   word,
@@ -30,15 +33,20 @@ module frame_timer (
     output reg  [2:0]   origin_bit,
     output reg          origin_error,
     output reg  [7:0]   frame_gray,
-    output reg          frame_valid
+    output reg          frame_valid,
+    output reg          number_known,
+    output reg  [7:0]   number_offset
 );
 
     localparam [2:0] ST_IDLE    = 3'd0;
     localparam [2:0] ST_SURVEY  = 3'd1;
-    localparam [2:0] ST_SCAN    = 3'd2;
-    localparam [2:0] ST_WRITE   = 3'd3;
-    localparam [2:0] ST_PENDING = 3'd4;
+    localparam [2:0] ST_VOTE    = 3'd2;
+    localparam [2:0] ST_DECIDE  = 3'd3;
+    localparam [2:0] ST_WRITE   = 3'd4;
     localparam [2:0] ST_ALIGNED = 3'd5;
+
+    // survey length in frame periods
+    localparam [3:0] SURVEY_FRAMES = 4'd8;
 
     reg [2:0] state;
     reg       aligned_now;
@@ -67,33 +75,90 @@ module frame_timer (
         end
     endfunction
 
+    function [7:0] add8(input [7:0] a, input [7:0] b, input carry_in);
+        integer k;
+        reg     carry;
+        begin
+            carry = carry_in;
+            for (k = 0; k < 8; k = k + 1) begin
+                add8[k] = a[k] ^ b[k] ^ carry;
+                carry = (a[k] & b[k]) | (carry & (a[k] ^ b[k]));
+            end
+        end
+    endfunction
+
+    function [7:0] increment(input [7:0] value);
+        increment = {value[7] ^ &value[6:0], value[6] ^ &value[5:0], value[5] ^ &value[4:0],
+                     value[4] ^ &value[3:0], value[3:0] + 4'd1};
+    endfunction
+
+    function [7:0] decrement(input [7:0] value);
+        decrement = ~increment(~value);
+    endfunction
+
+    function [4:0] step5(input [4:0] value);
+        step5 = {value[4] ^ &value[3:0], value[3:0] + 4'd1};
+    endfunction
+
+    // carry of a + b + 1, so a >= ~b
+    function carry5(input [4:0] a, input [4:0] b);
+        integer k;
+        begin
+            carry5 = 1'b1;
+            for (k = 0; k < 5; k = k + 1)
+                carry5 = (a[k] & b[k]) | (carry5 & (a[k] ^ b[k]));
+        end
+    endfunction
+
     // next word modulo 36
     function [5:0] step_word(input [5:0] value);
         step_word = (value == 6'd35) ? 6'd0 : add6(value, 6'd0, 1'b1);
     endfunction
 
-    // 3 words on modulo 36, for values up to 35
-    function [5:0] step_three(input [5:0] value);
-        step_three = add6(value, (value[5] && value[4:0] != 5'd0) ? 6'd31 : 6'd3, 1'b0);
+    // 4 words on modulo 36, for values up to 35
+    function [5:0] step_four(input [5:0] value);
+        step_four = value[5] ? {1'b0, value[4:0]} : add6(value, 6'd4, 1'b0);
+    endfunction
+
+    // two origins {word, bit} at most one bit apart
+    function near_origin(input [8:0] a, input [8:0] b);
+        near_origin = (a[8:3] == b[8:3] && (a[2:0] == b[2:0] || a[2:0] == b[2:0] + 3'd1 || b[2:0] == a[2:0] + 3'd1)) ||
+                      (a[8:3] == step_word(b[8:3]) && a[2:0] == 3'd0 && b[2:0] == 3'd6) ||
+                      (b[8:3] == step_word(a[8:3]) && a[2:0] == 3'd6 && b[2:0] == 3'd0);
+    endfunction
+
+    // a - b modulo 36, for values up to 35
+    function [5:0] less36(input [5:0] a, input [5:0] b);
+        less36 = carry6(a, ~b, 1'b1) ? add6(a, ~b, 1'b1) : add6(add6(a, ~b, 1'b1), 6'd36, 1'b0);
     endfunction
 
     // a register copy of state == ST_ALIGNED, which feeds every link's checks
     assign timer_aligned = aligned_now;
 
-    // Lowest calibrated link presenting its frame start, with its bit slip and
-    // slip_wrap. The link is found first within each group of four links and then
-    // among the groups, which keeps the select two levels of muxes deep.
+    // Lowest calibrated link presenting its frame start, with its bit slip,
+    // slip_wrap and tap_high. The link is found first within each group of four
+    // links and then among the groups, which keeps the select two levels of muxes
+    // deep. It is registered before its calibration is read, because the read
+    // goes on into the correction below. While the timer votes, the calibration is
+    // read for the record being fetched instead.
     wire [23:0] cal_starts = frame_start & cal_valid;
     reg  [5:0]  group_found;
     reg  [11:0] group_link;
     reg  [17:0] group_slip;
     reg  [5:0]  group_wrap;
+    reg  [5:0]  group_high;
     reg  [2:0]  group;
     reg         ref_found;
+    reg         check_found;
+    reg  [4:0]  check_link;
+    reg  [2:0]  check_slip;
+    reg         check_wrap;
+    reg         check_high;
     reg  [3:0]  starts;
     reg  [1:0]  first;
     reg  [11:0] slips;
     reg  [3:0]  wraps;
+    reg  [3:0]  highs;
     integer     g;
 
     always @* begin
@@ -101,90 +166,143 @@ module frame_timer (
             starts = cal_starts[4*g +: 4];
             slips = bit_slip[12*g +: 12];
             wraps = slip_wrap[4*g +: 4];
+            highs = tap_high[4*g +: 4];
             first = starts[0] ? 2'd0 : starts[1] ? 2'd1 : starts[2] ? 2'd2 : 2'd3;
             group_found[g] = |starts;
             group_link[2*g +: 2] = first;
             group_slip[3*g +: 3] = slips[3*first +: 3];
             group_wrap[g] = wraps[first];
+            group_high[g] = highs[first];
         end
         group = group_found[0] ? 3'd0 : group_found[1] ? 3'd1 : group_found[2] ? 3'd2 :
                 group_found[3] ? 3'd3 : group_found[4] ? 3'd4 : 3'd5;
         ref_found = |group_found;
-        ref_link = {group, group_link[2*group +: 2]};
+        ref_link = (state == ST_VOTE) ? fetch_link : check_link;
     end
-
-    // where that link puts the origin, one cycle after its frame start
-    reg       ref_last;
-    reg [4:0] ref_link_last;
-    reg [7:0] ref_cal;
-    reg [2:0] ref_slip;
-    reg       ref_wrap;
 
     always @(posedge link_clk) begin
-        ref_last <= ref_found && !link_rst;
-        ref_link_last <= ref_link;
-        ref_cal <= ref_link_cal;
-        ref_slip <= group_slip[3*group +: 3];
-        ref_wrap <= group_wrap[group];
+        check_found <= ref_found && !link_rst;
+        check_link <= {group, group_link[2*group +: 2]};
+        check_slip <= group_slip[3*group +: 3];
+        check_wrap <= group_wrap[group];
+        check_high <= group_high[group];
     end
 
-    wire       ref_borrow = (ref_slip < ref_cal[2:0]);
-    wire [2:0] ref_origin_bit = ref_borrow ? ref_slip + 3'd7 - ref_cal[2:0] : ref_slip - ref_cal[2:0];
+    // A link calibrated with its centre tap in the middle band implies the origin of
+    // its sampling edge, the position plus tap_high, because the rounding of the
+    // position can flip at tap 36 there while the edge cannot. Its offset is
+    // therefore lowered by tap_high now less tap_high at calibration, as it is read,
+    // which keeps the correction out of the arithmetic below.
+    wire       read_high = (state == ST_VOTE) ? fetch_high : check_high;
+    wire       edge_up = ref_link_cal[9] && read_high && !ref_link_cal[8];
+    wire       edge_down = ref_link_cal[9] && !read_high && ref_link_cal[8];
+    wire [2:0] cal_bit = ref_link_cal[2:0];
+    wire       cal_under = edge_up && cal_bit == 3'd0;
+    wire       cal_beyond = edge_down && cal_bit == 3'd6;
+    wire [5:0] cal_word = add6({ref_link_cal[7], ref_link_cal[7:3]}, {6{cal_under}}, cal_beyond);
+    wire [2:0] cal_edge_bit = cal_under ? 3'd6 : cal_beyond ? 3'd0 :
+                              edge_up ? cal_bit - 3'd1 : edge_down ? cal_bit + 3'd1 : cal_bit;
+
+    // where that link puts the origin, two cycles after its frame start
+    reg       ref_last;
+    reg [8:0] ref_cal;
+    reg [2:0] ref_slip;
+    reg       ref_wrap;
+    reg       vote_read;
+
+    always @(posedge link_clk) begin
+        ref_last <= check_found && !link_rst;
+        ref_cal <= {cal_word, cal_edge_bit};
+        ref_slip <= check_slip;
+        ref_wrap <= check_wrap;
+    end
+
+    // a vote record takes the same arithmetic with its own bit slip and slip_wrap
+    wire [2:0] offset_slip = vote_read ? scan_record[2:0] : ref_slip;
+    wire       offset_wrap = vote_read ? scan_record[3] : ref_wrap;
+    wire       ref_borrow = (offset_slip < ref_cal[2:0]);
+    wire [2:0] ref_origin_bit = ref_borrow ? offset_slip + 3'd7 - ref_cal[2:0] : offset_slip - ref_cal[2:0];
     // a link with slip_wrap set presents its frame start one cycle after its arrival
-    wire [5:0] ref_offset = add6({ref_cal[7], ref_cal[7:3]}, {5'd0, ref_wrap}, ref_borrow);
+    wire [5:0] ref_offset = add6(ref_cal[8:3], {5'd0, offset_wrap}, ref_borrow);
     wire [5:0] ref_start = ref_offset[5] ? add6(6'd20, {2'd0, ref_offset[3:0]}, 1'b0) : ref_offset;
 
-    // The timer takes the reference two cycles later still, with the words of that
-    // cycle and the next already registered, to keep the offset arithmetic off the
-    // word counter.
+    // The check takes the link two cycles later still, with the words of that cycle
+    // and the next already registered, to keep the offset arithmetic off the word
+    // counter.
     reg       ref_next;
-    reg [4:0] ref_next_link;
     reg [2:0] ref_next_bit;
     reg [5:0] ref_next_start;
     reg       ref_hit;
-    reg [4:0] ref_hit_link;
     reg [2:0] ref_hit_bit;
     reg [5:0] ref_hit_word;
 
     always @(posedge link_clk) begin
         ref_next <= ref_last && !link_rst;
-        ref_next_link <= ref_link_last;
         ref_next_bit <= ref_origin_bit;
         ref_next_start <= ref_start;
         ref_hit <= ref_next && !link_rst;
-        ref_hit_link <= ref_next_link;
         ref_hit_bit <= ref_next_bit;
-        ref_hit_word <= step_three(ref_next_start);
+        ref_hit_word <= step_four(ref_next_start);
     end
 
-    wire [5:0] ref_hit_ahead = step_word(ref_hit_word);
-
-    // Survey records, position shifted by half a frame so that early links sort first.
-    // The calibration keeps them, each with the shared position record_at and its own
-    // link's slip_wrap and bit slip, and the key {position - slip_wrap, bit slip} is
-    // formed as a record is read. They hold still from the end of the survey. The
-    // survey position is kept shifted, and lead_shifted takes it plus 3.
-    reg  [5:0]   shifted_pos;
+    // Survey records. A link records its first good candidate section, at the survey
+    // position of its cand_strobe (23 cycles after its frame start), and the
+    // calibration keeps the position with the bit slip and slip_wrap. A receiver
+    // delivers sections only while it is aligned, so a good section needs no other
+    // check. The position is 19 at the first record, so that a record up to 19
+    // cycles before it modulo the frame sorts as an earlier one. The frame count
+    // steps where the position wraps.
+    reg  [5:0]   position;
     reg  [6:0]   survey_count;
     reg  [23:0]  recorded;
+    reg          restart;
     reg  [8:0]   record_min;
-    wire [5:0]   pos_next = step_word(shifted_pos);
-    wire [23:0]  survey_starts = frame_start & ~recorded;
-    wire         survey_first = state == ST_IDLE && !(|cal_valid) && |frame_start;
+    wire [5:0]   pos_next = step_word(position);
+    wire         collecting = state == ST_IDLE || state == ST_SURVEY;
 
-    assign record_at = (state == ST_IDLE) ? 6'd19 : add6(shifted_pos, 6'd0, 1'b1);
-    assign record = {24{survey_first}} | (survey_starts & {24{state == ST_SURVEY}});
+    assign record_at = (state == ST_IDLE) ? 6'd19 : position;
+    assign record = cand_strobe & cand_crc_ok & ~recorded & {24{collecting}};
 
-    // Scan and write read each record from a register that the calibration loads a
-    // cycle ahead from fetch_link. Link 0 can be recorded in the last survey cycle, as
-    // it is fetched, and is then taken as it is written.
-    wire [4:0] scan_link = survey_count[4:0];
-    reg        scan_recorded;
+    // A record counts while its link stays aligned and its last candidate section
+    // passed. The tag of that section is read as the record is, because the receiver
+    // holds it until the next section, at most 35 cycles after the last while aligned.
+    wire [23:0]  current = recorded & aligned & cand_crc_ok;
 
-    always @(posedge link_clk)
-        scan_recorded <= recorded[fetch_link] || (state == ST_SURVEY && survey_starts[0]);
+    // Vote. Link i is the candidate, and the 24 records from i on, modulo 24, are
+    // fetched one a cycle. Each record is read a cycle after its fetch, taken apart
+    // in the next and counted in the one after that. Origin classes of one size
+    // are told apart by their records at exactly the candidate's origin, and a tie
+    // goes to the lowest candidate.
+    reg  [4:0]  vote_link;
+    reg         vote_fetch;
+    reg  [4:0]  scan_link;
+    reg         scan_current;
+    reg         scan_cal;
+    reg         scan_first;
+    reg         scan_last;
+    reg  [7:0]  scan_tag;
+    reg  [5:0]  scan_position;
+    reg  [7:0]  scan_frame;
+    reg  [7:0]  scan_frame_before;
+    reg         write_read;
 
-    wire [5:0] scan_pos = add6(scan_record[9:4], {5'h1f, !scan_record[3]}, 1'b1);
+    always @(posedge link_clk) begin
+        scan_link <= fetch_link;
+        scan_current <= current[fetch_link];
+        scan_cal <= cal_valid[fetch_link];
+        scan_first <= survey_count == 7'd0;
+        scan_last <= survey_count == 7'd23;
+        scan_tag <= tag[8*fetch_link +: 8];
+        scan_position <= position;
+        scan_frame <= ~frame;
+        scan_frame_before <= increment(~frame);
+        vote_read <= state == ST_VOTE && vote_fetch;
+        write_read <= state == ST_WRITE && !restart;
+    end
+
+    // the record as read, and its key for the earliest record
+    wire [5:0] scan_at = scan_record[9:4];
+    wire [5:0] scan_pos = add6(scan_at, {5'h1f, !scan_record[3]}, 1'b1);
     wire [2:0] scan_bit = scan_record[2:0];
     wire [8:0] scan_key = {scan_pos, scan_bit};
     wire       scan_borrow = (scan_bit < record_min[2:0]);
@@ -192,25 +310,115 @@ module frame_timer (
     wire       scan_less = !carry6(scan_key[8:3], ~record_min[8:3], scan_key[2:0] >= record_min[2:0]);
     wire [2:0] scan_cal_bit = scan_borrow ? scan_bit + 3'd7 - record_min[2:0] : scan_bit - record_min[2:0];
 
-    // Frame timer word of the last survey cycle, worked out over three cycles while the
-    // survey position steps by one a cycle. record_min holds still through ST_WRITE.
-    // lead_shifted is the survey position plus 4, 1 to 36.
-    reg  [5:0] lead_shifted;
-    wire [6:0] lead_offset = {!carry6(lead_shifted, ~record_min[8:3], 1'b1),
-                              add6(lead_shifted, ~record_min[8:3], 1'b1)};
+    // Its origin, the position less the calibrated offset, and its event number less
+    // the frame count of its section. That section began a survey frame before the
+    // read when the position has wrapped since.
+    reg        vote_valid;
+    reg        vote_cal;
+    reg        vote_first;
+    reg        vote_last;
+    reg  [8:0] vote_origin;
+    reg  [7:0] vote_number;
+    reg  [5:0] vote_at;
+    reg  [5:0] vote_half;
+
+    always @(posedge link_clk) begin
+        vote_valid <= vote_read && scan_current;
+        vote_cal <= scan_cal;
+        vote_first <= scan_first;
+        vote_last <= vote_read && scan_last;
+        vote_origin <= {less36(scan_at, ref_start), ref_origin_bit};
+        vote_number <= carry6(scan_position, ~scan_at, 1'b1) ? add8(scan_tag, scan_frame, 1'b1) :
+                                                             add8(scan_tag, scan_frame_before, 1'b1);
+        vote_at <= scan_at;
+        vote_half <= add6(scan_at, 6'd18, 1'b0);
+    end
+
+    // The candidate is the first record of its pass. A record more than half a frame
+    // from the candidate's belongs to the neighbouring frame, so its number is
+    // compared with the candidate's one up or down. Both are kept with the
+    // candidate, and its position plus half a frame, to keep the compare short.
+    reg        cand_valid;
+    reg        cand_cal;
+    reg  [8:0] cand_origin;
+    reg  [7:0] cand_number;
+    reg  [7:0] cand_up;
+    reg  [7:0] cand_down;
+    reg  [5:0] cand_at;
+    reg  [5:0] cand_half;
+    wire       cand_after = carry6(vote_at, ~cand_half, 1'b1);
+    wire       cand_before = !carry6(vote_half, ~cand_at, 1'b1);
+    wire       number_same = cand_after ? vote_number == cand_up :
+                             cand_before ? vote_number == cand_down : vote_number == cand_number;
+
+    reg        origin_match;
+    reg        origin_same;
+    reg        number_match;
+    reg        count_first;
+    reg        count_last;
+
+    always @(posedge link_clk) begin
+        if (vote_first) begin
+            cand_valid <= vote_valid;
+            cand_cal <= vote_valid && vote_cal;
+            cand_origin <= vote_origin;
+            cand_number <= vote_number;
+            cand_up <= increment(vote_number);
+            cand_down <= decrement(vote_number);
+            cand_at <= vote_at;
+            cand_half <= vote_half;
+        end
+        origin_match <= vote_valid && vote_cal && (vote_first || (cand_cal && near_origin(vote_origin, cand_origin)));
+        origin_same <= vote_valid && vote_cal && (vote_first || (cand_cal && vote_origin == cand_origin));
+        number_match <= vote_valid && (vote_first || (cand_valid && number_same));
+        count_first <= vote_first;
+        count_last <= vote_last;
+    end
+
+    reg  [4:0] origin_count;
+    reg  [4:0] number_count;
+    reg  [4:0] best_origin_count;
+    reg  [4:0] same_count;
+    reg  [4:0] best_same_count;
+    reg  [4:0] best_number_count;
+    reg  [5:0] best_at;
+    wire [4:0] origin_total = count_first ? {4'd0, origin_match} : origin_match ? step5(origin_count) : origin_count;
+    wire [4:0] number_total = count_first ? {4'd0, number_match} : number_match ? step5(number_count) : number_count;
+    wire [4:0] same_total = count_first ? {4'd0, origin_same} : origin_same ? step5(same_count) : same_count;
+    wire       origin_more = !carry5(best_origin_count, ~origin_total) ||
+                             (best_origin_count == origin_total && !carry5(best_same_count, ~same_total));
+    wire       number_more = !carry5(best_number_count, ~number_total);
+
+    // The winning number is counted in the survey frame of its own record, which is
+    // one frame off the origin's when the record lies more than half a frame from
+    // the origin. The frame index goes on from the survey frame count without a
+    // step, because the timer aligns at survey position 12, always 893 cycles after
+    // the first record, so the origin's cand_strobe for any word w of that cycle,
+    // 23 - w cycles on, lies in the same survey frame.
+    reg  [5:0] shift_lead;
+    wire       shift_down = !carry6(shift_lead, ~record_min[8:3], 1'b1);
+    wire       shift_up = !shift_down && carry6(add6(shift_lead, ~record_min[8:3], 1'b1), ~6'd36, 1'b1);
+
+    always @(posedge link_clk)
+        shift_lead <= add6(best_at, 6'd18, 1'b0);
+
+    // Frame timer word of the first aligned cycle, worked out over three cycles while
+    // the survey position steps by one a cycle. record_min holds still through
+    // ST_WRITE. lead is the survey position plus 26, because word 0 comes 23 cycles
+    // before the origin's cand_strobe.
+    reg  [5:0] lead;
     reg  [5:0] origin_word;
     reg  [5:0] origin_ahead;
     wire [5:0] origin_next = step_word(origin_word);
 
     always @(posedge link_clk) begin
-        lead_shifted <= add6(shifted_pos, (shifted_pos[5] && shifted_pos[4:0] != 5'd0) ? 6'd32 : 6'd4, 1'b0);
-        origin_word <= add6(lead_offset[5:0], lead_offset[6] ? 6'd36 : 6'd0, 1'b0);
+        lead <= add6(position, carry6(position, ~6'd10, 1'b1) ? 6'd54 : 6'd26, 1'b0);
+        origin_word <= less36(lead, record_min[8:3]);
         origin_ahead <= origin_next;
     end
 
-    reg [5:0] wait_count;
-    reg [4:0] pending_link;
-    wire [4:0] fetch_next = {fetch_link[4] ^ &fetch_link[3:0], fetch_link[3:0] + 4'd1};
+    wire [4:0] fetch_step = step5(fetch_link);
+    wire [4:0] vote_step = step5(vote_link);
     wire [6:0] survey_next = {survey_count[6] ^ &survey_count[5:0], add6(survey_count[5:0], 6'd0, 1'b1)};
     wire [7:0] frame_next = {frame[7] ^ &frame[6:0], frame[6] ^ &frame[5:0], add6(frame[5:0], 6'd0, 1'b1)};
 
@@ -221,6 +429,7 @@ module frame_timer (
     // cycle that is not aligned are left out, which keeps the window checks short.
     reg  write_last;
     wire write_next;
+    wire write_end = state == ST_WRITE && survey_count == 7'd24;
 
     always @(posedge link_clk)
         write_last <= write_next;
@@ -228,7 +437,7 @@ module frame_timer (
     assign word_lead = write_last ? origin_ahead : word_next;
 
     // and the word two cycles on, with the same exception
-    assign write_next = state == ST_WRITE && survey_count == 7'd22;
+    assign write_next = state == ST_WRITE && survey_count == 7'd23;
 
     wire [5:0] origin_later = step_word(origin_ahead);
 
@@ -238,9 +447,7 @@ module frame_timer (
     // the word of the next cycle, so that its decode can be registered
     always @* begin
         word_ahead = (state == ST_IDLE) ? 6'd0 : word_next;
-        if (state == ST_IDLE && |cal_valid && ref_hit)
-            word_ahead = ref_hit_ahead;
-        if (state == ST_WRITE && survey_count == 7'd23)
+        if (write_end)
             word_ahead = origin_ahead;
         if (link_rst)
             word_ahead = 6'd0;
@@ -255,96 +462,130 @@ module frame_timer (
             origin_error <= 1'b0;
             frame_gray <= 8'd0;
             frame_valid <= 1'b0;
+            number_known <= 1'b0;
+            number_offset <= 8'd0;
             survey_write <= 1'b0;
             survey_link <= 5'd0;
-            survey_cal <= 8'd0;
-            shifted_pos <= 6'd18;
+            survey_cal <= 10'd0;
+            position <= 6'd19;
             survey_count <= 7'd0;
             recorded <= 24'd0;
+            restart <= 1'b0;
             record_min <= 9'h1ff;
-            wait_count <= 6'd0;
-            pending_link <= 5'd0;
             fetch_link <= 5'd0;
+            vote_link <= 5'd0;
+            vote_fetch <= 1'b0;
+            origin_count <= 5'd0;
+            same_count <= 5'd0;
+            best_same_count <= 5'd0;
+            number_count <= 5'd0;
+            best_origin_count <= 5'd0;
+            best_number_count <= 5'd0;
+            best_at <= 6'd0;
         end else begin
             survey_write <= 1'b0;
-            fetch_link <= 5'd0;
+            recorded <= recorded | record;
+            if (state != ST_IDLE)
+                position <= pos_next;
 
-            if (state != ST_IDLE) begin
-                if (word == 6'd35)
-                    frame <= frame_next;
+            // survey frames step where the position wraps, aligned frames at word 0
+            if (state == ST_ALIGNED ? word == 6'd35 : state != ST_IDLE && position == 6'd35)
+                frame <= frame_next;
+
+            // counts of the record classes
+            origin_count <= origin_total;
+            same_count <= same_total;
+            number_count <= number_total;
+            if (count_last && origin_more) begin
+                best_origin_count <= origin_total;
+                best_same_count <= same_total;
+                record_min <= cand_origin;
             end
+            if (count_last && number_more) begin
+                best_number_count <= number_total;
+                number_offset <= cand_number;
+                best_at <= cand_at;
+            end
+
+            // earliest record at start-up
+            if (vote_read && !restart && scan_current && scan_less)
+                record_min <= scan_key;
 
             case (state)
                 ST_IDLE: begin
                     frame <= 8'd0;
-                    recorded <= 24'd0;
                     record_min <= 9'h1ff;
-                    if (|cal_valid) begin
-                        if (ref_hit) begin
-                            // word 35 went by while the reference was held back
-                            if (ref_hit_word == 6'd35 || ref_hit_word == 6'd0)
-                                frame <= 8'd1;
-                            origin_bit <= ref_hit_bit;
-                            pending_link <= ref_hit_link;
-                            wait_count <= 6'd0;
-                            state <= ST_PENDING;
-                        end
-                    end else if (|frame_start) begin
-                        shifted_pos <= 6'd19;
-                        survey_count <= 7'd1;
-                        recorded <= frame_start;
+                    best_origin_count <= 5'd0;
+                    best_same_count <= 5'd0;
+                    best_number_count <= 5'd0;
+                    if (|record) begin
+                        restart <= |cal_valid;
+                        position <= 6'd20;
                         state <= ST_SURVEY;
                     end
                 end
 
-                // one frame of frame starts, then the earliest one sets the origin
                 ST_SURVEY: begin
-                    shifted_pos <= pos_next;
-                    survey_count <= survey_next;
-                    recorded <= recorded | survey_starts;
-                    if (survey_count == 7'd35) begin
+                    if (frame[3:0] == SURVEY_FRAMES && position == 6'd18) begin
                         survey_count <= 7'd0;
-                        fetch_link <= 5'd1;
-                        state <= ST_SCAN;
+                        fetch_link <= 5'd0;
+                        vote_link <= 5'd0;
+                        vote_fetch <= 1'b1;
+                        state <= ST_VOTE;
                     end
                 end
 
-                ST_SCAN: begin
-                    shifted_pos <= pos_next;
-                    survey_count <= survey_next;
-                    if (scan_recorded && scan_less)
-                        record_min <= scan_key;
-                    if (survey_count != 7'd22)
-                        fetch_link <= fetch_next;
-                    if (survey_count == 7'd23) begin
-                        survey_count <= 7'd0;
+                // the pipeline drains for three cycles after the last fetch
+                ST_VOTE: begin
+                    if (vote_fetch) begin
+                        survey_count <= survey_next;
+                        fetch_link <= (fetch_link == 5'd23) ? 5'd0 : fetch_step;
+                        if (survey_count == 7'd23) begin
+                            survey_count <= 7'd0;
+                            fetch_link <= vote_step;
+                            vote_link <= vote_step;
+                            if (vote_link == 5'd23)
+                                vote_fetch <= 1'b0;
+                        end
+                    end else begin
+                        survey_count <= survey_next;
+                        if (survey_count == 7'd2)
+                            state <= ST_DECIDE;
+                    end
+                end
+
+                // without a record, or a calibrated one at a restart, the timer surveys again
+                ST_DECIDE: begin
+                    survey_count <= 7'd0;
+                    fetch_link <= 5'd0;
+                    if (best_number_count == 5'd0 || (restart && best_origin_count == 5'd0)) begin
+                        recorded <= 24'd0;
+                        frame <= 8'd0;
+                        state <= ST_IDLE;
+                    end else begin
                         state <= ST_WRITE;
                     end
                 end
 
+                // start-up calibration of every record within 8 words of the origin
                 ST_WRITE: begin
-                    shifted_pos <= pos_next;
                     survey_count <= survey_next;
-                    if (scan_recorded && (scan_word[5:3] == 3'd0 || (scan_word == 6'd8 && scan_cal_bit == 3'd0))) begin
+                    if (fetch_link != 5'd23)
+                        fetch_link <= fetch_step;
+                    if (write_read && scan_current &&
+                        (scan_word[5:3] == 3'd0 || (scan_word == 6'd8 && scan_cal_bit == 3'd0))) begin
                         survey_write <= 1'b1;
                         survey_link <= scan_link;
-                        survey_cal <= {scan_word[4:0], scan_cal_bit};
+                        survey_cal <= {scan_record[11:10], scan_word[4:0], scan_cal_bit};
                     end
-                    if (survey_count == 7'd23) begin
+                    if (survey_count == 7'd1)
+                        number_offset <= shift_down ? increment(number_offset) :
+                                         shift_up ? decrement(number_offset) : number_offset;
+                    if (write_end) begin
+                        number_known <= 1'b1;
                         origin_bit <= record_min[2:0];
                         state <= ST_ALIGNED;
-                    end else begin
-                        fetch_link <= fetch_next;
                     end
-                end
-
-                // the reference link must show a good candidate section first
-                ST_PENDING: begin
-                    wait_count <= add6(wait_count, 6'd0, 1'b1);
-                    if (cand_strobe[pending_link])
-                        state <= cand_crc_ok[pending_link] ? ST_ALIGNED : ST_IDLE;
-                    else if (wait_count == 6'd40 || !aligned[pending_link])
-                        state <= ST_IDLE;
                 end
 
                 ST_ALIGNED: begin
@@ -356,8 +597,7 @@ module frame_timer (
             endcase
 
             frame_valid <= (state == ST_ALIGNED);
-            if ((state == ST_WRITE && survey_count == 7'd23) ||
-                (state == ST_PENDING && cand_strobe[pending_link] && cand_crc_ok[pending_link]))
+            if (write_end)
                 aligned_now <= 1'b1;
             frame_gray <= frame ^ {1'b0, frame[7:1]};
         end

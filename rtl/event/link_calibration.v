@@ -6,6 +6,8 @@ module link_calibration (
     input  wire [23:0]  frame_start,
     input  wire [71:0]  bit_slip,
     input  wire [23:0]  slip_wrap,
+    input  wire [23:0]  tap_high,
+    input  wire [23:0]  tap_middle,
 
     input  wire         timer_aligned,
     input  wire [5:0]   word,
@@ -14,40 +16,41 @@ module link_calibration (
 
     input  wire         survey_write,
     input  wire [4:0]   survey_link,
-    input  wire [7:0]   survey_cal,
+    input  wire [9:0]   survey_cal,
 
     input  wire [4:0]   ref_link,
-    output wire [7:0]   ref_cal,
+    output wire [9:0]   ref_cal,
 
     input  wire [23:0]  record,
     input  wire [5:0]   record_at,
     input  wire [4:0]   fetch_link,
-    output wire [9:0]   scan_record,
+    output wire [11:0]  scan_record,
+    output wire         fetch_high,
 
     output reg  [23:0]  cal_valid,
-    output reg  [23:0]  cal_sign,
-    output reg  [119:0] cal_key
+    output reg  [191:0] cal_offset
 );
 
     // Calibration has no link_rst because it must survive link and bunch-clock
     // loss. Only cal_clear, from the board reset or the host, empties it.
     initial begin
         cal_valid = 24'd0;
-        cal_sign = 24'd0;
-        cal_key = 120'd0;
+        cal_offset = 192'd0;
     end
 
     // Word and bit offsets of every link, even links in one memory and odd links in
-    // the other, for the frame timer's reference. The judges read the word offsets
-    // from cal_sign and cal_key, in the form of their window check.
-    reg [7:0] cal_even [0:15];
-    reg [7:0] cal_odd [0:15];
+    // the other, for the frame timer, which reads one link at a time. The judges read
+    // the same offsets from the registers of cal_offset. The memories also keep the
+    // rounding class of the link's centre tap at calibration, tap_middle above
+    // tap_high.
+    reg [9:0] cal_even [0:15];
+    reg [9:0] cal_odd [0:15];
     integer k;
 
     initial
         for (k = 0; k < 16; k = k + 1) begin
-            cal_even[k] = 8'd0;
-            cal_odd[k] = 8'd0;
+            cal_even[k] = 10'd0;
+            cal_odd[k] = 10'd0;
         end
 
     assign ref_cal = ref_link[0] ? cal_odd[ref_link[4:1]] : cal_even[ref_link[4:1]];
@@ -58,12 +61,14 @@ module link_calibration (
     // within 13 cycles. The candidate section that confirms it is checked 23 cycles
     // after the frame start. While the timer is not aligned the same registers hold
     // the frame timer's survey records, with the survey position in place of the
-    // word, and are read in link order a cycle ahead.
+    // word, and are read a cycle after fetch_link names them.
     reg  [23:0]  converting;
     reg  [23:0]  pending;
     reg  [143:0] start_word;
     reg  [71:0]  start_slip;
     reg  [23:0]  start_wrap;
+    reg  [23:0]  start_high;
+    reg  [23:0]  start_middle;
     reg  [3:0]   visit;
     reg  [3:0]   visit_last;
     reg          fetch_odd;
@@ -86,14 +91,15 @@ module link_calibration (
                 start_word[6*i +: 6] <= timer_aligned ? word : record_at;
                 start_slip[3*i +: 3] <= bit_slip[3*i +: 3];
                 start_wrap[i] <= slip_wrap[i];
+                start_high[i] <= tap_high[i];
+                start_middle[i] <= tap_middle[i];
             end
 
     // offset from the origin, words 28 to 35 count as early
     wire [1:0] convert;
-    wire [7:0] converted [0:1];
-    wire [5:0] converted_key [0:1];
-    wire [1:0] converted_ok;
-    wire [9:0] lane_record [0:1];
+    wire [9:0]  converted [0:1];
+    wire [1:0]  converted_ok;
+    wire [11:0] lane_record [0:1];
 
     function [4:0] add5(input [4:0] a, input [4:0] b, input carry_in);
         integer bit_index;
@@ -107,27 +113,24 @@ module link_calibration (
         end
     endfunction
 
-    // sign and window key of a word offset c (-8 to 8), the key is c + 17 for c < 0
-    function [5:0] window_key(input [4:0] offset);
-        window_key = {offset[4], offset[4] ? {&offset[3:0], offset[3:0] + 4'd1} : offset};
-    endfunction
-
     genvar p;
     generate
         for (p = 0; p < 2; p = p + 1) begin : lane
             wire [3:0] pair = timer_aligned ? visit : fetch_link[4:1];
             wire [4:0] link = {pair, p[0]};
-            // link 0 can be recorded in the last survey cycle, as it is fetched
-            wire       bypass = (p == 0) && !timer_aligned && record[0] && pair == 4'd0;
             reg  [5:0] at_word;
             reg  [2:0] slip;
             reg        wrap;
+            reg        high;
+            reg        middle;
             reg        due;
 
             always @(posedge link_clk) begin
-                at_word <= bypass ? record_at : start_word[6*link +: 6];
-                slip <= bypass ? bit_slip[2:0] : start_slip[3*link +: 3];
-                wrap <= bypass ? slip_wrap[0] : start_wrap[link];
+                at_word <= start_word[6*link +: 6];
+                slip <= start_slip[3*link +: 3];
+                wrap <= start_wrap[link];
+                high <= start_high[link];
+                middle <= start_middle[link];
                 due <= timer_aligned && converting[link];
             end
 
@@ -139,14 +142,10 @@ module link_calibration (
             wire [1:0] late = {borrow && wrap, borrow ^ wrap};
             wire [4:0] word_offset = add5(early_word, ~{3'd0, late}, 1'b1);
             wire [2:0] bit_offset = borrow ? slip + 3'd7 - origin_bit : slip - origin_bit;
-            // the key of a negative offset is added beside the offset, to keep it off the
-            // path to the key registers
-            wire [4:0] negative_key = add5(early_word, late[1] ? 5'd15 : late[0] ? 5'd16 : 5'd17, 1'b0);
 
-            assign lane_record[p] = {at_word, wrap, slip};
+            assign lane_record[p] = {middle, high, at_word, wrap, slip};
             assign convert[p] = due;
-            assign converted[p] = {word_offset, bit_offset};
-            assign converted_key[p] = {word_offset[4], word_offset[4] ? negative_key : word_offset};
+            assign converted[p] = {middle, high, word_offset, bit_offset};
             // keep 7 words and 6 bits either side, so that a bit carry never moves it past word 8
             assign converted_ok[p] = near &&
                                      (word_offset[4] || !word_offset[3] || (word_offset == 5'd8 && bit_offset == 3'd0)) &&
@@ -155,14 +154,11 @@ module link_calibration (
     endgenerate
 
     assign scan_record = lane_record[fetch_odd];
+    assign fetch_high = start_high[fetch_link];
 
     // survey writes and conversions never meet, because the survey ends as the timer aligns
-    wire [7:0] write_even = survey_write ? survey_cal : converted[0];
-    wire [7:0] write_odd = survey_write ? survey_cal : converted[1];
-
-    wire [5:0] survey_key = window_key(survey_cal[7:3]);
-    wire [5:0] key_even = survey_write ? survey_key : converted_key[0];
-    wire [5:0] key_odd = survey_write ? survey_key : converted_key[1];
+    wire [9:0] write_even = survey_write ? survey_cal : converted[0];
+    wire [9:0] write_odd = survey_write ? survey_cal : converted[1];
 
     always @(posedge link_clk) begin
         if (survey_write ? !survey_link[0] : convert[0])
@@ -195,7 +191,7 @@ module link_calibration (
 
             always @(posedge link_clk) begin
                 if (surveyed || visited)
-                    {cal_sign[p], cal_key[5*p +: 5]} <= (p % 2 == 1) ? key_odd : key_even;
+                    cal_offset[8*p +: 8] <= (p % 2 == 1) ? write_odd[7:0] : write_even[7:0];
 
                 if (cal_clear)
                     cal_valid[p] <= 1'b0;

@@ -11,17 +11,19 @@ module link_judge (
     input  wire         frame_step,
     input  wire         early,
     input  wire [4:0]   offset_biased,
-    input  wire         ahead_near,
-    input  wire         wrapped_near,
-    input  wire         wrapped_inside,
+    input  wire         within_seven,
+    input  wire         within_eight,
+    input  wire [2:0]   probe_slip,
+    input  wire         probe_borrow,
+    input  wire [2:0]   probe_bit,
     input  wire         tag_known,
     input  wire [7:0]   tag_now,
     input  wire         cal_clear,
     input  wire         cal_valid,
-    input  wire         cal_sign,
-    input  wire [4:0]   cal_key,
+    input  wire [7:0]   cal_offset,
 
     input  wire         frame_start,
+    input  wire [2:0]   bit_slip,
     input  wire         slip_wrap,
     input  wire         cand_strobe,
     input  wire         cand_ok,
@@ -32,7 +34,6 @@ module link_judge (
     input  wire         stub_crc_ok,
     input  wire [1:0]   stub_valid,
 
-    output wire         tag_seen,
     output wire         confirm,
 
     output reg          realign,
@@ -59,26 +60,52 @@ module link_judge (
     wire free_now = hold[4:1] == 4'd0;
     wire free_after = hold[4:2] == 3'd0 && !(hold[1] && hold[0]);
 
-    // Window check, registered a cycle ahead with the slip_wrap of this cycle, which a
-    // receiver holds from well before a lock until it loses it. A start is accepted
-    // from 8 words before to 8 words after the calibrated offset c, and the near
-    // flags keep it within 8 words of the origin (9 with slip_wrap), so one bound
-    // is enough: offset_biased >= c + slip_wrap for c >= 0, and offset_biased <=
-    // c + 16 + slip_wrap for c < 0. The key is c, or c + 17 for c < 0. The compare
-    // is written out in LUTs, because a carry chain this short costs more cells.
-    wire [4:0] biased = offset_biased;
-    wire       above_high = (biased[4] & ~cal_key[4]) | (~(biased[4] ^ cal_key[4]) & biased[3] & ~cal_key[3]);
-    wire       equal_high = ~(biased[4] ^ cal_key[4]) & ~(biased[3] ^ cal_key[3]);
-    wire       above_mid = (biased[2] & ~cal_key[2]) | (~(biased[2] ^ cal_key[2]) & biased[1] & ~cal_key[1]);
-    wire       equal_mid = ~(biased[2] ^ cal_key[2]) & ~(biased[1] ^ cal_key[1]);
-    wire       above = above_high | (equal_high & (above_mid | (equal_mid & biased[0] & ~cal_key[0])));
-    wire       equal = equal_high & equal_mid & ~(biased[0] ^ cal_key[0]);
-    wire       in_bound = equal ? slip_wrap == cal_sign : above ^ cal_sign;
-    wire       near = slip_wrap ? wrapped_near : ahead_near;
-    wire       zero_bound = slip_wrap ? wrapped_inside : ahead_near;
+    // Arrival bit against the origin bit, with its borrow, for this link's bit_slip. A
+    // shared probe steps through the 7 slip values with both, so no judge subtracts
+    // bits itself, and a new bit_slip or origin bit is in place 8 cycles later.
+    reg        borrow;
+    reg  [2:0] arrival_bit;
 
     always @(posedge link_clk)
-        range_ok <= (cal_valid && !cal_clear) ? near && in_bound : zero_bound;
+        if (bit_slip == probe_slip) begin
+            borrow <= probe_borrow;
+            arrival_bit <= probe_bit;
+        end
+
+    // Window check in bits, registered a cycle ahead with the slip_wrap of this cycle,
+    // which a receiver holds from well before a lock until it loses it. It is made in
+    // the arrival word, the word before the frame start for a link with slip_wrap or
+    // a borrow (never both, because slip_wrap comes only with bit_slip 6), so such a
+    // link takes the check of the cycle before. Against the calibrated offset
+    // c = 7 k + b only one bound counts, offset_biased >= k for c >= 0 and
+    // offset_biased <= k + 16 for c < 0, with the bits deciding a tie, and the low
+    // four bits of k are the key for both. The compare is written out in LUTs,
+    // because a carry chain this short costs more cells.
+    wire       late = slip_wrap || borrow;
+    wire       sign = cal_offset[7];
+    wire [3:0] key = cal_offset[6:3];
+    wire [2:0] cal_bit = cal_offset[2:0];
+    wire [4:0] biased = offset_biased;
+    wire       above_high = biased[4] | (biased[3] & ~key[3]);
+    wire       equal_high = ~biased[4] & ~(biased[3] ^ key[3]);
+    wire       above_mid = (biased[2] & ~key[2]) | (~(biased[2] ^ key[2]) & biased[1] & ~key[1]);
+    wire       equal_mid = ~(biased[2] ^ key[2]) & ~(biased[1] ^ key[1]);
+    wire       above = above_high | (equal_high & (above_mid | (equal_mid & biased[0] & ~key[0])));
+    wire       equal = equal_high & equal_mid & ~(biased[0] ^ key[0]);
+    wire       bit_above = (arrival_bit[2] & ~cal_bit[2]) |
+                           (~(arrival_bit[2] ^ cal_bit[2]) & ((arrival_bit[1] & ~cal_bit[1]) |
+                            (~(arrival_bit[1] ^ cal_bit[1]) & arrival_bit[0] & ~cal_bit[0])));
+    wire       bit_equal = arrival_bit == cal_bit;
+    wire       bit_inside = bit_equal | (bit_above ^ sign);
+    wire       in_bound = equal ? bit_inside : above ^ sign;
+    wire       near = arrival_bit == 3'd0 ? within_eight : within_seven;
+    wire       arrival_ok = near && (!cal_valid || cal_clear || in_bound);
+    reg        arrival_last;
+
+    always @(posedge link_clk) begin
+        arrival_last <= arrival_ok;
+        range_ok <= late ? arrival_last : arrival_ok;
+    end
 
     // Event of the last start in the window relative to the frame index (stub_rel),
     // +1, 0 or -1, and 2'b10 once it is older. A receiver presents frame starts only
@@ -127,7 +154,6 @@ module link_judge (
     wire mark = out_mark || cand_mark || stub_mark;
     wire [1:0] mark_rel = out_mark ? {1'b0, early} : cand_mark ? 2'b00 : stub_rel;
 
-    assign tag_seen = cand_judged && cand_crc_ok;
     assign confirm = cand_judged && cand_crc_ok && cand_tag_ok;
 
     // deadlines

@@ -26,6 +26,8 @@ module lane_core #(
     /* verilator lint_off UNUSEDSIGNAL */
     wire [167:0]  delay_tap;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [23:0]   tap_high;
+    wire [23:0]   tap_middle;
     wire [23:0]   cand_strobe;
     wire [23:0]   cand_ok;
     wire [23:0]   cand_crc_ok;
@@ -64,6 +66,11 @@ module lane_core #(
                 .stub1(stubs[80*i+40 +: 40]),
                 .stub_tag(stub_tag[8*i +: 8])
             );
+
+            // A centre tap is a multiple of 6, so tap 32 or more is tap 36 or more,
+            // the receiver's rounding threshold. The middle band is taps 24 to 55.
+            assign tap_high[i] = delay_tap[7*i+6] | delay_tap[7*i+5];
+            assign tap_middle[i] = !delay_tap[7*i+6] & (delay_tap[7*i+5] ^ (delay_tap[7*i+4] & delay_tap[7*i+3]));
         end
     endgenerate
 
@@ -117,6 +124,8 @@ module lane_core #(
         .cand_ok(cand_ok),
         .cand_crc_ok(cand_crc_ok),
         .tag(tag),
+        .tap_high(tap_high),
+        .tap_middle(tap_middle),
         .candidate(candidate),
         .stub_strobe(stub_strobe),
         .stub_crc_ok(stub_crc_ok),

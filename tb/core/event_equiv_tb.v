@@ -17,6 +17,8 @@ module event_equiv_tb;
     reg  [23:0]   frame_start = 24'd0;
     reg  [71:0]   bit_slip = 72'd0;
     reg  [23:0]   slip_wrap = 24'd0;
+    reg  [23:0]   tap_high = 24'd0;
+    reg  [23:0]   tap_middle = 24'd0;
     reg  [23:0]   cand_strobe = 24'd0;
     reg  [23:0]   cand_ok = 24'd0;
     reg  [23:0]   cand_crc_ok = 24'd0;
@@ -57,7 +59,7 @@ module event_equiv_tb;
         .link_clk(link_clk), .link_rst(link_rst), .cal_clear(cal_clear),
         .aligned(aligned), .frame_start(frame_start), .bit_slip(bit_slip), .slip_wrap(slip_wrap),
         .cand_strobe(cand_strobe), .cand_ok(cand_ok), .cand_crc_ok(cand_crc_ok),
-        .tag(tag), .candidate(candidate), .stub_strobe(stub_strobe),
+        .tag(tag), .tap_high(tap_high), .tap_middle(tap_middle), .candidate(candidate), .stub_strobe(stub_strobe),
         .stub_crc_ok(stub_crc_ok), .stub_valid(stub_valid), .stubs(stubs),
         .stub_tag(stub_tag), .realign(realign[0]),
         .st_wr_en(st_wr_en[0]), .st_wr_slot(st_wr_slot[0]), .st_wr_valid(st_wr_valid[0]),
@@ -73,7 +75,7 @@ module event_equiv_tb;
         .link_clk(link_clk), .link_rst(link_rst), .cal_clear(cal_clear),
         .aligned(aligned), .frame_start(frame_start), .bit_slip(bit_slip), .slip_wrap(slip_wrap),
         .cand_strobe(cand_strobe), .cand_ok(cand_ok & ~plant_crc), .cand_crc_ok(cand_crc_ok & ~plant_crc),
-        .tag(tag), .candidate(candidate), .stub_strobe(stub_strobe),
+        .tag(tag), .tap_high(tap_high), .tap_middle(tap_middle), .candidate(candidate), .stub_strobe(stub_strobe),
         .stub_crc_ok(stub_crc_ok), .stub_valid(stub_valid), .stubs(stubs),
         .stub_tag(stub_tag), .realign(realign[1]),
         .st_wr_en(st_wr_en[1]), .st_wr_slot(st_wr_slot[1]), .st_wr_valid(st_wr_valid[1]),
@@ -130,7 +132,6 @@ module event_equiv_tb;
     integer restarts = 0;
     integer calibrated = 0;
     reg     was_aligned = 1'b0;
-    reg     was_surveying = 1'b0;
     reg [23:0] was_calibrated = 24'd0;
     reg     had_origin_error = 1'b0;
 
@@ -145,9 +146,8 @@ module event_equiv_tb;
         end
         if (timer_aligned[0]) aligned_cycles = aligned_cycles + 1;
         if (timer_aligned[0] && !was_aligned) alignments = alignments + 1;
-        if (timer_aligned[0] && !was_aligned && gold.timer.state == 3'd5 && !was_surveying) restarts = restarts + 1;
-        was_surveying = gold.timer.state == 3'd3;
-        if (gold.timer.state == 3'd1 && gold.timer.survey_count == 7'd1) surveys = surveys + 1;
+        if (timer_aligned[0] && !was_aligned && gold.timer.restart) restarts = restarts + 1;
+        if (timer_aligned[0] && !was_aligned && !gold.timer.restart) surveys = surveys + 1;
         was_aligned = timer_aligned[0];
         if (origin_error[0] && !had_origin_error) origin_errors = origin_errors + 1;
         had_origin_error = origin_error[0];
@@ -329,6 +329,8 @@ module event_equiv_tb;
                 draw;
                 bit_slip[3*i +: 3] <= pick[1:0] == 2'd0 ? 3'd6 : pick[4:2] % 7;
                 slip_wrap[i] <= pick[1:0] == 2'd0;
+                tap_high[i] <= pick[5];
+                tap_middle[i] <= pick[6];
             end
         end
 

@@ -16,7 +16,8 @@ module tb_core_timing;
     parameter RELEASE_DELAY = 49;
     parameter FIT_WINDOW = 67;
     parameter EXIT_WORDS = 154;
-    parameter EVENTS = 48;
+    parameter LATE = 25;
+    parameter EVENTS = 48 + LATE;
 
     reg link_rst = 1'b1;
     reg fit_rst = 1'b1;
@@ -61,7 +62,7 @@ module tb_core_timing;
         .link_clk(link_clk), .link_rst(link_rst), .cal_clear(1'b0),
         .aligned(aligned), .frame_start(frame_start), .bit_slip(bit_slip), .slip_wrap(slip_wrap),
         .cand_strobe(cand_strobe), .cand_ok(cand_ok), .cand_crc_ok(cand_crc_ok),
-        .tag(tag), .candidate(candidate), .stub_strobe(stub_strobe),
+        .tag(tag), .tap_high(24'd0), .tap_middle(24'd0), .candidate(candidate), .stub_strobe(stub_strobe),
         .stub_crc_ok(stub_crc_ok), .stub_valid(stub_valid), .stubs(stubs),
         .stub_tag(stub_tag), .realign(realign),
         .st_wr_en(st_wr_en), .st_wr_slot(st_wr_slot), .st_wr_valid(st_wr_valid),
@@ -208,16 +209,16 @@ module tb_core_timing;
         stub_strobe = 24'd0;
         if (link_cycle > first_start - 60)
             aligned = 24'hffffff;
-        if (mode == 6 && link_cycle > first_start + 36 * 12 - 8 && link_cycle < first_start + 36 * 15 - 20)
+        if (mode == 6 && link_cycle > first_start + 36 * (12 + LATE) - 8 && link_cycle < first_start + 36 * (15 + LATE) - 20)
             aligned[5] = 1'b0;
         for (i = 0; i < 24; i = i + 1)
             for (e = (link_cycle - first_start) / 36 - 2; e <= (link_cycle - first_start) / 36 + 1; e = e + 1) begin
                 // mode 3: the frame of link 11 in event 20 starts 12 words late
                 // mode 6: the others move 8 words late from event 12, and link 5 is silent in
                 // events 12 to 14 and comes back 8 words early
-                t = link_cycle - first_start - offset[i] - 36 * e - ((mode == 3 && i == 11 && e == 20) ? 12 : 0) -
-                    ((mode == 6 && e >= 12) ? ((i == 5) ? -8 : 8) : 0);
-                if (mode == 6 && i == 5 && e >= 12 && e <= 14)
+                t = link_cycle - first_start - offset[i] - 36 * e - ((mode == 3 && i == 11 && e == 20 + LATE) ? 12 : 0) -
+                    ((mode == 6 && e >= 12 + LATE) ? ((i == 5) ? -8 : 8) : 0);
+                if (mode == 6 && i == 5 && e >= 12 + LATE && e <= 14 + LATE)
                     t = -1;
                 // a link with slip_wrap set presents its word 0 one cycle after its arrival
                 t = t - slip_wrap[i];
@@ -228,15 +229,15 @@ module tb_core_timing;
                     cand_ok[i] = 1'b1;
                     cand_crc_ok[i] = 1'b1;
                     // mode 3: link 3 sends the tags of the previous event in events 10 and 11
-                    tag[8*i +: 8] = (mode == 3 && i == 3 && (e == 10 || e == 11)) ? e + 99 : e + 100;
+                    tag[8*i +: 8] = (mode == 3 && i == 3 && (e == 10 + LATE || e == 11 + LATE)) ? e + 99 : e + 100;
                     candidate[128*i+3 +: 125] = cand_word(i, e);
                 end
                 if (e >= 0 && t == 36) begin
                     stub_strobe[i] = 1'b1;
                     // mode 3: the stub section of link 7 fails its check in event 15
-                    stub_crc_ok[i] = !(mode == 3 && i == 7 && e == 15);
+                    stub_crc_ok[i] = !(mode == 3 && i == 7 && e == 15 + LATE);
                     stub_valid[2*i +: 2] = 2'b11;
-                    stub_tag[8*i +: 8] = (mode == 3 && i == 3 && (e == 10 || e == 11)) ? e + 99 : e + 100;
+                    stub_tag[8*i +: 8] = (mode == 3 && i == 3 && (e == 10 + LATE || e == 11 + LATE)) ? e + 99 : e + 100;
                     stubs[80*i +: 80] = {e[7:0], i[7:0], 64'd3};
                 end
             end
@@ -255,7 +256,7 @@ module tb_core_timing;
                 write_event = (frame[1:0] == st_wr_slot[2*i +: 2]) ? frame :
                               (frame[1:0] - 2'd1 == st_wr_slot[2*i +: 2]) ? frame - 8'd1 : 8'hff;
                 stub_writes[write_event] = stub_writes[write_event] + 1;
-                if (mode == 3 && i == 7 && st_wr_valid[15:14] == 2'b00 && st_wr_stub[80*7+72 +: 8] == 8'd15)
+                if (mode == 3 && i == 7 && st_wr_valid[15:14] == 2'b00 && st_wr_stub[80*7+72 +: 8] == 15 + LATE)
                     stub_faults = stub_faults + 1;
                 last_stub_write[write_event] = $realtime;
             end
@@ -310,9 +311,9 @@ module tb_core_timing;
                     end
                 if (mode == 3) begin
                     expected_dead = 24'd0;
-                    if (tx_tag[7:0] - 100 >= 10 && tx_tag[7:0] - 100 <= 26)
+                    if (tx_tag[7:0] - 100 >= 10 + LATE && tx_tag[7:0] - 100 <= 26 + LATE)
                         expected_dead[3] = 1'b1;
-                    if (tx_tag[7:0] - 100 >= 20 && tx_tag[7:0] - 100 <= 36)
+                    if (tx_tag[7:0] - 100 >= 20 + LATE && tx_tag[7:0] - 100 <= 36 + LATE)
                         expected_dead[11] = 1'b1;
                     checks = checks + 1;
                     if (tx_dead != expected_dead) begin
@@ -322,7 +323,7 @@ module tb_core_timing;
                 end
                 if (mode == 6) begin
                     checks = checks + 1;
-                    expected_dead = (tx_tag[7:0] - 100 >= 12 && tx_tag[7:0] - 100 <= 14) ? 24'h000020 : 24'd0;
+                    expected_dead = (tx_tag[7:0] - 100 >= 12 + LATE && tx_tag[7:0] - 100 <= 14 + LATE) ? 24'h000020 : 24'd0;
                     if (tx_dead != expected_dead) begin
                         failures = failures + 1;
                         $display("event %0d: dead flags %h, expected %h", tx_tag[7:0] - 100, tx_dead, expected_dead);
@@ -387,7 +388,7 @@ module tb_core_timing;
         link_rst = 1'b0;
         fit_rst = 1'b0;
         // modes 4 and 5 reset fit72 or link80 alone in the middle of event 20
-        repeat (first_start + 36 * 20 + 17) @(posedge link_clk);
+        repeat (first_start + 36 * (20 + LATE) + 17) @(posedge link_clk);
         if (mode == 4) begin
             @(posedge fit_clk);
             fit_rst = 1'b1;
@@ -395,11 +396,17 @@ module tb_core_timing;
             fit_rst = 1'b0;
         end
         if (mode == 5) begin
+            // frame indices start again after the reset
+            for (f = 0; f < 256; f = f + 1) begin
+                stub_writes[f] = 0;
+                last_stub_write[f] = 0.0;
+                release_time[f] = 0.0;
+            end
             link_rst = 1'b1;
             repeat (40) @(posedge link_clk);
             link_rst = 1'b0;
         end
-        repeat (36 * (EVENTS - 20) - 17 - ((mode == 5) ? 40 : (mode == 4) ? 30 : 0)) @(posedge link_clk);
+        repeat (36 * (EVENTS - 20 - LATE) - 17 - ((mode == 5) ? 40 : (mode == 4) ? 30 : 0)) @(posedge link_clk);
 
         // every released event had all 24 stub writes, at least 4 fit72 cycles before release
         for (f = 0; f < 256; f = f + 1)
@@ -439,7 +446,7 @@ module tb_core_timing;
             failures = failures + 1;
             $display("late %b timing %b result %b origin %b", late_error, timing_error, result_error, origin_error);
         end
-        if (event_frames < EVENTS - ((mode >= 4) ? 20 : 12)) begin
+        if (event_frames < EVENTS - ((mode >= 4) ? 20 + 2 * LATE : 12 + LATE)) begin
             failures = failures + 1;
             $display("%0d event frames of %0d frames", event_frames, frames_sent);
         end
