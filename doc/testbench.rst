@@ -33,18 +33,22 @@ Pin               Drive
 
 Event e of the input file starts at T0 + 450 e ns, with T0 on a rising edge
 of ``bx40``. Link i places the first bit of its frame ``word_skew[i]`` words
-and ``bit_skew[i]`` bits after that. On top of the whole-bit skew every link
-gets its own fixed offset of up to 0.12 bit (i x 5 mod 7 - 3, in steps of
-0.04 bit) and a slow sinusoidal drift of 0.08 bit amplitude with a 20 us
-period, each link a 24th of a period apart. The offset and drift are taken
-once per frame, so the bits inside a frame are evenly spaced.
+and ``bit_skew[i]`` bits after that, plus the bits of every ``move`` of the
+link from an earlier or the same event. On top of the whole-bit position
+every link edge gets a common offset (0 ps), its own fixed offset of up to
+0.12 bit (214 ps, i x 5 mod 7 - 3 steps of a third of it) and a slow
+sinusoidal drift of 0.08 bit (142 ps) amplitude with a 20 us period, each
+link a 24th of a period apart. A ``phase`` line of the case sets the three
+amplitudes. The offset and drift are taken once per frame, so the bits inside
+a frame are evenly spaced.
 
 The lane leaves reset about 4.3 us after the start, once the PLL models have
-locked, and then takes up to 13 frames to align its links. The warm-up of a
-case does not cover both, so 16 more frames are sent ahead of event 0 in the
-warm-up form (valid bits clear, tags counting down from ``first_tag``).
-After the last event of the file the links go on sending frames of the same
-form until the end of the run.
+locked, takes up to 13 frames to align its links and then surveys their frame
+starts. The warm-up of a case does not cover all of this, so 32 more frames
+(or the case's ``prewarm``) are sent ahead of event 0 in the warm-up form
+(valid bits clear, tags counting down from ``first_tag``). After the last
+event of the file the links go on sending frames of the same form until the
+end of the run.
 
 A ``reset`` line of the case is applied at its time after the start of its
 event. The board reset drives ``board_reset_n``. The domain resets are forced
@@ -57,6 +61,13 @@ lane's own bunch monitor, PLL models and reset sequence then take link80 and
 fit72 down and bring them back, so no hook is used. An ``unplug`` line holds
 the link's pin low for whole frame periods, starting at the link's own frame
 start. The input links keep sending through a bunch-clock gap.
+
+A ``move`` line changes the latency of its links after calibration. A real
+link changes its latency only while the lane cannot see it, so every moved
+link must be unplugged up to the event before the move, or the start of the
+moved event must fall inside a bunch-clock gap, and the testbench refuses the
+case otherwise. A link moved earlier loses the overlapping bits of the frame
+before the move, and one moved later holds its line in between.
 
 The divider phase of the case is passed to the CLKDIVF model as
 ``+clkdivf_phase``, and the testbench fails if the model's start phase does not
@@ -85,13 +96,13 @@ Check               Rule
 =================== ===========================================================
 Frame contents      all 252 bits equal the expected frame of the event and
                     pair (``match all``)
-Exit time           first bit within one bit time (1786 ps) of
-                    T0 + 450 e ns + ``exit_bx`` x 25 ns + the smallest
-                    whole-bit link skew
+Exit time           first bit within 1063 ps of T0 + 450 e ns +
+                    ``exit_bx`` x 25 ns - 0.5 bit + the calibrated origin
 Fixed latency       exit error constant to 10 ps over the compared frames of
-                    a case, across its resets and bunch-clock gaps, the same
-                    in all 7 divider-phase cases, and the same for
-                    links_late_23 as for its stimulus with every link on time
+                    a calibration, across its link80 and fit72 resets and
+                    bunch-clock gaps, within 10 ps in all 7 divider-phase
+                    cases, and within 10 ps for links_late_23 and its
+                    stimulus with every link on time
 Missing frame       every compared event and pair is seen by the end of the
                     run, which is 2 frames after the last exit
 Tag cases           an event frame with a tag of a compared event equals that
@@ -99,15 +110,17 @@ Tag cases           an event frame with a tag of a compared event equals that
                     event frame with any other tag is a stale frame, idle
                     frames are accepted, and every compared event must appear
                     on every pair unless it starts less than 6 events before
-                    a reset or gap, or within 32 events after its end
-                    (``match tag``)
+                    a reset or gap, or within 56 events after the end of a
+                    gap or a reset of link80, sys125 or the board, or 32
+                    after a fit72 reset (``match tag``)
 Settling links      in a ``settle`` range, extra dead flags only as the
                     bit-exact model chapter allows
 Bit grid            no output edge off the bit grid and no sync loss, except
                     from one frame before a reset of link80, sys125 or the
-                    board or a bunch-clock gap to 32 frames after its end,
+                    board or a bunch-clock gap to 56 frames after its end,
                     where the lane may cut a frame as it realigns. A frame
-                    with a bad CRC in that time counts as a cut frame and is
+                    with a bad CRC in that time, or one that is on the line
+                    when such a break starts, counts as a cut frame and is
                     not compared.
 Unknown levels      no X or Z on any output or pulled I/O of ``lane_top`` once
                     ``link_rst``, ``fit_rst`` and ``sys_rst`` are all low
@@ -119,21 +132,26 @@ Phase files         with ``phases 5`` the expected file is chosen by
                     660 +- 225 ns after the start of the first compared event
 =================== ===========================================================
 
-The reference is the first word of the earliest link on the whole-bit grid,
-which is locked to the bunch clock like the lane's own output grid. The fixed
-link offsets and the drift keep every link edge within 0.2 bit of that grid,
-where the lane's samplers sit unless the DELAYF moves them. A receiver that
-resolves arrival to one bit can then take the same frame as starting one bit
-earlier or later, so an exit one bit off the reference is accepted and
-anything further fails. The latency must still be fixed, so the exit error may
-not move by more than the 10 ps of edge rounding within a case, even across a
-restart, and ``tb-top`` requires the same exit error in all seven divider-phase
-cases, which differ only in the divider's start phase. For the same reason
-links_late_23 must leave at the same exit error as its own stimulus sent with
-every link on time (``+on_time``). Because the links' fixed offsets straddle
-the samplers, links of equal skew can be resolved a bit apart, and the latency
-must then not depend on the link that the lane takes as its origin. Each case
-log with a restart also gives the exit-time range between restarts.
+The nominal exit is 1119.5 bit times (1999.1 ns) after the leading edge of
+the event's first word at the pins as calibrated, and the band of 1063 ps is
+half a bit and the centring error of the sweep. The testbench finds that
+edge itself. Each time the frame timer aligns (``led[4]``) after the start or
+after a board or sys125 reset, which clear the calibration, the origin is the
+link with the earliest leading edge among the links that are not unplugged
+in that frame period. Its edge is its whole-bit position plus its fine offset
+averaged over the 8 frames before the last 4 frames ahead of its receiver's
+``aligned``, where the sweep measured it. The log names the origin link and
+its edge as ``calibration N``. Moves after the calibration leave the origin
+where it was, as do link80 resets and bunch-clock gaps.
+
+The latency must be fixed, so the exit error may not move by more than the
+10 ps of edge rounding within a calibration, even across a restart, and
+``tb-top`` requires the exit errors of the seven divider-phase cases, which
+differ only in the divider's start phase, to lie within 10 ps. For the same
+reason links_late_23 must leave at the same exit error as its own stimulus
+sent with every link on time (``+on_time``). Each case log with a restart
+also gives the exit-time range between restarts, and one with several
+calibrations the range of each.
 
 Every mismatch is printed with its event, pair and field (sync, event, tag,
 pair, truncated, dead, track_a, track_b, crc, spare or exit). The run ends
@@ -160,6 +178,8 @@ Name                                               Use
 ``dut.core.event_phase``                           choice of the phase file
 ``dut.core.FIT_WINDOW``                            fit window check
 ``dut.clocks.link_divider.start_phase``            divider phase check
+``dut.core.aligned``                               receiver alignment times, for the
+                                                   origin's edge
 ================================================== ===================================
 
 Plusargs
@@ -170,14 +190,16 @@ Plusarg               Meaning
 ===================== ========================================================
 ``+case=DIR``         case folder, required
 ``+clkdivf_phase=N``  start phase of the CLKDIVF model, set from the case
-``+prewarm=N``        warm-up frames ahead of event 0 (16)
+``+prewarm=N``        warm-up frames ahead of event 0, in place of the case's
+                      ``prewarm`` or 32
 ``+events=N``         compare only the first N events of the case
-``+spread_ps=N``      largest fixed link offset in ps (214)
-``+drift_ps=N``       drift amplitude in ps (142)
+``+spread_ps=N``      largest fixed link offset in ps, in place of the case's
+                      or 214
+``+drift_ps=N``       drift amplitude in ps, in place of the case's or 142
 ``+on_time``          send every link with a word skew of 0, keeping the bit
                       skews and the expected files
-``+debug``            print every decoded frame and the extra dead flags of
-                      settling links
+``+debug``            print every decoded frame, the extra dead flags of
+                      settling links and the alignment time of every receiver
 ===================== ========================================================
 
 Cases
@@ -198,15 +220,103 @@ fit_reset          fit72 reset alone for 500 ns in mid-traffic, 6
 heavy_1133,        candidates that load the workers to the      1
 heavy_2222         cut-off, one with per-phase files
 links_late_23      full load with link 0 at its calibrated      13
-                   position and the other 23 links 8 words late
+                   position and the other 23 links 8 words
+                   late, every link edge 400 ps after the grid
 restart_early_dead early link 0 unplugged, bunch clock lost for 14
                    2 us and restored, link 0 plugged in again
 ================== ============================================ ================
+
+Links of equal skew but different fine offsets can be resolved a bit apart, so
+in links_late_23, whose late links sit exactly at the edge of their window,
+every link edge has the same phase, 400 ps after the grid and away from the
+point where the receivers' rounding changes. link_late_8 puts link 13 exactly
+8 words after the earliest link.
 
 restart_early_dead stops the bunch clock itself rather than forcing the link80
 and fit72 resets, because the gap also exercises the bunch monitor, the PLL
 restart and the link start sequence, and because the calibration must survive
 exactly that loss.
+
+The cases below check the link timing rules of the timing chapter and the
+resets of its reset table. Those with a bunch-clock gap or a reset are
+compared by tag and load every third event, but none in a ``settle`` range or
+in the 56 events after a gap or reset, in which the lane realigns its links,
+surveys them and votes on the origin.
+
+============================ ================================================
+Case                         Contents
+============================ ================================================
+early_link_aligns_late       link 23 alone at word 0 and unplugged until
+                             about 1.5 us after the lane leaves reset, so
+                             that its receiver aligns frames after the
+                             others, link 4 3 bits and the others 30 to 39
+                             bits later. The exit counts from link 23.
+wrong_tag_at_start           link 0 first in every frame and counting 87
+                             events ahead until compared event 9, then
+                             unplugged for 18 events and right again, no
+                             frames ahead of event 0. Link 0 is dead while
+                             it counts wrong and the others are used.
+wrong_tag_after_loss         link 0 first in every frame and counting 60
+                             ahead from the bunch-clock gap on. Link 0 is
+                             dead after the restart and the others are used.
+restart_link_moved_early     every link at 10 bits, bunch clock lost for
+                             2 us, link 17 moved 11 bits earlier in the gap
+                             and the other links unplugged while link80
+                             leaves reset, so that link 17 realigns first.
+                             The exit stays.
+restart_link_beyond_window   the same with link 20 moved 71 bits earlier,
+                             outside its window. Link 20 is dead.
+restart_bad_first_candidates link 0 first in every frame, with its candidate
+                             CRC wrong in every compared frame, realigning
+                             first after the gap. The lane resumes without
+                             link 0, whose receiver finds no frame with both
+                             sections good to lock on, so it is flagged
+                             dead.
+restart_phases_at_bit_edge   every link at 10 bits, with its edge 40 to
+                             80 ps before the bit grid and no drift, where
+                             the receivers' rounding of the arrival changes,
+                             and six gaps of 1.2 to 2.7 us, 64 events apart
+widest_spread                every link unplugged for two frames after
+                             compared event 7, then link 23 moved 54 bits
+                             earlier and the others 53 later, full load
+window_edge_borrow           link 12 one bit ahead of link 5 and the others
+                             one bit after it, link 12 unplugged until input
+                             event 10 and so calibrated alone at -1 bit,
+                             then every link unplugged for two frames and
+                             moved 53 bits later, full load. Link 12 is used.
+link_reset_loaded            link80 reset alone for 500 ns in compared event
+                             12
+sys_reset_loaded,            sys125 or board reset for 500 ns in compared
+board_reset_loaded           event 12, with link 0 two words ahead and
+                             unplugged from two events before the reset to
+                             the end, so that the new calibration takes its
+                             origin from the other links
+============================ ================================================
+
+restart_phases_at_bit_edge makes the exit move by one bit at some restarts
+when the origin is taken again from one link's rounding. It cannot show an
+exit two bits off, because in this testbench the origin's rounding at
+calibration always falls on the early side at these phases. A sys125 reset acts
+as the board reset (timing chapter, Resets), so the two reset cases expect the
+same.
+
+Case lines for the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the keywords of the bit-exact model chapter, ``case.cfg`` may hold
+these lines, which only the testbench reads. ``mkcases`` writes them and
+gives the model the moved offsets.
+
+=========== ==================================================================
+Keyword     Values
+=========== ==================================================================
+``move``    links, event, bits: the links (6 hex digits) send their frames
+            ``bits`` bits later (negative is earlier) from input event
+            ``event`` on, -112 to 112. The line may appear several times.
+``phase``   offset, spread and drift in ps: the common edge offset (-900 to
+            900), the largest fixed offset of a link and the drift amplitude
+``prewarm`` warm-up frames sent ahead of event 0, 0 to 64
+=========== ==================================================================
 
 Worker testbench
 ----------------
@@ -270,7 +380,7 @@ Make targets
 Target        Run                                                   Time
 ============= ===================================================== =========
 ``tb-lint``   ``verilator --lint-only -Wall`` of the testbench code 10 s
-``tb-top``    every case of ``tests/cases`` in Verilator            90 s
+``tb-top``    every case of ``tests/cases`` in Verilator            160 s
 ``tb-worker`` every scenario and the updater vectors in Verilator   30 s
 ``tb-icarus`` the first 4 compared events of divider_phase_3 in     30 s
               Icarus, four-state
@@ -278,21 +388,120 @@ Target        Run                                                   Time
 
 ``tb-lint``, ``tb-top`` and ``tb-worker`` are part of ``make test``, ``tb-icarus`` of
 ``make release``. Each build is cached under ``build/verif`` by the content of
-its sources. Before the real runs, ``tb-top`` runs three copies of
-divider_phase_0 with a planted fault (a track bit inverted in one expected
-frame, ``exit_bx`` raised to 81, the counter file deleted) and a copy of
-restart_early_dead in which link 0 is unplugged again in input events 126 and
-127 without the expected files knowing, which must fail on the dead flag of
-compared event 87. After the cases it runs links_late_23 again with
-``+on_time`` and compares the two exit-time lines. ``tb-worker``
-runs vectors with a wrong chi-square, a wrong truncation count and a wrong
-updater state. Each target fails unless every planted fault is reported.
+its sources. Before the real runs, ``tb-top`` runs the planted copies below,
+whose expected files do not know of the fault, and each must fail as given.
+After the cases it runs links_late_23 again with ``+on_time`` and compares the
+two exit-time lines.
+
+================== ================================================ ==========================
+Copy of            Planted fault                                    Failure
+================== ================================================ ==========================
+divider_phase_0    a track bit inverted in one expected frame       track_a, event 3, pair 1
+divider_phase_0    ``exit_bx`` raised to 81                         exit, event 0
+divider_phase_0    the counter file deleted                         case not run
+restart_early_dead link 0 unplugged again in input events 126, 127  dead, event 87
+restart_early_dead link 0 moved 63 bits earlier, outside its        dead, event 96
+                   window, when it is plugged in again
+divider_phase_0    a ``move`` of link 0 while it sends              case refused
+divider_phase_0    a ``phase`` line out of range                    case refused
+restart_early_dead a track bit inverted, under its listed name      track_a, event 100, pair 1
+divider_phase_0    ``exit_bx`` 81, under the listed name of          miss on exit alone
+                   restart_early_dead
+================== ================================================ ==========================
+
+``tb-worker`` runs vectors with a wrong chi-square, a wrong truncation count and
+a wrong updater state. Each target fails unless every planted fault is reported.
 ``tb-lint`` fails on any warning in the testbench code and leaves warnings
 inside the design to the design's own lint targets.
 
 Each case log ends with the range of exit-time errors over its compared frames
 and the summary line, and ``run_cases.sh`` prints the first mismatches of a
 failing case.
+
+Each entry of ``tests/known_misses.txt`` names the checks of its case that may
+fail. The only such check is ``exit``: the lines ``event N pair P field exit``
+and the summary's exit-time error. A listed case is a miss only when at least
+one of those lines occurs, every failure line of its log is one of them and the
+summary counts exactly as many failures. Any other failure, a time-out, a crash
+and a listed case that passes are failures. late_vs_on_time is a miss only when
+links_late_23 passes both late and on time and only the two exit times differ.
+``tb-top`` checks this on copies of restart_early_dead under its listed name,
+one with a wrong track bit and one with a dead link after its rejoin, which
+must fail, and one of divider_phase_0 with ``exit_bx`` 81, which must be a miss.
+
+Coverage and netlist runs
+-------------------------
+
+Two more runs of the top-level testbench are part of ``make release`` and not
+of ``make test``. ``tb-coverage`` repeats the cases that ``tb-top`` runs in
+CI, so it finds no fault that CI misses, and ``tb-netlist`` takes about 6 min
+after synthesis.
+
+=============== ============================================= ================
+Target          Run                                           Time
+=============== ============================================= ================
+``tb-coverage`` every case of ``tests/cases`` with line       1 min build,
+                coverage, fails below 90% of the RTL lines    100 s run
+``tb-netlist``  divider_phase_0 on the netlist of ``synth``   5 min build,
+                                                              20 s run
+=============== ============================================= ================
+
+``tb-coverage`` builds the testbench with ``--coverage-line``, merges the
+results of the cases with ``verilator_coverage`` and counts the lines of
+``rtl/`` only. A line is one that Verilator gives a coverage point, which is
+every statement line of a procedural block, function or task, including each
+branch of an ``if`` or ``case``. A source line counts once, however many
+instances or generate iterations share it, and is hit if any of them reaches
+it. Continuous assignments, declarations and instantiations carry no point,
+so the four files of ``rtl/top`` that hold only structure (``clocks.v``,
+``host_pins.v``, ``spy_pins.v``, ``lane_top.v``) count no lines. A
+``default`` branch that no input can reach and a function evaluated only at
+elaboration count as lines not hit. The report gives each folder, the total
+and the least-covered files with the lines they miss, and
+``build/coverage/runs/annotated`` holds the annotated sources.
+
+The testbench is built with its own C++ main (``tb/top/coverage_main.cpp``),
+because the main of ``--binary`` exits on ``$fatal`` before it writes the
+coverage. Every case must pass, or fail only as ``tests/known_misses.txt``
+allows, and must write its coverage. Otherwise the target fails, although it
+still prints the figure. Before the real report, the report script
+(``tb/top/line_coverage.py``) must fail on a threshold above the figure, on an
+unparsable line, on data without ``crc8.v`` and on a missing file.
+
+``tb-netlist`` simulates the netlist of ``synth`` in place of the RTL.
+``syn/sim_netlist.py`` writes it as Verilog and checks that every cell type
+has exactly one model. The logic cells (LUT4, PFUMX, L6MUX21, CCU2C,
+TRELLIS_FF, TRELLIS_DPR16X4) use the yosys models in the ``lattice`` folder of
+``yosys-config --datdir``, read in place. The clock and I/O primitives and
+MULT18X18D use ``sim/ecp5`` as the RTL runs do. Yosys has no model of DP16KD,
+and its TRELLIS_IO model is a tristate form that Verilator rejects, so these
+two use ``tb/top/dp16kd.v`` and ``tb/top/trellis_io.v``, and the yosys
+TRELLIS_IO is left out of the model file written to the build folder. The
+DP16KD model
+covers only the modes that yosys maps to (18-bit true dual port, and 36-bit
+pseudo dual port with a 36 or 18-bit read, all without output registers) and
+stops the simulation on any other setting.
+
+Synthesis flattens the design outside its large units, so a hook such as
+``dut.resets.link_ready`` becomes a net named ``resets.link_ready`` in
+``lane_top``. ``sim_netlist.py`` renames every hooked net or cell to a plain
+identifier (``resets_link_ready``) and writes the hook macros to match.
+Note the hooks that differ from the RTL:
+
+* ``event_phase`` drives nothing in the fitter and is removed by synthesis.
+  Its hook reads 7, which fails the phase check, so the case must have one
+  phase file.
+* ``FIT_WINDOW`` is a parameter, and is taken from ``lane_core.v``, which
+  ``lane_top`` does not override.
+* Bit 2 of the sys125 reset stages is the net ``sys_rst`` itself, so forcing
+  the stages resets sys125 one clock later than in the RTL.
+
+The smoke case forces no reset. The C++ of the netlist is compiled without
+optimization, because it takes 21 min at the default level against 1 min,
+and the run grows only from 7 s to 20 s. Before the smoke case the target must
+refuse a netlist without the DP16KD model and must fail two copies of the case,
+one with a track bit inverted in one expected frame (track_a, event 3,
+pair 1) and one with ``exit_bx`` raised to 81 (exit, event 0).
 
 Not checked yet
 ---------------
@@ -302,9 +511,10 @@ Not checked yet
   built.
 * A host access in the first cycle after a reset ends is not made, for the
   same reason.
-* Resets of link80, sys125 and the board in mid-traffic are supported by the
-  testbench but no case uses them. restart_early_dead takes both bunch-clock
-  domains down through the bunch clock instead.
+* The model keeps one calibration for the whole case, so a case that clears
+  the calibration with a board or sys125 reset must leave every link inside
+  its window whichever origin the new calibration takes. The two reset cases
+  do.
 * The rejoin of an unplugged link is not held for 16 events, because losing
   lock does not mark a link. The settle range bounds the rejoin at 32 events.
 * The HyperRAM and Ethernet pins are checked for unknown levels only.

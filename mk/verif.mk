@@ -31,6 +31,11 @@ verif_verilate = hash=$$( (echo "$(2) $(VERIF_SIM_FLAGS) $(4)"; cat $(3)) | sha2
 		  rm -f $$out/$(2); exit 1; }; \
 	fi
 
+# largest difference between the exit-time figures of $(1) summary lines on stdin
+verif_exit_spread = awk -v lines=$(1) '$$1 == "exit" && $$4 == "to" { n++; for (i = 3; i <= 5; i += 2) { \
+	v = $$i + 0; if ((n == 1 && i == 3) || v < low) low = v; if ((n == 1 && i == 3) || v > high) high = v } } \
+	END { if (n == lines) print high - low; else print "missing" }'
+
 # about 10 s; warnings inside the design are left to its own lint targets
 verif_lint = verilator --lint-only -Wall --timing -Itb/top --top-module $(1) $(2) > $(VERIF_BUILD)/lint-$(1).log 2>&1; \
 	if grep -E '^%(Warning|Error)' $(VERIF_BUILD)/lint-$(1).log | grep -v 'Exiting due to' | grep -E 'tb/|^%Error'; \
@@ -44,42 +49,71 @@ tb-lint:
 	@$(call verif_lint,updater_tb,$(VERIF_UPDATER_INPUTS))
 	@echo "tb-lint: testbench code lints clean"
 
-# about 40 s to build and 50 s for the cases and the planted faults
+# about 60 s to build and 100 s for the cases and the planted faults
 tb-top:
 	@test -n "$(VERIF_CASES)" || { echo "tb-top: no case in tests/cases"; exit 1; }
 	@$(call verif_verilate,top,lane_tb,$(VERIF_TOP_INPUTS)); \
 	planted=$(VERIF_BUILD)/top-planted; \
-	rm -rf $$planted && mkdir -p $$planted && \
+	rm -rf $$planted && mkdir -p $$planted/dead_again $$planted/listed_track $$planted/listed_exit && \
 	cp -r $(VERIF_PLANT_CASE) $$planted/wrong_track && \
 	python3 tb/top/plant.py $$planted/wrong_track/expected.hex 13 200 && \
 	cp -r $(VERIF_PLANT_CASE) $$planted/late_exit && sed -i 's/^exit_bx 80$$/exit_bx 81/' $$planted/late_exit/case.cfg && \
 	cp -r $(VERIF_PLANT_CASE) $$planted/missing_file && rm $$planted/missing_file/counters.txt && \
-	cp -r $(VERIF_RESTART_CASE) $$planted/dead_again && echo "unplug 000001 126 127" >> $$planted/dead_again/case.cfg && \
+	cp -r $(VERIF_RESTART_CASE) $$planted/dead_again/ && \
+	echo "unplug 000001 126 127" >> $$planted/dead_again/$(notdir $(VERIF_RESTART_CASE))/case.cfg && \
+	cp -r $(VERIF_RESTART_CASE) $$planted/listed_track/ && \
+	python3 tb/top/plant.py $$planted/listed_track/$(notdir $(VERIF_RESTART_CASE))/expected.hex 401 200 && \
+	cp -r $(VERIF_RESTART_CASE) $$planted/moved_out && echo "move 000001 104 -63" >> $$planted/moved_out/case.cfg && \
+	cp -r $(VERIF_PLANT_CASE) $$planted/busy_move && echo "move 000001 20 7" >> $$planted/busy_move/case.cfg && \
+	cp -r $(VERIF_PLANT_CASE) $$planted/bad_phase && echo "phase 2000 0 0" >> $$planted/bad_phase/case.cfg && \
+	cp -r $$planted/late_exit $$planted/listed_exit/$(notdir $(VERIF_RESTART_CASE)) && \
 	tb/top/run_cases.sh $$out/lane_tb $$planted/logs $$planted/wrong_track $$planted/late_exit $$planted/missing_file \
-		$$planted/dead_again > $$planted/run.log; \
+		$$planted/moved_out $$planted/busy_move $$planted/bad_phase > $$planted/run.log; \
+	printf 'tb-top\t%s\texit\tplanted entry\n' $(notdir $(VERIF_RESTART_CASE)) > $$planted/known_misses.txt; \
+	for listed in dead_again listed_track listed_exit; do \
+		KNOWN_MISSES=$$planted/known_misses.txt tb/top/run_cases.sh $$out/lane_tb $$planted/logs/$$listed \
+			$$planted/$$listed/$(notdir $(VERIF_RESTART_CASE)) >> $$planted/run.log; \
+	done; \
 	if grep -q '^event 3 pair 1 field track_a' $$planted/logs/wrong_track.log && \
 		grep -q '^event 0 pair 0 field exit' $$planted/logs/late_exit.log && \
 		grep -q 'cannot be read' $$planted/logs/missing_file.log && \
-		grep -q '^event 87 pair 0 field dead' $$planted/logs/dead_again.log && [ $$(grep -c '^FAIL' $$planted/run.log) -eq 4 ]; \
-	then echo "tb-top: planted wrong track bit, late exit, missing counters file and dead link after rejoin caught"; \
+		grep -q '^event 87 pair 0 field dead' $$planted/logs/dead_again/$(notdir $(VERIF_RESTART_CASE)).log && \
+		grep -q '^event 100 pair 1 field track_a' $$planted/logs/listed_track/$(notdir $(VERIF_RESTART_CASE)).log && \
+		grep -q '^event 0 pair 0 field exit' $$planted/logs/listed_exit/$(notdir $(VERIF_RESTART_CASE)).log && \
+		grep -q '^event 96 pair 0 field dead' $$planted/logs/moved_out.log && \
+		grep -q 'error: a move comes neither' $$planted/logs/busy_move.log && \
+		grep -q 'error: bad phase line' $$planted/logs/bad_phase.log && \
+		[ $$(grep -c '^FAIL' $$planted/run.log) -eq 8 ] && [ $$(grep -c '^MISS' $$planted/run.log) -eq 1 ]; \
+	then echo "tb-top: planted wrong track bit, late exit, missing counters file, dead link after rejoin," \
+		"link moved out of its window, move without an idle period and bad phase line caught;" \
+		"a listed case fails on a wrong track bit or dead flag and is a miss on a late exit alone"; \
 	else echo "tb-top: a planted fault was not caught, see $$planted"; exit 1; fi; \
 	runs=$(VERIF_BUILD)/top-runs; rm -rf $$runs; \
 	tb/top/run_cases.sh $$out/lane_tb $$runs $(VERIF_CASES); status=$$?; \
 	exits=$$(for phase in 0 1 2 3 4 5 6; do \
-		grep -h '^exit time' $$runs/divider_phase_$$phase.log 2>/dev/null | sed 's/ over.*//' || echo missing; \
-	done | sort -u); \
-	if [ "$$(echo "$$exits" | wc -l)" = 1 ] && [ -n "$$exits" ] && [ "$$exits" != missing ]; \
-	then echo "tb-top: $$exits in all 7 divider phases"; \
-	else echo "tb-top: exit time differs between divider phases or is missing:"; echo "$$exits"; status=1; fi; \
-	TB_ARGS=+on_time tb/top/run_cases.sh $$out/lane_tb $$runs/on_time $(VERIF_LATE_CASE) | sed 's/^/on time: /'; \
-	late=$$(grep -h '^exit time' $$runs/$(notdir $(VERIF_LATE_CASE)).log | sed 's/ over.*//'); \
-	early=$$(grep -h '^exit time' $$runs/on_time/$(notdir $(VERIF_LATE_CASE)).log | sed 's/ over.*//'); \
-	listed=$$(awk '$$1 == "tb-top" && $$2 == "late_vs_on_time"' tests/known_misses.txt); \
-	if [ -n "$$late" ] && [ "$$late" = "$$early" ]; then echo "tb-top: $$late with 23 links late and on time"; \
-		if [ -n "$$listed" ]; then echo "tb-top: late_vs_on_time passes but is listed in tests/known_misses.txt"; status=1; fi; \
-	elif [ -n "$$late" ] && [ -n "$$early" ] && [ -n "$$listed" ]; then \
-		echo "tb-top: MISS late_vs_on_time, exit time with 23 links late ($$late) differs from on time ($$early) (known, see tests/known_misses.txt)"; \
-	else echo "tb-top: exit time with 23 links late ($${late:-missing}) differs from on time ($${early:-missing})"; status=1; fi; \
+		grep -h '^exit time -*[0-9]' $$runs/divider_phase_$$phase.log 2>/dev/null | sed 's/ over.*//' || echo missing; \
+	done); \
+	spread=$$(echo "$$exits" | $(call verif_exit_spread,7)); \
+	if [ "$$spread" != missing ] && [ "$$spread" -le 10 ]; \
+	then echo "tb-top: $$(echo "$$exits" | head -n 1) in all 7 divider phases, within $$spread ps"; \
+	else echo "tb-top: exit time differs between divider phases or is missing:"; echo "$$exits" | sort -u; status=1; fi; \
+	TB_ARGS=+on_time tb/top/run_cases.sh $$out/lane_tb $$runs/on_time $(VERIF_LATE_CASE) > $$runs/on_time.out; \
+	on_time=$$?; sed 's/^/on time: /' $$runs/on_time.out; \
+	late=$$(grep -h '^exit time -*[0-9]' $$runs/$(notdir $(VERIF_LATE_CASE)).log | sed 's/ over.*//'); \
+	early=$$(grep -h '^exit time -*[0-9]' $$runs/on_time/$(notdir $(VERIF_LATE_CASE)).log | sed 's/ over.*//'); \
+	spread=$$(printf '%s\n%s\n' "$$late" "$$early" | $(call verif_exit_spread,2)); \
+	waived=$$(awk -F '\t' '$$1 == "tb-top" && $$2 == "late_vs_on_time" { print (NF >= 4) ? $$3 : "malformed" }' \
+		tests/known_misses.txt); \
+	if [ $$on_time -ne 0 ] || ! grep -qE '^[1-9][0-9]* passed, 0 failed$$' $$runs/$(notdir $(VERIF_LATE_CASE)).log; then \
+		echo "tb-top: late_vs_on_time not compared, $(notdir $(VERIF_LATE_CASE)) fails late or on time"; status=1; \
+	elif [ "$$spread" = missing ]; then \
+		echo "tb-top: exit time with 23 links late ($${late:-missing}) or on time ($${early:-missing}) missing"; status=1; \
+	elif [ "$$spread" -le 10 ]; then echo "tb-top: $$late with 23 links late and $$early on time"; \
+		if [ -n "$$waived" ]; then echo "tb-top: late_vs_on_time passes but is listed in tests/known_misses.txt"; status=1; fi; \
+	elif [ "$$waived" = exit ]; then \
+		echo "tb-top: MISS late_vs_on_time, exit time with 23 links late ($$late) differs from on time ($$early)," \
+			"only its waived check (exit) fails (known, see tests/known_misses.txt)"; \
+	else echo "tb-top: exit time with 23 links late ($$late) differs from on time ($$early)"; status=1; fi; \
 	exit $$status
 
 # about 30 s

@@ -39,8 +39,35 @@ struct BunchGap {
     int length_ns = 0;
 };
 
+// the links' frames start bits later from input event `event` on
+struct Move {
+    int links = 0;
+    int event = 0;
+    int bits = 0;
+};
+
+// common offset, largest fixed offset and drift amplitude of the link edges
+// in ps; a negative spread leaves the testbench's own figures
+struct Phase {
+    int offset_ps = 0;
+    int spread_ps = -1;
+    int drift_ps = 0;
+};
+
 // events after a restart or a plug-in in which a link may still be aligning
 constexpr int kSettleEvents = 32;
+
+// events after a link80 break in which the lane may still be restarting,
+// which the testbench lets go missing
+constexpr int kRestartEvents = 56;
+
+// common link edge offset in ps at which the receivers' rounding of the
+// arrival position changes in the testbench
+constexpr int kEdgePhasePs = -60;
+
+// link80 leaves its reset about 9.5 frames after the start of the frame in
+// which a 2 us bunch-clock gap begins, with the testbench's PLL models
+constexpr int kRestartUnplug = 9;
 
 struct Case {
     std::string name;
@@ -53,7 +80,11 @@ struct Case {
     bool match_tag = false;
     std::vector<Reset> resets;
     std::vector<Unplug> unplugs;
+    std::vector<Unplug> unlocked;  // sending, but never locked by the receiver
     std::vector<BunchGap> gaps;
+    std::vector<Move> moves;
+    Phase phase;
+    int prewarm = -1;  // frames the testbench sends ahead of event 0, its own figure if negative
     std::vector<std::string> notes;  // error and late lines
     std::vector<EventFrames> frames;
 };
@@ -202,18 +233,104 @@ static void unplug(Case& c, int links, int first, int last) {
     c.unplugs.push_back(Unplug{links, first, last});
 }
 
+// records an unplug whose frames are zeroed once the events exist
+static void plan_unplug(Case& c, int links, int first, int last) { c.unplugs.push_back(Unplug{links, first, last}); }
+
+static void zero_unplugged(Case& c) {
+    for (const Unplug& u : c.unplugs)
+        for (int e = std::max(u.first, 0); e <= u.last && e < int(c.frames.size()); ++e)
+            for (int i = 0; i < kLinks; ++i)
+                if (u.links >> i & 1) c.frames[size_t(e)][size_t(i)] = Frame();
+}
+
+// a link that counts its events from another origin
+static void retag(Case& c, int link, int first, int last, int delta) {
+    for (int e = first; e <= last && e < int(c.frames.size()); ++e) {
+        Frame& f = c.frames[size_t(e)][size_t(link)];
+        if (f.none()) continue;
+        const DecodedFrame d = decode_input(f);
+        InputFrame in;
+        in.tag = (d.tag + delta) & 0xFF;
+        in.cvalid = d.cvalid;
+        in.cand = d.cand;
+        in.svalid = d.svalid;
+        in.stubs = d.stubs;
+        f = encode_input(in);
+    }
+    c.notes.push_back("# link " + std::to_string(link) + " tags off by " + std::to_string(delta) + " in events " +
+                      std::to_string(first) + " to " + std::to_string(last));
+}
+
 static bool empty_event(const EventFrames& frames) {
     for (const Frame& f : frames)
         if (f[229] || f[228] || f[227]) return false;
     return true;
 }
 
-// input events in which some link may still be aligning
+static std::vector<std::pair<int, int>> joined_ranges(std::vector<std::pair<int, int>> ranges) {
+    std::sort(ranges.begin(), ranges.end());
+    std::vector<std::pair<int, int>> joined;
+    for (const auto& range : ranges) {
+        if (!joined.empty() && range.first <= joined.back().second + 1)
+            joined.back().second = std::max(joined.back().second, range.second);
+        else
+            joined.push_back(range);
+    }
+    return joined;
+}
+
+// input events in which some link may still be aligning, overlaps joined
 static std::vector<std::pair<int, int>> settle_ranges(const Case& c) {
     std::vector<std::pair<int, int>> ranges;
     for (const Unplug& u : c.unplugs) ranges.push_back({u.last + 1, u.last + kSettleEvents});
     for (const BunchGap& g : c.gaps) ranges.push_back({g.event, g.event + kSettleEvents - 1});
-    return ranges;
+    for (const Move& m : c.moves) ranges.push_back({m.event, m.event + kSettleEvents - 1});
+    for (const Reset& r : c.resets)
+        if (r.domain != "fit") ranges.push_back({r.event, r.event + kSettleEvents - 1});
+    return joined_ranges(ranges);
+}
+
+// settle ranges and the events after a link80 break, where no event is loaded
+static std::vector<std::pair<int, int>> quiet_ranges(const Case& c) {
+    std::vector<std::pair<int, int>> ranges = settle_ranges(c);
+    for (const BunchGap& g : c.gaps) ranges.push_back({g.event, g.event + kRestartEvents - 1});
+    for (const Reset& r : c.resets)
+        if (r.domain != "fit") ranges.push_back({r.event, r.event + kRestartEvents - 1});
+    return joined_ranges(ranges);
+}
+
+// whole-bit position of a link's frame start after the start of event e
+static int link_bits(const Case& c, int link, int e) {
+    int bits = 7 * c.word_skew[size_t(link)] + c.bit_skew[size_t(link)];
+    for (const Move& m : c.moves)
+        if ((m.links >> link & 1) && e >= m.event) bits += m.bits;
+    return bits;
+}
+
+// the earliest link sending at input event 0 sets the origin, and every link
+// is calibrated before it moves
+static int origin_bits(const Case& c) {
+    int origin = 1 << 30;
+    for (int i = 0; i < kLinks; ++i) {
+        bool sending = true;
+        for (const Unplug& u : c.unplugs)
+            if ((u.links >> i & 1) && u.first <= 0 && u.last >= 0) sending = false;
+        if (sending) origin = std::min(origin, link_bits(c, i, 0));
+    }
+    return origin;
+}
+
+// a generated event every `every` events, none while a link may be aligning
+// or the lane restarting
+static void add_sparse(Case& c, std::mt19937_64& random, int count, int every) {
+    const std::vector<std::pair<int, int>> quiet = quiet_ranges(c);
+    for (int n = 0; n < count; ++n) {
+        const int e = int(c.frames.size());
+        bool skip = false;
+        for (const auto& range : quiet) skip = skip || (e >= range.first && e <= range.second);
+        if (n % every == 0 && !skip) add_generated(c, random, 1);
+        else c.frames.push_back(empty_frames(tag_of(c, e)));
+    }
 }
 
 // model output of the compared events for one event timer phase
@@ -236,13 +353,14 @@ struct Expected {
 
 static std::vector<EventResult> run_case(const Case& c, int phase) {
     LaneConfig config;
-    config.calibrated = c.word_skew;
+    const int origin = origin_bits(c);
+    for (int i = 0; i < kLinks; ++i) config.calibration[size_t(i)] = link_bits(c, i, 0) - origin;
     config.first_phase = ((phase - c.warmup) % 5 + 5) % 5;
     std::vector<LaneInput> inputs(c.frames.size());
     for (size_t e = 0; e < c.frames.size(); ++e) {
         for (int i = 0; i < kLinks; ++i) {
             inputs[e][i].frame = c.frames[e][i];
-            inputs[e][i].offset = c.word_skew[i];
+            inputs[e][i].arrival = link_bits(c, i, int(e)) - origin;
         }
     }
 
@@ -251,6 +369,13 @@ static std::vector<EventResult> run_case(const Case& c, int phase) {
     // last, and the settle range covers its real alignment time
     for (const Unplug& u : c.unplugs)
         for (int e = std::max(u.first + 1, 0); e <= u.last && e < int(inputs.size()); ++e)
+            for (int i = 0; i < kLinks; ++i)
+                if (u.links >> i & 1) inputs[size_t(e)][size_t(i)].aligned = false;
+
+    // a receiver locks only on a frame whose candidate and stub sections both
+    // pass their crcs
+    for (const Unplug& u : c.unlocked)
+        for (int e = std::max(u.first, 0); e <= u.last && e < int(inputs.size()); ++e)
             for (int i = 0; i < kLinks; ++i)
                 if (u.links >> i & 1) inputs[size_t(e)][size_t(i)].aligned = false;
     return run_lane(config, inputs);
@@ -317,6 +442,8 @@ static void write_case(const std::string& out, const Case& c) {
         throw std::runtime_error("mkcases: " + c.name + " depends on the event timer phase");
     if (!c.gaps.empty() && !c.match_tag)
         throw std::runtime_error("mkcases: " + c.name + " loses the bunch clock and must match by tag");
+    if (!c.resets.empty() && !c.match_tag)
+        throw std::runtime_error("mkcases: " + c.name + " resets a domain and must match by tag");
 
     // only the dead flags may differ while a link aligns, so those events carry no data
     const std::vector<std::pair<int, int>> settles = settle_ranges(c);
@@ -350,6 +477,14 @@ static void write_case(const std::string& out, const Case& c) {
         std::snprintf(mask, sizeof mask, "%06x", u.links);
         cfg << "unplug " << mask << " " << u.first << " " << u.last << "\n";
     }
+    for (const Move& m : c.moves) {
+        char mask[16];
+        std::snprintf(mask, sizeof mask, "%06x", m.links);
+        cfg << "move " << mask << " " << m.event << " " << m.bits << "\n";
+    }
+    if (c.phase.spread_ps >= 0)
+        cfg << "phase " << c.phase.offset_ps << " " << c.phase.spread_ps << " " << c.phase.drift_ps << "\n";
+    if (c.prewarm >= 0) cfg << "prewarm " << c.prewarm << "\n";
     for (const auto& range : settles) {
         const int first = std::max(range.first, c.warmup);
         const int last = std::min(range.second, c.warmup + c.events - 1);
@@ -372,7 +507,7 @@ static void write_case(const std::string& out, const Case& c) {
         write_counters(folder + "/counters" + suffix + ".txt", phases[size_t(p)]);
     }
     for (const auto& k : phases[0].counters) truncated += k.truncated;
-    std::printf("  %-22s events %3d  phases %d  truncated %d\n", c.name.c_str(), c.events, same ? 1 : 5, truncated);
+    std::printf("  %-28s events %3d  phases %d  truncated %d\n", c.name.c_str(), c.events, same ? 1 : 5, truncated);
 }
 
 static std::vector<Case> all_cases() {
@@ -390,7 +525,7 @@ static std::vector<Case> all_cases() {
         cases.push_back(c);
     }
 
-    // latest permitted link
+    // latest permitted link, exactly 8 words after the origin
     {
         Case c;
         c.name = "link_late_8";
@@ -399,6 +534,7 @@ static std::vector<Case> all_cases() {
         std::mt19937_64 random(102);
         random_bit_skews(c, random);
         c.word_skew[13] = 8;
+        c.bit_skew[13] = *std::min_element(c.bit_skew.begin(), c.bit_skew.end());
         add_warmup(c);
         add_generated(c, random, c.events);
         cases.push_back(c);
@@ -474,7 +610,9 @@ static std::vector<Case> all_cases() {
         cases.push_back(c);
     }
 
-    // full load with link 0 on time and the rest at the latest permitted word
+    // full load with link 0 on time and the rest exactly 56 bits later, all
+    // edges at one phase well away from the receivers' rounding threshold, so
+    // that every late link lies at the window's edge and not a bit beyond
     {
         Case c;
         c.name = "links_late_23";
@@ -484,6 +622,7 @@ static std::vector<Case> all_cases() {
         c.bit_skew.fill(0);
         c.word_skew.fill(8);
         c.word_skew[0] = 0;
+        c.phase = Phase{400, 0, 0};
         add_warmup(c);
         add_generated(c, random, c.events);
         cases.push_back(c);
@@ -517,6 +656,256 @@ static std::vector<Case> all_cases() {
         unplug(c, 0xFFFFFE, -64, 7);
         unplug(c, 0x000001, c.warmup + 12, plug - 1);
         c.gaps.push_back(BunchGap{gap, 100, 2000});
+        cases.push_back(c);
+    }
+
+    // earliest link 23 unplugged until shortly after the lane leaves reset,
+    // so that its receiver aligns frames after the others; the origin and
+    // the exit must still come from it
+    {
+        Case c;
+        c.name = "early_link_aligns_late";
+        c.events = 24;
+        c.first_tag = 70;
+        c.prewarm = 32;
+        std::mt19937_64 random(110);
+        for (int i = 0; i < kLinks; ++i) {
+            const int bits = 30 + int(random() % 10);
+            c.word_skew[size_t(i)] = bits / 7;
+            c.bit_skew[size_t(i)] = bits % 7;
+        }
+        c.word_skew[23] = 0;
+        c.bit_skew[23] = 0;
+        c.word_skew[4] = 0;
+        c.bit_skew[4] = 3;
+        plan_unplug(c, 0x800000, -64, -22);
+        add_warmup(c);
+        add_generated(c, random, c.events);
+        cases.push_back(c);
+    }
+
+    // link 0, the first link of every frame, counts its events 87 ahead from
+    // the start to compared event 9, long enough for the lane to take its
+    // event number meanwhile; it must be flagged dead while the other 23 are
+    // used. It is then unplugged for longer than a dead hold and comes back
+    // counting right
+    {
+        Case c;
+        c.name = "wrong_tag_at_start";
+        c.prewarm = 0;
+        c.warmup = 56;
+        c.events = 72;
+        c.first_tag = 150;
+        std::mt19937_64 random(111);
+        for (auto& b : c.bit_skew) b = 1 + int(random() % 6);
+        c.bit_skew[0] = 0;
+        plan_unplug(c, 0x000001, c.warmup + 10, c.warmup + 27);
+        add_warmup(c);
+        add_generated(c, random, 10);
+        for (int e = c.warmup + 10; e < c.warmup + 60; ++e) c.frames.push_back(empty_frames(tag_of(c, e)));
+        add_generated(c, random, 12);
+        zero_unplugged(c);
+        retag(c, 0, 0, c.warmup + 9, 87);
+        cases.push_back(c);
+    }
+
+    // link 0, the first link of every frame, comes back from a loss of the
+    // bunch clock counting 60 ahead; it must be flagged dead and the others
+    // used
+    {
+        Case c;
+        c.name = "wrong_tag_after_loss";
+        c.events = 100;
+        c.first_tag = 10;
+        c.match_tag = true;
+        std::mt19937_64 random(112);
+        for (auto& b : c.bit_skew) b = 1 + int(random() % 6);
+        c.bit_skew[0] = 0;
+        const int gap = c.warmup + 12;
+        c.gaps.push_back(BunchGap{gap, 100, 2000});
+        add_warmup(c);
+        add_sparse(c, random, c.events, 3);
+        retag(c, 0, gap, c.warmup + c.events - 1, 60);
+        cases.push_back(c);
+    }
+
+    // every link at one offset; in a loss of the bunch clock link 17 moves
+    // 11 bits earlier inside its window, and the other links are unplugged
+    // while link80 leaves its reset, so link 17 realigns first. The exit
+    // must stay with the calibrated origin and link 17 must be used
+    {
+        Case c;
+        c.name = "restart_link_moved_early";
+        c.events = 104;
+        c.first_tag = 20;
+        c.match_tag = true;
+        std::mt19937_64 random(113);
+        c.word_skew.fill(1);
+        c.bit_skew.fill(3);
+        const int gap = c.warmup + 12;
+        c.gaps.push_back(BunchGap{gap, 100, 2000});
+        c.moves.push_back(Move{1 << 17, gap + 4, -11});
+        plan_unplug(c, 0xFFFFFF & ~(1 << 17), gap + kRestartUnplug, gap + kRestartUnplug + 3);
+        add_warmup(c);
+        add_sparse(c, random, c.events, 3);
+        zero_unplugged(c);
+        cases.push_back(c);
+    }
+
+    // as above with link 20 moved 71 bits earlier, outside its window and
+    // realigning first; it must be flagged dead, the others used and the
+    // exit unchanged
+    {
+        Case c;
+        c.name = "restart_link_beyond_window";
+        c.events = 104;
+        c.first_tag = 30;
+        c.match_tag = true;
+        std::mt19937_64 random(114);
+        c.word_skew.fill(1);
+        c.bit_skew.fill(3);
+        const int gap = c.warmup + 12;
+        c.gaps.push_back(BunchGap{gap, 100, 2000});
+        c.moves.push_back(Move{1 << 20, gap + 4, -71});
+        plan_unplug(c, 0xFFFFFF & ~(1 << 20), gap + kRestartUnplug, gap + kRestartUnplug + 3);
+        add_warmup(c);
+        add_sparse(c, random, c.events, 3);
+        zero_unplugged(c);
+        cases.push_back(c);
+    }
+
+    // link 0 arrives first and fails its candidate CRC in every frame after
+    // the warm-up, its stub sections good, and it realigns first after a loss
+    // of the bunch clock; the lane must restart without it, and link 0 stays
+    // dead, because its receiver never finds a frame with both sections good
+    // to lock on
+    {
+        Case c;
+        c.name = "restart_bad_first_candidates";
+        c.events = 104;
+        c.first_tag = 40;
+        c.match_tag = true;
+        std::mt19937_64 random(115);
+        for (int i = 1; i < kLinks; ++i) {
+            const int bits = 7 + int(random() % 14);
+            c.word_skew[size_t(i)] = bits / 7;
+            c.bit_skew[size_t(i)] = bits % 7;
+        }
+        const int gap = c.warmup + 12;
+        c.gaps.push_back(BunchGap{gap, 100, 2000});
+        plan_unplug(c, 0xFFFFFE, gap + kRestartUnplug, gap + kRestartUnplug + 3);
+        add_warmup(c);
+        add_sparse(c, random, c.events, 3);
+        zero_unplugged(c);
+        for (int e = c.warmup; e < c.warmup + c.events; ++e)
+            if (!c.frames[size_t(e)][0].none()) inject(c, e - c.warmup, 0, 150);
+        c.unlocked.push_back(Unplug{0x000001, gap, c.warmup + c.events - 1});
+        cases.push_back(c);
+    }
+
+    // every link edge within 40 ps after the point where the receivers'
+    // rounding of the arrival changes, no drift, six losses of the bunch
+    // clock; every restart must keep the calibrated exit
+    {
+        Case c;
+        c.name = "restart_phases_at_bit_edge";
+        c.events = 394;
+        c.first_tag = 50;
+        c.match_tag = true;
+        c.phase = Phase{kEdgePhasePs, 20, 0};
+        std::mt19937_64 random(116);
+        c.word_skew.fill(1);
+        c.bit_skew.fill(3);
+        for (int k = 0; k < 6; ++k) c.gaps.push_back(BunchGap{c.warmup + 10 + 64 * k, 100, 1200 + 300 * k});
+        add_warmup(c);
+        add_sparse(c, random, c.events, 3);
+        cases.push_back(c);
+    }
+
+    // the widest spread the windows allow: after calibration link 23 moves
+    // 54 bits earlier and the others 53 bits later while every link is
+    // unplugged for two frames, then every link carries a candidate
+    {
+        Case c;
+        c.name = "widest_spread";
+        c.events = 74;
+        c.first_tag = 100;
+        std::mt19937_64 random(117);
+        c.word_skew.fill(1);
+        const int replug = c.warmup + 10;
+        plan_unplug(c, 0xFFFFFF, replug - 2, replug - 1);
+        c.moves.push_back(Move{0x800000, replug, -54});
+        c.moves.push_back(Move{0x7FFFFF, replug, 53});
+        add_warmup(c);
+        add_generated(c, random, 8);
+        for (int e = replug - 2; e < replug + kSettleEvents; ++e) c.frames.push_back(empty_frames(tag_of(c, e)));
+        add_generated(c, random, c.warmup + c.events - int(c.frames.size()));
+        zero_unplugged(c);
+        cases.push_back(c);
+    }
+
+    // link 12 one bit ahead of the origin (link 5) is unplugged until after
+    // the start-up survey, so it is calibrated alone at -1 bit; then every
+    // link moves 53 bits later while all are unplugged for two frames, which
+    // puts link 12 53 bits from its calibrated offset. It must be used
+    {
+        Case c;
+        c.name = "window_edge_borrow";
+        c.prewarm = 32;
+        c.warmup = 40;
+        c.events = 66;
+        c.first_tag = 120;
+        std::mt19937_64 random(118);
+        c.bit_skew.fill(2);
+        c.bit_skew[12] = 0;
+        c.bit_skew[5] = 1;
+        const int replug = c.warmup + 10;
+        plan_unplug(c, 1 << 12, -64, 10);
+        plan_unplug(c, 0xFFFFFF, replug - 2, replug - 1);
+        c.moves.push_back(Move{0xFFFFFF, replug, 53});
+        add_warmup(c);
+        add_sparse(c, random, 3, 4);
+        add_generated(c, random, 5);
+        for (int e = replug - 2; e < replug + kSettleEvents; ++e) c.frames.push_back(empty_frames(tag_of(c, e)));
+        add_generated(c, random, c.warmup + c.events - int(c.frames.size()));
+        zero_unplugged(c);
+        cases.push_back(c);
+    }
+
+    // link80 reset alone for 500 ns in loaded traffic, calibration kept
+    {
+        Case c;
+        c.name = "link_reset_loaded";
+        c.events = 100;
+        c.first_tag = 80;
+        c.match_tag = true;
+        std::mt19937_64 random(119);
+        random_bit_skews(c, random);
+        c.resets.push_back(Reset{"link", c.warmup + 12, 100, 500});
+        add_warmup(c);
+        add_sparse(c, random, c.events, 3);
+        cases.push_back(c);
+    }
+
+    // sys125 and board resets in loaded traffic clear the calibration: the
+    // early link 0 is unplugged from two frames before the reset on, so the
+    // lane must take its new origin from the other links
+    for (const std::string domain : {"sys", "board"}) {
+        Case c;
+        c.name = domain + "_reset_loaded";
+        c.events = 100;
+        c.first_tag = domain == "sys" ? 160 : 200;
+        c.match_tag = true;
+        std::mt19937_64 random(domain == "sys" ? 120 : 121);
+        random_bit_skews(c, random);
+        c.word_skew.fill(2);
+        c.word_skew[0] = 0;
+        const int reset = c.warmup + 12;
+        c.resets.push_back(Reset{domain, reset, 100, 500});
+        plan_unplug(c, 0x000001, reset - 2, c.warmup + c.events - 1);
+        add_warmup(c);
+        add_sparse(c, random, c.events, 3);
+        zero_unplugged(c);
         cases.push_back(c);
     }
 

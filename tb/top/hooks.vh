@@ -31,3 +31,6 @@
 `ifndef LANE_TB_FIT_WINDOW
 `define LANE_TB_FIT_WINDOW dut.core.FIT_WINDOW
 `endif
+`ifndef LANE_TB_ALIGNED
+`define LANE_TB_ALIGNED dut.core.aligned
+`endif

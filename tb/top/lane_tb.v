@@ -7,19 +7,22 @@ module lane_tb;
   localparam real BIT_PS = 25000.0 / 14.0;
   localparam real BX_PS = 25000.0;
   localparam real FRAME_PS = 450000.0;
-  localparam real EXIT_TOLERANCE_PS = BIT_PS + 1.0;
+  localparam real EXIT_TOLERANCE_PS = 1063.0;
   localparam real EXIT_SPREAD_PS = 10.0;
   localparam real RELEASE_PS = 660000.0;
   localparam [13:0] SYNC = 14'b11111110000000;
 
   localparam MAX_INPUT_EVENTS = 512;
-  localparam MAX_EVENTS = 256;
+  localparam MAX_EVENTS = 512;
   localparam MAX_RESETS = 8;
-  localparam MAX_GAPS = 4;
+  localparam MAX_GAPS = 8;
   localparam MAX_UNPLUGS = 8;
   localparam MAX_SETTLES = 8;
+  localparam MAX_MOVES = 8;
   localparam MAX_BREAKS = MAX_RESETS + MAX_GAPS;
+  localparam MAX_CALIBRATIONS = 8;
   localparam TAG_WINDOW = 32;
+  localparam RESTART_WINDOW = 56;
   localparam FLIGHT_EVENTS = 6;
 
   `include "crc8.vh"
@@ -51,6 +54,10 @@ module lane_tb;
   reg [23:0] unplug_links[0:MAX_UNPLUGS-1];
   integer unplug_first[0:MAX_UNPLUGS-1];
   integer unplug_last[0:MAX_UNPLUGS-1];
+  integer moves;
+  reg [23:0] move_links[0:MAX_MOVES-1];
+  integer move_event[0:MAX_MOVES-1];
+  integer move_bits[0:MAX_MOVES-1];
   integer settles;
   integer settle_first[0:MAX_SETTLES-1];
   integer settle_last[0:MAX_SETTLES-1];
@@ -60,6 +67,7 @@ module lane_tb;
   real drift_ps;
   real drift_period_ps;
   real spread_ps;
+  real offset_ps;
 
   reg [251:0] input_frame[0:MAX_INPUT_EVENTS*24-1];
   reg [251:0] expected_frame[0:5*MAX_EVENTS*4-1];
@@ -73,9 +81,9 @@ module lane_tb;
   reg [3:0] seen[0:MAX_EVENTS-1];
   real t0;
   real t_end;
-  integer min_skew_bits;
   real earliest_exit_ps;
   real latest_exit_ps;
+  reg calibration_cleared;
   integer timed_frames;
 
   task fail_setup(input [8*200-1:0] message);
@@ -219,6 +227,7 @@ module lane_tb;
       resets = 0;
       gaps = 0;
       unplugs = 0;
+      moves = 0;
       settles = 0;
       loop_cycles = 0;
       window_cycles = 0;
@@ -276,6 +285,22 @@ module lane_tb;
           unplug_first[unplugs] = number[2];
           unplug_last[unplugs] = number[3];
           unplugs = unplugs + 1;
+        end else if (keyword == "move") begin
+          hexadecimal(token[1], i, mask_ok);
+          if (tokens != 4 || !mask_ok || i <= 0 || i >= 32'h1000000 || !all_numeric(2, 3) || moves == MAX_MOVES
+              || number[2] < 0 || number[3] < -112 || number[3] > 112)
+            fail_setup("bad move line in case.cfg");
+          move_links[moves] = i[23:0];
+          move_event[moves] = number[2];
+          move_bits[moves] = number[3];
+          moves = moves + 1;
+        end else if (keyword == "phase") begin
+          if (tokens != 4 || !all_numeric(1, 3) || number[2] < 0 || number[3] < 0 || number[1] < -900
+              || number[1] > 900)
+            fail_setup("bad phase line in case.cfg");
+          offset_ps = number[1];
+          spread_ps = number[2];
+          drift_ps = number[3];
         end else if (keyword == "settle") begin
           if (tokens != 3 || !all_numeric(1, 2) || settles == MAX_SETTLES || number[2] < number[1])
             fail_setup("bad settle line in case.cfg");
@@ -311,6 +336,9 @@ module lane_tb;
           end else if (keyword == "exit_bx") begin
             exit_bx = number[1];
             have_exit = 1;
+          end else if (keyword == "prewarm") begin
+            if (number[1] < 0 || number[1] > 64) fail_setup("prewarm out of range");
+            prewarm = number[1];
           end else if (keyword == "loop") loop_cycles = number[1];
           else if (keyword == "window") window_cycles = number[1];
           else begin
@@ -334,6 +362,9 @@ module lane_tb;
       /*verilator unroll_disable*/
       for (i = 0; i < settles; i = i + 1)
         if (settle_first[i] < warmup || settle_last[i] >= warmup + events) fail_setup("settle outside the compared events");
+      /*verilator unroll_disable*/
+      for (i = 0; i < moves; i = i + 1)
+        if (!idle_before_move(i)) fail_setup("a move comes neither after an unplug of its links nor in a bunch-clock gap");
     end
   endtask
 
@@ -611,9 +642,42 @@ module lane_tb;
     end
   endfunction
 
+  // whole-bit position of a link's frame start after the start of event e
+  function integer link_bits(input [4:0] link, input integer e);
+    integer m;
+    begin
+      link_bits = word_skew[link] * 7 + bit_skew[link];
+      for (m = 0; m < moves; m = m + 1)
+        if (move_links[m][link] && e >= move_event[m]) link_bits = link_bits + move_bits[m];
+    end
+  endfunction
+
+  // a link's latency can change only while it sends nothing the lane uses,
+  // so every moved link must be unplugged up to the move or the bunch clock
+  // must be stopped at the start of the moved event
+  function idle_before_move(input integer m);
+    integer i;
+    integer k;
+    reg idle;
+    begin
+      idle_before_move = 1'b1;
+      for (i = 0; i < 24; i = i + 1)
+        if (m < moves && move_links[m][i]) begin
+          idle = 1'b0;
+          for (k = 0; k < unplugs; k = k + 1)
+            if (unplug_links[k][i] && unplug_last[k] == move_event[m] - 1) idle = 1'b1;
+          for (k = 0; k < gaps; k = k + 1)
+            if (move_event[m] * FRAME_PS >= gap_event[k] * FRAME_PS + gap_delay[k] * 1000.0
+                && move_event[m] * FRAME_PS <= gap_event[k] * FRAME_PS + (gap_delay[k] + gap_length[k]) * 1000.0)
+              idle = 1'b1;
+          if (!idle) idle_before_move = 1'b0;
+        end
+    end
+  endfunction
+
   function real link_phase(input integer link, input real when);
     begin
-      link_phase = spread_ps * ((link * 5) % 7 - 3) / 3.0
+      link_phase = offset_ps + spread_ps * ((link * 5) % 7 - 3) / 3.0
                  + drift_ps * $sin(6.283185307 * (when / drift_period_ps + link / 24.0));
     end
   endfunction
@@ -636,7 +700,7 @@ module lane_tb;
           if (unplugged(g, e)) f = 252'd0;
           else if (e >= 0 && e < warmup + events) f = input_frame[e*24+g];
           else f = empty_frame(e);
-          start = t0 + e * FRAME_PS + (word_skew[g] * 7 + bit_skew[g]) * BIT_PS;
+          start = t0 + e * FRAME_PS + link_bits(g, e) * BIT_PS;
           for (b = 0; b < 252; b = b + 1) begin
             when = start + b * BIT_PS + link_phase(g, start);
             if (when > $realtime) #(when - $realtime);
@@ -679,6 +743,7 @@ module lane_tb;
         2: if (value) force `LANE_TB_SYS_RESET_STAGES = 3'b111; else release `LANE_TB_SYS_RESET_STAGES;
         default: board_reset = value;
       endcase
+      if (domain >= 2 && value) calibration_cleared = 1'b1;
       $display("%0t ps: %0s reset %0s", $time, domain == 0 ? "link" : domain == 1 ? "fit" : domain == 2 ? "sys" : "board",
                value ? "asserted" : "released");
     end
@@ -716,8 +781,9 @@ module lane_tb;
   end
 
   // a break of link80 may cut an output frame when the lane realigns, so
-  // line faults are accepted until the same 32 frames after it that the tag
-  // cases allow for missing events
+  // line faults are accepted for as many frames after it as the tag cases
+  // allow for missing events: 56 after a break of link80, which restarts the
+  // receivers and the frame timer's survey and vote, and 32 after a fit72 reset
   integer line_faults[0:3];
   integer excused_faults[0:3];
 
@@ -727,6 +793,7 @@ module lane_tb;
   real break_start[0:MAX_BREAKS-1];
   real break_end[0:MAX_BREAKS-1];
   reg break_link[0:MAX_BREAKS-1];
+  integer break_window[0:MAX_BREAKS-1];
 
   // a frame that starts just before a break can be cut, so the excuse
   // reaches back one frame
@@ -735,8 +802,18 @@ module lane_tb;
     begin
       link_reset_near = 1'b0;
       for (k = 0; k < breaks; k = k + 1)
-        if (break_link[k] && when >= break_start[k] - FRAME_PS && when <= break_end[k] + TAG_WINDOW * FRAME_PS)
+        if (break_link[k] && when >= break_start[k] - FRAME_PS && when <= break_end[k] + break_window[k] * FRAME_PS)
           link_reset_near = 1'b1;
+    end
+  endfunction
+
+  // a frame still on the line when link80 stops is cut, whatever its CRC says
+  function cut_by_break(input real when);
+    integer k;
+    begin
+      cut_by_break = 1'b0;
+      for (k = 0; k < breaks; k = k + 1)
+        if (break_link[k] && when < break_start[k] && when + FRAME_PS > break_start[k]) cut_by_break = 1'b1;
     end
   endfunction
 
@@ -748,7 +825,7 @@ module lane_tb;
       may_be_missing = 1'b0;
       start = t0 + e * FRAME_PS;
       for (k = 0; k < breaks; k = k + 1)
-        if (start > break_start[k] - FLIGHT_EVENTS * FRAME_PS && start <= break_end[k] + TAG_WINDOW * FRAME_PS)
+        if (start > break_start[k] - FLIGHT_EVENTS * FRAME_PS && start <= break_end[k] + break_window[k] * FRAME_PS)
           may_be_missing = 1'b1;
     end
   endfunction
@@ -775,6 +852,95 @@ module lane_tb;
   real segment_earliest[0:MAX_BREAKS];
   real segment_latest[0:MAX_BREAKS];
   integer segment_frames[0:MAX_BREAKS];
+
+  // exit origin: the leading edge of the first word of the earliest link that
+  // sends when the frame timer aligns after a clear of the calibration, as it
+  // stood when that link's receiver swept it
+  wire [23:0] rx_aligned = `LANE_TB_ALIGNED;
+  real aligned_at[0:23];
+  integer calibrations;
+  real calibration_at[0:MAX_CALIBRATIONS-1];
+  real reference_ps[0:MAX_CALIBRATIONS-1];
+  real calibration_earliest[0:MAX_CALIBRATIONS-1];
+  real calibration_latest[0:MAX_CALIBRATIONS-1];
+  integer calibration_frames[0:MAX_CALIBRATIONS-1];
+
+  initial begin : alignment
+    integer i;
+    reg [23:0] previous;
+    previous = 24'd0;
+    forever begin
+      @(rx_aligned);
+      for (i = 0; i < 24; i = i + 1)
+        if (rx_aligned[i] === 1'b1 && previous[i] !== 1'b1) begin
+          aligned_at[i] = $realtime;
+          if (debug) $display("%0t ps: link %0d aligned", $time, i);
+        end
+      previous = rx_aligned;
+    end
+  end
+
+  // the sweep takes one frame per point and ends 4 frames before aligned
+  function real swept_phase(input [4:0] receiver);
+    integer j;
+    real sum;
+    real when;
+    begin
+      sum = 0.0;
+      when = rx_aligned[receiver] === 1'b1 ? aligned_at[receiver] : $realtime;
+      for (j = 4; j < 12; j = j + 1) sum = sum + link_phase({27'd0, receiver}, when - j * FRAME_PS);
+      swept_phase = sum / 8.0;
+    end
+  endfunction
+
+  task calibrate;
+    integer i;
+    integer e;
+    integer origin;
+    real first_word;
+    begin
+      e = $rtoi(($realtime - t0) / FRAME_PS + 1000.0) - 1000;
+      origin = -1;
+      first_word = 0.0;
+      for (i = 0; i < 24; i = i + 1)
+        if (!unplugged(i[4:0], e)
+            && (origin < 0 || link_bits(i[4:0], e) * BIT_PS + swept_phase(i[4:0]) < first_word)) begin
+          origin = i;
+          first_word = link_bits(i[4:0], e) * BIT_PS + swept_phase(i[4:0]);
+        end
+      if (origin < 0) begin
+        $display("error: the frame timer aligned in event %0d with every link unplugged", e);
+        failed = failed + 1;
+      end else if (calibrations == MAX_CALIBRATIONS) begin
+        $display("error: more than %0d calibrations", MAX_CALIBRATIONS);
+        failed = failed + 1;
+      end else begin
+        calibration_at[calibrations] = $realtime;
+        reference_ps[calibrations] = first_word;
+        calibration_frames[calibrations] = 0;
+        calibrations = calibrations + 1;
+        $display("%0t ps: calibration %0d in event %0d, origin link %0d, first word %0.0f ps after the event start",
+                 $time, calibrations - 1, e, origin, first_word);
+      end
+      calibration_cleared = 1'b0;
+    end
+  endtask
+
+  initial begin
+    calibration_cleared = 1'b1;
+    calibrations = 0;
+  end
+
+  always @(posedge led[4]) if (loaded && calibration_cleared && led[4] === 1'b1) calibrate;
+
+  function integer calibration_of(input real when);
+    integer k;
+    begin
+      calibration_of = -1;
+      for (k = 0; k < calibrations; k = k + 1)
+        if (when >= calibration_at[k]) calibration_of = k;
+    end
+  endfunction
 
   // output pairs
   task report_field(input integer c, input integer p, input [8*12-1:0] field, input integer high, input integer low,
@@ -804,12 +970,16 @@ module lane_tb;
     end
   endtask
 
-  function integer compared_event_of_tag(input integer tag);
+  // tags repeat every 256 events, so the one nearest to the frame's slot counts
+  function integer compared_event_of_tag(input integer tag, input integer slot);
     integer c;
     begin
       compared_event_of_tag = -1;
       for (c = 0; c < events; c = c + 1)
-        if (tag_of(warmup + c) == tag) compared_event_of_tag = c;
+        if (tag_of(warmup + c) == tag
+            && (compared_event_of_tag < 0 || (c > slot ? c - slot : slot - c)
+                < (compared_event_of_tag > slot ? compared_event_of_tag - slot : slot - compared_event_of_tag)))
+          compared_event_of_tag = c;
     end
   endfunction
 
@@ -821,6 +991,7 @@ module lane_tb;
     /* verilator lint_off UNUSEDSIGNAL */
     integer segment;
     /* verilator lint_on UNUSEDSIGNAL */
+    integer calibration;
     real ideal;
     real error_ps;
     reg bad;
@@ -829,18 +1000,25 @@ module lane_tb;
     reg [5:0] spare_dead;
     begin
       if (debug) $display("frame pair %0d at %0d: %h", p, start_ps, got);
-      e = $rtoi((start_ps - t0 - exit_bx * BX_PS - min_skew_bits * BIT_PS) / FRAME_PS + 1000.5) - 1000;
+      calibration = calibration_of(start_ps);
+      if (calibration < 0) begin
+        $display("%0t ps: pair %0d sent a frame before the frame timer aligned", $time, p);
+        failed = failed + 1;
+        e = -1;
+      end else
+        e = $rtoi((start_ps - t0 - exit_bx * BX_PS + BIT_PS / 2.0 - reference_ps[calibration]) / FRAME_PS + 1000.5)
+          - 1000;
       c = e - warmup;
 
       // a frame cut by a break is a line fault, not an event frame
-      if (output_crc(got) != got[22:15] && link_reset_near(start_ps)) begin
+      if ((output_crc(got) != got[22:15] && link_reset_near(start_ps)) || cut_by_break(start_ps)) begin
         excused_faults[p] = excused_faults[p] + 1;
         c = -1;
       end
 
       if (match_tag && c >= 0 && c < events) begin
         if (got[237]) begin
-          c = compared_event_of_tag({24'd0, got[236:229]});
+          c = compared_event_of_tag({24'd0, got[236:229]}, c);
           if (c < 0) begin
             $display("event slot %0d pair %0d field tag: stale frame with tag %0d", e - warmup, p, got[236:229]);
             failed = failed + 1;
@@ -848,8 +1026,13 @@ module lane_tb;
         end else c = -1;
       end
       if (c >= 0 && c < events && chosen_phase >= 0 && chosen_phase < 5) begin
-        ideal = t0 + (warmup + c) * FRAME_PS + exit_bx * BX_PS + min_skew_bits * BIT_PS;
+        ideal = t0 + (warmup + c) * FRAME_PS + exit_bx * BX_PS - BIT_PS / 2.0 + reference_ps[calibration];
         error_ps = $floor(start_ps - ideal + 0.5);
+        if (calibration_frames[calibration] == 0 || error_ps < calibration_earliest[calibration])
+          calibration_earliest[calibration] = error_ps;
+        if (calibration_frames[calibration] == 0 || error_ps > calibration_latest[calibration])
+          calibration_latest[calibration] = error_ps;
+        calibration_frames[calibration] = calibration_frames[calibration] + 1;
         if (timed_frames == 0 || error_ps < earliest_exit_ps) earliest_exit_ps = error_ps;
         if (timed_frames == 0 || error_ps > latest_exit_ps) latest_exit_ps = error_ps;
         timed_frames = timed_frames + 1;
@@ -964,22 +1147,21 @@ module lane_tb;
       case_dir = "";
       fail_setup("no +case= given");
     end
-    if (!$value$plusargs("prewarm=%d", prewarm)) prewarm = 16;
+    prewarm = 32;
     debug = $test$plusargs("debug");
     trailing = 12;
+    offset_ps = 0.0;
     spread_ps = 0.12 * BIT_PS;
     drift_ps = 0.08 * BIT_PS;
     drift_period_ps = 20.0e6;
+    load_case;
+    if ($value$plusargs("prewarm=%d", i)) prewarm = i;
     if ($value$plusargs("spread_ps=%d", i)) spread_ps = i;
     if ($value$plusargs("drift_ps=%d", i)) drift_ps = i;
-    load_case;
     if ($value$plusargs("events=%d", i) && i > 0 && i < events) events = i;
     if ($test$plusargs("on_time"))
       for (i = 0; i < 24; i = i + 1) word_skew[i] = 0;
 
-    min_skew_bits = 1000;
-    for (i = 0; i < 24; i = i + 1)
-      if (word_skew[i] * 7 + bit_skew[i] < min_skew_bits) min_skew_bits = word_skew[i] * 7 + bit_skew[i];
     for (c = 0; c < MAX_EVENTS; c = c + 1) begin
       seen[c] = 4'd0;
     end
@@ -991,12 +1173,14 @@ module lane_tb;
       break_start[breaks] = t0 + reset_event[i] * FRAME_PS + reset_delay[i] * 1000.0;
       break_end[breaks] = break_start[breaks] + reset_length[i] * 1000.0;
       break_link[breaks] = reset_domain[i] != 1;
+      break_window[breaks] = reset_domain[i] == 1 ? TAG_WINDOW : RESTART_WINDOW;
       breaks = breaks + 1;
     end
     for (i = 0; i < gaps; i = i + 1) begin
       break_start[breaks] = t0 + gap_event[i] * FRAME_PS + gap_delay[i] * 1000.0;
       break_end[breaks] = break_start[breaks] + gap_length[i] * 1000.0;
       break_link[breaks] = 1'b1;
+      break_window[breaks] = RESTART_WINDOW;
       breaks = breaks + 1;
     end
     for (i = 0; i <= MAX_BREAKS; i = i + 1) begin
@@ -1044,9 +1228,15 @@ module lane_tb;
       if (segment_frames[k] != 0 && segment_of(t_end) != 0)
         $display("exit time after %0d breaks %0.0f to %0.0f ps over %0d frames", k, segment_earliest[k],
                  segment_latest[k], segment_frames[k]);
-    if (latest_exit_ps - earliest_exit_ps > EXIT_SPREAD_PS) begin
-      $display("error: the exit time moves by %0.0f ps within the case", latest_exit_ps - earliest_exit_ps);
-      failed = failed + 1;
+    for (k = 0; k < calibrations; k = k + 1) begin
+      if (calibrations > 1 && calibration_frames[k] != 0)
+        $display("exit time after calibration %0d %0.0f to %0.0f ps over %0d frames", k, calibration_earliest[k],
+                 calibration_latest[k], calibration_frames[k]);
+      if (calibration_frames[k] != 0 && calibration_latest[k] - calibration_earliest[k] > EXIT_SPREAD_PS) begin
+        $display("error: the exit time moves by %0.0f ps within the case", calibration_latest[k]
+                 - calibration_earliest[k]);
+        failed = failed + 1;
+      end
     end
     if (unknown_outputs != 0) begin
       $display("%0d unknown levels on control outputs after reset", unknown_outputs);
