@@ -56,26 +56,28 @@ rebuilds every result from the committed files.
 
 ## Status
 
-Each figure names the run that made it. Testbench and CI results are from a
-`.ci/run` on a clean clone of commit cb742c7 with an empty HOME, which passed
-all 33 stages in 11 min 1 s beside two place-and-route runs. Synthesis and
-packing figures are from commit f613892, whose design files cb742c7 keeps
-unchanged.
+Each figure names the run that made it. Testbench, CI, synthesis and
+packing results are from a `.ci/run` on a clean clone of commit e14705d with an
+empty HOME, which passed all 33 stages in 5 min 52 s.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Bit-exact match, top level | every frame, flag and exit | 15 of 16 cases match every frame; `restart_early_dead` matches every frame but moves its exit by one bit (known issue 4) | `make tb-top`, cb742c7 |
+| Bit-exact match, top level | every frame, flag and exit | 28 of 28 cases match every frame; exits lie -1028 to +972 ps from the nominal 1999.1 ns (band ±1063 ps), +972 ps in all 7 divider phases, fixed across every restart; no known miss | `make tb-top`, e14705d |
+| Receiver alignment on payload copies of the sync | lock on the true frames | `stub_copy`, `crc_copy`, `sweep_copy`: every lock on word 0, 200 seeds each, longest alignment 550 cycles | `make links-tb links-tb-long`, e14705d |
 | Resolution | within 5% of double precision | worst ratio 1.0038 (phi0, pT above 10 GeV), 1,000,000 tracks | `make resolution`, seed 1, commit a29816c, `runs/resolution` |
 | Truncation, L = 12 | under 1 event in 1000 | 0.010 per 1000 at the lane's F = 67, 100,000 full-load events | `make truncation`, seed 1, commit a29816c, `runs/truncation` |
 | Truncation, L = 14 (field upgrade) | under 1 event in 1000 | 625.7 per 1000 at F = 67: not met (known issue 2) | same |
 | Products in one MULT18X18D | every product | all operands within 18 bits over 99.29 M products | `make resolution`, seed 1, a29816c |
 | Worker alone at a third above 72 MHz | 96 MHz | 101.0 and 98.6 MHz on seeds 1 and 2; not met on seed 3 (93.8 MHz, run 45) | `make worker-ooc`, run 48 of `runs/worker_ooc`, RTL of dd34864 |
 | State loop | at most 12 cycles | 12 | `doc/worker.rst` |
-| Device fit | the LFE5U-85F | 66,359 of 83,640 TRELLIS_COMB (79.3%), 50,566 FF (60%), 196 of 208 DP16KD, 140 of 156 MULT18X18D, 3 of 4 PLLs, 66 I/O | `make pack`, f613892, `runs/pnr` |
-| Place and route, every clock | met on the committed seed and one of three others | not met: the lane places, but router2 does not converge (known issue 1), so no clock has a routed figure; estimates after placement are fit_clk 30.7 and 37.3 MHz (72), link_clk 52.1 and 40.6 MHz (80), sys_clk 147.6 and 143.1 MHz (125) | `syn/pnr.sh` (as `make pnr`), seeds 1 and 2, f613892, `runs/pnr` |
+| Device fit | the LFE5U-85F | 67,564 of 83,640 TRELLIS_COMB (80.8%), 51,061 FF (61%), 196 of 208 DP16KD, 140 of 156 MULT18X18D, 3 of 4 PLLs, 66 I/O | `make pack`, e14705d |
+| Place and route, every clock | met on the committed seed and one of three others | not met: the lane places, but router2 does not converge (known issue 1), so no clock has a routed figure; estimates after placement are fit_clk 30.7 and 37.3 MHz (72), link_clk 52.1 and 40.6 MHz (80), sys_clk 147.6 and 143.1 MHz (125); not run on the netlist of e14705d | `syn/pnr.sh` (as `make pnr`), seeds 1 and 2, f613892, `runs/pnr` |
 | Pin plan | every port located and typed | 66 ports on 96 pins, checked against the device database | `make top-pinplan`, cb742c7 |
 | Host protocol model check | no error, full state space | 3 runs, up to 3,559,772 states, 9 broken variants caught | `make model`, a29816c, `runs/murphi` |
-| Planted faults | every row caught | 6 of 6 caught (link receiver and transmitter, pin constraints, ranking, stub writer); M01 retired because its line was rewritten, M07 drawn in its place | `make mutants`, cb742c7 |
+| Planted faults | every row caught | 7 of 7 caught (link receiver and transmitter, pin constraints, ranking, stub writer); M01 follows its rewritten line, the sweep's phase carry after a miss, with const_plus_one because that line has no subtraction for minus_to_plus | `make mutants`, e14705d |
+| Line coverage of the RTL by the top-level cases | 90% | 98.1% (2,209 of 2,252 lines in `rtl/`), the merger lowest at 95.1% | `make tb-coverage`, e14705d |
+| Smoke test on the synthesized netlist | passes | divider_phase_0: 64 of 64 frames match, exit +972 ps as in the RTL run; 112,464 cells simulated with the yosys cell models and the project's own | `make tb-netlist`, e14705d |
+| Floorplan in the hand-off | present | not made (known issue 15) | |
 | Four-state run | no unknown control output after reset | none on `divider_phase_3` (4 events) in Icarus | `make tb-icarus`, a29816c |
 
 Built and tested: the 24 link receivers with their DELAYF sweep and the 4
@@ -105,7 +107,9 @@ and I/O cells are in the top level, held idle), and the status registers.
    requirements' plan of 49,000 LUTs, with the front end cut the most. That
    is an estimate, not a measured threshold. The area work of f613892
    (66,359 TRELLIS_COMB) is a step of that size; its routing is recorded in
-   `runs/pnr`. A wire-demand estimate of the b250be4 placement had pointed at
+   `runs/pnr`. The receiver, frame timer and judge mends of 03c9718 and
+   3e54afc took the lane back up to 67,564 (`runs/link_timing`), and that
+   netlist has not been placed. A wire-demand estimate of the b250be4 placement had pointed at
    the multiplier rows instead; the router's maps do not confirm it.
 2. The fit window is F = 67 cycles, not the plan's 84, because the merger's
    18-cycle stream latency sets R0 = 49 and the output slot and ranking banks
@@ -116,15 +120,25 @@ and I/O cells are in the top level, held idle), and the status registers.
    device's 31, so 8 go to LUT multipliers, and its growth per worker is
    worked out at about 69% in LUTs, above the requirements' tenth
    (`doc/updater.rst`). The arithmetic is recorded; the device limit governs.
-4. The exit time is quantized to one bit (1786 ps). After a bunch-clock loss
-   with a different origin link, or with 23 links 8 words late, the exit moves
-   by one bit because the origin's rounded arrival flips near the rounding
-   threshold. Both cases are listed in `tests/known_misses.txt`; the exit
-   stays inside the 80th bunch crossing.
+4. The exit time is quantized to one bit (1786 ps) and is fixed from one
+   calibration to the next, across link80 restarts. A board reset, which
+   recalibrates, can move it by one bit when the origin link's fine arrival
+   lies close to half a bit; both values lie within the band of half a bit
+   and the sweep's centring error. The restart correction of a link's
+   rounding holds while the spoiled region of its eye covers at most one
+   sweep point (12 taps); the budget's 30-tap region is wider, and where
+   most links fail alike a restart can still move the origin by a bit.
 5. The input-link sweep holds only for a band of bad samples of about 10 taps
    (`doc/io_timing.rst`), while the budget arrives at about 750 ps; the
    IDDR71B bit order, the ALIGNWD direction and the 25 ps DELAYF tap are
-   assumptions not confirmed by a data sheet.
+   assumptions not confirmed by a data sheet. A receiver locks only on a
+   frame whose candidate and stub CRCs both pass, so a link whose candidate
+   sections always fail never aligns and is flagged dead. When the sweep
+   followed a copy of the sync pattern that recurs in every frame, alignment
+   takes up to 35 cycles more (446 + 37u + 36s + d cycles), beyond the
+   16-frame limit when more than two points are unstable; a payload place
+   that passes both CRCs (once in 65,536 checked frames) still gives a lock
+   that is dropped two frames later.
 6. Out of context the merger reaches 84.9, 79.1, 79.2 and 84.2 MHz (seeds 1
    to 4, f613892, synthesized without the lane's abc9 delay target) against
    the 96 MHz aim, and only 61.9 and 61.2 MHz (seeds 1 and 2) as the lane's
@@ -132,7 +146,9 @@ and I/O cells are in the top level, held idle), and the status registers.
    rework). The worker misses the aim on seed 3 (93.8 MHz, run 45 of
    `runs/worker_ooc`). The event builder (110.1 and 108.3 MHz at 107 as the
    lane maps it), the ranking (101.3 and 101.6 MHz at 96) and the receivers
-   (181.2, 170.8, 162.7 and 165.7 MHz at 107) meet their aims. nextpnr times a MULT18X18D with only
+   (181.2, 170.8, 162.7 and 165.7 MHz at 107) met their aims at f613892; the
+   event builder, the receivers and the merger have changed since (03c9718,
+   a53582f, 3e54afc) and were not run out of context again. nextpnr times a MULT18X18D with only
    one of its input registers in use as if neither were (it warns of mixed
    input register modes), which makes the estimate of the paths into eight
    products per worker pessimistic.
@@ -142,8 +158,12 @@ and I/O cells are in the top level, held idle), and the status registers.
    link80-to-fit72 path of the lane is estimated at 9.32 ns (seed 1) and
    10.24 ns (seed 2) at f613892 against the 12.5 ns bound. The merger now samples the
    receivers' stubs, seed types and present bits into fit72 flops, but their
-   parameters still pass its 12:1 pair select into block RAM, and the hold
-   frame passes its take logic.
+   parameters still pass its 12:1 pair select into a fit72 register, and the
+   hold frame passes its take logic. The left receivers (links 0 to 11) take
+   their edge clock from the bank 6 `ECLKSYNCB` and their word clock from the
+   right `CLKDIVF` through the bridge and a primary clock; that relation is
+   not bounded or measured, and no check covers it (`doc/io_timing.rst`,
+   Edge clock against word clock).
 8. The register-port cases from the protocol model (`tests/cases/host_protocol`)
    and the recorder tests wait for those units.
 9. The generated full-load events carry about 30 updates each, against the
@@ -154,16 +174,18 @@ and I/O cells are in the top level, held idle), and the status registers.
     frame timer has counted those three words. A simulation check compares
     them with the memory at the read word and never fired in `tb-top` or
     `core-tb`.
-11. The merger writes a pair's parameters into its block RAM two cycles after
-    the lists, from the receivers' hold registers, and now samples their
-    stubs every cycle. Both rely on a receiver's registers staying unchanged
-    until its event's last pair is written (a link's next candidate comes at
-    least 18 cycles after the event's latest, the last pair is written within
-    15). Simulation checks stop on any streamed row whose parameters differ
-    from those loaded and on any loaded register that changes while it still
-    holds a candidate; a register cleared by a link80 reset is exempt, since
-    that event is lost. The checks for a same-cycle read and write of a block
-    RAM entry were never seen to fire.
+11. The merger reads a pair's parameters from the receivers' candidate
+    registers when the pair is selected and samples their stubs, seed types
+    and present bits every cycle. Both rely on a register staying unchanged
+    until its event's last pair is selected and compared, which the timing
+    chapter bounds at 16.7 ns (1.2 fit72 cycles) before the earliest next
+    write at the widest link spread; `widest_spread` and mode 3 of
+    `tb_merger` would catch a read two cycles later, not one. Simulation
+    checks stop on any streamed row whose parameters differ from those
+    loaded and on any loaded register whose sample differs in a cycle that
+    selects or compares a pair; a register cleared by a link80 reset is
+    exempt, since that event is lost. The checks for a same-cycle read and
+    write of a block RAM entry were never seen to fire.
 12. Parts of the merger, the stub store, the stub writer, the fitter's
     walk-layer select, the output slots and the transmitter are built from
     LUT4 and mux cells under `SYNTHESIS`, and the worker's products from
@@ -171,11 +193,15 @@ and I/O cells are in the top level, held idle), and the status registers.
     cell models installed with yosys, the products are proven equal to their
     plain form by `make worker-product` with a project-written cell model, and
     the others by `make mux-equiv`; the lane testbench simulates the
-    behavioural form only. The receiver is checked against its previous form by
-    simulation (`make rx-equiv`), not by proof, and so are the event builder,
-    the ranking, the merger and the worker against their aeeb5e8 forms
-    (`make event-equiv rank-equiv rank-equiv-cells merger-equiv
-    worker-equiv`), each with stimulus that keeps to the unit's input rules.
+    behavioural form in CI and the synthesized netlist only in the release
+    smoke test (`make tb-netlist`). The receiver and the event builder are checked by
+    simulation, not by proof, against their forms of commits 03c9718 and 3e54afc (`make
+    rx-equiv event-equiv`), which changed their behaviour, so those two
+    compares guard later rewrites only; the ranking, the merger and the worker
+    are checked against their aeeb5e8 forms (`make rank-equiv
+    rank-equiv-cells merger-equiv worker-equiv`), the merger's data output only
+    while it is valid. Each compare uses stimulus that keeps to the unit's
+    input rules.
     `worker-equiv` assumes that a candidate is not dispatched again to the
     same slot before its event's cut-off and that a slot takes at most 31
     seeds an event; the event builder relies on the four receiver properties
@@ -186,3 +212,20 @@ and I/O cells are in the top level, held idle), and the status registers.
     mode 1 only.
 14. 196 of the 208 block RAMs are in use, which leaves 12 for the HyperRAM
     recorder and the register port.
+15. No floorplan exists yet, although the hand-off asks for one beside the pin
+    and bank plan and the clock and reset plan: the lane does not route (known
+    issue 1), so the placement of its units is still open.
+16. The frame timer surveys the links and votes for about 11 us after every
+    link80 reset. It takes in every link that aligns within 613 cycles of the
+    reset; a later link is calibrated against the origin afterwards, and if no
+    calibrated link is recorded at a restart the timer surveys again until the
+    calibration is cleared. The event number is the majority's; if the winning
+    record lies 18 to 26 words from the origin while the origin link is missing
+    from its class, the number can be one off until the next link80 reset (two
+    faults at once). The model takes the number from the first event with a
+    good candidate section, which agrees with the timer only while every link's
+    tag error is constant. The judges start 10 cycles after the timer aligns.
+17. The line coverage and the netlist smoke test are release runs (`make
+    tb-coverage tb-netlist`), not CI stages. Coverage counts lines only, the
+    netlist run is zero-delay on the yosys netlist (not nextpnr's), and its
+    DP16KD model is the project's own, checked only through that run.
