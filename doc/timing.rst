@@ -73,12 +73,16 @@ the register port exists.
 ============================= =================================================
 Case                          Action
 ============================= =================================================
-No link calibrated            The frame timer surveys the links for 8 frame
-                              periods. The earliest survey record becomes the
-                              origin, and every recorded link within 8 words of
-                              it is calibrated at once.
-Calibration present, after a  The origin is the implied origin that the most
-link80 reset                  calibrated links share.
+No link calibrated            The frame timer records the first good candidate
+                              section of every aligned link for 8 frame periods
+                              from the first one. The earliest record becomes
+                              the origin, so a link whose sections never pass
+                              sets none, and every recorded link within 8 words
+                              of it is calibrated at once.
+Calibration present, after a  The frame timer records the links in the same
+link80 reset                  way, and the origin is the implied origin that
+                              the most calibrated links share, each corrected
+                              for its rounding (Frame timer).
 Frame timer aligned, link not The link's offset is measured at its frame start
 calibrated                    and stored when its candidate section of that
                               frame passes its CRC and carries the expected
