@@ -121,9 +121,11 @@ frames, but both only once in 65,536.
 
 A copy of the pattern in the payload can sit at a word boundary, in one frame or
 in every frame (a stub that repeats, for example). When the checked frame fails,
-the seek resumes at the word after the failed place and leaves that place out
-when it comes round again, so it takes the patterns of a frame in time order
-until one passes. The sweep may also have followed a copy whose bit offset
+the seek resumes at the word after the failed place and takes the failed place
+last, a frame after its check, so it takes the patterns of a frame in time order
+until one passes, and a frame of the true sync spoiled by a bit error costs two
+frames. A place that fails twice in a row restarts the whole alignment, because
+the tap can then be spoiling the frames. The sweep may also have followed a copy whose bit offset
 differs from that of the sync. The seek after a failed frame therefore also
 takes a pattern at another bit offset, slips the boundary onto it with the tap
 left in place, and checks it in the next frame. A seek that finds nothing at the
@@ -235,8 +237,10 @@ settling), the seek of the next sync and the frame it checks.
 
 Each unstable point before the first confirmed sighting and each dropped
 sighting adds at most 37 cycles. Each extra seek adds 36 cycles, that is each
-seek frame that fails, each slip onto a pattern at another bit offset and each
-seek that finds nothing at the word boundaries. When the sweep followed a copy
+seek frame that fails, each slip onto a pattern at another bit offset, each
+seek that finds nothing at the word boundaries and each seek that comes round
+to a failed place. A bit error in the checked frame of the true sync therefore
+counts as two extra seeks (72 cycles). When the sweep followed a copy
 of the sync that recurs in every frame, the distance from the copy to the sync
 (at most 35 cycles) is added once. The bound is therefore 446 + 37 u + 36 s + d
 cycles, with u unstable points and dropped sightings, s extra seeks and d that
@@ -538,6 +542,20 @@ the true word 0 (the arrival check). ``links-tb`` runs each case with Icarus
 seed 1 and Verilator seeds 1 to 8, and ``links-tb-long`` with Verilator seeds 1
 to 200.
 
+The case ``checked_error`` sends random frames and spoils one bit of the frame
+that the receiver checks after its seek has found the true sync. This is done in
+the lock after reset and in 7 realignments that follow, each with a new data
+phase. The spoiled bit lies in the candidate section (F[180:91]) after reset and
+then alternately in the stub section (F[90:3]) and the candidate section, clear
+of the tag and valid bits. It is flipped on the wire once word 2 of the checked
+frame has shown the true tag, so a check on a copy is let pass and the next one
+is taken. The receiver must not return to the sweep after the failed check, and
+it must lock on the place of the failed check (a whole number of frames later)
+within the alignment bound. The bound counts the seek that comes round to the
+place of the first failed check as one more extra seek, so a single bit error in
+the checked frame costs 72 cycles. ``checked_error`` runs with the seeds of the
+other cases.
+
 The receiver runs must also cover the sweep. Over all CI seeds, the average run
 must hold at least one point missed after the phase is known and before point 4,
 one lock on a run after the first one, half an offset wrap, a fifth of an
@@ -642,13 +660,18 @@ fail:
   of the coverage because no point misses after the phase is known,
 * the transmitter without bit-delay compensation in ``tb_link_tx``.
 * word 0 expected on the payload copy in each of the three copy cases
-  (``+wrong_origin``), which must fail on the arrival check.
+  (``+wrong_origin``), which must fail on the arrival check,
+* ``checked_error`` with the checked frame spoiled again when the seek returns
+  to the failed place (``+spoil_twice``), which must fail on a sweep restart.
 
 With the half-bit threshold raised above the sweep, so that the position is
 never rounded, Icarus receiver seed 1 failed on the arrival check and
 transmitter seed 2 on the exit time. With the frame phase carried 35 cycles
 instead of 36 after a missed point, the receiver fails on points left out of
-step with their sync window and on locks beyond 16 frames.
+step with their sync window and on locks beyond 16 frames. With the seek after a
+failed check started one word after the failed place, so that the place is never
+taken again, ``checked_error`` fails on a sweep restart and on the alignment
+bound in every alignment in which no slip follows the failed check.
 
 Limits
 ~~~~~~

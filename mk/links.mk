@@ -16,7 +16,9 @@ LINKS_LONG_SEEDS := $(shell seq 1 200)
 
 # receiver cases whose legal payload copies the sync pattern: a hot strip in
 # stub 0, a candidate crc ending in seven ones, a copy ahead of the sync in the sweep
-LINKS_RX_CASES := stub_copy crc_copy sweep_copy
+LINKS_RX_COPY_CASES := stub_copy crc_copy sweep_copy
+# and a case with one bit error in the frame checked after each seek
+LINKS_RX_CASES := $(LINKS_RX_COPY_CASES) checked_error
 LINKS_RX_CASE_SEEDS := $(shell seq 1 8)
 
 # a run passes on its PASS line and no ERROR or FAIL line
@@ -90,7 +92,8 @@ links-tb:
 	$(call links_coverage,$(LINKS_BUILD)/rx_icarus_*.log $(LINKS_BUILD)/rx_verilator_*.log,$(LINKS_RX_RUNS))
 
 # the checks must catch a wrong expectation, a missing compensation, a delay
-# off the centre, and ideal edges must fall short of the coverage
+# off the centre and a sweep restarted by a place that fails twice, and ideal
+# edges must fall short of the coverage
 	vvp -n $(LINKS_BUILD)/tb_crc8.vvp +wrong_expect > $(LINKS_BUILD)/crc8_wrong.log
 	$(call links_fail,$(LINKS_BUILD)/crc8_wrong.log)
 	vvp -n $(LINKS_BUILD)/tb_link_rx.vvp +seed=3 +wrong_expect > $(LINKS_BUILD)/wrong_expect.log
@@ -101,11 +104,14 @@ links-tb:
 	! $(call links_coverage,$(LINKS_BUILD)/ideal_edges.log,1)
 	vvp -n $(LINKS_BUILD)/tb_link_tx.vvp +seed=1 +no_compensation > $(LINKS_BUILD)/tx_wrong.log
 	$(call links_fail,$(LINKS_BUILD)/tx_wrong.log)
-	for case in $(LINKS_RX_CASES); do \
+	for case in $(LINKS_RX_COPY_CASES); do \
 		vvp -n $(LINKS_BUILD)/tb_link_rx.vvp +seed=1 +case=$$case +wrong_origin > $(LINKS_BUILD)/case_$${case}_wrong.log; \
 		$(call links_fail,$(LINKS_BUILD)/case_$${case}_wrong.log) && grep -q '^  word 0 taken' $(LINKS_BUILD)/case_$${case}_wrong.log \
 			|| { echo "links-tb: $$case passes with word 0 expected on the copy"; exit 1; }; \
 	done
+	vvp -n $(LINKS_BUILD)/tb_link_rx.vvp +seed=1 +case=checked_error +spoil_twice > $(LINKS_BUILD)/case_checked_error_twice.log
+	$(call links_fail,$(LINKS_BUILD)/case_checked_error_twice.log)
+	grep -q '^ERROR.*sweep restarted after the failed check' $(LINKS_BUILD)/case_checked_error_twice.log
 	@echo "links-tb: all runs passed, planted faults caught"
 
 # 200 receiver seeds, 200 of each receiver case and 20 transmitter seeds with Verilator, about 2 min

@@ -150,6 +150,8 @@ module link_rx (
     reg        phase_tentative;
     reg  [2:0] slip_count;
     reg        walking;
+    reg        recheck;
+    reg        second_try;
     reg  [2:0] slips_left;
     reg        slip_low;
     reg  [1:0] syncs_missed;
@@ -251,6 +253,8 @@ module link_rx (
             phase_known <= 1'b0;
             phase_tentative <= 1'b0;
             walking <= 1'b0;
+            recheck <= 1'b0;
+            second_try <= 1'b0;
             slips_left <= 3'd0;
             slip_low <= 1'b1;
             syncs_missed <= 2'd0;
@@ -308,6 +312,7 @@ module link_rx (
                     phase_known <= 1'b0;
                     phase_tentative <= 1'b0;
                     walking <= 1'b0;
+                    recheck <= 1'b0;
                     run_length <= 4'd0;
                     best_length <= 4'd0;
                     slips_left <= 3'd0;
@@ -412,23 +417,27 @@ module link_rx (
                 // the sweep.
                 ST_SEEK: begin
                     if (sync_next) begin
+                        second_try <= recheck && timer == SEEK_LIMIT[5:0];
                         timer <= 6'd0;
                         state <= ST_CONFIRM;
                     end else if (walking && search_hit && hit_offset != 3'd0) begin
                         walking <= 1'b0;
+                        recheck <= 1'b0;
                         slips_left <= hit_offset;
                         state <= ST_SETTLE;
                     end else if (at_least({1'b0, timer}, SEEK_LIMIT)) begin
                         if (walking)
                             state <= ST_LOAD;
                         walking <= 1'b1;
+                        recheck <= 1'b0;
                         timer <= 6'd0;
                     end
                 end
 
                 // A frame that fails sends the seek on from the word after its
-                // sync. The timer restarts at 1 to leave out the failed place
-                // when it comes round again.
+                // sync, round to the failed place, which comes last, because a
+                // bit error can spoil the frame of the true sync. A place that
+                // fails twice in a row restarts the alignment.
                 ST_CONFIRM: begin
                     if (frame_end) begin
                         if (frame_clean) begin
@@ -436,9 +445,12 @@ module link_rx (
                             frame_start <= 1'b1;
                             syncs_missed <= 2'd0;
                             state <= ST_LOCKED;
+                        end else if (second_try) begin
+                            state <= ST_LOAD;
                         end else begin
-                            timer <= 6'd1;
+                            timer <= 6'd0;
                             walking <= 1'b1;
+                            recheck <= 1'b1;
                             state <= ST_SEEK;
                         end
                     end

@@ -25,6 +25,9 @@ module tb_link_rx;
     localparam integer COPY_ROUNDS = 10;
     localparam integer COPY_LEAD = 25;
 
+    // realignments with a bit error in the checked frame, after the one from reset
+    localparam integer SPOIL_ROUNDS = 7;
+
     // edge clock, one bit per edge
     reg eclk = 1'b0;
     always #(BIT_PS) eclk = ~eclk;
@@ -232,6 +235,7 @@ module tb_link_rx;
     integer alignments = 0;
     reg     realign_before = 1'b0;
     reg     confirm_ended = 1'b0;
+    integer failed_check = -1;
 
     // coverage
     integer late_misses = 0;
@@ -435,6 +439,7 @@ module tb_link_rx;
             align_sweeps = 0;
             seek_retries = 0;
             extra_slip = 0;
+            failed_check = -1;
         end
 
         // extra seeks are taken from the receiver's state: a checked frame
@@ -443,8 +448,20 @@ module tb_link_rx;
         if (confirm_ended && dut.state != 3'd7 && !rst && !realign_before) begin
             seek_retries = seek_retries + 1;
             seek_retries_seen = seek_retries_seen + 1;
+            if (failed_check < 0)
+                failed_check = cycle;
         end
         confirm_ended = dut.state == 3'd6 && dut.frame_end;
+
+        // The seek after a failed check walks the frame and may take the
+        // failed place again. Every time the walk comes round to the place of
+        // the first failed check it has spent a frame of seeking, which counts
+        // as one more extra seek.
+        if (dut.state == 3'd5 && dut.walking && failed_check >= 0 && cycle > failed_check
+                && (cycle + 1 - failed_check) % FRAME_CYCLES == 0) begin
+            seek_retries = seek_retries + 1;
+            seek_retries_seen = seek_retries_seen + 1;
+        end
         if (dut.state == 3'd5 && dut.walking && !dut.sync_next && dut.search_hit && dut.hit_offset != 3'd0) begin
             seek_retries = seek_retries + 1;
             seek_retries_seen = seek_retries_seen + 1;
@@ -470,6 +487,7 @@ module tb_link_rx;
                     decided = 1'b0;
                     sweep_slip = bit_slip;
                     extra_slip = 0;
+                    failed_check = -1;
                     align_sweeps = align_sweeps + 1;
                 end
                 if (sweep_point >= 0 && sweep_point < POINTS) begin
@@ -697,11 +715,122 @@ module tb_link_rx;
     integer waited;
     integer round;
 
+    // Spoil one bit of the frame that the receiver checks after its seek. The
+    // bit is flipped on the wire once word 2 of the checked frame has been
+    // presented, which tells the true frame from a copy, and before the bit
+    // is sent. The seek must take the same place again in its next frame,
+    // without a new sweep.
+    integer spoil_step = 0;
+    reg     spoil_stub = 1'b0;
+    integer spoil_bit = 0;
+    integer spoil_entry = 0;
+    integer spoil_tag = 0;
+    integer spoiled_locks = 0;
+    integer copy_checks = 0;
+    reg     sweep_restarted = 1'b0;
+    reg     confirm_before = 1'b0;
+    reg     spoil_twice = 1'b0;
+    reg     spoil_again = 1'b0;
+
+    always @(posedge sclk) begin
+        case (spoil_step)
+            1: if (dut.state == dut.ST_CONFIRM && !confirm_before) begin
+                spoil_entry = cycle;
+                spoil_step = 2;
+            end
+            2: if (cycle == spoil_entry + 2) begin
+                if (dut.word_now != source.frame[237:231]) begin
+                    copy_checks = copy_checks + 1;
+                    spoil_step = 1;
+                end else if (source.k <= spoil_bit) begin
+                    fail("spoiled bit already sent");
+                    spoil_step = 0;
+                end else begin
+                    spoil_tag = source.next_tag;
+                    source.frame[spoil_bit] = ~source.frame[spoil_bit];
+                    source.sent_frame[spoil_tag] = source.frame;
+                    if (spoil_stub)
+                        source.sent_stub_bad[spoil_tag] = 1'b1;
+                    else
+                        source.sent_cand_bad[spoil_tag] = 1'b1;
+                    if (trace)
+                        $display("    bit %0d of frame %0d flipped, %0d bits ahead", spoil_bit, spoil_tag,
+                                 source.k - spoil_bit);
+                    sweep_restarted = 1'b0;
+                    spoil_step = 3;
+                end
+            end
+            3: if (dut.state != dut.ST_CONFIRM) begin
+                if (dut.state == dut.ST_LOCKED) begin
+                    fail("lock on a checked frame with a bit error");
+                    spoil_step = 0;
+                end else if (spoil_again) begin
+                    // the place then fails twice in a row, which restarts the sweep
+                    spoil_again = 1'b0;
+                    spoil_step = 1;
+                end else begin
+                    spoil_step = 4;
+                end
+            end
+            4: begin
+                if (aligned) begin
+                    $display("  %0s bit %0d of frame %0d spoiled, lock %0d cycles after the failed check began",
+                             spoil_stub ? "stub" : "candidate", spoil_bit, spoil_tag, cycle - spoil_entry);
+                    if ((cycle - spoil_entry) % FRAME_CYCLES != 0)
+                        fail("lock away from the place of the failed check");
+                    else if (!sweep_restarted)
+                        spoiled_locks = spoiled_locks + 1;
+                    spoil_step = 0;
+                end
+            end
+            default: ;
+        endcase
+        if (spoil_step == 4 && dut.state == dut.ST_LOAD && !sweep_restarted) begin
+            fail("sweep restarted after the failed check");
+            sweep_restarted = 1'b1;
+        end
+        confirm_before = dut.state == dut.ST_CONFIRM;
+    end
+
+    // candidate bits from word 10 on and stub bits, both clear of the shared
+    // tag and valid bits
+    task spoil_next_check(input stub, input [31:0] random);
+        begin
+            spoil_stub = stub;
+            spoil_again = spoil_twice;
+            spoil_bit = stub ? 3 + random % 88 : 91 + random % 90;
+            spoil_step = 1;
+        end
+    endtask
+
+    task checked_error_rounds;
+        begin
+            for (round = 0; round < SPOIL_ROUNDS; round = round + 1) begin
+                pick = xorshift(pick);
+                wait_cycles(pick % FRAME_CYCLES);
+                realign_request = 1'b1;
+                wait_cycles(3);
+                if (aligned)
+                    fail("aligned after realign");
+                pick = xorshift(pick);
+                move_phase(-1, pick);
+                pick = xorshift(pick);
+                spoil_next_check(round % 2 == 0, pick);
+                wait_aligned("after a spoiled check");
+                wait_cycles(4 * FRAME_CYCLES);
+            end
+            if (spoiled_locks != SPOIL_ROUNDS + 1)
+                fail("fewer locks after a spoiled check than alignments");
+            $display("%0d locks after a spoiled check, %0d checks on a copy", spoiled_locks, copy_checks);
+        end
+    endtask
+
     initial begin
         if ($value$plusargs("seed=%d", seed)) ;
         if ($test$plusargs("wrong_expect")) wrong_expect = 1'b1;
         if ($test$plusargs("wrong_centre")) wrong_centre = 1'b1;
         if ($test$plusargs("trace")) trace = 1'b1;
+        if ($test$plusargs("spoil_twice")) spoil_twice = 1'b1;
 
         // payload that copies the sync; a wrong expectation takes the copy as word 0
         if ($value$plusargs("case=%s", case_name)) ;
@@ -717,6 +846,10 @@ module tb_link_rx;
             aligns_asked = COPY_ROUNDS + 1;
             sections_asked = 40;
             copy_word = 34;
+        end else if (case_name == "checked_error") begin
+            aligns_asked = SPOIL_ROUNDS + 1;
+            sections_asked = 4 * aligns_asked;
+            align_wait = 2 * ALIGN_LIMIT;
         end else if (case_name != "") begin
             fail("unknown case");
         end
@@ -739,6 +872,10 @@ module tb_link_rx;
                  seed, source.start_ps, divider_phase, dut.deserializer.setup_ps,
                  dut.deserializer.hold_ps, source.jitter_ps);
         source.run = 1'b1;
+        if (case_name == "checked_error") begin
+            pick = xorshift(pick);
+            spoil_next_check(1'b0, pick);
+        end
 
         // lock from reset, with a realign in the first cycle after it
         wait_cycles(20);
@@ -751,6 +888,8 @@ module tb_link_rx;
 
         if (case_name == "sweep_copy") begin
             sweep_copy_rounds;
+        end else if (case_name == "checked_error") begin
+            checked_error_rounds;
         end else begin
             // one bad section at a time, then both
             source.corrupt_cand = 1'b1;
