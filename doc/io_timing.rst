@@ -308,7 +308,34 @@ realignments.
 The lock time only delays recovery, because no latency figure counts from a
 lock. After lock the lane needs 48 sys125 cycles for the start sequence, at
 most 16 frames to align the links and up to 5 frames more to align the frame
-and event timers, about 10 us in all.
+and event timers, about 10 us in all. The first event after a restart is the
+one whose word 0 the event timer aligns on, and its track frame leaves 80
+bunch crossings after its first word. With the lock times of the simulation
+models the recovery is bounded as follows.
+
+============================================= =========== ======================
+Step                                          Bound       Source
+============================================= =========== ======================
+Monitor sees the bunch clock present again    1.04 us     125 sys125 cycles and
+                                                          the synchronizer
+                                                          (Clocks)
+Bunch PLL lock after its ``RST`` is released  0.40 us     model: 16 PFD periods
+Lock flag synchronized, start sequence        0.41 us     3 + 48 sys125 cycles,
+                                                          3 link80 cycles
+Links aligned after ``link_rst``              7.20 us     16 frames (Links)
+Word 0 of event 0 after ``link_rst``          9.45 us     21 frames, 723 cycles
+                                                          at most (Frame timer)
+First bit of event 0's track frame            2.0 us      80 bunch crossings
+                                                          and the exit band
+============================================= =========== ======================
+
+The first event frame therefore leaves at most 11.45 us after the end of
+``link_rst``, 13.4 us after the bunch clock returns and 13.6 us after the
+board reset is released, where the oscillator PLL's model lock (16 periods of
+25 MHz, 0.64 us) and the sys125 reset come first and the bunch PLL locks in
+parallel. A real PLL's lock time adds to the last two figures in place of the
+model's. The top-level testbench measures all three in ``recovery_time``
+(Testbenches).
 
 RGMII
 -----

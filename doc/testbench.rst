@@ -125,6 +125,13 @@ Bit grid            no output edge off the bit grid and no sync loss, except
 Unknown levels      no X or Z on any output or pulled I/O of ``lane_top`` once
                     ``link_rst``, ``fit_rst`` and ``sys_rst`` are all low
                     (meaningful in Icarus only)
+Recovery time       with ``recovery check``, after every release of
+                    ``board_reset_n`` (the power-up one included) and every
+                    bunch-clock gap, the first event frame on any pair starts
+                    within the recovery bounds of the I/O timing chapter,
+                    counted from the release or the first ``bx40`` edge
+                    after the gap and from the next end of ``link_rst``, and
+                    comes before the next break and the end of the run
 Settings            the lane's fit window equals ``window`` of the case, and
                     the CLKDIVF model starts in ``divider_phase``
 Phase files         with ``phases 5`` the expected file is chosen by
@@ -153,6 +160,20 @@ sent with every link on time (``+on_time``). Each case log with a restart
 also gives the exit-time range between restarts, and one with several
 calibrations the range of each.
 
+Every case log gives a ``recovery N`` line for the power-up and for each board
+reset and bunch-clock gap, with the time from the release or the clock's first
+edge to the end of ``link_rst`` and from both to the first event frame. An
+event frame here is any decoded frame with its event bit set and a good CRC,
+whatever its tag. The testbench holds these times to the bounds
+(``LINK_RECOVERY_PS``, ``BUNCH_RECOVERY_PS`` and ``BOARD_RECOVERY_PS``) only in
+a case with ``recovery check``. That line is written only for a case in which
+every link is plugged for the whole run and sends frames with good CRCs and
+the right tags, so that the lane has no reason to lose its first events after
+a restart. A case that unplugs, moves or corrupts a link around a restart on
+purpose may take longer and is only measured. If link80 was never reset after
+a break, the time to the first event frame is counted from the release or the
+clock's return alone.
+
 Every mismatch is printed with its event, pair and field (sync, event, tag,
 pair, truncated, dead, track_a, track_b, crc, spare or exit). The run ends
 with the line ``N passed, N failed``, where each compared frame counts once
@@ -172,7 +193,8 @@ Name                                               Use
 ``dut.resets.link_ready``                          forced low to reset link80 alone
 ``dut.resets.fit_ready``                           forced low to reset fit72 alone
 ``dut.resets.sys_reset_cell.stage``                forced high to reset sys125 alone
-``dut.link_rst``, ``dut.fit_rst``, ``dut.sys_rst`` end of the start-up resets
+``dut.link_rst``, ``dut.fit_rst``, ``dut.sys_rst`` end of the start-up resets, and
+                                                   ``link_rst`` for the recovery times
 ``dut.fit_clk``                                    clock of the release check
 ``dut.core.release_pulse``                         release of the first compared event
 ``dut.core.event_phase``                           choice of the phase file
@@ -266,6 +288,16 @@ restart_link_moved_early     every link at 10 bits, bunch clock lost for
                              The exit stays.
 restart_link_beyond_window   the same with link 20 moved 71 bits earlier,
                              outside its window. Link 20 is dead.
+timer_aligns_on_read_word    the same with link 17 moved 54 bits earlier,
+                             inside its window, and a gap of 2 us two events
+                             later, with loaded events in output slots 0 and
+                             3 and empty ones in slots 1 and 2 when the gap
+                             starts. A frame timer that aligned a fixed time
+                             after the first record of its survey would
+                             take word 9, the read word of the output slots,
+                             as its first aligned word, so that the early
+                             reads of ranks 0 to 2 would come from slot 0
+                             and be compared with slot 1.
 restart_bad_first_candidates link 0 first in every frame, with its candidate
                              CRC wrong in every compared frame, realigning
                              first after the gap. The lane resumes without
@@ -284,6 +316,13 @@ window_edge_borrow           link 12 one bit ahead of link 5 and the others
                              event 10 and so calibrated alone at -1 bit,
                              then every link unplugged for two frames and
                              moved 53 bits later, full load. Link 12 is used.
+recovery_time                every link at word 1 and 2 to 4 bits, a board
+                             reset of 500 ns in compared event 12 and
+                             bunch-clock gaps of 20 ns and 4 us in compared
+                             events 84 and 156, with ``recovery check``.
+                             The gap of 20 ns drops one bunch-clock edge, so
+                             the bunch PLL model loses lock while the bunch
+                             monitor still sees the clock.
 link_reset_loaded            link80 reset alone for 500 ns in compared event
                              12
 sys_reset_loaded,            sys125 or board reset for 500 ns in compared
@@ -307,16 +346,18 @@ Besides the keywords of the bit-exact model chapter, ``case.cfg`` may hold
 these lines, which only the testbench reads. ``mkcases`` writes them and
 gives the model the moved offsets.
 
-=========== ==================================================================
-Keyword     Values
-=========== ==================================================================
-``move``    links, event, bits: the links (6 hex digits) send their frames
-            ``bits`` bits later (negative is earlier) from input event
-            ``event`` on, -112 to 112. The line may appear several times.
-``phase``   offset, spread and drift in ps: the common edge offset (-900 to
-            900), the largest fixed offset of a link and the drift amplitude
-``prewarm`` warm-up frames sent ahead of event 0, 0 to 64
-=========== ==================================================================
+============ ==================================================================
+Keyword      Values
+============ ==================================================================
+``move``     links, event, bits: the links (6 hex digits) send their frames
+             ``bits`` bits later (negative is earlier) from input event
+             ``event`` on, -112 to 112. The line may appear several times.
+``phase``    offset, spread and drift in ps: the common edge offset (-900 to
+             900), the largest fixed offset of a link and the drift amplitude
+``prewarm``  warm-up frames sent ahead of event 0, 0 to 64
+``recovery`` ``check``, to hold every restart of the case to the recovery
+             bounds (see Checks)
+============ ==================================================================
 
 Worker testbench
 ----------------
@@ -380,7 +421,7 @@ Make targets
 Target        Run                                                   Time
 ============= ===================================================== =========
 ``tb-lint``   ``verilator --lint-only -Wall`` of the testbench code 10 s
-``tb-top``    every case of ``tests/cases`` in Verilator            160 s
+``tb-top``    every case of ``tests/cases`` in Verilator            170 s
 ``tb-worker`` every scenario and the updater vectors in Verilator   30 s
 ``tb-icarus`` the first 4 compared events of divider_phase_3 in     30 s
               Icarus, four-state
@@ -518,3 +559,6 @@ Not checked yet
 * The rejoin of an unplugged link is not held for 16 events, because losing
   lock does not mark a link. The settle range bounds the rejoin at 32 events.
 * The HyperRAM and Ethernet pins are checked for unknown levels only.
+* The recovery time is measured after board resets and bunch-clock gaps only,
+  not after a reset of sys125 or link80 alone, and is held to its bounds in
+  recovery_time only.

@@ -74,8 +74,9 @@ the register port exists.
 Case                          Action
 ============================= =================================================
 No link calibrated            The frame timer records the first good candidate
-                              section of every aligned link for 8 frame periods
-                              from the first one. The earliest record becomes
+                              section of every aligned link until every link
+                              has recorded or up to cycle 599 after
+                              ``link_rst``. The earliest record becomes
                               the origin, so a link whose sections never pass
                               sets none, and every recorded link within 8 words
                               of it is calibrated at once.
@@ -149,7 +150,9 @@ Frame timer
 After a link80 reset the frame timer surveys the links, votes on the records
 of the survey and then aligns. It waits for the first good candidate section
 (``cand_strobe`` with ``cand_crc_ok``) of any link, and from that cycle on it
-records the first good section of every link for 288 cycles (8 frame periods).
+records the first good section of every link. The survey ends in the cycle in
+which every link has recorded, or in link80 cycle 599 after the end of
+``link_rst``, whichever comes first, and never before the first record.
 A record holds the survey position of the section's ``cand_strobe``, which comes
 23 cycles after the frame start of the same frame (Serial links, Output timing),
 together with the link's ``bit_slip``, ``slip_wrap`` and tap bits
@@ -163,15 +166,18 @@ and a record up to 16 cycles after it as a later one.
 A receiver needs at least 326 cycles to align after the end of ``link_rst``: 9
 cycles of load and settling, 35 cycles or more for each of the 7 sweep points
 after the first sighting, and a frame each for the seek and the confirming sync.
-The first record therefore comes at least 349 cycles after the reset, and the
-survey takes in every link that aligns within 326 + 288 - 1 = 613 cycles of the
-reset. That covers the 16-frame limit for the realignment of a link (576
-cycles), so links that align frames apart all reach the survey.
+Its first good section comes 23 cycles after it aligns, so the survey takes in
+every link that aligns within 576 cycles of the reset, the 16-frame limit for
+the realignment of a link. Links that align frames apart therefore all reach
+the survey, and when every link is aligned the survey ends with the last of
+them.
 
-The vote takes one record a cycle. Each record in turn is the candidate and is
-compared with all 24 records, 576 compares in all. A record counts while its
-link stays aligned and its last candidate section passed its CRC. Two classes
-are counted for every candidate.
+The vote first reads the 24 records, one a cycle, and works out for each its
+implied origin (below) and its event number, which it keeps in a register file.
+Each record in turn is then the candidate and is compared with all 24 entries in
+one cycle, so the 576 compares take 24 cycles. A record counts while its link
+stays aligned and its last candidate section passed its CRC, as seen when the
+record is read. Two classes are counted for every candidate.
 
 =============== =================================================================
 Class           Records in it
@@ -188,10 +194,11 @@ with more records at exactly the candidate's origin wins, and a remaining tie
 goes to the class of the lowest candidate. Without calibration the earliest
 record becomes the origin instead, compared by its position less ``slip_wrap``
 and then by its bit slip, and the calibration of every record within the limits
-above is then written in 24 cycles. With calibration present the winning origin
+above is written, one record a cycle. With calibration present the winning origin
 is the origin. A link that is not calibrated votes on the event number only and
 is calibrated later as above. When no calibrated link is recorded the timer
-surveys again.
+surveys again, and that survey ends at the latest 288 cycles after the
+decision.
 
 A link's implied origin is its position less its calibrated offset, in bits
 modulo the frame. The position is the sampling edge, one bit earlier at tap 36
@@ -227,9 +234,32 @@ whose eye can change. These limits hold while the spoiled region covers at most
 one point. A link that centres further off can imply an origin a bit away.
 
 The origin's bit offset is the TX bit-delay compensation (``tx_bit_delay``) and
-its position sets the word counter. The timer is aligned 893 cycles (11.2 us)
-after the first record, 288 of the survey, 580 of the vote and 25 for the
-calibration writes, which are made at start-up only.
+its position sets the word counter. At start-up the calibration writes of the
+records are made while the candidates are compared. The timer then counts
+words from the origin and aligns in word 6, so that the judges, which start 10
+cycles later, clear the dead flags of the next frame in its word 20 (Event
+builder) and the output slots have counted the words before their read word.
+The frame index is set to 3 as the timer aligns, so the next frame, the first
+whose every frame start is judged, has index 4 and the event timer aligns on
+it. The timer takes these cycles after the survey.
+
+=================================== ========== ====================================
+Step                                Cycles     Remark
+=================================== ========== ====================================
+Records read and converted          26         24 reads, 2 of pipeline
+Candidates compared, counts taken   30         24 candidates, 3 of pipeline and 3
+                                               for the word counter to take the
+                                               origin
+Decision                            1
+Wait for word 6                     1 to 36
+=================================== ========== ====================================
+
+The timer is therefore aligned 58 to 93 cycles after the survey ends, and word
+0 of event 0 follows 30 cycles later. At a survey that ends in cycle 599, the
+latest case, word 0 of event 0 comes at most 723 cycles (9.04 us) after the end
+of ``link_rst``, inside the 21 frames (756 cycles) of the recovery budget (I/O
+timing, Bunch clock and PLLs). With every link aligned at once the survey ends
+with its last record, so the lane resumes sooner.
 
 Once aligned the timer runs freely and is left alone until the next link80
 reset. At every frame start of a calibrated link it compares the origin that
@@ -240,14 +270,14 @@ The frame index counts frame periods. It increments in word 0 and is passed to
 fit72 as an 8-bit Gray code, one word later, together with a valid level. The
 expected event number of frame f is f + ``number_offset`` modulo 256, where
 ``number_offset`` is the winning event-number class of the vote, taken one
-frame up or down when its record lies more than half a frame from the origin.
-It is valid while ``number_known`` is high, which it is from the first aligned
-cycle to the next link80 reset. The frame index goes on from the survey frame
-count, which is exact because the timer always aligns at survey position 12,
-where the ``cand_strobe`` of the origin's current frame falls in the same
-survey frame. The tag of a record is read from its receiver at the vote, where
-it holds the tag of the link's last candidate section, at most 35 cycles old
-while the link is aligned.
+frame up or down when its record lies more than half a frame from the origin,
+and moved as the frame index is set to 3 so that frame 3 carries the number of
+the origin frame in which the timer aligns. Its survey frame is the one in
+which that frame's ``cand_strobe`` (word 23) falls, 17 cycles after the
+alignment. It is valid while ``number_known`` is high, which it is from the
+first aligned cycle to the next link80 reset. The tag of a record is read from
+its receiver as the record is read, where it holds the tag of the link's last
+candidate section, at most 35 cycles old while the link is aligned.
 
 Event timer
 -----------

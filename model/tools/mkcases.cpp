@@ -85,6 +85,7 @@ struct Case {
     std::vector<Move> moves;
     Phase phase;
     int prewarm = -1;  // frames the testbench sends ahead of event 0, its own figure if negative
+    bool recovery_check = false;  // every restart held to the recovery bounds
     std::vector<std::string> notes;  // error and late lines
     std::vector<EventFrames> frames;
 };
@@ -485,6 +486,7 @@ static void write_case(const std::string& out, const Case& c) {
     if (c.phase.spread_ps >= 0)
         cfg << "phase " << c.phase.offset_ps << " " << c.phase.spread_ps << " " << c.phase.drift_ps << "\n";
     if (c.prewarm >= 0) cfg << "prewarm " << c.prewarm << "\n";
+    if (c.recovery_check) cfg << "recovery check\n";
     for (const auto& range : settles) {
         const int first = std::max(range.first, c.warmup);
         const int last = std::min(range.second, c.warmup + c.events - 1);
@@ -774,6 +776,33 @@ static std::vector<Case> all_cases() {
         cases.push_back(c);
     }
 
+    // as restart_link_moved_early with link 17 moved 54 bits earlier, inside
+    // its window, and the gap two events later. A frame timer that aligned a
+    // fixed time after link 17's first record would start on the read word of
+    // the output slots and compare the early reads from slot 0, which holds a
+    // loaded event, with slot 1, which holds an empty one
+    {
+        Case c;
+        c.name = "timer_aligns_on_read_word";
+        c.events = 104;
+        c.first_tag = 140;
+        c.match_tag = true;
+        std::mt19937_64 random(122);
+        c.word_skew.fill(1);
+        c.bit_skew.fill(3);
+        const int gap = c.warmup + 14;
+        c.gaps.push_back(BunchGap{gap, 100, 2000});
+        c.moves.push_back(Move{1 << 17, gap + 4, -54});
+        plan_unplug(c, 0xFFFFFF & ~(1 << 17), gap + kRestartUnplug, gap + kRestartUnplug + 3);
+        add_warmup(c);
+
+        // one empty event first, so that a loaded event is in slot 0 at the gap
+        c.frames.push_back(empty_frames(tag_of(c, c.warmup)));
+        add_sparse(c, random, c.events - 1, 3);
+        zero_unplugged(c);
+        cases.push_back(c);
+    }
+
     // link 0 arrives first and fails its candidate CRC in every frame after
     // the warm-up, its stub sections good, and it realigns first after a loss
     // of the bunch clock; the lane must restart without it, and link 0 stays
@@ -869,6 +898,27 @@ static std::vector<Case> all_cases() {
         for (int e = replug - 2; e < replug + kSettleEvents; ++e) c.frames.push_back(empty_frames(tag_of(c, e)));
         add_generated(c, random, c.warmup + c.events - int(c.frames.size()));
         zero_unplugged(c);
+        cases.push_back(c);
+    }
+
+    // every link plugged and within 2 bits of the others, a board reset and
+    // bunch-clock stops of 20 ns and 4 us in loaded traffic; the power-up and
+    // every restart must show an event frame within the recovery bounds
+    {
+        Case c;
+        c.name = "recovery_time";
+        c.events = 240;
+        c.first_tag = 230;
+        c.match_tag = true;
+        c.recovery_check = true;
+        std::mt19937_64 random(123);
+        c.word_skew.fill(1);
+        for (auto& b : c.bit_skew) b = 2 + int(random() % 3);
+        c.resets.push_back(Reset{"board", c.warmup + 12, 100, 500});
+        c.gaps.push_back(BunchGap{c.warmup + 84, 100, 20});
+        c.gaps.push_back(BunchGap{c.warmup + 156, 100, 4000});
+        add_warmup(c);
+        add_sparse(c, random, c.events, 3);
         cases.push_back(c);
     }
 

@@ -42,11 +42,16 @@ module frame_timer (
     localparam [2:0] ST_SURVEY  = 3'd1;
     localparam [2:0] ST_VOTE    = 3'd2;
     localparam [2:0] ST_DECIDE  = 3'd3;
-    localparam [2:0] ST_WRITE   = 3'd4;
+    localparam [2:0] ST_FETCH   = 3'd4;
     localparam [2:0] ST_ALIGNED = 3'd5;
+    localparam [2:0] ST_WAIT    = 3'd6;
 
-    // survey length in frame periods
-    localparam [3:0] SURVEY_FRAMES = 4'd8;
+    // last survey cycle after link_rst, and the start of a second survey's count
+    localparam [9:0] SURVEY_LAST = 10'd599;
+    localparam [9:0] RESURVEY = SURVEY_LAST - 10'd288;
+
+    // the timer aligns in this word
+    localparam [5:0] ALIGN_WORD = 6'd6;
 
     reg [2:0] state;
     reg       aligned_now;
@@ -177,7 +182,7 @@ module frame_timer (
         group = group_found[0] ? 3'd0 : group_found[1] ? 3'd1 : group_found[2] ? 3'd2 :
                 group_found[3] ? 3'd3 : group_found[4] ? 3'd4 : 3'd5;
         ref_found = |group_found;
-        ref_link = (state == ST_VOTE) ? fetch_link : check_link;
+        ref_link = (state == ST_FETCH) ? fetch_link : check_link;
     end
 
     always @(posedge link_clk) begin
@@ -193,7 +198,7 @@ module frame_timer (
     // position can flip at tap 36 there while the edge cannot. Its offset is
     // therefore lowered by tap_high now less tap_high at calibration, as it is read,
     // which keeps the correction out of the arithmetic below.
-    wire       read_high = (state == ST_VOTE) ? fetch_high : check_high;
+    wire       read_high = (state == ST_FETCH) ? fetch_high : check_high;
     wire       edge_up = ref_link_cal[9] && read_high && !ref_link_cal[8];
     wire       edge_down = ref_link_cal[9] && !read_high && ref_link_cal[8];
     wire [2:0] cal_bit = ref_link_cal[2:0];
@@ -253,33 +258,31 @@ module frame_timer (
     // cycles before it modulo the frame sorts as an earlier one. The frame count
     // steps where the position wraps.
     reg  [5:0]   position;
-    reg  [6:0]   survey_count;
+    reg  [5:0]   survey_count;
     reg  [23:0]  recorded;
     reg          restart;
     reg  [8:0]   record_min;
+    reg  [9:0]   since;
+    reg          survey_over;
     wire [5:0]   pos_next = step_word(position);
     wire         collecting = state == ST_IDLE || state == ST_SURVEY;
 
     assign record_at = (state == ST_IDLE) ? 6'd19 : position;
     assign record = cand_strobe & cand_crc_ok & ~recorded & {24{collecting}};
+    wire         all_recorded = &(recorded | record);
 
     // A record counts while its link stays aligned and its last candidate section
-    // passed. The tag of that section is read as the record is, because the receiver
+    // passed. The tag of that section is read with the record, because the receiver
     // holds it until the next section, at most 35 cycles after the last while aligned.
     wire [23:0]  current = recorded & aligned & cand_crc_ok;
 
-    // Vote. Link i is the candidate, and the 24 records from i on, modulo 24, are
-    // fetched one a cycle. Each record is read a cycle after its fetch, taken apart
-    // in the next and counted in the one after that. Origin classes of one size
-    // are told apart by their records at exactly the candidate's origin, and a tie
-    // goes to the lowest candidate.
-    reg  [4:0]  vote_link;
-    reg         vote_fetch;
+    // Records are fetched one a cycle, read a cycle after the fetch and converted in
+    // the next. At start-up the same pipeline reads them again for the calibration
+    // writes while the candidates are compared.
+    reg         fetching;
     reg  [4:0]  scan_link;
     reg         scan_current;
     reg         scan_cal;
-    reg         scan_first;
-    reg         scan_last;
     reg  [7:0]  scan_tag;
     reg  [5:0]  scan_position;
     reg  [7:0]  scan_frame;
@@ -290,14 +293,12 @@ module frame_timer (
         scan_link <= fetch_link;
         scan_current <= current[fetch_link];
         scan_cal <= cal_valid[fetch_link];
-        scan_first <= survey_count == 7'd0;
-        scan_last <= survey_count == 7'd23;
         scan_tag <= tag[8*fetch_link +: 8];
         scan_position <= position;
         scan_frame <= ~frame;
         scan_frame_before <= increment(~frame);
-        vote_read <= state == ST_VOTE && vote_fetch;
-        write_read <= state == ST_WRITE && !restart;
+        vote_read <= state == ST_FETCH && fetching;
+        write_read <= state == ST_VOTE && fetching && !restart;
     end
 
     // the record as read, and its key for the earliest record
@@ -315,29 +316,48 @@ module frame_timer (
     // read when the position has wrapped since.
     reg        vote_valid;
     reg        vote_cal;
-    reg        vote_first;
-    reg        vote_last;
+    reg        vote_load;
     reg  [8:0] vote_origin;
     reg  [7:0] vote_number;
     reg  [5:0] vote_at;
-    reg  [5:0] vote_half;
 
     always @(posedge link_clk) begin
         vote_valid <= vote_read && scan_current;
         vote_cal <= scan_cal;
-        vote_first <= scan_first;
-        vote_last <= vote_read && scan_last;
+        vote_load <= vote_read;
         vote_origin <= {less36(scan_at, ref_start), ref_origin_bit};
         vote_number <= carry6(scan_position, ~scan_at, 1'b1) ? add8(scan_tag, scan_frame, 1'b1) :
                                                              add8(scan_tag, scan_frame_before, 1'b1);
         vote_at <= scan_at;
-        vote_half <= add6(scan_at, 6'd18, 1'b0);
     end
 
-    // The candidate is the first record of its pass. A record more than half a frame
-    // from the candidate's belongs to the neighbouring frame, so its number is
-    // compared with the candidate's one up or down. Both are kept with the
-    // candidate, and its position plus half a frame, to keep the compare short.
+    // The converted records fill a ring of 24 entries, which turns by one a cycle
+    // while the candidates are compared, so the candidate is always taken from the
+    // head and the entries come round in link order.
+    reg  [23:0] entry_valid;
+    reg  [23:0] entry_cal;
+    reg  [8:0]  entry_origin [0:23];
+    reg  [7:0]  entry_number [0:23];
+    reg  [5:0]  entry_at [0:23];
+    wire        ring_turn = vote_load || state == ST_VOTE;
+    integer     e;
+
+    always @(posedge link_clk)
+        if (ring_turn) begin
+            for (e = 0; e < 23; e = e + 1) begin
+                entry_origin[e] <= entry_origin[e+1];
+                entry_number[e] <= entry_number[e+1];
+                entry_at[e] <= entry_at[e+1];
+            end
+            entry_valid <= {vote_load ? vote_valid : entry_valid[0], entry_valid[23:1]};
+            entry_cal <= {vote_load ? vote_cal : entry_cal[0], entry_cal[23:1]};
+            entry_origin[23] <= vote_load ? vote_origin : entry_origin[0];
+            entry_number[23] <= vote_load ? vote_number : entry_number[0];
+            entry_at[23] <= vote_load ? vote_at : entry_at[0];
+        end
+
+    // The candidate, with its number one up and one down for entries more than half
+    // a frame after or before its position.
     reg        cand_valid;
     reg        cand_cal;
     reg  [8:0] cand_origin;
@@ -346,55 +366,94 @@ module frame_timer (
     reg  [7:0] cand_down;
     reg  [5:0] cand_at;
     reg  [5:0] cand_half;
-    wire       cand_after = carry6(vote_at, ~cand_half, 1'b1);
-    wire       cand_before = !carry6(vote_half, ~cand_at, 1'b1);
-    wire       number_same = cand_after ? vote_number == cand_up :
-                             cand_before ? vote_number == cand_down : vote_number == cand_number;
-
-    reg        origin_match;
-    reg        origin_same;
-    reg        number_match;
-    reg        count_first;
-    reg        count_last;
+    reg  [5:0] cand_back;
 
     always @(posedge link_clk) begin
-        if (vote_first) begin
-            cand_valid <= vote_valid;
-            cand_cal <= vote_valid && vote_cal;
-            cand_origin <= vote_origin;
-            cand_number <= vote_number;
-            cand_up <= increment(vote_number);
-            cand_down <= decrement(vote_number);
-            cand_at <= vote_at;
-            cand_half <= vote_half;
-        end
-        origin_match <= vote_valid && vote_cal && (vote_first || (cand_cal && near_origin(vote_origin, cand_origin)));
-        origin_same <= vote_valid && vote_cal && (vote_first || (cand_cal && vote_origin == cand_origin));
-        number_match <= vote_valid && (vote_first || (cand_valid && number_same));
-        count_first <= vote_first;
-        count_last <= vote_last;
+        cand_valid <= entry_valid[0];
+        cand_cal <= entry_valid[0] && entry_cal[0];
+        cand_origin <= entry_origin[0];
+        cand_number <= entry_number[0];
+        cand_up <= increment(entry_number[0]);
+        cand_down <= decrement(entry_number[0]);
+        cand_at <= entry_at[0];
+        cand_half <= add6(entry_at[0], 6'd18, 1'b0);
+        cand_back <= carry6(entry_at[0], ~6'd18, 1'b1) ? add6(entry_at[0], ~6'd18, 1'b1) : 6'd0;
     end
 
+    // every entry against the candidate in one cycle
+    reg  [23:0] origin_match;
+    reg  [23:0] origin_same;
+    reg  [23:0] number_match;
+
+    genvar r;
+    generate
+        for (r = 0; r < 24; r = r + 1) begin : ring
+            wire entry_after = carry6(entry_at[r], ~cand_half, 1'b1);
+            wire entry_before = !carry6(entry_at[r], ~cand_back, 1'b1);
+            wire number_same = entry_after ? entry_number[r] == cand_up :
+                               entry_before ? entry_number[r] == cand_down : entry_number[r] == cand_number;
+            wire both_cal = cand_cal && entry_valid[r] && entry_cal[r];
+
+            always @(posedge link_clk) begin
+                origin_match[r] <= both_cal && near_origin(entry_origin[r], cand_origin);
+                origin_same[r] <= both_cal && entry_origin[r] == cand_origin;
+                number_match[r] <= cand_valid && entry_valid[r] && number_same;
+            end
+        end
+    endgenerate
+
+    // ones in 24 bits, as six counts of four added in a tree
+    function [4:0] ones24(input [23:0] bits);
+        integer group_index;
+        reg [2:0] part [0:5];
+        begin
+            for (group_index = 0; group_index < 6; group_index = group_index + 1)
+                part[group_index] = {2'd0, bits[4*group_index]} + {2'd0, bits[4*group_index+1]} +
+                                    {2'd0, bits[4*group_index+2]} + {2'd0, bits[4*group_index+3]};
+            ones24 = ({2'd0, part[0]} + {2'd0, part[1]} + {2'd0, part[2]}) +
+                     ({2'd0, part[3]} + {2'd0, part[4]} + {2'd0, part[5]});
+        end
+    endfunction
+
+    reg        cand_live;
+    reg  [8:0] match_origin;
+    reg  [7:0] match_number;
+    reg  [5:0] match_at;
+    reg        count_valid;
+    reg        match_valid;
     reg  [4:0] origin_count;
-    reg  [4:0] number_count;
-    reg  [4:0] best_origin_count;
     reg  [4:0] same_count;
+    reg  [4:0] number_count;
+    reg  [8:0] count_origin;
+    reg  [7:0] count_number;
+    reg  [5:0] count_at;
+
+    always @(posedge link_clk) begin
+        cand_live <= state == ST_VOTE && !survey_count[5] && survey_count[4:3] != 2'b11;
+        match_valid <= cand_live;
+        match_origin <= cand_origin;
+        match_number <= cand_number;
+        match_at <= cand_at;
+        count_valid <= match_valid;
+        origin_count <= ones24(origin_match);
+        same_count <= ones24(origin_same);
+        number_count <= ones24(number_match);
+        count_origin <= match_origin;
+        count_number <= match_number;
+        count_at <= match_at;
+    end
+
+    reg  [4:0] best_origin_count;
     reg  [4:0] best_same_count;
     reg  [4:0] best_number_count;
     reg  [5:0] best_at;
-    wire [4:0] origin_total = count_first ? {4'd0, origin_match} : origin_match ? step5(origin_count) : origin_count;
-    wire [4:0] number_total = count_first ? {4'd0, number_match} : number_match ? step5(number_count) : number_count;
-    wire [4:0] same_total = count_first ? {4'd0, origin_same} : origin_same ? step5(same_count) : same_count;
-    wire       origin_more = !carry5(best_origin_count, ~origin_total) ||
-                             (best_origin_count == origin_total && !carry5(best_same_count, ~same_total));
-    wire       number_more = !carry5(best_number_count, ~number_total);
+    wire       origin_more = !carry5(best_origin_count, ~origin_count) ||
+                             (best_origin_count == origin_count && !carry5(best_same_count, ~same_count));
+    wire       number_more = !carry5(best_number_count, ~number_count);
 
     // The winning number is counted in the survey frame of its own record, which is
     // one frame off the origin's when the record lies more than half a frame from
-    // the origin. The frame index goes on from the survey frame count without a
-    // step, because the timer aligns at survey position 12, always 893 cycles after
-    // the first record, so the origin's cand_strobe for any word w of that cycle,
-    // 23 - w cycles on, lies in the same survey frame.
+    // the origin.
     reg  [5:0] shift_lead;
     wire       shift_down = !carry6(shift_lead, ~record_min[8:3], 1'b1);
     wire       shift_up = !shift_down && carry6(add6(shift_lead, ~record_min[8:3], 1'b1), ~6'd36, 1'b1);
@@ -402,10 +461,10 @@ module frame_timer (
     always @(posedge link_clk)
         shift_lead <= add6(best_at, 6'd18, 1'b0);
 
-    // Frame timer word of the first aligned cycle, worked out over three cycles while
-    // the survey position steps by one a cycle. record_min holds still through
-    // ST_WRITE. lead is the survey position plus 26, because word 0 comes 23 cycles
-    // before the origin's cand_strobe.
+    // The word of the next cycle counted from the origin, worked out over three
+    // cycles while the survey position steps by one a cycle. lead is the survey
+    // position plus 26, because word 0 comes 23 cycles before the origin's
+    // cand_strobe.
     reg  [5:0] lead;
     reg  [5:0] origin_word;
     reg  [5:0] origin_ahead;
@@ -417,37 +476,29 @@ module frame_timer (
         origin_ahead <= origin_next;
     end
 
+    // The origin frame in which the timer aligns has its cand_strobe 17 cycles on, at
+    // the origin's survey position, which lies in the next survey frame when the
+    // origin's position is below 18.
+    wire [5:0] word_next = step_word(word);
+    wire       align_next = state == ST_WAIT && word_next == ALIGN_WORD;
+    wire [7:0] align_number = add8(add8(frame, number_offset, 1'b0), 8'hfd, record_min[8:3] < 6'd18);
+
     wire [4:0] fetch_step = step5(fetch_link);
-    wire [4:0] vote_step = step5(vote_link);
-    wire [6:0] survey_next = {survey_count[6] ^ &survey_count[5:0], add6(survey_count[5:0], 6'd0, 1'b1)};
+    wire [5:0] survey_next = add6(survey_count, 6'd0, 1'b1);
     wire [7:0] frame_next = {frame[7] ^ &frame[6:0], frame[6] ^ &frame[5:0], add6(frame[5:0], 6'd0, 1'b1)};
 
-    wire [5:0] word_next = step_word(word);
     reg  [5:0] word_ahead;
+    wire       decide_next = state == ST_VOTE && survey_count == 6'd29;
 
-    // The word of the next cycle wherever the timer will be aligned in it. Jumps into a
-    // cycle that is not aligned are left out, which keeps the window checks short.
-    reg  write_last;
-    wire write_next;
-    wire write_end = state == ST_WRITE && survey_count == 7'd24;
-
-    always @(posedge link_clk)
-        write_last <= write_next;
-
-    assign word_lead = write_last ? origin_ahead : word_next;
-
-    // and the word two cycles on, with the same exception
-    assign write_next = state == ST_WRITE && survey_count == 7'd23;
-
-    wire [5:0] origin_later = step_word(origin_ahead);
-
-    assign word_later = write_next ? origin_next : write_last ? origin_later :
+    // the words of the next cycle and of the one after, with the jump to the origin
+    assign word_lead = (state == ST_DECIDE) ? origin_ahead : word_next;
+    assign word_later = (decide_next || state == ST_DECIDE) ? step_word(origin_ahead) :
                         add6(word, (word[5] && word[4:1] != 4'd0) ? 6'd30 : 6'd2, 1'b0);
 
     // the word of the next cycle, so that its decode can be registered
     always @* begin
         word_ahead = (state == ST_IDLE) ? 6'd0 : word_next;
-        if (write_end)
+        if (state == ST_DECIDE)
             word_ahead = origin_ahead;
         if (link_rst)
             word_ahead = 6'd0;
@@ -468,18 +519,16 @@ module frame_timer (
             survey_link <= 5'd0;
             survey_cal <= 10'd0;
             position <= 6'd19;
-            survey_count <= 7'd0;
+            survey_count <= 6'd0;
             recorded <= 24'd0;
             restart <= 1'b0;
             record_min <= 9'h1ff;
+            since <= 10'd0;
+            survey_over <= 1'b0;
             fetch_link <= 5'd0;
-            vote_link <= 5'd0;
-            vote_fetch <= 1'b0;
-            origin_count <= 5'd0;
-            same_count <= 5'd0;
-            best_same_count <= 5'd0;
-            number_count <= 5'd0;
+            fetching <= 1'b0;
             best_origin_count <= 5'd0;
+            best_same_count <= 5'd0;
             best_number_count <= 5'd0;
             best_at <= 6'd0;
         end else begin
@@ -488,23 +537,25 @@ module frame_timer (
             if (state != ST_IDLE)
                 position <= pos_next;
 
+            // cycles since the reset, up to the last survey cycle
+            if (!survey_over)
+                since <= since + 10'd1;
+            survey_over <= survey_over || since == SURVEY_LAST - 10'd1;
+
             // survey frames step where the position wraps, aligned frames at word 0
             if (state == ST_ALIGNED ? word == 6'd35 : state != ST_IDLE && position == 6'd35)
                 frame <= frame_next;
 
-            // counts of the record classes
-            origin_count <= origin_total;
-            same_count <= same_total;
-            number_count <= number_total;
-            if (count_last && origin_more) begin
-                best_origin_count <= origin_total;
-                best_same_count <= same_total;
-                record_min <= cand_origin;
+            // the best classes, a tie going to the lower candidate
+            if (count_valid && origin_more) begin
+                best_origin_count <= origin_count;
+                best_same_count <= same_count;
+                record_min <= count_origin;
             end
-            if (count_last && number_more) begin
-                best_number_count <= number_total;
-                number_offset <= cand_number;
-                best_at <= cand_at;
+            if (count_valid && number_more) begin
+                best_number_count <= number_count;
+                number_offset <= count_number;
+                best_at <= count_at;
             end
 
             // earliest record at start-up
@@ -525,52 +576,38 @@ module frame_timer (
                     end
                 end
 
+                // until every link has recorded or the last survey cycle
                 ST_SURVEY: begin
-                    if (frame[3:0] == SURVEY_FRAMES && position == 6'd18) begin
-                        survey_count <= 7'd0;
+                    if (all_recorded || survey_over) begin
+                        survey_count <= 6'd0;
                         fetch_link <= 5'd0;
-                        vote_link <= 5'd0;
-                        vote_fetch <= 1'b1;
+                        fetching <= 1'b1;
+                        state <= ST_FETCH;
+                    end
+                end
+
+                // 24 fetches and two cycles for the last conversion to enter the ring
+                ST_FETCH: begin
+                    survey_count <= survey_next;
+                    if (fetch_link == 5'd23)
+                        fetching <= 1'b0;
+                    else
+                        fetch_link <= fetch_step;
+                    if (survey_count == 6'd25) begin
+                        survey_count <= 6'd0;
+                        fetch_link <= 5'd0;
+                        fetching <= 1'b1;
                         state <= ST_VOTE;
                     end
                 end
 
-                // the pipeline drains for three cycles after the last fetch
+                // 24 candidates, three cycles to the last count and three more for the
+                // word counter, with the start-up calibration writes alongside
                 ST_VOTE: begin
-                    if (vote_fetch) begin
-                        survey_count <= survey_next;
-                        fetch_link <= (fetch_link == 5'd23) ? 5'd0 : fetch_step;
-                        if (survey_count == 7'd23) begin
-                            survey_count <= 7'd0;
-                            fetch_link <= vote_step;
-                            vote_link <= vote_step;
-                            if (vote_link == 5'd23)
-                                vote_fetch <= 1'b0;
-                        end
-                    end else begin
-                        survey_count <= survey_next;
-                        if (survey_count == 7'd2)
-                            state <= ST_DECIDE;
-                    end
-                end
-
-                // without a record, or a calibrated one at a restart, the timer surveys again
-                ST_DECIDE: begin
-                    survey_count <= 7'd0;
-                    fetch_link <= 5'd0;
-                    if (best_number_count == 5'd0 || (restart && best_origin_count == 5'd0)) begin
-                        recorded <= 24'd0;
-                        frame <= 8'd0;
-                        state <= ST_IDLE;
-                    end else begin
-                        state <= ST_WRITE;
-                    end
-                end
-
-                // start-up calibration of every record within 8 words of the origin
-                ST_WRITE: begin
                     survey_count <= survey_next;
-                    if (fetch_link != 5'd23)
+                    if (fetch_link == 5'd23)
+                        fetching <= 1'b0;
+                    else
                         fetch_link <= fetch_step;
                     if (write_read && scan_current &&
                         (scan_word[5:3] == 3'd0 || (scan_word == 6'd8 && scan_cal_bit == 3'd0))) begin
@@ -578,12 +615,35 @@ module frame_timer (
                         survey_link <= scan_link;
                         survey_cal <= {scan_record[11:10], scan_word[4:0], scan_cal_bit};
                     end
-                    if (survey_count == 7'd1)
+                    if (decide_next)
+                        state <= ST_DECIDE;
+                end
+
+                // without a record, or a calibrated one at a restart, the timer surveys again
+                ST_DECIDE: begin
+                    survey_count <= 6'd0;
+                    fetch_link <= 5'd0;
+                    if (best_number_count == 5'd0 || (restart && best_origin_count == 5'd0)) begin
+                        recorded <= 24'd0;
+                        frame <= 8'd0;
+                        since <= RESURVEY;
+                        survey_over <= 1'b0;
+                        state <= ST_IDLE;
+                    end else begin
                         number_offset <= shift_down ? increment(number_offset) :
                                          shift_up ? decrement(number_offset) : number_offset;
-                    if (write_end) begin
+                        state <= ST_WAIT;
+                    end
+                end
+
+                // frame 3 is the origin frame of the first aligned cycle
+                ST_WAIT: begin
+                    if (align_next) begin
+                        frame <= 8'd3;
+                        number_offset <= align_number;
                         number_known <= 1'b1;
                         origin_bit <= record_min[2:0];
+                        aligned_now <= 1'b1;
                         state <= ST_ALIGNED;
                     end
                 end
@@ -597,8 +657,6 @@ module frame_timer (
             endcase
 
             frame_valid <= (state == ST_ALIGNED);
-            if (write_end)
-                aligned_now <= 1'b1;
             frame_gray <= frame ^ {1'b0, frame[7:1]};
         end
     end

@@ -251,16 +251,25 @@ module output_frames #(
             written[{ob_rank[1:0], ob_slot}] <= $realtime;
     end
 
+    // the early words of a read count only if the timer was aligned in all three
+    reg [2:0] counted = 3'd0;
+
+    always @(posedge link_clk)
+        counted <= {counted[1:0], timer_aligned};
+
     always @(posedge link_clk) begin : early_checks
         integer e;
         if ((|early || read_now) && $realtime - written[{near_rank, near_slot}] < 4.0 * fit_period)
             $error("output_frames: rank %0d of slot %0d read %0.2f fit72 cycles after its write", near_rank, near_slot,
                    ($realtime - written[{near_rank, near_slot}]) / fit_period);
-        if (read_now)
+        if (read_now && &counted)
             for (e = 0; e < 3; e = e + 1)
                 if (early_tracks[96*e +: 96] !== near[{e[1:0], read_slot}])
                     $error("output_frames: early read of rank %0d differs from slot %0d at the read word",
                            e, read_slot);
+        if (read_now && !(&counted) && hit)
+            $error("output_frames: slot %0d hits at a read word whose early words the aligned timer did not count",
+                   read_slot);
     end
 `endif
 

@@ -144,6 +144,7 @@ module EHXPLLL #(
     always @(posedge CLKI or posedge RST) begin : reference
         realtime now;
         realtime period;
+        reg      gap;
         now = $realtime;
         if (RST) begin
             tracking = 1'b0;
@@ -151,13 +152,17 @@ module EHXPLLL #(
             lock_reached = 1'b0;
             stable_count = 0;
             reference_period = 0;
+            reference_last = now;
             epoch = epoch + 1;
+        end else if (reference_last == 0) begin
+            reference_last = now;
         end else begin
             period = now - reference_last;
             reference_last = now;
 
             // a gap in the reference stops the outputs until it is steady again
-            if (reference_period > 0 && period > 1.5 * reference_period) begin
+            gap = reference_period > 0 && period > 1.5 * reference_period;
+            if (gap) begin
                 tracking = 1'b0;
                 running = 1'b0;
                 lock_reached = 1'b0;
@@ -170,7 +175,9 @@ module EHXPLLL #(
                     stable_count = stable_count + 1;
             end else
                 stable_count = 0;
-            reference_period = period;
+
+            // a gap is not a period, so the watchdog goes on checking at the true rate
+            reference_period = gap ? 0 : period;
 
             if (!tracking) begin
                 if (stable_count >= 2) begin

@@ -121,14 +121,6 @@ module tb_frame_timer;
     reg     skip_dead [0:23];
     integer n;
 
-`ifdef TRACE
-    always @(posedge link_clk)
-        if (dut.timer.state == 3'd3)
-            $display("  decide: restart %0d, best %0d.%0d of %0d, number %0d of %0d",
-                     dut.timer.restart, dut.timer.record_min[8:3], dut.timer.record_min[2:0],
-                     dut.timer.best_origin_count, dut.timer.number_offset, dut.timer.best_number_count);
-`endif
-
     always @(posedge link_clk) begin
         if (!link_rst && timer_aligned && word == 6'd0)
             origin_seen <= (7 * cycle + tx_bit_delay) % 252;
@@ -158,16 +150,126 @@ module tb_frame_timer;
                 end
     end
 
-    // the frame index goes on from the survey frame count at survey position 12
-    reg aligned_before = 1'b0;
+    // The survey ends when every link has had its first good section, or in cycle
+    // 599 after the reset, but never before the first good section. A re-survey
+    // starts at the decision, 57 cycles after the survey end, and ends at the
+    // latest 288 cycles after it, so it gives a range for the end.
+    integer first_good [0:23];
+    integer m;
+    integer records;
+    integer first_record;
+    integer last_record;
+    integer survey_low;
+    integer survey_high;
+    integer decision;
+    reg     expect_resurvey = 1'b0;
+
+    // first aligned cycle, and the word 0 after it
+    integer align_cycle;
+    integer align_word;
+    integer align_frame;
+    integer frame_moves;
+    integer step_cycle;
+    integer step_frame;
 
     always @(posedge link_clk) begin
-        aligned_before <= timer_aligned;
-        if (timer_aligned && !aligned_before && dut.timer.position != 6'd12) begin
-            $display("FAIL timer aligned at survey position %0d", dut.timer.position);
-            failures = failures + 1;
+        if (link_rst) begin
+            for (m = 0; m < 24; m = m + 1)
+                first_good[m] = -1;
+            records = 0;
+            first_record = -1;
+            last_record = -1;
+            survey_low = -1;
+            survey_high = -1;
+            decision = -1;
+            align_cycle = -1;
+            step_cycle = -1;
+            frame_moves = 0;
+        end else begin
+            if (expect_resurvey && decision < 0 && survey_high >= 0 && cycle == survey_high + 57) begin
+                decision = cycle;
+                for (m = 0; m < 24; m = m + 1)
+                    first_good[m] = -1;
+                records = 0;
+                first_record = -1;
+                last_record = -1;
+                survey_low = -1;
+                survey_high = -1;
+            end
+
+            for (m = 0; m < 24; m = m + 1)
+                if (cand_strobe[m] && cand_crc_ok[m] && first_good[m] < 0) begin
+                    first_good[m] = cycle;
+                    records = records + 1;
+                    if (first_record < 0)
+                        first_record = cycle;
+                    last_record = cycle;
+                end
+
+            if (survey_high < 0 && first_record >= 0) begin
+                if (decision < 0 && (records == 24 || cycle >= release_cycle + 599)) begin
+                    survey_low = cycle;
+                    survey_high = cycle;
+                end
+                if (decision >= 0 && (records == 24 || cycle >= decision + 288)) begin
+                    survey_low = first_record;
+                    survey_high = cycle;
+                end
+            end
+
+            if (timer_aligned && align_cycle < 0) begin
+                align_cycle = cycle;
+                align_word = word;
+                align_frame = frame;
+            end else if (timer_aligned && step_cycle < 0) begin
+                if (word == 6'd0) begin
+                    step_cycle = cycle;
+                    step_frame = frame;
+                end else if (frame != align_frame) begin
+                    frame_moves = frame_moves + 1;
+                end
+            end
         end
     end
+
+    // word 6 and frame 3 as the timer aligns, frame 4 from the next word 0, and the
+    // alignment 58 to 93 cycles after the survey end
+    task check_alignment(input [8*48-1:0] what);
+        begin
+            $display("%0s: records in cycles %0d to %0d, survey end %0d to %0d, aligned in %0d in word %0d of frame %0d, frame %0d in %0d",
+                     what, first_record - release_cycle, last_record - release_cycle, survey_low - release_cycle,
+                     survey_high - release_cycle, align_cycle - release_cycle, align_word, align_frame, step_frame,
+                     step_cycle - release_cycle);
+            if (align_word != 6) begin
+                $display("FAIL %0s: first aligned cycle in word %0d", what, align_word);
+                failures = failures + 1;
+            end
+            if (align_frame != 3) begin
+                $display("FAIL %0s: frame %0d in the first aligned cycle", what, align_frame);
+                failures = failures + 1;
+            end
+            if (frame_moves != 0) begin
+                $display("FAIL %0s: frame index changed in %0d cycles before word 0", what, frame_moves);
+                failures = failures + 1;
+            end
+            if (step_cycle < 0 || step_frame != 4) begin
+                $display("FAIL %0s: frame %0d in the first word 0", what, step_frame);
+                failures = failures + 1;
+            end
+            if (survey_high < 0 || align_cycle - survey_high > 93) begin
+                $display("FAIL %0s: aligned %0d cycles after the latest survey end", what, align_cycle - survey_high);
+                failures = failures + 1;
+            end
+            if (survey_low < 0 || align_cycle - survey_low < 58) begin
+                $display("FAIL %0s: aligned %0d cycles after the earliest survey end", what, align_cycle - survey_low);
+                failures = failures + 1;
+            end
+            if (!expect_resurvey && (step_cycle < 0 || step_cycle - release_cycle > 723)) begin
+                $display("FAIL %0s: frame 4 starts %0d cycles after the reset", what, step_cycle - release_cycle);
+                failures = failures + 1;
+            end
+        end
+    endtask
 
     task reset_links(input integer cycles);
         begin
@@ -213,6 +315,7 @@ module tb_frame_timer;
                     $display("FAIL %0s: good links flagged dead", what);
                     failures = failures + 1;
                 end
+                check_alignment(what);
             end
         end
     endtask
@@ -221,6 +324,25 @@ module tb_frame_timer;
     task check_origin_error(input [8*48-1:0] what);
         if (origin_error) begin
             $display("FAIL %0s: origin_error set", what);
+            failures = failures + 1;
+        end
+    endtask
+
+    // a survey with every link recorded ends with its last record
+    task check_last_record(input [8*48-1:0] what);
+        begin
+            $display("%0s: aligned %0d cycles after the first record, %0d after the last", what,
+                     align_cycle - first_record, align_cycle - last_record);
+            if (records != 24 || survey_high != last_record) begin
+                $display("FAIL %0s: %0d links recorded, survey end %0d", what, records, survey_high - release_cycle);
+                failures = failures + 1;
+            end
+        end
+    endtask
+
+    task check_calibrated(input [8*48-1:0] what, input integer link);
+        if (!dut.cal_valid[link]) begin
+            $display("FAIL %0s: link %0d not calibrated", what, link);
             failures = failures + 1;
         end
     endtask
@@ -561,6 +683,88 @@ module tb_frame_timer;
                 arrival[1] = 11;
                 delay[1] = 300;
                 settle("lowest link moved a bit", 4000, 10, 0, 20);
+            end
+
+            // every link aligns within a frame of the others, so the survey ends with
+            // the last record, at a start and a restart
+            17: begin
+                cal_origin = {$random(seed)} % 252;
+                for (k = 0; k < 24; k = k + 1) begin
+                    arrival[k] = cal_origin + {$random(seed)} % 57;
+                    wrap[k] = ($random(seed) >>> 9) & 1;
+                    delay[k] = 400;
+                end
+                arrival[{$random(seed)} % 24] = cal_origin;
+                reset_links(20);
+                settle("aligned together", 4000, cal_origin, 0, 10);
+                check_last_record("aligned together");
+                reset_links(100);
+                for (k = 0; k < 24; k = k + 1) begin
+                    wrap[k] = ($random(seed) >>> 9) & 1;
+                    delay[k] = 330;
+                end
+                settle("aligned together at a restart", 4000, cal_origin, 0, 10);
+                check_last_record("aligned together at a restart");
+            end
+
+            // a link that never aligns at a start, and another at a restart
+            18: begin
+                delay[5] = 1000000;
+                skip_dead[5] = 1'b1;
+                reset_links(20);
+                settle("link 5 dead at start-up", 4000, 10, 0, 20);
+                reset_links(100);
+                delay[5] = 300;
+                skip_dead[5] = 1'b0;
+                delay[12] = 1000000;
+                skip_dead[12] = 1'b1;
+                settle("link 12 dead at a restart", 4000, 10, 0, 20);
+                check_calibrated("link 12 dead at a restart", 5);
+            end
+
+            // Link 9 aligns in cycle 576 in case 19 and 577 in case 20, and its first good
+            // section follows 23 cycles later, a cycle ahead of the others. Recorded by
+            // the survey it sets the origin. Missed by it, the others set the origin and
+            // link 9 is calibrated 10 bits early.
+            19, 20: begin
+                reset_links(20);
+                cal_origin = 7 * ((release_cycle + scenario - 19) % 36);
+                for (k = 0; k < 24; k = k + 1)
+                    arrival[k] = cal_origin + 10;
+                arrival[9] = cal_origin;
+                delay[9] = 576 + scenario - 19;
+                if (scenario == 19) begin
+                    settle("first section in cycle 599", 4000, cal_origin, 0, 20);
+                end else begin
+                    settle("first section in cycle 600", 4000, cal_origin + 10, 0, 20);
+                    check_calibrated("first section in cycle 600", 9);
+                end
+                if (first_good[9] != release_cycle + 580 + scenario) begin
+                    $display("FAIL link 9: first good section in cycle %0d", first_good[9] - release_cycle);
+                    failures = failures + 1;
+                end
+            end
+
+            // At a restart no calibrated link is recorded, because link 23 was dead at
+            // start-up and is the only one to align in time. Link 0 aligns during the
+            // re-survey and sets the origin, and link 23 is calibrated after it.
+            21: begin
+                delay[23] = 1000000;
+                skip_dead[23] = 1'b1;
+                reset_links(20);
+                settle("calibration without link 23", 4000, 10, 0, 10);
+                expect_resurvey = 1'b1;
+                reset_links(100);
+                for (k = 1; k < 23; k = k + 1) begin
+                    delay[k] = 1000000;
+                    skip_dead[k] = 1'b1;
+                end
+                delay[0] = 700;
+                delay[23] = 300;
+                skip_dead[23] = 1'b0;
+                settle("re-survey", 4000, 10, 0, 20);
+                check_origin_error("re-survey");
+                check_calibrated("re-survey", 23);
             end
 
             default: begin

@@ -57,6 +57,9 @@ module tb_ehxplll;
     integer sys_count = 0;
     integer hram_count = 0;
     reg checking = 1'b0;
+    realtime reset_end = 0;
+    realtime bunch_lock_at = 1.0e12;
+    realtime fit_lock_at = 1.0e12;
 
     task automatic expect_near(input [8*40-1:0] what, input real got, input real want);
         if (got - want > 1.0 || want - got > 1.0) begin
@@ -175,6 +178,27 @@ module tb_ehxplll;
         #5_000_000;
         if (!bunch_locked) begin
             $display("FAIL no lock after reset");
+            errors = errors + 1;
+        end
+
+        // a long loss held in reset, as the bunch monitor does: the lock comes 16 PFD
+        // periods after the reset ends, with up to 8 reference edges to settle
+        bunch_run = 1'b0;
+        #1_000_000;
+        pll_reset = 1'b1;
+        #3_000_000;
+        bunch_run = 1'b1;
+        #1_000_000;
+        pll_reset = 1'b0;
+        reset_end = $realtime;
+        fork
+            @(posedge bunch_locked) bunch_lock_at = $realtime - reset_end;
+            @(posedge fit_locked) fit_lock_at = $realtime - reset_end;
+            #5_000_000;
+        join
+        if (bunch_lock_at > 16 * 25_000 + 8 * 25_000 || fit_lock_at > 16 * 125_000 + 8 * 25_000) begin
+            $display("FAIL lock %0.0f ns and %0.0f ns after the reset that followed a 4 us loss, expected %0d and %0d ns",
+                     bunch_lock_at / 1000.0, fit_lock_at / 1000.0, 600, 2200);
             errors = errors + 1;
         end
 

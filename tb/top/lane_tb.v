@@ -21,6 +21,7 @@ module lane_tb;
   localparam MAX_MOVES = 8;
   localparam MAX_BREAKS = MAX_RESETS + MAX_GAPS;
   localparam MAX_CALIBRATIONS = 8;
+  localparam MAX_RECOVERIES = MAX_RESETS + MAX_GAPS + 1;
   localparam TAG_WINDOW = 32;
   localparam RESTART_WINDOW = 56;
   localparam FLIGHT_EVENTS = 6;
@@ -64,6 +65,7 @@ module lane_tb;
   reg [23:0] settle_cleared[0:MAX_SETTLES-1];
   integer prewarm;
   integer trailing;
+  reg recovery_check;
   real drift_ps;
   real drift_period_ps;
   real spread_ps;
@@ -229,6 +231,7 @@ module lane_tb;
       unplugs = 0;
       moves = 0;
       settles = 0;
+      recovery_check = 1'b0;
       loop_cycles = 0;
       window_cycles = 0;
       case_name = "";
@@ -313,6 +316,9 @@ module lane_tb;
             fail_setup("bad error line in case.cfg");
         end else if (keyword == "late") begin
           if (tokens != 4 || !all_numeric(1, 3)) fail_setup("bad late line in case.cfg");
+        end else if (keyword == "recovery") begin
+          if (tokens != 2 || token[1] != "check") fail_setup("bad recovery line in case.cfg");
+          recovery_check = 1'b1;
         end else begin
           if (tokens != 2 || !numeric[1]) begin
             $display("error: bad %0s line in case.cfg", keyword);
@@ -557,8 +563,12 @@ module lane_tb;
   initial begin : bunch_clock
     integer half;
     reg stopped;
+    reg returning;
+    real stopped_at;
     bx_clk = 1'b0;
     stopped = 1'b0;
+    returning = 1'b0;
+    stopped_at = 0.0;
     half = 0;
     wait (loaded);
     forever begin
@@ -568,9 +578,15 @@ module lane_tb;
       /* verilator lint_on ZERODLY */
       if (bunch_stopped($realtime) != stopped) begin
         stopped = !stopped;
+        if (stopped) stopped_at = $realtime;
+        returning = !stopped;
         $display("%0t ps: bunch clock %0s", $time, stopped ? "stopped" : "running again");
       end
       bx_clk = !stopped && half % 2 == 1;
+      if (returning && bx_clk) begin
+        start_recovery(1'b0, stopped_at);
+        returning = 1'b0;
+      end
     end
   end
 
@@ -1093,7 +1109,11 @@ module lane_tb;
           .edge_errors(rx_edge_errors[g])
       );
 
-      always @(rx_count[g]) if (loaded && rx_count[g] != 0) check_frame(g, rx_frame[g], rx_time[g]);
+      always @(rx_count[g])
+        if (loaded && rx_count[g] != 0) begin
+          check_frame(g, rx_frame[g], rx_time[g]);
+          note_recovery(g, rx_frame[g], rx_time[g]);
+        end
 
       always @(rx_sync_losses[g] or rx_edge_errors[g])
         if (loaded && rx_sync_losses[g] + rx_edge_errors[g] != 0) begin
@@ -1105,6 +1125,123 @@ module lane_tb;
         end
     end
   endgenerate
+
+  // recovery from a board reset or a bunch-clock gap, measured from the
+  // release or the clock's first edge after the gap, and from the end of
+  // link_rst, to the first bit of the first event frame on any pair
+
+  // 21 frames from the end of link_rst to word 0 of event 0, plus 1999.1 ns and the exit band
+  localparam real LINK_RECOVERY_PS = 11.45e6;
+  // bunch monitor 1.04 us, bunch PLL 0.40 us, link start 0.384 us and their synchronizers, plus the above
+  localparam real BUNCH_RECOVERY_PS = 13.4e6;
+  // oscillator PLL 0.64 us, bunch monitor 1.04 us, link start 0.384 us and their synchronizers, plus the above
+  localparam real BOARD_RECOVERY_PS = 13.6e6;
+
+  integer recoveries;
+  reg recovery_board[0:MAX_RECOVERIES-1];
+  reg recovery_open[0:MAX_RECOVERIES-1];
+  real recovery_break[0:MAX_RECOVERIES-1];
+  real recovery_start[0:MAX_RECOVERIES-1];
+  real recovery_link[0:MAX_RECOVERIES-1];
+  real board_reset_rise;
+  real link_reset_rise;
+
+  initial begin
+    recoveries = 0;
+    board_reset_rise = 0.0;
+    link_reset_rise = 0.0;
+  end
+
+  function [8*24-1:0] recovery_cause(input board);
+    begin
+      recovery_cause = board ? "board reset release" : "bunch clock's return";
+    end
+  endfunction
+
+  // a break that starts before the last restart has shown an event frame
+  // leaves that restart unmeasured
+  task start_recovery(input board, input real began);
+    integer k;
+    begin
+      for (k = 0; k < recoveries; k = k + 1)
+        if (recovery_open[k]) begin
+          recovery_open[k] = 1'b0;
+          $display("%0srecovery %0d: no event frame before the next break", recovery_check ? "error: " : "", k);
+          if (recovery_check) failed = failed + 1;
+        end
+      if (recoveries == MAX_RECOVERIES) begin
+        $display("error: more than %0d restarts", MAX_RECOVERIES);
+        failed = failed + 1;
+      end else begin
+        recovery_board[recoveries] = board;
+        recovery_open[recoveries] = 1'b1;
+        recovery_break[recoveries] = began;
+        recovery_start[recoveries] = $realtime;
+        recovery_link[recoveries] = -1.0;
+        recoveries = recoveries + 1;
+      end
+    end
+  endtask
+
+  initial forever begin
+    @(posedge board_reset);
+    board_reset_rise = $realtime;
+  end
+
+  always @(negedge board_reset) if (loaded) start_recovery(1'b1, board_reset_rise);
+
+  initial forever begin
+    @(posedge `LANE_TB_LINK_RESET);
+    link_reset_rise = $realtime;
+  end
+
+  initial begin : link_reset_end
+    integer k;
+    forever begin
+      @(negedge `LANE_TB_LINK_RESET);
+      for (k = 0; k < recoveries; k = k + 1)
+        if (recovery_open[k] && recovery_link[k] < 0.0) recovery_link[k] = $realtime;
+    end
+  end
+
+  task note_recovery(input integer p, input [251:0] got, input [63:0] start_ps);
+    integer k;
+    real at;
+    real total;
+    real bound;
+    reg kept;
+    begin
+      at = start_ps;
+      if (got[237] && got[251:238] == SYNC && output_crc(got) == got[22:15])
+        for (k = 0; k < recoveries; k = k + 1) begin
+          // link80 counts as kept running only if link_rst never rose since the break began
+          kept = recovery_link[k] < 0.0 && link_reset_rise < recovery_break[k] && `LANE_TB_LINK_RESET === 1'b0;
+          if (recovery_open[k] && at > recovery_start[k] && (kept || (recovery_link[k] >= 0.0 && at > recovery_link[k])))
+          begin
+            recovery_open[k] = 1'b0;
+            total = at - recovery_start[k];
+            bound = recovery_board[k] ? BOARD_RECOVERY_PS : BUNCH_RECOVERY_PS;
+            if (kept)
+              $display("recovery %0d: %0s at %0.0f ps, link80 kept running, first event frame on pair %0d %0.3f us later",
+                       k, recovery_cause(recovery_board[k]), recovery_start[k], p, total / 1.0e6);
+            else
+              $display("recovery %0d: %0s at %0.0f ps, end of link_rst %0.3f us later, first event frame on pair %0d %0.3f us after the %0s and %0.3f us after link_rst",
+                       k, recovery_cause(recovery_board[k]), recovery_start[k], (recovery_link[k] - recovery_start[k]) / 1.0e6, p,
+                       total / 1.0e6, recovery_cause(recovery_board[k]), (at - recovery_link[k]) / 1.0e6);
+            if (recovery_check && total > bound) begin
+              $display("error: recovery %0d: first event frame %0.3f us after the %0s, more than %0.3f us", k,
+                       total / 1.0e6, recovery_cause(recovery_board[k]), bound / 1.0e6);
+              failed = failed + 1;
+            end
+            if (recovery_check && !kept && at - recovery_link[k] > LINK_RECOVERY_PS) begin
+              $display("error: recovery %0d: first event frame %0.3f us after the end of link_rst, more than %0.3f us", k,
+                       (at - recovery_link[k]) / 1.0e6, LINK_RECOVERY_PS / 1.0e6);
+              failed = failed + 1;
+            end
+          end
+        end
+    end
+  endtask
 
   // no unknown control output once every domain is out of reset
   wire [32:0] control_outputs = {track_out, rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc, mdio, phy_reset_n, hram_ck,
@@ -1219,6 +1356,16 @@ module lane_tb;
         end
     if (phases == 5 && chosen_phase < 0) begin
       $display("error: no release seen for the first compared event");
+      failed = failed + 1;
+    end
+    for (k = 0; k < recoveries; k = k + 1)
+      if (recovery_open[k]) begin
+        $display("%0srecovery %0d: no event frame after the %0s at %0.0f ps by the end of the run",
+                 recovery_check ? "error: " : "", k, recovery_cause(recovery_board[k]), recovery_start[k]);
+        if (recovery_check) failed = failed + 1;
+      end
+    if (recovery_check && recoveries == 0) begin
+      $display("error: no restart to measure");
       failed = failed + 1;
     end
     if (timed_frames != 0)

@@ -76,8 +76,10 @@ for case_dir in "$@"; do
         echo "FAIL $name: ${summary:-no summary line} (exit $status, ${seconds} s, log $log)"
         [ -n "$waived" ] && echo "    listed in $known for $waived, which does not cover every failure"
         [ -n "$counted" ] && [ "$counted" != "$allowed" ] && echo "    $counted failures counted, $allowed of them waived"
+        [ -n "$failures" ] || failures=$(failure_lines "$log")
         if [ -n "$failures" ]; then
-            grep -vE "$pattern" <<< "$failures" | head -n 6 | sed 's/^/    /'
+            if [ -n "$pattern" ]; then grep -vE "$pattern" <<< "$failures"; else echo "$failures"; fi |
+                head -n 6 | sed 's/^/    /'
         else
             grep -E '^(exit time|error|pair|[0-9]+ unknown)' "$log" | head -n 4 | sed 's/^/    /'
             grep -E '^event' "$log" | head -n 6 | sed 's/^/    /'
