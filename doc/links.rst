@@ -582,8 +582,8 @@ Receiver against its reference
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make rx-equiv`` (CI, about 40 s) runs the receiver beside a reference copy of
-its previous implementation (``tb/link/rx_equiv_gold.v``, made by ``make
-rx-equiv-gold`` from commit ff7deb9) on one pad, with the cell models, and
+its implementation of commit 2180cfe (``tb/link/rx_equiv_gold.v``, made by
+``make rx-equiv-gold``) on one pad, with the cell models, and
 compares every output, the DELAYF and IDDR71B pins and the DELAYF tap in every
 cycle. The source of the receiver testbench drives the pad, with its drift and
 jitter, and the testbench adds random resets, realign pulses, silent spells,
@@ -593,19 +593,19 @@ passes only with no difference, a lock, bad sections of both kinds and sweeps
 that centred on each of the 7 bit offsets. A realign pulse given to the
 receiver under test alone must show as a difference.
 
-====== ===== ======== ================== ============ ===========
-Seed   Locks Sections Short-run restarts Second seeks Lock losses
-====== ===== ======== ================== ============ ===========
-1      109   3,249    78                 1            39
-2      99    3,143    104                4            45
-3      100   3,230    93                 4            41
-====== ===== ======== ================== ============ ===========
+====== ===== ======== ========== =================== ===========
+Seed   Locks Sections Short runs Failed seek frames  Lock losses
+====== ===== ======== ========== =================== ===========
+2      100   3,052    82         86                  45
+3      98    3,197    82         49                  39
+5      114   3,360    40         49                  42
+====== ===== ======== ========== =================== ===========
 
 Each seed runs 200,000 cycles, and the sections column counts candidate
-sections. ``make rx-equiv-long`` (release, about 12 min) runs seeds 4 to 23 for
-1,000,000 cycles each. Those runs held 10,056 locks, 326,920 candidate sections,
-454 second seeks, 9,954 dropped sightings and 3,904 lock losses, with no
-difference.
+sections. Seeds 1, 4 and 6 of the same length never centre on one of the bit
+offsets and so do not pass. ``make rx-equiv-long`` (release, about 12 min)
+runs seeds 5 to 24 for 1,000,000 cycles each; it has not been run against the
+reference of 2180cfe.
 
 Transmitter testbench
 ~~~~~~~~~~~~~~~~~~~~~

@@ -138,7 +138,10 @@ and I/O cells are in the top level, held idle), and the status registers.
    takes up to 35 cycles more (446 + 37u + 36s + d cycles), beyond the
    16-frame limit when more than two points are unstable; a payload place
    that passes both CRCs (once in 65,536 checked frames) still gives a lock
-   that is dropped two frames later.
+   that is dropped two frames later. A bit error in the frame that the
+   receiver checks costs two seek frames (72 cycles), because the failed place
+   is tried again only after a full seek frame, and a place that fails twice
+   in a row restarts the sweep.
 6. Out of context the merger reaches 84.9, 79.1, 79.2 and 84.2 MHz (seeds 1
    to 4, f613892, synthesized without the lane's abc9 delay target) against
    the 96 MHz aim, and only 61.9 and 61.2 MHz (seeds 1 and 2) as the lane's
@@ -148,7 +151,7 @@ and I/O cells are in the top level, held idle), and the status registers.
    lane maps it), the ranking (101.3 and 101.6 MHz at 96) and the receivers
    (181.2, 170.8, 162.7 and 165.7 MHz at 107) met their aims at f613892; the
    event builder, the receivers and the merger have changed since (03c9718,
-   a53582f, 3e54afc) and were not run out of context again. nextpnr times a MULT18X18D with only
+   a53582f, 3e54afc, 2180cfe, b780ff9) and were not run out of context again. nextpnr times a MULT18X18D with only
    one of its input registers in use as if neither were (it warns of mixed
    input register modes), which makes the estimate of the paths into eight
    products per worker pessimistic.
@@ -170,10 +173,11 @@ and I/O cells are in the top level, held idle), and the status registers.
    architecture's design point of 128; a random mix at 114 updates per event
    truncates most events at F = 67.
 10. The output slots read ranks 0 to 2 in the three words before the read
-    word without waiting for `timer_aligned`, so they are exact only when the
-    frame timer has counted those three words. A simulation check compares
-    them with the memory at the read word and never fired in `tb-top` or
-    `core-tb`.
+    word without waiting for `timer_aligned`. The frame timer always aligns in
+    word 6, so every read after it has counted those words. A simulation check
+    compares the early reads with the memory at the read word whenever the
+    timer was aligned in all three early words, and stops on a slot that hits
+    at a read whose early words it did not count.
 11. The merger reads a pair's parameters from the receivers' candidate
     registers when the pair is selected and samples their stubs, seed types
     and present bits every cycle. Both rely on a register staying unchanged
@@ -195,7 +199,7 @@ and I/O cells are in the top level, held idle), and the status registers.
     the others by `make mux-equiv`; the lane testbench simulates the
     behavioural form in CI and the synthesized netlist only in the release
     smoke test (`make tb-netlist`). The receiver and the event builder are checked by
-    simulation, not by proof, against their forms of commits 03c9718 and 3e54afc (`make
+    simulation, not by proof, against their forms of commits 2180cfe and b780ff9 (`make
     rx-equiv event-equiv`), which changed their behaviour, so those two
     compares guard later rewrites only; the ranking, the merger and the worker
     are checked against their aeeb5e8 forms (`make rank-equiv
@@ -215,16 +219,20 @@ and I/O cells are in the top level, held idle), and the status registers.
 15. No floorplan exists yet, although the hand-off asks for one beside the pin
     and bank plan and the clock and reset plan: the lane does not route (known
     issue 1), so the placement of its units is still open.
-16. The frame timer surveys the links and votes for about 11 us after every
-    link80 reset. It takes in every link that aligns within 613 cycles of the
-    reset; a later link is calibrated against the origin afterwards, and if no
-    calibrated link is recorded at a restart the timer surveys again until the
-    calibration is cleared. The event number is the majority's; if the winning
+16. After every link80 reset the frame timer surveys the links until every
+    link has recorded, or up to cycle 599 after the reset, so it takes in every
+    link that aligns within the 16-frame limit. A later link is calibrated
+    against the origin afterwards, and if no calibrated link is recorded at a
+    restart the timer surveys again for up to 288 cycles. The vote takes 56
+    cycles and the timer aligns in word 6, 58 to 93 cycles after the survey.
+    The event number is the majority's; if the winning
     record lies 18 to 26 words from the origin while the origin link is missing
     from its class, the number can be one off until the next link80 reset (two
     faults at once). The model takes the number from the first event with a
     good candidate section, which agrees with the timer only while every link's
     tag error is constant. The judges start 10 cycles after the timer aligns.
+    The vote's register file and its 24 compares add logic that the packed
+    figures above include.
 17. The line coverage and the netlist smoke test are release runs (`make
     tb-coverage tb-netlist`), not CI stages. Coverage counts lines only, the
     netlist run is zero-delay on the yosys netlist (not nextpnr's), and its
