@@ -445,6 +445,8 @@ restart_early_dead link 0 moved 63 bits earlier, outside its        dead, event 
                    window, when it is plugged in again
 divider_phase_0    a ``move`` of link 0 while it sends              case refused
 divider_phase_0    a ``phase`` line out of range                    case refused
+recovery_time      every link unplugged from input event 172 to     recovery time, restart 3
+                   199, across the 4 us gap
 restart_early_dead a track bit inverted, under its listed name      track_a, event 100, pair 1
 divider_phase_0    ``exit_bx`` 81, under the listed name of          miss on exit alone
                    restart_early_dead

@@ -13,6 +13,7 @@ VERIF_ICARUS_CASE := tests/cases/divider_phase_3
 VERIF_PLANT_CASE := tests/cases/divider_phase_0
 VERIF_RESTART_CASE := tests/cases/restart_early_dead
 VERIF_LATE_CASE := tests/cases/links_late_23
+VERIF_RECOVERY_CASE := tests/cases/recovery_time
 
 .PHONY: tb-lint tb-top tb-worker tb-icarus
 TEST_TARGETS += tb-lint tb-top tb-worker
@@ -66,9 +67,10 @@ tb-top:
 	cp -r $(VERIF_RESTART_CASE) $$planted/moved_out && echo "move 000001 104 -63" >> $$planted/moved_out/case.cfg && \
 	cp -r $(VERIF_PLANT_CASE) $$planted/busy_move && echo "move 000001 20 7" >> $$planted/busy_move/case.cfg && \
 	cp -r $(VERIF_PLANT_CASE) $$planted/bad_phase && echo "phase 2000 0 0" >> $$planted/bad_phase/case.cfg && \
+	cp -r $(VERIF_RECOVERY_CASE) $$planted/slow_recovery && echo "unplug ffffff 172 199" >> $$planted/slow_recovery/case.cfg && \
 	cp -r $$planted/late_exit $$planted/listed_exit/$(notdir $(VERIF_RESTART_CASE)) && \
 	tb/top/run_cases.sh $$out/lane_tb $$planted/logs $$planted/wrong_track $$planted/late_exit $$planted/missing_file \
-		$$planted/moved_out $$planted/busy_move $$planted/bad_phase > $$planted/run.log; \
+		$$planted/moved_out $$planted/busy_move $$planted/bad_phase $$planted/slow_recovery > $$planted/run.log; \
 	printf 'tb-top\t%s\texit\tplanted entry\n' $(notdir $(VERIF_RESTART_CASE)) > $$planted/known_misses.txt; \
 	for listed in dead_again listed_track listed_exit; do \
 		KNOWN_MISSES=$$planted/known_misses.txt tb/top/run_cases.sh $$out/lane_tb $$planted/logs/$$listed \
@@ -83,9 +85,11 @@ tb-top:
 		grep -q '^event 96 pair 0 field dead' $$planted/logs/moved_out.log && \
 		grep -q 'error: a move comes neither' $$planted/logs/busy_move.log && \
 		grep -q 'error: bad phase line' $$planted/logs/bad_phase.log && \
-		[ $$(grep -c '^FAIL' $$planted/run.log) -eq 8 ] && [ $$(grep -c '^MISS' $$planted/run.log) -eq 1 ]; \
+		grep -q "^error: recovery 3: first event frame .* after the bunch clock's return, more than" \
+			$$planted/logs/slow_recovery.log && \
+		[ $$(grep -c '^FAIL' $$planted/run.log) -eq 9 ] && [ $$(grep -c '^MISS' $$planted/run.log) -eq 1 ]; \
 	then echo "tb-top: planted wrong track bit, late exit, missing counters file, dead link after rejoin," \
-		"link moved out of its window, move without an idle period and bad phase line caught;" \
+		"link moved out of its window, move without an idle period, bad phase line and slow recovery caught;" \
 		"a listed case fails on a wrong track bit or dead flag and is a miss on a late exit alone"; \
 	else echo "tb-top: a planted fault was not caught, see $$planted"; exit 1; fi; \
 	runs=$(VERIF_BUILD)/top-runs; rm -rf $$runs; \

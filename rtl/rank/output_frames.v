@@ -252,7 +252,10 @@ module output_frames #(
     end
 
     // the early words of a read count only if the timer was aligned in all three
-    reg [2:0] counted = 3'd0;
+    reg [2:0] counted;
+
+    initial
+        counted = 3'd0;
 
     always @(posedge link_clk)
         counted <= {counted[1:0], timer_aligned};
