@@ -57,26 +57,27 @@ rebuilds every result from the committed files.
 ## Status
 
 Each figure names the run that made it. Testbench, CI, synthesis and
-packing results are from a `.ci/run` on a clean clone of commit e14705d with an
-empty HOME, which passed all 33 stages in 5 min 52 s.
+packing results are from a `.ci/run` on a clean clone of commit 257c704 with an
+empty HOME, which passed all 33 stages in 6 min 58 s.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Bit-exact match, top level | every frame, flag and exit | 28 of 28 cases match every frame; exits lie -1028 to +972 ps from the nominal 1999.1 ns (band ±1063 ps), +972 ps in all 7 divider phases, fixed across every restart; no known miss | `make tb-top`, e14705d |
-| Receiver alignment on payload copies of the sync | lock on the true frames | `stub_copy`, `crc_copy`, `sweep_copy`: every lock on word 0, 200 seeds each, longest alignment 550 cycles | `make links-tb links-tb-long`, e14705d |
+| Bit-exact match, top level | every frame, flag and exit | 30 of 30 cases match every frame; exits lie -1028 to +972 ps from the nominal 1999.1 ns (band ±1063 ps), +972 ps in all 7 divider phases, fixed across every restart; no known miss | `make tb-top`, 257c704 |
+| Recovery after a reset or a bunch-clock loss | the I/O timing chapter's bounds: first event frame within 11.45 us of the end of `link_rst`, 13.4 us of the bunch clock's return, 13.6 us of a board reset's release | `recovery_time`: 9.43 to 9.93 us, 10.44 and 11.86 us (gaps of 20 ns and 4 us), 12.08 and 12.21 us (power-up and board reset); over all 30 cases 8.52 to 10.92 us from `link_rst`, at most 12.50 and 13.57 us, the largest with a link unplugged on purpose, which is measured but not held to the bound | `make tb-top`, 257c704, `runs/recovery` |
+| Receiver alignment on payload copies of the sync and on a spoiled checked frame | lock on the true frames within the alignment bound | `stub_copy`, `crc_copy`, `sweep_copy`: every lock on word 0, 200 seeds each, longest alignment 550 cycles (e14705d); `checked_error`: 200 seeds of 8 alignments, each with one bit error in the checked frame, every lock on the failed place within the bound, least margin 4 cycles | `make links-tb links-tb-long`, e14705d and 2180cfe |
 | Resolution | within 5% of double precision | worst ratio 1.0038 (phi0, pT above 10 GeV), 1,000,000 tracks | `make resolution`, seed 1, commit a29816c, `runs/resolution` |
 | Truncation, L = 12 | under 1 event in 1000 | 0.010 per 1000 at the lane's F = 67, 100,000 full-load events | `make truncation`, seed 1, commit a29816c, `runs/truncation` |
 | Truncation, L = 14 (field upgrade) | under 1 event in 1000 | 625.7 per 1000 at F = 67: not met (known issue 2) | same |
 | Products in one MULT18X18D | every product | all operands within 18 bits over 99.29 M products | `make resolution`, seed 1, a29816c |
 | Worker alone at a third above 72 MHz | 96 MHz | 101.0 and 98.6 MHz on seeds 1 and 2; not met on seed 3 (93.8 MHz, run 45) | `make worker-ooc`, run 48 of `runs/worker_ooc`, RTL of dd34864 |
 | State loop | at most 12 cycles | 12 | `doc/worker.rst` |
-| Device fit | the LFE5U-85F | 67,564 of 83,640 TRELLIS_COMB (80.8%), 51,061 FF (61%), 196 of 208 DP16KD, 140 of 156 MULT18X18D, 3 of 4 PLLs, 66 I/O | `make pack`, e14705d |
-| Place and route, every clock | met on the committed seed and one of three others | not met: the lane places, but router2 does not converge (known issue 1), so no clock has a routed figure; estimates after placement are fit_clk 30.7 and 37.3 MHz (72), link_clk 52.1 and 40.6 MHz (80), sys_clk 147.6 and 143.1 MHz (125); not run on the netlist of e14705d | `syn/pnr.sh` (as `make pnr`), seeds 1 and 2, f613892, `runs/pnr` |
+| Device fit | the LFE5U-85F | 67,420 of 83,640 LUT4 (80.6%), 51,826 FF (62%), 196 of 208 DP16KD, 140 of 156 MULT18X18D, 3 of 4 PLLs, 66 I/O | `make pack`, 257c704 |
+| Place and route, every clock | met on the committed seed and one of three others | not met: the lane places, but router2 does not converge (known issue 1), so no clock has a routed figure; estimates after placement are fit_clk 30.7 and 37.3 MHz (72), link_clk 52.1 and 40.6 MHz (80), sys_clk 147.6 and 143.1 MHz (125); not run on the netlists of e14705d or 257c704 | `syn/pnr.sh` (as `make pnr`), seeds 1 and 2, f613892, `runs/pnr` |
 | Pin plan | every port located and typed | 66 ports on 96 pins, checked against the device database | `make top-pinplan`, cb742c7 |
 | Host protocol model check | no error, full state space | 3 runs, up to 3,559,772 states, 9 broken variants caught | `make model`, a29816c, `runs/murphi` |
-| Planted faults | every row caught | 7 of 7 caught (link receiver and transmitter, pin constraints, ranking, stub writer); M01 follows its rewritten line, the sweep's phase carry after a miss, with const_plus_one because that line has no subtraction for minus_to_plus | `make mutants`, e14705d |
-| Line coverage of the RTL by the top-level cases | 90% | 98.1% (2,209 of 2,252 lines in `rtl/`), the merger lowest at 95.1% | `make tb-coverage`, e14705d |
-| Smoke test on the synthesized netlist | passes | divider_phase_0: 64 of 64 frames match, exit +972 ps as in the RTL run; 112,464 cells simulated with the yosys cell models and the project's own | `make tb-netlist`, e14705d |
+| Planted faults | every row caught | 7 of 7 caught (link receiver and transmitter, pin constraints, ranking, stub writer); M01 follows its rewritten line, the sweep's phase carry after a miss, with const_plus_one because that line has no subtraction for minus_to_plus | `make mutants`, 257c704 |
+| Line coverage of the RTL by the top-level cases | 90% | 98.0% (2,243 of 2,289 lines in `rtl/`), the link judge lowest at 94.0% (the hold lengths of a mark that falls next to a frame step) | `make tb-coverage`, 257c704 |
+| Smoke test on the synthesized netlist | passes | divider_phase_0: 64 of 64 frames match, exit +972 ps as in the RTL run, first event frame 12.07 us after the board reset as in the RTL run; 115,047 cells simulated with the yosys cell models and the project's own | `make tb-netlist`, 257c704 |
 | Floorplan in the hand-off | present | not made (known issue 15) | |
 | Four-state run | no unknown control output after reset | none on `divider_phase_3` (4 events) in Icarus | `make tb-icarus`, a29816c |
 
@@ -108,8 +109,11 @@ and I/O cells are in the top level, held idle), and the status registers.
    is an estimate, not a measured threshold. The area work of f613892
    (66,359 TRELLIS_COMB) is a step of that size; its routing is recorded in
    `runs/pnr`. The receiver, frame timer and judge mends of 03c9718 and
-   3e54afc took the lane back up to 67,564 (`runs/link_timing`), and that
-   netlist has not been placed. A wire-demand estimate of the b250be4 placement had pointed at
+   3e54afc took the lane back up to 67,564 (`runs/link_timing`); the
+   recovery rework of b780ff9 leaves it at 67,420 LUT4 in `make pack`,
+   although the frame timer alone grew from 1,080 to 2,744 LUT4 and from 339
+   to 1,056 FF in a plain `synth_ecp5` of the unit. Neither netlist has been
+   placed. A wire-demand estimate of the b250be4 placement had pointed at
    the multiplier rows instead; the router's maps do not confirm it.
 2. The fit window is F = 67 cycles, not the plan's 84, because the merger's
    18-cycle stream latency sets R0 = 49 and the output slot and ranking banks
@@ -231,9 +235,21 @@ and I/O cells are in the top level, held idle), and the status registers.
     faults at once). The model takes the number from the first event with a
     good candidate section, which agrees with the timer only while every link's
     tag error is constant. The judges start 10 cycles after the timer aligns.
-    The vote's register file and its 24 compares add logic that the packed
-    figures above include.
+    The vote's register file and its 24 compares are the growth of the frame
+    timer given in known issue 1.
 17. The line coverage and the netlist smoke test are release runs (`make
     tb-coverage tb-netlist`), not CI stages. Coverage counts lines only, the
     netlist run is zero-delay on the yosys netlist (not nextpnr's), and its
     DP16KD model is the project's own, checked only through that run.
+18. The recovery bounds hold with the simulation models' lock times; a real
+    PLL's lock time adds to the figures from the bunch clock's return and from
+    a board reset. The bounds are held only in `recovery_time`, where every
+    link is good. The other cases are measured: a board reset with a link
+    unplugged on purpose took 13.57 us, 27 ns inside the board-reset bound,
+    because the survey then runs to cycle 599, and `tb_frame_timer` saw word 0
+    of event 0 722 cycles after the reset against the 723 that the timing
+    chapter derives. A sys125 reset and a link80 reset alone are not measured.
+    The 20 ns gap of `recovery_time` restarts the lane only because the PLL
+    model drops its lock at one missing reference edge. `timer_aligns_on_read_word`
+    was built for the frame timer of 26d4575, which aligned on the read word
+    after that restart; the timer now aligns in word 6 in every restart.
