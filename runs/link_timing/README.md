@@ -85,3 +85,19 @@ none of the new logic has a routed timing figure. Alignment with a repeating
 copy of the sync can take up to 35 cycles more than before (the d term of the
 links chapter), beyond the 16-frame limit when more than two points are
 unstable.
+
+## A failed check during alignment (2180cfe)
+
+After a failed check the seek restarted one word after the failed place and
+stopped one word before it came round again, so a bit error in the checked
+frame of the true sync left the sync untried and the walk restarted the whole
+sweep. The seek now takes the failed place last, and a place that fails twice
+in a row restarts the sweep. The bit error costs two seek frames (72 cycles),
+which the links chapter's bound counts.
+
+| `tb_link_rx` case `checked_error` | 26d4575 | 2180cfe |
+|---|---|---|
+| Verilator seeds 1 to 8 | all fail: 61 of 64 alignments restart the sweep; seed 1 locks after 807 cycles against 482 | all pass |
+| 200 seeds (`links-tb-long`) | not run | all pass, least margin to the bound 4 cycles |
+
+The copy cases and the receiver seeds of `links-tb` pass on both.
