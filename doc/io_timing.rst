@@ -337,6 +337,13 @@ parallel. A real PLL's lock time adds to the last two figures in place of the
 model's. The top-level testbench measures all three in ``recovery_time``
 (Testbenches).
 
+These bounds hold while every link sends through the reset and aligns within
+the 16-frame limit. A link that never records holds the frame timer's survey
+open for 720 cycles after the first record, and links that start sending later
+than the lane are waited for in the same way, so with a link missing the first
+event frame can come up to 20.04 us after the end of ``link_rst`` (Timing, Frame
+timer).
+
 RGMII
 -----
 

@@ -292,12 +292,13 @@ timer_aligns_on_read_word    the same with link 17 moved 54 bits earlier,
                              inside its window, and a gap of 2 us two events
                              later, with loaded events in output slots 0 and
                              3 and empty ones in slots 1 and 2 when the gap
-                             starts. A frame timer that aligned a fixed time
-                             after the first record of its survey would
-                             take word 9, the read word of the output slots,
-                             as its first aligned word, so that the early
-                             reads of ranks 0 to 2 would come from slot 0
-                             and be compared with slot 1.
+                             starts, so that after the restart the early
+                             reads of ranks 0 to 2 and the read word of
+                             the output slots see slots that hold different
+                             events. The output slots' check compares every
+                             early read whose words the aligned timer
+                             counted with the read word, and stops on a hit
+                             at a read whose words it did not count.
 restart_bad_first_candidates link 0 first in every frame, with its candidate
                              CRC wrong in every compared frame, realigning
                              first after the gap. The lane resumes without
@@ -308,6 +309,20 @@ restart_phases_at_bit_edge   every link at 10 bits, with its edge 40 to
                              80 ps before the bit grid and no drift, where
                              the receivers' rounding of the arrival changes,
                              and six gaps of 1.2 to 2.7 us, 64 events apart
+restart_links_start_late     every link at word 1 and 2 to 4 bits, ten
+                             links moved 12 to 46 bits earlier after two
+                             frames unplugged in compared events 6 and 7,
+                             then six bunch-clock gaps of 1.2 to 2.7 us,
+                             74 events apart. Every link is unplugged from
+                             the event of each gap and starts again 9 to
+                             11.5 us after the clock returns. The exit
+                             stays.
+startup_links_start_late     link 4 at bit 0, links 11 and 18 at bits 1
+                             and 2 and the others 3 to 13 bits later, edges
+                             at -700 ps without drift, every link unplugged
+                             through the power-up and six board resets and
+                             starting 9 to 11.5 us after each release. The
+                             exit counts from link 4.
 widest_spread                every link unplugged for two frames after
                              compared event 7, then link 23 moved 54 bits
                              earlier and the others 53 later, full load
@@ -331,6 +346,14 @@ board_reset_loaded           event 12, with link 0 two words ahead and
                              the end, so that the new calibration takes its
                              origin from the other links
 ============================ ================================================
+
+In restart_links_start_late and startup_links_start_late the links start
+sending after link80 cycle 599 of the survey, so the frame timer must wait for
+links that record well after the first. At the phase of
+startup_links_start_late links 4, 11 and 18 align a frame or two after the
+others at every start-up, so the first records come from links at least 3 bits
+after link 4. The links start at most 11.5 us after each break, so that the lane
+resumes within the 56 events that the tag cases allow.
 
 restart_phases_at_bit_edge makes the exit move by one bit at some restarts
 when the origin is taken again from one link's rounding. It cannot show an
@@ -358,6 +381,69 @@ Keyword      Values
 ``recovery`` ``check``, to hold every restart of the case to the recovery
              bounds (see Checks)
 ============ ==================================================================
+
+Frame timer testbench
+---------------------
+
+The frame timer testbench (``tb/core/tb_frame_timer.v``) drives
+``event_builder`` from 24 receiver models. Each model has its own arrival in
+bits, alignment cycle, ``slip_wrap``, centre tap, tag error and candidate CRC
+faults. ``make core-tb`` runs cases 0 to 25 with seed 1. Cases 0 to 18 cover
+calibration and restarts with links alike, spread over 8 words, moved inside and
+outside their windows, with wrong event numbers, failing sections, false locks,
+roundings across tap 36 and the middle band, and links that align late or never.
+Cases 19 to 25 probe the end of the survey. The testbench models the survey from
+the sections that it drives. The survey ends in the cycle in which every link
+has recorded, or 720 cycles after its first record, and a record in that cycle
+counts. A second survey takes the records after the decision, 57 cycles after
+the first survey ends.
+
+================ ==============================================================
+Check            Rule
+================ ==============================================================
+Origin           the bit position of word 0 equals the origin of the case, 10 to
+                 40 frames after the timer aligns
+Event number     the tag of every good section equals the frame index plus
+                 ``tag_offset``
+Dead flags       no flag on a good link after the first two dead-table writes
+Alignment        first aligned cycle in word 6 of frame 3 and 59 to 94 cycles
+                 after the modelled last survey cycle, frame 4 from the next
+                 word 0
+Recovery         word 0 of frame 4 at most 723 cycles after ``link_rst`` when
+                 every link has recorded by cycle 599
+================ ==============================================================
+
+==== =========================================================================
+Case Contents
+==== =========================================================================
+19   link 2 records first and then fails its candidate CRC, so it opens the
+     survey but has no vote. Link 14 never passes its CRC, so the survey ends
+     on its time limit. Link 9, 10 bits before the others, has its first good
+     section exactly 720 cycles after the first record and sets the origin.
+20   the same with link 2 one word earlier, so link 9 comes 721 cycles after
+     the first record and is missed. The others set the origin, and link 9 is
+     calibrated 10 bits early.
+21   at a restart only link 23 records, because it was dead at start-up and is
+     not calibrated. The survey ends 720 cycles later without a calibrated
+     record, so the timer surveys again. Link 0 has its first good section 100
+     to 135 cycles after the decision and sets the origin, and link 23 is
+     calibrated after it.
+22   start-up with every link aligning after cycle 744. The link at the lowest
+     offset records last, 616 to 651 cycles after the first record, and the
+     other links sit 1 to 13 bits later. It sets the origin.
+23   restart after a calibration in which the links lay within 2 bits. 8 to 11
+     links moved 7 to 49 bits earlier, inside their windows, align in their
+     first frame after 145 to 200 cycles from a common start in cycle 600 to
+     639 and record first. The others align in their first frame after 260 to
+     699 cycles. The calibrated origin stays.
+24   as case 21, with links 13 to 22 also sending and link 0 moved 11 bits
+     earlier. Link 0 has its first good section 400 to 435 cycles after the
+     decision, and the others 650 to 725 cycles after it. All of them record
+     in the second survey, and the calibrated origin stays.
+25   at a restart link 9, moved 14 bits earlier, aligns in cycle 576 and
+     records last, in cycle 599. The origin lies 2 words after it, so word 0
+     of frame 4 comes 722 cycles after ``link_rst``.
+==== =========================================================================
 
 Worker testbench
 ----------------

@@ -75,8 +75,8 @@ Case                          Action
 ============================= =================================================
 No link calibrated            The frame timer records the first good candidate
                               section of every aligned link until every link
-                              has recorded or up to cycle 599 after
-                              ``link_rst``. The earliest record becomes
+                              has recorded or for up to 720 cycles after the
+                              first record. The earliest record becomes
                               the origin, so a link whose sections never pass
                               sets none, and every recorded link within 8 words
                               of it is calibrated at once.
@@ -151,8 +151,8 @@ After a link80 reset the frame timer surveys the links, votes on the records
 of the survey and then aligns. It waits for the first good candidate section
 (``cand_strobe`` with ``cand_crc_ok``) of any link, and from that cycle on it
 records the first good section of every link. The survey ends in the cycle in
-which every link has recorded, or in link80 cycle 599 after the end of
-``link_rst``, whichever comes first, and never before the first record.
+which every link has recorded, or in the 720th cycle after the first record,
+whichever comes first.
 A record holds the survey position of the section's ``cand_strobe``, which comes
 23 cycles after the frame start of the same frame (Serial links, Output timing),
 together with the link's ``bit_slip``, ``slip_wrap`` and tap bits
@@ -163,14 +163,24 @@ the first record and counts modulo 36, so a record whose position lies up to
 19 cycles before that of the first, modulo the frame, sorts as an earlier one,
 and a record up to 16 cycles after it as a later one.
 
-A receiver needs at least 326 cycles to align after the end of ``link_rst``: 9
-cycles of load and settling, 35 cycles or more for each of the 7 sweep points
-after the first sighting, and a frame each for the seek and the confirming sync.
-Its first good section comes 23 cycles after it aligns, so the survey takes in
-every link that aligns within 576 cycles of the reset, the 16-frame limit for
-the realignment of a link. Links that align frames apart therefore all reach
-the survey, and when every link is aligned the survey ends with the last of
-them.
+The survey is counted from the first record because the links need not be
+sending when ``link_rst`` ends, and links that start together can align far
+apart. A receiver whose sweep of a silent input sees the signal come up at its
+last three points can lock on them and record about 168 cycles after the signal
+starts: a sighting, two frames, the seek's sync, the checked frame and 23 cycles
+to its first section. Another link whose part of that sweep holds no run of 3
+points sweeps again from about 220 cycles after the start, aligns within the
+16-frame limit (576 cycles) and records 23 cycles later, about 819 cycles after
+the start. The two records lie 651 cycles apart, and the 720 cycles leave room
+for one more unstable point or extra seek in the first sweep.
+
+A link that sends through the reset needs at least 326 cycles to align: 9 cycles
+of load and settling, 35 cycles or more for each of the 7 sweep points after the
+first sighting, and a frame each for the seek and the confirming sync. Its first
+good section comes 23 cycles after it aligns, so the first record comes in cycle
+349 after the end of ``link_rst`` or later, and every link that aligns within
+the 16-frame limit records by cycle 599, well inside the survey. When every link
+records, the survey ends with the last of them.
 
 The vote first reads the 24 records, one a cycle, and works out for each its
 implied origin (below) and its event number, which it keeps in a register file.
@@ -197,8 +207,7 @@ and then by its bit slip, and the calibration of every record within the limits
 above is written, one record a cycle. With calibration present the winning origin
 is the origin. A link that is not calibrated votes on the event number only and
 is calibrated later as above. When no calibrated link is recorded the timer
-surveys again, and that survey ends at the latest 288 cycles after the
-decision.
+surveys again in the same way, from the next record on.
 
 A link's implied origin is its position less its calibrated offset, in bits
 modulo the frame. The position is the sampling edge, one bit earlier at tap 36
@@ -252,14 +261,18 @@ Candidates compared, counts taken   30         24 candidates, 3 of pipeline and 
                                                origin
 Decision                            1
 Wait for word 6                     1 to 36
+Aligned flag set                    1
 =================================== ========== ====================================
 
-The timer is therefore aligned 58 to 93 cycles after the survey ends, and word
-0 of event 0 follows 30 cycles later. At a survey that ends in cycle 599, the
-latest case, word 0 of event 0 comes at most 723 cycles (9.04 us) after the end
-of ``link_rst``, inside the 21 frames (756 cycles) of the recovery budget (I/O
-timing, Bunch clock and PLLs). With every link aligned at once the survey ends
-with its last record, so the lane resumes sooner.
+The timer is therefore aligned 59 to 94 cycles after the last survey cycle, and word
+0 of event 0 follows 30 cycles later. When every link sends through the reset
+and aligns within the 16-frame limit, the last record comes by cycle 599 after
+the end of ``link_rst`` and ends the survey, so word 0 of event 0 comes at most
+723 cycles (9.04 us) after the end of ``link_rst``, inside the 21 frames (756
+cycles) of the recovery budget (I/O timing, Bunch clock and PLLs). A link that
+never records holds the survey open for 720 cycles after the first record, so
+with a link missing word 0 of event 0 can come up to 1,443 cycles (18.04 us)
+after the end of ``link_rst``.
 
 Once aligned the timer runs freely and is left alone until the next link80
 reset. At every frame start of a calibrated link it compares the origin that

@@ -18,7 +18,7 @@ CORE_LINT := verilator --lint-only -Wall
 CORE_CELLS := $(shell yosys-config --datdir)/lattice
 
 # survey, vote and restart cases of the frame timer
-CORE_TIMER_CASES := $(shell seq 0 21)
+CORE_TIMER_CASES := $(shell seq 0 25)
 
 # a run passes on its PASS line and no FAIL line, a planted wrong expectation must FAIL
 core_pass = grep -q '^PASS' $(1) && ! grep -q '^FAIL' $(1)

@@ -990,6 +990,88 @@ static std::vector<Case> all_cases() {
         add_shaped(c, shape, 8, random, c.events);
         cases.push_back(c);
     }
+
+    // every link within 2 bits of the others and calibrated, then 8 to 11 of
+    // them moved 7 to 49 bits earlier inside their windows. At each of six
+    // losses of the bunch clock every link falls silent, and all of them start
+    // again together 9 to 11.5 us after the clock returns, after link80 cycle
+    // 599. The exit must stay with the calibrated origin
+    {
+        Case c;
+        c.name = "restart_links_start_late";
+        c.events = 490;
+        c.first_tag = 170;
+        c.match_tag = true;
+        std::mt19937_64 random(124);
+        c.word_skew.fill(1);
+        for (auto& b : c.bit_skew) b = 2 + int(random() % 3);
+
+        // eight move lines, so the ninth to eleventh links share a move
+        std::array<int, kLinks> order;
+        for (int i = 0; i < kLinks; ++i) order[size_t(i)] = i;
+        for (int i = kLinks - 1; i > 0; --i) std::swap(order[size_t(i)], order[size_t(random() % unsigned(i + 1))]);
+        const int moved = 8 + int(random() % 4);
+        const int move = c.warmup + 8;
+        int mask = 0;
+        for (int n = 0; n < moved; ++n) mask |= 1 << order[size_t(n)];
+        plan_unplug(c, mask, move - 2, move - 1);
+        for (int n = 0; n < 8; ++n) {
+            int links = 1 << order[size_t(n)];
+            if (n + 8 < moved) links |= 1 << order[size_t(n + 8)];
+            c.moves.push_back(Move{links, move, -7 - int(random() % 43)});
+        }
+
+        // the links stay silent up to the first frame period that starts 9 to
+        // 11.5 us after the clock returns, so that the lane's restart still
+        // fits the 56 events that the testbench allows
+        for (int k = 0; k < 6; ++k) {
+            const int gap = move + 38 + 74 * k;
+            const int length = 1200 + int(random() % 1801);
+            const int first = (9000 + length + 449) / 450, last = (11500 + length) / 450;
+            const int back = first + int(random() % unsigned(last - first + 1));
+            c.gaps.push_back(BunchGap{gap, 0, length});
+            plan_unplug(c, 0xFFFFFF, gap, gap + back - 1);
+        }
+        add_warmup(c);
+        add_sparse(c, random, c.events, 3);
+        zero_unplugged(c);
+        cases.push_back(c);
+    }
+
+    // every link silent through the power-up and six board resets and
+    // starting together 9 to 11.5 us after each release, after link80 cycle
+    // 599. Link 4 sits at bit 0 and the others 1 to 13 bits later. At this
+    // phase, without drift, links 4, 11 and 18 align a frame or two after the
+    // others, so links 11 and 18 take bits 1 and 2 and the rest start at bit
+    // 3. The exit must count from link 4
+    {
+        Case c;
+        c.name = "startup_links_start_late";
+        c.prewarm = 32;
+        c.warmup = 40;
+        c.events = 452;
+        c.first_tag = 210;
+        c.match_tag = true;
+        c.phase = Phase{-700, 214, 0};
+        std::mt19937_64 random(125);
+        for (int i = 0; i < kLinks; ++i) {
+            const int bits = i == 4 ? 0 : i == 11 ? 1 : i == 18 ? 2 : 3 + int(random() % 11);
+            c.word_skew[size_t(i)] = bits / 7;
+            c.bit_skew[size_t(i)] = bits % 7;
+        }
+
+        // event -8 starts 11.4 us after the power-up release
+        plan_unplug(c, 0xFFFFFF, -64, -9);
+        for (int k = 0; k < 6; ++k) {
+            const int reset = c.warmup + 20 + 72 * k;
+            c.resets.push_back(Reset{"board", reset, int(random() % 400), 500});
+            plan_unplug(c, 0xFFFFFF, reset - 1, reset + 21 + int(random() % 5));
+        }
+        add_warmup(c);
+        add_sparse(c, random, c.events, 3);
+        zero_unplugged(c);
+        cases.push_back(c);
+    }
     return cases;
 }
 

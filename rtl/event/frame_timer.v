@@ -46,9 +46,10 @@ module frame_timer (
     localparam [2:0] ST_ALIGNED = 3'd5;
     localparam [2:0] ST_WAIT    = 3'd6;
 
-    // last survey cycle after link_rst, and the start of a second survey's count
-    localparam [9:0] SURVEY_LAST = 10'd599;
-    localparam [9:0] RESURVEY = SURVEY_LAST - 10'd288;
+    // Last survey cycle after the first record. Links that start sending together
+    // can align 651 cycles apart, when one locks on the end of a sweep and another
+    // has to sweep again.
+    localparam [9:0] SURVEY_SPAN = 10'd720;
 
     // the timer aligns in this word
     localparam [5:0] ALIGN_WORD = 6'd6;
@@ -537,10 +538,9 @@ module frame_timer (
             if (state != ST_IDLE)
                 position <= pos_next;
 
-            // cycles since the reset, up to the last survey cycle
-            if (!survey_over)
-                since <= since + 10'd1;
-            survey_over <= survey_over || since == SURVEY_LAST - 10'd1;
+            // cycles since the first record
+            since <= (state == ST_SURVEY) ? since + 10'd1 : 10'd1;
+            survey_over <= state == ST_SURVEY && since == SURVEY_SPAN - 10'd1;
 
             // survey frames step where the position wraps, aligned frames at word 0
             if (state == ST_ALIGNED ? word == 6'd35 : state != ST_IDLE && position == 6'd35)
@@ -626,8 +626,6 @@ module frame_timer (
                     if (best_number_count == 5'd0 || (restart && best_origin_count == 5'd0)) begin
                         recorded <= 24'd0;
                         frame <= 8'd0;
-                        since <= RESURVEY;
-                        survey_over <= 1'b0;
                         state <= ST_IDLE;
                     end else begin
                         number_offset <= shift_down ? increment(number_offset) :

@@ -21,6 +21,8 @@ module tb_frame_timer;
     integer tag_error [0:23];
     integer tag_error_until [0:23];
     reg     crc_fail [0:23];
+    integer good_sections [0:23];
+    integer sections [0:23];
     integer centre [0:23];
     integer release_cycle = 0;
 
@@ -82,6 +84,7 @@ module tb_frame_timer;
                 aligned[i] <= 1'b0;
                 strobe_due[i] = -1;
                 stub_due[i] = -1;
+                sections[i] = 0;
             end else begin
                 if ((cycle + 1 - start_cycle) % 36 == 0 && cycle + 1 >= release_cycle + delay[i]) begin
                     aligned[i] <= 1'b1;
@@ -97,7 +100,8 @@ module tb_frame_timer;
                 end
                 if (cycle + 1 == strobe_due[i]) begin
                     cand_strobe[i] <= 1'b1;
-                    cand_crc_ok[i] <= !crc_fail[i];
+                    cand_crc_ok[i] <= !crc_fail[i] && (good_sections[i] < 0 || sections[i] < good_sections[i]);
+                    sections[i] = sections[i] + 1;
                     event_number = strobe_event[i] + ((tag_error_until[i] < 0 || strobe_event[i] < tag_error_until[i]) ?
                                                       tag_error[i] : 0);
                     tag[8*i +: 8] <= event_number[7:0];
@@ -110,6 +114,15 @@ module tb_frame_timer;
 
     function integer wrong_tag(input integer link, input integer number);
         wrong_tag = tag_error[link] != 0 && (tag_error_until[link] < 0 || number < tag_error_until[link]);
+    endfunction
+
+    // first frame start of a link in or after a cycle
+    function integer first_start(input integer link, input integer from);
+        integer start;
+        begin
+            start = (BASE + arrival[link]) / 7 + (wrap[link] && (BASE + arrival[link]) % 7 == 6);
+            first_start = from + ((start - from) % 36 + 36) % 36;
+        end
     endfunction
 
     // checks: the origin in bits at every word 0, the expected number at every good section
@@ -150,18 +163,20 @@ module tb_frame_timer;
                 end
     end
 
-    // The survey ends when every link has had its first good section, or in cycle
-    // 599 after the reset, but never before the first good section. A re-survey
-    // starts at the decision, 57 cycles after the survey end, and ends at the
-    // latest 288 cycles after it, so it gives a range for the end.
+    // The survey ends in the cycle in which every link has recorded, or 720 cycles
+    // after its first record, whichever comes first, and a record in that cycle
+    // counts. A second survey takes the records after the decision, 57 cycles after
+    // the end of the first, and ends in the same way.
     integer first_good [0:23];
+    integer first_section [0:23];
     integer m;
     integer records;
     integer first_record;
     integer last_record;
-    integer survey_low;
-    integer survey_high;
+    integer survey_end;
+    integer first_end;
     integer decision;
+    reg     early_survey;
     reg     expect_resurvey = 1'b0;
 
     // first aligned cycle, and the word 0 after it
@@ -174,47 +189,49 @@ module tb_frame_timer;
 
     always @(posedge link_clk) begin
         if (link_rst) begin
-            for (m = 0; m < 24; m = m + 1)
+            for (m = 0; m < 24; m = m + 1) begin
                 first_good[m] = -1;
+                first_section[m] = -1;
+            end
             records = 0;
             first_record = -1;
             last_record = -1;
-            survey_low = -1;
-            survey_high = -1;
+            survey_end = -1;
+            first_end = -1;
             decision = -1;
+            early_survey = 1'b0;
             align_cycle = -1;
             step_cycle = -1;
             frame_moves = 0;
         end else begin
-            if (expect_resurvey && decision < 0 && survey_high >= 0 && cycle == survey_high + 57) begin
+            if (expect_resurvey && decision < 0 && survey_end >= 0 && cycle == survey_end + 57) begin
                 decision = cycle;
+                first_end = survey_end;
                 for (m = 0; m < 24; m = m + 1)
                     first_good[m] = -1;
                 records = 0;
                 first_record = -1;
                 last_record = -1;
-                survey_low = -1;
-                survey_high = -1;
+                survey_end = -1;
             end
 
             for (m = 0; m < 24; m = m + 1)
-                if (cand_strobe[m] && cand_crc_ok[m] && first_good[m] < 0) begin
-                    first_good[m] = cycle;
-                    records = records + 1;
-                    if (first_record < 0)
-                        first_record = cycle;
-                    last_record = cycle;
+                if (cand_strobe[m] && cand_crc_ok[m]) begin
+                    if (first_section[m] < 0)
+                        first_section[m] = cycle;
+                    if (first_good[m] < 0 && survey_end < 0 && cycle > decision) begin
+                        first_good[m] = cycle;
+                        records = records + 1;
+                        if (first_record < 0)
+                            first_record = cycle;
+                        last_record = cycle;
+                    end
                 end
 
-            if (survey_high < 0 && first_record >= 0) begin
-                if (decision < 0 && (records == 24 || cycle >= release_cycle + 599)) begin
-                    survey_low = cycle;
-                    survey_high = cycle;
-                end
-                if (decision >= 0 && (records == 24 || cycle >= decision + 288)) begin
-                    survey_low = first_record;
-                    survey_high = cycle;
-                end
+            // the bound of 723 cycles holds when every link has recorded by cycle 599
+            if (survey_end < 0 && first_record >= 0 && (records == 24 || cycle == first_record + 720)) begin
+                survey_end = cycle;
+                early_survey = decision < 0 && records == 24 && cycle - release_cycle <= 599;
             end
 
             if (timer_aligned && align_cycle < 0) begin
@@ -233,13 +250,15 @@ module tb_frame_timer;
     end
 
     // word 6 and frame 3 as the timer aligns, frame 4 from the next word 0, and the
-    // alignment 58 to 93 cycles after the survey end
+    // alignment 59 to 94 cycles after the last survey cycle
     task check_alignment(input [8*48-1:0] what);
         begin
-            $display("%0s: records in cycles %0d to %0d, survey end %0d to %0d, aligned in %0d in word %0d of frame %0d, frame %0d in %0d",
-                     what, first_record - release_cycle, last_record - release_cycle, survey_low - release_cycle,
-                     survey_high - release_cycle, align_cycle - release_cycle, align_word, align_frame, step_frame,
-                     step_cycle - release_cycle);
+            if (decision >= 0)
+                $display("%0s: first survey end %0d, decision %0d", what, first_end - release_cycle,
+                         decision - release_cycle);
+            $display("%0s: %0d records in cycles %0d to %0d, aligned in %0d in word %0d of frame %0d, frame %0d in %0d",
+                     what, records, first_record - release_cycle, last_record - release_cycle,
+                     align_cycle - release_cycle, align_word, align_frame, step_frame, step_cycle - release_cycle);
             if (align_word != 6) begin
                 $display("FAIL %0s: first aligned cycle in word %0d", what, align_word);
                 failures = failures + 1;
@@ -256,15 +275,18 @@ module tb_frame_timer;
                 $display("FAIL %0s: frame %0d in the first word 0", what, step_frame);
                 failures = failures + 1;
             end
-            if (survey_high < 0 || align_cycle - survey_high > 93) begin
-                $display("FAIL %0s: aligned %0d cycles after the latest survey end", what, align_cycle - survey_high);
+            if (survey_end < 0) begin
+                $display("FAIL %0s: aligned in cycle %0d, and the survey has not ended", what, align_cycle - release_cycle);
                 failures = failures + 1;
+            end else begin
+                $display("%0s: survey end %0d, aligned %0d cycles later", what, survey_end - release_cycle,
+                         align_cycle - survey_end);
+                if (align_cycle - survey_end > 94 || align_cycle - survey_end < 59) begin
+                    $display("FAIL %0s: aligned %0d cycles after the survey end", what, align_cycle - survey_end);
+                    failures = failures + 1;
+                end
             end
-            if (survey_low < 0 || align_cycle - survey_low < 58) begin
-                $display("FAIL %0s: aligned %0d cycles after the earliest survey end", what, align_cycle - survey_low);
-                failures = failures + 1;
-            end
-            if (!expect_resurvey && (step_cycle < 0 || step_cycle - release_cycle > 723)) begin
+            if (early_survey && (step_cycle < 0 || step_cycle - release_cycle > 723)) begin
                 $display("FAIL %0s: frame 4 starts %0d cycles after the reset", what, step_cycle - release_cycle);
                 failures = failures + 1;
             end
@@ -333,8 +355,8 @@ module tb_frame_timer;
         begin
             $display("%0s: aligned %0d cycles after the first record, %0d after the last", what,
                      align_cycle - first_record, align_cycle - last_record);
-            if (records != 24 || survey_high != last_record) begin
-                $display("FAIL %0s: %0d links recorded, survey end %0d", what, records, survey_high - release_cycle);
+            if (records != 24 || survey_end != last_record) begin
+                $display("FAIL %0s: %0d links recorded, survey end %0d", what, records, survey_end - release_cycle);
                 failures = failures + 1;
             end
         end
@@ -351,6 +373,15 @@ module tb_frame_timer;
     integer round;
     integer cal_origin;
     integer cal_edge [0:23];
+    integer lowest;
+    integer first_aligned;
+    integer decision_due;
+    integer section_after;
+    integer late_start;
+    integer moved_links;
+    integer moved_count;
+    integer pick;
+    reg     moved [0:23];
 
     initial begin
         if (!$value$plusargs("case=%d", scenario))
@@ -365,6 +396,7 @@ module tb_frame_timer;
             tag_error[k] = 0;
             tag_error_until[k] = -1;
             crc_fail[k] = 1'b0;
+            good_sections[k] = -1;
             centre[k] = 12;
             skip_dead[k] = 1'b0;
             strobe_due[k] = -1;
@@ -722,49 +754,180 @@ module tb_frame_timer;
                 check_calibrated("link 12 dead at a restart", 5);
             end
 
-            // Link 9 aligns in cycle 576 in case 19 and 577 in case 20, and its first good
-            // section follows 23 cycles later, a cycle ahead of the others. Recorded by
-            // the survey it sets the origin. Missed by it, the others set the origin and
-            // link 9 is calibrated 10 bits early.
+            // Link 2 records first and fails its later sections, so it opens the survey
+            // but takes no part in the vote. Link 9, the earliest, has its first good
+            // section 720 cycles after that record in case 19 and sets the origin, and 721
+            // cycles after it in case 20, where the others set the origin and link 9 is
+            // calibrated 10 bits early. Link 14 never records, so the survey ends on its
+            // last cycle.
             19, 20: begin
-                reset_links(20);
-                cal_origin = 7 * ((release_cycle + scenario - 19) % 36);
-                for (k = 0; k < 24; k = k + 1)
+                cal_origin = 7 * ({$random(seed)} % 36);
+                for (k = 0; k < 24; k = k + 1) begin
                     arrival[k] = cal_origin + 10;
-                arrival[9] = cal_origin;
-                delay[9] = 576 + scenario - 19;
-                if (scenario == 19) begin
-                    settle("first section in cycle 599", 4000, cal_origin, 0, 20);
-                end else begin
-                    settle("first section in cycle 600", 4000, cal_origin + 10, 0, 20);
-                    check_calibrated("first section in cycle 600", 9);
+                    delay[k] = 380 + {$random(seed)} % 60;
                 end
-                if (first_good[9] != release_cycle + 580 + scenario) begin
-                    $display("FAIL link 9: first good section in cycle %0d", first_good[9] - release_cycle);
+                arrival[9] = cal_origin;
+                wrap[9] = 0;
+                delay[9] = 1000000;
+                arrival[2] = cal_origin + 3 - 7 * (scenario - 19);
+                wrap[2] = 0;
+                delay[2] = 330;
+                good_sections[2] = 1;
+                skip_dead[2] = 1'b1;
+                crc_fail[14] = 1'b1;
+                skip_dead[14] = 1'b1;
+                reset_links(20);
+                delay[9] = first_start(2, release_cycle + delay[2]) + 697 + scenario - 19 - release_cycle;
+                if (scenario == 19)
+                    settle("link 9 720 cycles after the first record", 4000, cal_origin, 0, 20);
+                else
+                    settle("link 9 721 cycles after the first record", 4000, cal_origin + 10, 0, 20);
+                check_calibrated("link 9", 9);
+                if (first_record != first_section[2] || first_section[9] - first_record != 720 + scenario - 19) begin
+                    $display("FAIL link 9: first good section %0d cycles after the first record", first_section[9] - first_record);
                     failures = failures + 1;
                 end
             end
 
             // At a restart no calibrated link is recorded, because link 23 was dead at
-            // start-up and is the only one to align in time. Link 0 aligns during the
-            // re-survey and sets the origin, and link 23 is calibrated after it.
-            21: begin
+            // start-up and is the only one to align before the survey ends. In case 21 link
+            // 0 alone has its first good section 100 to 135 cycles after the decision,
+            // records in the second survey and sets the origin, and link 23 is calibrated
+            // after it. In case 24 link 0, moved 11 bits earlier, has its first good
+            // section 400 to 435 cycles after the decision, and links 13 to 22 theirs 650
+            // to 725 cycles after it. They all record in the second survey, which began 15
+            // cycles after the decision, so the calibrated origin stays.
+            21, 24: begin
                 delay[23] = 1000000;
                 skip_dead[23] = 1'b1;
                 reset_links(20);
                 settle("calibration without link 23", 4000, 10, 0, 10);
                 expect_resurvey = 1'b1;
-                reset_links(100);
                 for (k = 1; k < 23; k = k + 1) begin
                     delay[k] = 1000000;
-                    skip_dead[k] = 1'b1;
+                    skip_dead[k] = k < 13 || scenario == 21;
                 end
-                delay[0] = 700;
+                delay[0] = 1000000;
                 delay[23] = 300;
                 skip_dead[23] = 1'b0;
-                settle("re-survey", 4000, 10, 0, 20);
-                check_origin_error("re-survey");
+                if (scenario == 24)
+                    arrival[0] = -1;
+                reset_links(100);
+                decision_due = first_start(23, release_cycle + delay[23]) + 23 + 720 + 57;
+                section_after = (scenario == 21) ? 100 : 400;
+                delay[0] = decision_due + section_after - 23 - release_cycle;
+                if (scenario == 24)
+                    for (k = 13; k < 23; k = k + 1)
+                        delay[k] = decision_due + 650 + {$random(seed)} % 41 - 23 - release_cycle;
+                if (scenario == 21) begin
+                    settle("re-survey", 4000, 10, 0, 20);
+                    check_origin_error("re-survey");
+                end else begin
+                    settle("late re-survey", 4000, 10, 0, 20);
+                end
                 check_calibrated("re-survey", 23);
+                $display("link 0: first good section %0d cycles after the decision", first_section[0] - decision);
+                if (decision != decision_due || first_good[0] != first_section[0] ||
+                    first_section[0] - decision < section_after || first_section[0] - decision > section_after + 35) begin
+                    $display("FAIL link 0: decision in %0d, first good section in %0d", decision - release_cycle,
+                             first_section[0] - release_cycle);
+                    failures = failures + 1;
+                end
+                if (scenario == 24 && records != 12) begin
+                    $display("FAIL late re-survey: %0d records", records);
+                    failures = failures + 1;
+                end
+            end
+
+            // Every link starts to send after cycle 599, and the earliest records last,
+            // 616 to 651 cycles after the first record. It sets the origin.
+            22: begin
+                cal_origin = {$random(seed)} % 252;
+                lowest = {$random(seed)} % 24;
+                for (k = 0; k < 24; k = k + 1) begin
+                    arrival[k] = cal_origin + 1 + {$random(seed)} % 13;
+                    wrap[k] = ($random(seed) >>> 9) & 1;
+                    delay[k] = 745 + {$random(seed)} % 400;
+                end
+                arrival[lowest] = cal_origin;
+                delay[lowest] = 1000000;
+                reset_links(20);
+                first_aligned = 1000000;
+                for (k = 0; k < 24; k = k + 1)
+                    if (k != lowest && first_start(k, release_cycle + delay[k]) < first_aligned)
+                        first_aligned = first_start(k, release_cycle + delay[k]);
+                delay[lowest] = first_aligned + 651 - 35 - release_cycle;
+                settle("late start, earliest link last", 4000, cal_origin, 0, 20);
+                check_last_record("late start, earliest link last");
+                if (last_record != first_good[lowest] || first_record - release_cycle <= 599 ||
+                    last_record - first_record < 616 || last_record - first_record > 651) begin
+                    $display("FAIL late start: link %0d recorded in %0d, records in %0d to %0d", lowest,
+                             first_good[lowest] - release_cycle, first_record - release_cycle, last_record - release_cycle);
+                    failures = failures + 1;
+                end
+            end
+
+            // After calibration every link starts to send after cycle 599, and 8 to 11 links
+            // moved 7 to 49 bits earlier, inside their windows, record first. The
+            // calibrated origin stays.
+            23: begin
+                cal_origin = {$random(seed)} % 252;
+                for (k = 0; k < 24; k = k + 1)
+                    arrival[k] = cal_origin + {$random(seed)} % 3;
+                arrival[{$random(seed)} % 24] = cal_origin;
+                reset_links(20);
+                settle("calibration", 4000, cal_origin, 0, 10);
+
+                late_start = 600 + {$random(seed)} % 40;
+                for (k = 0; k < 24; k = k + 1) begin
+                    moved[k] = 1'b0;
+                    wrap[k] = ($random(seed) >>> 9) & 1;
+                    delay[k] = late_start + 260 + {$random(seed)} % 440;
+                end
+                moved_links = 8 + {$random(seed)} % 4;
+                moved_count = 0;
+                while (moved_count < moved_links) begin
+                    pick = {$random(seed)} % 24;
+                    if (!moved[pick]) begin
+                        moved[pick] = 1'b1;
+                        arrival[pick] = arrival[pick] - 7 - {$random(seed)} % 43;
+                        delay[pick] = late_start + 145 + {$random(seed)} % 56;
+                        moved_count = moved_count + 1;
+                    end
+                end
+                reset_links(100);
+                settle("late start, moved links first", 4000, cal_origin, 0, 20);
+                check_last_record("late start, moved links first");
+                pick = -1;
+                for (k = 0; k < 24; k = k + 1)
+                    if (first_good[k] == first_record && moved[k])
+                        pick = k;
+                if (pick < 0 || first_record - release_cycle <= 599) begin
+                    $display("FAIL late start: first record in %0d not from a moved link", first_record - release_cycle);
+                    failures = failures + 1;
+                end
+            end
+
+            // At a restart link 9, moved 14 bits earlier inside its window, aligns in cycle
+            // 576 and records last, in cycle 599. Because the origin lies 2 words after it,
+            // word 0 of frame 4 comes 722 cycles after the reset.
+            25: begin
+                reset_links(20);
+                settle("calibration", 4000, 10, 0, 10);
+                arrival[9] = -4;
+                wrap[9] = 0;
+                delay[9] = 576;
+
+                // reset so that a frame start of link 9 falls in cycle 576
+                while (first_start(9, cycle + 101 + 576) != cycle + 101 + 576)
+                    @(posedge link_clk);
+                reset_links(100);
+                settle("last record in cycle 599", 4000, 10, 0, 20);
+                check_last_record("last record in cycle 599");
+                if (last_record != first_good[9] || first_good[9] - release_cycle != 599) begin
+                    $display("FAIL link 9: first good section in cycle %0d", first_good[9] - release_cycle);
+                    failures = failures + 1;
+                end
             end
 
             default: begin
