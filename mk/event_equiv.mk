@@ -1,7 +1,7 @@
 # event builder against its previous implementation, cycle by cycle
 EVENT_EQUIV_BUILD := $(BUILD)/event_equiv
 EVENT_EQUIV_SEEDS := 1 2 3 4
-EVENT_EQUIV_REFERENCE := b780ff9
+EVENT_EQUIV_REFERENCE := a5e87be
 EVENT_EQUIV_UNITS := event_builder frame_timer link_calibration link_judge
 EVENT_EQUIV_SOURCES := tb/core/event_equiv_tb.v tb/core/event_equiv_gold.v \
 	$(foreach unit,$(EVENT_EQUIV_UNITS),rtl/event/$(unit).v)
