@@ -122,37 +122,44 @@ voltage and temperature was found.
 Sweep runs with a wide spoiled region
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The receiver testbench ``tb_link_rx`` was built with Verilator from the
-committed sources and run on seeds 1 to 200 (13 alignments each) for several
-spoiled regions, set with ``+setup_ps``, ``+hold_ps`` and ``+jitter_ps``. The
-region is setup + hold + 2 x jitter, because the source's jitter is uniform
-within ±jitter. Every run keeps the testbench's ±150 ps drift. *Inside* counts
-seeds that locked inside the sampling window, *slow* those that needed a second
-sweep or more than 16 frames, and the least margin is the smallest distance at
-lock between the sampling edge and the region, as the testbench reports it.
+``make links-regions`` (a release run, about 1 min on 15 cores) builds the receiver
+testbench ``tb_link_rx`` with Verilator and runs seeds 1 to 200 (13 alignments
+each) for several spoiled regions, set with ``+setup_ps``, ``+hold_ps`` and
+``+jitter_ps``. The region is setup + hold + 2 x jitter, because the source's
+jitter is uniform within ±jitter. Every run keeps the testbench's ±150 ps drift.
+*Pass* counts seeds without any error, *inside* those that locked inside the
+sampling window, *slow* those that needed a second sweep or more than 16 frames,
+and the least margin is the smallest distance at lock between the sampling edge
+and the region, as the testbench reports it. The figures are of the receiver
+with the check below (Serial links, Bit alignment). The same testbench on the
+receiver of f9b1167 gave the slow counts in the last column; its other columns
+do not compare, because the monitor expects the check below.
 
-============================= =========== ====== ====== ==== ============ ==============
-Plusargs (setup, hold,        Region      Pass   Inside Slow Least margin Longest
-jitter in ps)                 ps (taps)                      (ps)         alignment
+============================= =========== ====== ====== ==== ============ ========== ===========
+Plusargs (setup, hold,        Region      Pass   Inside Slow Least margin Longest    Slow on
+jitter in ps)                 ps (taps)                      (ps)         alignment  f9b1167
                                                                           (cycles)
-============================= =========== ====== ====== ==== ============ ==============
-120, 80, 30 (default)         260 (10)    200    0      0    198          512
-120, 80, 100                  400 (16)    199    0      1    131          526
-120, 80, 150                  500 (20)    199    1      0    -12          512
-120, 80, 200                  600 (24)    198    1      1    -73          540
-120, 80, 275                  750 (30)    189    9      1    -109         548
-405, 285, 30                  750 (30)    164    4      26   -21          550
-120, 80, 340                  880 (35)    169    27     4    -198         756
-============================= =========== ====== ====== ==== ============ ==============
+============================= =========== ====== ====== ==== ============ ========== ===========
+120, 80, 30 (default)         260 (10)    199    0      1    198          682        0
+120, 80, 100                  400 (16)    199    0      1    156          579        0
+120, 80, 150                  500 (20)    198    1      1    -15          606        0
+120, 80, 200                  600 (24)    198    0      2    29           569        1
+120, 80, 275                  750 (30)    180    3      16   -25          884        8
+405, 285, 30                  750 (30)    149    0      51   1            1208       26
+120, 80, 340                  880 (35)    171    9      22   -26          920        18
+============================= =========== ====== ====== ==== ============ ========== ===========
 
-The runs belong to no make target. The 750 ps run with jitter was repeated
-and gave the same result. The sweep is
-robust up to a region of about 10 taps, and the budget's region of 30 taps
-fails one seed in 18 to one in 6. Since the clock and window terms alone take
-350 ps, no plausible transmitter brings W down to 10 taps. The sweep must
-therefore judge its points on more than the sync pattern, or use finer steps
-near the edges of the run, before the input budget closes. Until then the
-input links have no proven margin.
+The slow seed of the default region is seed 138, where spoiled samples at point
+1 put a payload copy sighted at point 0 in step, and the receiver of f9b1167
+repeats the same sweep under the same stimulus. The sweep is robust up to a
+region of about 10 taps, and the budget's region of 30 taps fails one seed in
+10 to one in 4. The check below costs 72 cycles after a first dropped sighting,
+and spoiled regions that wide make such sightings common, so it takes more
+alignments past 16 frames there than the receiver of f9b1167 did. Since the clock
+and window terms alone take 350 ps, no plausible transmitter brings W down to 10
+taps. The sweep must therefore judge its points on more than the sync pattern,
+or use finer steps near the edges of the run, before the input budget closes.
+Until then the input links have no proven margin.
 
 Edge clock against word clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -198,9 +205,9 @@ Spread of first-word arrival at calibration      8 words (100 ns) at    Timing
                                                  most
 Upstream spread between links                    2 words (25 ns)        assumed
 Margin                                           6 words (75 ns)        derived
-Alignment time bound, u unstable points or       446 + 37 u + 36 s      Links
-dropped sightings, s extra seeks, d a copy's     + d cycles
-distance
+Alignment time bound, u unstable points or       446 + 37 u + 72 c      Links
+dropped sightings, c a check below, s extra      + 36 s + d cycles
+seeks, d a copy's distance
 Limit for a dead link (16 frames)                576 cycles (7.2 us)    Links
 Margin with u = s = 0                            130 cycles (1.63 us)   derived
 Longest alignment, 2,600 alignments, 10 taps     512 cycles             Links

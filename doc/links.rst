@@ -61,8 +61,22 @@ the payload or be made by spoiled samples near a data edge. The next point must
 find the pattern again one frame later, within the limits given below, and only
 then do both points count and the frame phase become known. Otherwise the
 sighting is dropped and the next point searches afresh for up to 40 cycles, so a
-false sighting costs one frame and leaves the later points unharmed. A sighting
-at the last point cannot be confirmed and counts as unstable.
+false sighting costs one frame and leaves the later points unharmed.
+
+The first sighting dropped in a sweep can have been a payload copy that came
+before the sync at a point that sees the sync too, and that point would lose its
+place in the run, which moves the centre by half a step. When the fresh search
+after it makes a sighting, that sighting is therefore confirmed at the point
+below, where the dropped one was made. If that point finds the pattern exactly
+one frame after the sighting and at the same bit offset, both points count and
+start the run. Otherwise it is unstable, even when it finds the pattern a bit
+away, because it may then lie in the neighbouring eye, and the sighting waits for
+its confirmation at the point above it. In either case the sweep then moves up
+two points, which takes two
+frames, and carries the phase over the first of them as after a missed point. A
+pattern made by spoiled samples near a data edge does not come back in step with
+the new sighting, so such a point stays out of the run. A sighting at the last
+point cannot be confirmed and counts as unstable.
 
 Once the phase is known the sweep takes exactly one frame per point. The next
 point's 12 MOVE pulses (one every second cycle) and a settling time of 6 cycles
@@ -236,17 +250,19 @@ points with up to 2 cycles for offset wraps, and 4 frames from the last point to
 settling), the seek of the next sync and the frame it checks.
 
 Each unstable point before the first confirmed sighting and each dropped
-sighting adds at most 37 cycles. Each extra seek adds 36 cycles, that is each
+sighting adds at most 37 cycles. A check below adds 72 cycles more, one frame for
+the point below and one for the move of two points. Each extra seek adds 36 cycles, that is each
 seek frame that fails, each slip onto a pattern at another bit offset, each
 seek that finds nothing at the word boundaries and each seek that comes round
 to a failed place. A bit error in the checked frame of the true sync therefore
 counts as two extra seeks (72 cycles). When the sweep followed a copy
 of the sync that recurs in every frame, the distance from the copy to the sync
-(at most 35 cycles) is added once. The bound is therefore 446 + 37 u + 36 s + d
-cycles, with u unstable points and dropped sightings, s extra seeks and d that
-distance, which is 0 when the sweep followed the sync. The 16-frame limit (576
-cycles) for a dead link's realignment holds while u + s <= 3 with d = 0, and
-while u + s <= 2 otherwise.
+(at most 35 cycles) is added once. The bound is therefore 446 + 37 u + 72 c +
+36 s + d cycles, with u unstable points and dropped sightings, c 1 when a check
+below was made and 0 otherwise, s extra seeks and d that distance, which is 0
+when the sweep followed the sync. The 16-frame limit (576 cycles) for a dead
+link's realignment holds while u + s + 2 c <= 3 with d = 0, and while
+u + s + 2 c <= 2 otherwise.
 
 A link that comes up during a sweep can need a second sweep, and a link without
 signal never locks. The sweep repeats until the signal is present.
@@ -487,9 +503,18 @@ before it.
 A monitor watches the DELAYF tap and the IDDR71B outputs and judges every sweep
 point without looking inside the receiver. Until the phase is known a point is
 judged on the sync pattern the receiver left it after, and that sighting counts
-only when the next point shows the pattern within one bit of 252 bits later.
-After that only a pattern within one bit of 252 bits after the previous one
-counts, and a miss carries the phase 36 cycles on with the same offset. From
+only when the next point shows the pattern within one bit of 252 bits later. A
+point reached by MOVE pulses must take the first pattern from 8 cycles after its
+last pulse, and a point whose sighting was dropped must take the first pattern
+from the cycle after the miss, or leave after 40 cycles without one. When the
+first dropped sighting of a sweep is followed by a sighting, the tap must go down
+to the point below one tap at a time. That point joins the sighting's run only
+with a pattern exactly 36 cycles after it at the same bit offset. Any other
+pattern is passed over, and the point is then left as after a miss while the
+sighting keeps its run. The tap must then go up two points one tap at a time
+while the phase is carried 36 cycles on. After the phase is known only a pattern
+within one bit of 252 bits after the previous one counts, and a miss carries the
+phase 36 cycles on with the same offset. From
 these judgements the monitor finds the longest run of one offset and the tap and
 slip the receiver must reach. Extra seeks, with the offsets of the slips onto a
 pattern at another bit offset, are the one thing taken from the receiver's
@@ -500,7 +525,11 @@ Check            Rule
 ================ ==================================================================
 sweep            once a sighting is held, the tap has settled before the sync
                  window of each point and leaves 4 cycles after the judgement (3 to
-                 5 for the last point, by the way to the centre)
+                 5 for the last point, by the way to the centre), a point without a
+                 phase takes the first pattern of its search, the point below a
+                 renewed sighting joins only in step at the same offset, and the
+                 moves to the point below and two points up are made of single
+                 taps, one every second cycle
 centre           at lock the tap is 6 x (2 x first + length - 1) of the longest run,
                  ties to the lower taps, ``delay_tap`` equals the cell's tap, and the
                  slip count has moved on by the run's offset and the offsets of the
@@ -510,15 +539,16 @@ arrival          ``frame_start``, ``bit_slip``, ``slip_wrap`` and the tap give t
                  position is that edge less the tap delay rounded to a bit
 eye              at lock the sampling edge lies outside the window by at least the
                  jitter
-alignment time   one sweep per alignment, at most 446 + 37 u + 36 s + d cycles,
-                 within 16 frames
+alignment time   one sweep per alignment, at most 446 + 37 u + 72 c + 36 s + d
+                 cycles, and within 16 frames where u + s + 2 c <= 3 with d = 0,
+                 or <= 2 otherwise
 sections         every candidate and stub section against the frame sent, strobe
                  timing, a candidate CRC error only, a stub CRC error only, both
 lock             one missing sync keeps lock, two drop it and lock returns,
                  ``realign`` clears ``aligned`` and lock returns
 ================ ==================================================================
 
-Three more cases send legal frames whose payload copies the sync pattern. They
+Four more cases send legal frames whose payload copies the sync pattern. They
 are chosen with ``+case``.
 
 ============== ==================================================================
@@ -532,15 +562,38 @@ Case           Payload
                sweep points 0 and 1, so that point 1 finds the sync 37 cycles
                after point 0's sighting, and with the pattern in words 34 and 35
                of the sighted frame, 35 cycles after the sighting
+``first_copy`` random content and 10 realignments, each a few cycles into a frame
+               whose candidate holds a copy of the sync in word 17, which point 0
+               sights before the true sync, with no other copy in that frame and
+               none in the next four
 ============== ==================================================================
 
 ``stub_copy`` and ``crc_copy`` run the sequence of a seed and are held to the
 alignment bound, which can exceed 16 frames. ``sweep_copy`` must lock within
 16 frames in every realignment, and the monitor must see the copy out of step
-in the window of a sweep point each time. In all three every lock must present
+in the window of a sweep point each time. In all four every lock must present
 the true word 0 (the arrival check). ``links-tb`` runs each case with Icarus
 seed 1 and Verilator seeds 1 to 8, and ``links-tb-long`` with Verilator seeds 1
 to 200.
+
+In ``first_copy`` point 1 must drop the copy's sighting in every realignment and
+sight the true sync afresh. The data edge is placed between points 4 and 5, 3
+and 4, 2 and 3, 1 and 2 or 0 and 1 in turn, with every point clear of the
+sampling window. Point 0 must then join the sighting at the same offset, except
+with the edge between points 0 and 1. In those rounds point 0 lies in the
+neighbouring eye and sees the sync one bit away, so it must pass the pattern
+over and point 1 keeps its place in the run. The centre is also checked against
+the testbench's own timing model, apart from the monitor. The model takes the
+window, the jitter, the data phase over the drift of the sweep and 25 ps a tap,
+and finds the points that sample the true sync in the open eye. The lock must
+centre on the longest run of them in one eye, at 6 x (2 x first + length - 1)
+taps. When the whole open eye lies inside taps 0 to 84 (the rounds with the edge
+between points 0 and 1), the centre must also lie within 6 taps of the eye's
+centre. On the receiver of f9b1167 the case fails the centre check in 4 of the
+10 realignments of every seed, for example at tap 30 instead of 24.
+
+The testbench counts u, c, s and d itself. A point below that does not join adds
+nothing to u, because its frame is part of the 72 cycles.
 
 The case ``checked_error`` sends random frames and spoils one bit of the frame
 that the receiver checks after its seek has found the true sync. This is done in
@@ -565,18 +618,26 @@ following.
 =============================================================== ======
 Receiver coverage, 36 runs                                      Count
 =============================================================== ======
-points before point 4 missed after the phase was known          57
-locks on a run after the first one                              290
-offset wraps between neighbouring points                        117
-sweeps without a confirmed sighting at point 0                  69
-dropped sightings                                               56
+points before point 4 missed after the phase was known          54
+locks on a run after the first one                              278
+offset wraps between neighbouring points                        112
+sweeps without a confirmed sighting at point 0                  59
+dropped sightings                                               61
+checks below after a dropped sighting                           41
 =============================================================== ======
 
-In the 2,600 alignments of ``links-tb-long`` no sweep was repeated. The longest
-alignment took 512 cycles, the least margin to the bound was 1 cycle, and the
-longest alignment with nothing to add to the 446 cycles took 445. The runs held
-312 dropped sightings and 4 extra seeks, and 1,849 locks used a tap of 36 or
-more.
+In the 2,600 alignments of the receiver sequence in ``links-tb-long`` one sweep
+was repeated (seed 138). A payload copy at point 0 was put in step by spoiled
+samples at point 1, whose data edge had been placed in the sampling window, and
+the receiver of f9b1167 repeats the same sweep under the same stimulus. That
+alignment took 682 cycles, beyond its bound and the 16-frame limit, so
+``links-tb-long`` fails on it. Without it the longest alignment took 557 cycles,
+the least margin to the bound was 2 cycles, and the longest alignment with
+nothing to add to the 446 cycles took 444. The runs held 315 dropped sightings,
+206 checks below (80 joined, 81 that passed a pattern over and 45 that found
+nothing) and 2 extra seeks, and 1,814 locks used a tap of 36 or more. Over all
+receiver runs the largest cost of a first dropped sighting was 29 cycles without
+a check below and 102 with one.
 
 Receiver against its reference
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -659,8 +720,12 @@ fail:
 * ideal sampling (``+setup_ps=0 +hold_ps=0 +jitter_ps=0``), which must fall short
   of the coverage because no point misses after the phase is known,
 * the transmitter without bit-delay compensation in ``tb_link_tx``.
-* word 0 expected on the payload copy in each of the three copy cases
+* word 0 expected on the payload copy in each of the four copy cases
   (``+wrong_origin``), which must fail on the arrival check,
+* the eye of ``first_copy`` taken 7 taps early (``+wrong_eye``), which must fail
+  on the eye centre,
+* a bound without the 72 cycles of the check below (``+wrong_bound``), which
+  must fail on the alignment bound,
 * ``checked_error`` with the checked frame spoiled again when the seek returns
   to the failed place (``+spoil_twice``), which must fail on a sweep restart.
 
@@ -677,20 +742,21 @@ Limits
 ~~~~~~
 
 The sweep is verified with a region of spoiled samples of about 10 taps. Wider
-regions were run with 200 receiver seeds of Verilator each, against the minimum
-run of 3 points and, for comparison, of 4.
+regions were run with 200 receiver seeds of Verilator each (``make
+links-regions``), against the minimum run of 3 points and, for comparison, of 4.
+A slow seed needed a second sweep or more than 16 frames.
 
 ====================== =========== ============================ ============================
 Window, ps             Region      Minimum run 3                Minimum run 4
 ====================== =========== ============================ ============================
-120 + 80               10 taps     200 pass                     200 pass
-180 + 120              14 taps     199 pass, 1 repeated sweep   193 pass, 7 repeated sweeps
-300 + 200              22 taps     198 pass, 2 centres inside   139 pass, 105 repeated
-                                   the window                   sweeps
+120 + 80               10 taps     199 pass, 1 slow             199 pass, 1 slow
+180 + 120              14 taps     199 pass, 1 slow             197 pass, 3 slow
+300 + 200              22 taps     194 pass, 6 slow             134 pass, 66 slow
 ====================== =========== ============================ ============================
 
-The receiver is therefore robust to a region narrower than one point step (12
-taps, 300 ps). Up to two point steps the minimum run of 3 keeps most alignments
+The slow seed at 10 taps is seed 138, which the receiver testbench section
+describes. Apart from that weakness the receiver is robust to a region narrower
+than one point step (12 taps, 300 ps). Up to two point steps the minimum run of 3 keeps most alignments
 within 16 frames, but a point inside the region that still finds the sync can
 extend a run and move the centre into the window. The frame checked before lock
 then fails its CRCs, and the receiver sweeps again instead of locking there,

@@ -15,8 +15,9 @@ LINKS_RX_RUNS := $(words $(LINKS_RX_ICARUS_SEEDS) $(LINKS_RX_VERILATOR_SEEDS))
 LINKS_LONG_SEEDS := $(shell seq 1 200)
 
 # receiver cases whose legal payload copies the sync pattern: a hot strip in
-# stub 0, a candidate crc ending in seven ones, a copy ahead of the sync in the sweep
-LINKS_RX_COPY_CASES := stub_copy crc_copy sweep_copy
+# stub 0, a candidate crc ending in seven ones, a copy ahead of the sync in the
+# sweep, and a copy sighted at the first point that the next point drops
+LINKS_RX_COPY_CASES := stub_copy crc_copy sweep_copy first_copy
 # and a case with one bit error in the frame checked after each seek
 LINKS_RX_CASES := $(LINKS_RX_COPY_CASES) checked_error
 LINKS_RX_CASE_SEEDS := $(shell seq 1 8)
@@ -32,6 +33,16 @@ links_coverage = awk '/^coverage:/ { runs++; early += $$5; later += $$12; first 
 	END { printf "coverage over %d runs: %d early late misses, %d later runs, %d unstable first points, %d wraps, %d dropped sightings\n", \
 	runs, early, later, first, wraps, dropped; exit !(runs == $(2) && early >= runs && later >= runs && \
 	5 * first >= runs && 2 * wraps >= runs && 2 * dropped >= runs) }' $(1)
+# checks below by outcome, longest alignment, least margin to the bound and the
+# largest cost of a first dropped sighting without and with a check below
+links_figures = awk '/^checks below/ { same += $$7; passed += $$8; missed += $$9 } \
+	/^first dropped/ { if ($$10 + 0 > 0 && (plain == 0 || $$14 + 0 > plain_cost)) plain_cost = $$14 + 0; plain += $$10; \
+	if ($$11 + 0 > 0 && (below == 0 || $$15 + 0 > below_cost)) below_cost = $$15 + 0; below += $$11 } \
+	/worst alignment/ { if ($$13 + 0 > longest) longest = $$13 + 0; if (runs++ == 0 || $$17 + 0 < least) least = $$17 + 0 } \
+	END { printf "%d runs: longest alignment %d, least margin %d, checks below %d joined, %d passing over a pattern, %d finding nothing\n", \
+	runs, longest, least, same, passed, missed; \
+	printf "first dropped sightings: %d without a check below, largest cost %d, %d with one, largest cost %d\n", \
+	plain, plain_cost, below, below_cost }' $(1)
 
 .PHONY: links-lint links-tb links-synth links-tb-long
 # about 85 s together on a clean build, 70 s of it for links-tb
@@ -90,10 +101,12 @@ links-tb:
 		done; \
 	done
 	$(call links_coverage,$(LINKS_BUILD)/rx_icarus_*.log $(LINKS_BUILD)/rx_verilator_*.log,$(LINKS_RX_RUNS))
+	$(call links_figures,$(LINKS_BUILD)/rx_icarus_*.log $(LINKS_BUILD)/rx_verilator_*.log)
 
 # the checks must catch a wrong expectation, a missing compensation, a delay
-# off the centre and a sweep restarted by a place that fails twice, and ideal
-# edges must fall short of the coverage
+# off the centre, a sweep restarted by a place that fails twice, an eye taken 7
+# taps early and a bound without the check below, and ideal edges must fall
+# short of the coverage
 	vvp -n $(LINKS_BUILD)/tb_crc8.vvp +wrong_expect > $(LINKS_BUILD)/crc8_wrong.log
 	$(call links_fail,$(LINKS_BUILD)/crc8_wrong.log)
 	vvp -n $(LINKS_BUILD)/tb_link_rx.vvp +seed=3 +wrong_expect > $(LINKS_BUILD)/wrong_expect.log
@@ -112,6 +125,12 @@ links-tb:
 	vvp -n $(LINKS_BUILD)/tb_link_rx.vvp +seed=1 +case=checked_error +spoil_twice > $(LINKS_BUILD)/case_checked_error_twice.log
 	$(call links_fail,$(LINKS_BUILD)/case_checked_error_twice.log)
 	grep -q '^ERROR.*sweep restarted after the failed check' $(LINKS_BUILD)/case_checked_error_twice.log
+	vvp -n $(LINKS_BUILD)/tb_link_rx.vvp +seed=1 +case=first_copy +wrong_eye > $(LINKS_BUILD)/case_first_copy_wrong_eye.log
+	$(call links_fail,$(LINKS_BUILD)/case_first_copy_wrong_eye.log)
+	grep -q '^ERROR.*half a step from the centre of the eye' $(LINKS_BUILD)/case_first_copy_wrong_eye.log
+	vvp -n $(LINKS_BUILD)/tb_link_rx.vvp +seed=1 +case=first_copy +wrong_bound > $(LINKS_BUILD)/case_first_copy_wrong_bound.log
+	$(call links_fail,$(LINKS_BUILD)/case_first_copy_wrong_bound.log)
+	grep -q '^ERROR.*alignment time over its bound' $(LINKS_BUILD)/case_first_copy_wrong_bound.log
 	@echo "links-tb: all runs passed, planted faults caught"
 
 # 200 receiver seeds, 200 of each receiver case and 20 transmitter seeds with Verilator, about 2 min
@@ -138,6 +157,8 @@ links-tb-long:
 	done; \
 	cat $(LINKS_BUILD)/long/rx_*.log | grep -c 'sweep repeats' | sed 's/$$/ repeated sweeps/'; \
 	cat $(LINKS_BUILD)/long/rx_*.log | grep '^ERROR' | sed 's/^ERROR at cycle [0-9]*: //' | sort | uniq -c; \
+	$(call links_figures,$(LINKS_BUILD)/long/rx_*.log); \
+	$(call links_figures,$(LINKS_BUILD)/long/rx_*.log $(LINKS_BUILD)/long/case_*.log); \
 	if [ -n "$$failed" ]; then echo "links-tb-long: failed$$failed"; exit 1; fi
 	@echo "links-tb-long: all runs passed"
 

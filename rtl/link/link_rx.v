@@ -152,6 +152,10 @@ module link_rx (
     reg        walking;
     reg        recheck;
     reg        second_try;
+    reg        dropped;
+    reg        below;
+    reg        checking;
+    reg        skipping;
     reg  [2:0] slips_left;
     reg        slip_low;
     reg  [1:0] syncs_missed;
@@ -185,16 +189,19 @@ module link_rx (
                       || (timer == 6'd35 && run_offset == 3'd0 && hit_offset == 3'd6)
                       || (timer == 6'd37 && run_offset == 3'd6 && hit_offset == 3'd0);
 
-    // result of the current point
+    // result of the current point; the point below a sighting counts only
+    // with the sighting's own offset and cycle, as part of its run
     wire phase_held = phase_known || phase_tentative;
-    wire look_hit = search_hit && (!phase_held || in_step);
+    wire joins = timer == 6'd36 && hit_offset == run_offset;
+    wire look_hit = search_hit && (!phase_held || in_step) && (!checking || joins);
     wire look_miss = !look_hit && (phase_held ? at_least({1'b0, timer}, 7'd37) : at_least({1'b0, timer}, LOOK_LIMIT));
     wire look_done = look_hit || look_miss;
 
     // a first sighting only counts once the next point finds sync a frame later
     wire sighting = look_hit && !phase_held && point != LAST_POINT;
-    wire unconfirmed = look_miss && phase_tentative && point != LAST_POINT;
+    wire unconfirmed = look_miss && phase_tentative && point != LAST_POINT && !checking;
     wire counted_hit = look_hit && phase_held;
+
 
     // Runs only grow by one point and the best run is replaced as soon as a
     // run exceeds it, so a run never exceeds the best, except the sighting
@@ -255,6 +262,10 @@ module link_rx (
             walking <= 1'b0;
             recheck <= 1'b0;
             second_try <= 1'b0;
+            dropped <= 1'b0;
+            below <= 1'b0;
+            checking <= 1'b0;
+            skipping <= 1'b0;
             slips_left <= 3'd0;
             slip_low <= 1'b1;
             syncs_missed <= 2'd0;
@@ -313,6 +324,10 @@ module link_rx (
                     phase_tentative <= 1'b0;
                     walking <= 1'b0;
                     recheck <= 1'b0;
+                    dropped <= 1'b0;
+                    below <= 1'b0;
+                    checking <= 1'b0;
+                    skipping <= 1'b0;
                     run_length <= 4'd0;
                     best_length <= 4'd0;
                     slips_left <= 3'd0;
@@ -324,6 +339,10 @@ module link_rx (
                 // one MOVE pulse every second cycle, after an idle cycle that
                 // gives DIRECTION and LOADN a cycle of setup
                 ST_MOVE: begin
+                    if (skipping && timer == 6'd37) begin
+                        timer <= 6'd2;
+                        skipping <= 1'b0;
+                    end
                     if (!move_low) begin
                         move_low <= 1'b1;
                     end else if (steps_left != 6'd0) begin
@@ -339,6 +358,10 @@ module link_rx (
 
                 // steps_left counts the settling cycles too
                 ST_SETTLE: begin
+                    if (skipping && timer == 6'd37) begin
+                        timer <= 6'd2;
+                        skipping <= 1'b0;
+                    end
                     if (steps_left != 6'd0) begin
                         steps_left <= steps_left - 6'd1;
                     end else if (slips_left == 3'd0 && slip_low) begin
@@ -352,6 +375,14 @@ module link_rx (
                 // then always starts 34 or 35 cycles after the last sync, so
                 // a miss comes at 37 cycles and leaves the phase at 2. The
                 // timer is cleared before its next use when no phase is held.
+                //
+                // The first dropped sighting of a sweep may have been a payload
+                // copy ahead of the sync, at a point that sees the sync too. The
+                // next sighting is therefore checked at the point below it,
+                // which joins the run only with the sighting's offset and cycle.
+                // Otherwise the sighting waits for the point above. The sweep
+                // then goes on two points up, carrying the phase over the frame
+                // that the longer move takes.
                 ST_LOOK: begin
                     steps_left <= POINT_STEP;
                     move_low <= 1'b0;
@@ -359,24 +390,47 @@ module link_rx (
                         phase_tentative <= 1'b0;
                         timer <= 6'd0;
                         run_length <= 4'd0;
+                        below <= !dropped;
+                        dropped <= 1'b1;
                     end else if (look_done) begin
                         timer <= look_miss ? 6'd2 : 6'd1;
+                        below <= 1'b0;
+                        checking <= 1'b0;
                         if (sighting) begin
                             phase_tentative <= 1'b1;
                         end else if (counted_hit) begin
                             phase_known <= 1'b1;
                             phase_tentative <= 1'b0;
                         end
-                        run_halves <= new_halves;
-                        run_length <= new_length;
-                        run_offset <= new_offset;
-                        if (longer) begin
-                            best_halves <= new_halves;
-                            best_length <= new_length;
-                            best_offset <= new_offset;
+                        if (checking && look_hit) begin
+                            run_halves <= {point, 1'b1};
+                            run_length <= 4'd2;
+                            best_halves <= {point, 1'b1};
+                            best_length <= 4'd2;
+                            best_offset <= run_offset;
+                        end else if (!checking) begin
+                            run_halves <= new_halves;
+                            run_length <= new_length;
+                            run_offset <= new_offset;
+                            if (longer) begin
+                                best_halves <= new_halves;
+                                best_length <= new_length;
+                                best_offset <= new_offset;
+                            end
                         end
                         if (point == LAST_POINT) begin
                             state <= ST_CENTRE;
+                        end else if (below && sighting) begin
+                            point <= point - 3'd1;
+                            delay_down <= 1'b1;
+                            checking <= 1'b1;
+                            state <= ST_MOVE;
+                        end else if (checking) begin
+                            point <= point + 3'd2;
+                            steps_left <= POINT_STEP + POINT_STEP;
+                            delay_down <= 1'b0;
+                            skipping <= 1'b1;
+                            state <= ST_MOVE;
                         end else begin
                             point <= point + 3'd1;
                             delay_down <= 1'b0;

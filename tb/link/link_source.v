@@ -27,6 +27,11 @@ module link_source #(
     reg        crc_copy = 1'b0;
     integer    end_copy = 0;
 
+    // one frame with a copy in the candidate whose first bit is F[copy_top],
+    // then frames free of any copy
+    integer    copy_top = 0;
+    integer    clear_frames = 0;
+
     // what was sent, by tag
     reg [251:0] sent_frame [0:255];
     reg         sent_cand_bad [0:255];
@@ -52,6 +57,16 @@ module link_source #(
         end
     endfunction
 
+    function integer copies(input [251:0] data);
+        integer i;
+        begin
+            copies = 0;
+            for (i = 0; i + 13 <= 237; i = i + 1)
+                if (data[i +: 14] == SYNC)
+                    copies = copies + 1;
+        end
+    endfunction
+
     function [7:0] crc_bits(input [255:0] data, input integer count);
         integer i;
         reg [7:0] c;
@@ -74,6 +89,7 @@ module link_source #(
     reg         svalid0;
     reg         svalid1;
     reg [31:0]  draw;
+    reg         clean;
 
     task build_frame;
         begin
@@ -133,6 +149,28 @@ module link_source #(
             end
             if (end_copy != 0)
                 end_copy = end_copy - 1;
+
+            // Every section is valid and redrawn until the frame holds the
+            // planted copy alone, because a zero section next to the tag
+            // could hold a copy that no redraw removes.
+            if (copy_top != 0 || clear_frames != 0) begin
+                frame[229:227] = 3'b111;
+                clean = 1'b0;
+                while (!clean) begin
+                    frame[226:99] = {random(0), random(0), random(0), random(0) & 32'hffff_fff8};
+                    draw = random(0);
+                    frame[90:11] = {random(0), random(0), draw[15:0]};
+                    if (copy_top != 0)
+                        frame[copy_top -: 14] = SYNC;
+                    frame[98:91] = crc_bits({117'd0, frame[237:99]}, 139);
+                    frame[10:3] = crc_bits({165'd0, frame[237:227], frame[90:11]}, 91);
+                    clean = copies(frame) == (copy_top != 0 ? 1 : 0);
+                end
+                if (copy_top != 0)
+                    copy_top = 0;
+                else
+                    clear_frames = clear_frames - 1;
+            end
 
             sent_cand_bad[next_tag] = corrupt_cand;
             sent_stub_bad[next_tag] = corrupt_stub;

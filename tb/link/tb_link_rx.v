@@ -14,6 +14,7 @@ module tb_link_rx;
     localparam integer EARLY_POINTS = 4;
     localparam integer ALIGN_STABLE = 446;
     localparam integer UNSTABLE_COST = 37;
+    localparam integer BELOW_COST = 72;
     localparam integer SEEK_COST = 36;
     localparam integer HALF_BIT_TAPS = 36;
 
@@ -27,6 +28,23 @@ module tb_link_rx;
 
     // realignments with a bit error in the checked frame, after the one from reset
     localparam integer SPOIL_ROUNDS = 7;
+
+    // A point reached by MOVE pulses without a phase searches from 8 cycles
+    // after its last pulse for 40 cycles, and a point whose sighting was
+    // dropped searches from the cycle after the miss. The patterns seen are
+    // kept long enough to judge a whole search.
+    localparam integer SEARCH_START = 8;
+    localparam integer LOOK_CYCLES = 40;
+    localparam integer HISTORY = 128;
+
+    // Realignments with a copy of the sync in the candidate of the frame that
+    // point 0 looks at first. The realign comes a few cycles into that frame,
+    // and the data phase is set for the middle of the sweep, about 180 cycles
+    // after the realign.
+    localparam integer FIRST_ROUNDS = 10;
+    localparam integer FIRST_LEAD = 4;
+    localparam integer FIRST_COPY_TOP = 132;
+    localparam integer FIRST_DRIFT_BITS = 7 * 180;
 
     // edge clock, one bit per edge
     reg eclk = 1'b0;
@@ -115,8 +133,10 @@ module tb_link_rx;
     integer stub_errors_seen = 0;
     integer drops = 0;
     integer worst_align = 0;
+    integer least_margin = 1 << 20;
     reg     wrong_expect = 1'b0;
     reg     wrong_centre = 1'b0;
+    reg     wrong_bound = 1'b0;
     reg     trace = 1'b0;
     reg     was_aligned = 1'b0;
 
@@ -197,8 +217,8 @@ module tb_link_rx;
     reg  [6:0]  cell_next = 7'd0;
     reg  [6:0]  cell_now = 7'd0;
     reg  [20:0] window;
-    reg         match_at [0:63];
-    reg  [2:0]  offset_at [0:63];
+    reg         match_at [0:HISTORY-1];
+    reg  [2:0]  offset_at [0:HISTORY-1];
     reg  [6:0]  tap_last = 7'd0;
     integer     arrival = 0;
     integer     k;
@@ -211,6 +231,7 @@ module tb_link_rx;
     integer     sync_seen = 0;
     integer     centre;
     integer     first_hit = -1;
+    reg         phase_known = 1'b0;
     integer     tentative = -1;
     reg  [2:0]  tentative_offset = 3'd0;
     reg  [2:0]  sync_offset = 3'd0;
@@ -223,6 +244,33 @@ module tb_link_rx;
     reg  [2:0]  best_offset = 3'd0;
     integer     leading_misses = 0;
     integer     unconfirmed = 0;
+
+    // check below after the first dropped sighting of a sweep, and its
+    // outcome: 1 joined, 2 a pattern passed over, 3 nothing
+    integer     sweep_drops = 0;
+    integer     first_drop_point = -1;
+    integer     first_drop_cycle = -1;
+    integer     renewed_cycle = -1;
+    integer     below_point = -1;
+    integer     below_outcome = 0;
+    reg         below_near = 1'b0;
+    integer     move_target = -1;
+    integer     move_leave = 0;
+    reg         move_down = 1'b0;
+    reg         checking_below = 1'b0;
+    integer     below_count [1:3];
+    integer     drop_cost [0:1];
+    integer     drop_count [0:1];
+    integer     outcome;
+
+    initial begin
+        for (outcome = 1; outcome <= 3; outcome = outcome + 1)
+            below_count[outcome] = 0;
+        for (outcome = 0; outcome <= 1; outcome = outcome + 1) begin
+            drop_cost[outcome] = 0;
+            drop_count[outcome] = 0;
+        end
+    end
     reg  [8*POINTS-1:0] point_map;
 
     // alignment bookkeeping
@@ -245,6 +293,7 @@ module tb_link_rx;
     integer unstable_first = 0;
     integer wrapped_sweeps = 0;
     integer dropped_sightings = 0;
+    integer checks_below_seen = 0;
     integer wide_taps = 0;
     integer stray_patterns = 0;
     integer restarts = 0;
@@ -262,13 +311,26 @@ module tb_link_rx;
     function in_step(input integer m);
         integer distance;
         begin
-            distance = 7 * m + offset_at[m % 64] - (7 * sync_seen + sync_offset) - 252;
-            in_step = match_at[m % 64] && distance >= -1 && distance <= 1;
+            distance = 7 * m + offset_at[m % HISTORY] - (7 * sync_seen + sync_offset) - 252;
+            in_step = match_at[m % HISTORY] && distance >= -1 && distance <= 1;
         end
     endfunction
 
-    task judge_point(input integer leave);
+    // first pattern of a search, or -1
+    function integer first_pattern(input integer start, input integer leave);
+        integer m;
+        begin
+            first_pattern = -1;
+            for (m = start + LOOK_CYCLES - 1; m >= start; m = m - 1)
+                if (m < leave && match_at[m % HISTORY])
+                    first_pattern = m;
+        end
+    endfunction
+
+    task judge_point(input integer leave, input below_now);
         integer judged;
+        integer expected_leave;
+        integer found;
         integer lag;
         integer m;
         integer p;
@@ -279,20 +341,60 @@ module tb_link_rx;
         begin
             point_hit[sweep_point] = 1'b0;
             point_offset[sweep_point] = 3'd0;
-            if (first_hit < 0 && tentative >= 0)
+            if (!phase_known && tentative >= 0)
                 sync_offset = tentative_offset;
-            if (first_hit >= 0 || tentative >= 0)
+            if (phase_known || tentative >= 0)
                 for (m = sync_seen + 35; m <= sync_seen + 37; m = m + 1)
-                    if (m < leave && match_at[m % 64] && !in_step(m))
+                    if (m < leave && match_at[m % HISTORY] && !in_step(m))
                         stray_patterns = stray_patterns + 1;
 
-            if (first_hit < 0 && tentative >= 0) begin
+            if (below_now) begin
+                // The point below a renewed sighting joins its run only with a
+                // pattern exactly one frame after it at the same offset. Any
+                // other pattern is passed over, and the point then misses at
+                // the end of the window while the sighting waits with its run.
+                judged = sync_seen + 37;
+                below_near = 1'b0;
+                m = sync_seen + 36;
+                if (m < leave && match_at[m % HISTORY] && offset_at[m % HISTORY] == tentative_offset) begin
+                    point_hit[sweep_point] = 1'b1;
+                    point_offset[sweep_point] = tentative_offset;
+                    judged = m;
+                end
+                if (sync_seen + 35 < arrival + 4)
+                    fail("sweep point not settled before its sync window");
+                if (point_hit[sweep_point]) begin
+                    below_outcome = 1;
+                end else begin
+                    below_outcome = 3;
+                    for (m = sync_seen + 35; m <= sync_seen + 37; m = m + 1)
+                        if (m < leave && match_at[m % HISTORY]) begin
+                            below_outcome = 2;
+                            below_near = below_near || in_step(m);
+                        end
+                end
+                below_count[below_outcome] = below_count[below_outcome] + 1;
+                if (below_outcome == 1) begin
+                    point_hit[tentative] = 1'b1;
+                    point_offset[tentative] = tentative_offset;
+                    first_hit = sweep_point;
+                    phase_known = 1'b1;
+                    sync_offset = tentative_offset;
+                    sync_seen = judged;
+                    tentative = -1;
+                end else begin
+                    sync_seen = sync_seen + 36;
+                end
+
+                // the move of two points takes the next frame
+                sync_seen = sync_seen + 36;
+            end else if (!phase_known && tentative >= 0) begin
                 // a sighting on the point before must recur within a bit of one frame
                 judged = sync_seen + 37;
                 for (m = sync_seen + 37; m >= sync_seen + 35; m = m - 1)
                     if (m < leave && in_step(m)) begin
                         point_hit[sweep_point] = 1'b1;
-                        point_offset[sweep_point] = offset_at[m % 64];
+                        point_offset[sweep_point] = offset_at[m % HISTORY];
                         judged = m;
                     end
                 if (sync_seen + 35 < arrival + 4)
@@ -301,32 +403,56 @@ module tb_link_rx;
                     point_hit[tentative] = 1'b1;
                     point_offset[tentative] = tentative_offset;
                     first_hit = tentative;
+                    phase_known = 1'b1;
                     sync_seen = judged;
                     sync_offset = point_offset[sweep_point];
+                    tentative = -1;
                 end else if (sweep_point < POINTS - 1) begin
-                    // unconfirmed: the point searches afresh for one frame
+                    // A dropped sighting: the point searches afresh from the
+                    // cycle after the miss. After the first drop of a sweep a
+                    // sighting there is checked at the point below.
                     unconfirmed = unconfirmed + 1;
                     dropped_sightings = dropped_sightings + 1;
+                    found = first_pattern(sync_seen + 38, leave);
+                    expected_leave = found >= 0 ? found + 4 : sync_seen + 38 + LOOK_CYCLES + 4;
+                    if (leave != expected_leave)
+                        fail("point left out of step with its search after a dropped sighting");
                     judged = leave - 4;
-                    if (judged > sync_seen + 37 && match_at[judged % 64]) begin
+                    if (sweep_drops == 0) begin
+                        first_drop_point = tentative;
+                        first_drop_cycle = sync_seen;
+                    end
+                    if (found >= 0 && found == judged) begin
                         tentative = sweep_point;
-                        tentative_offset = offset_at[judged % 64];
-                        sync_seen = judged;
+                        tentative_offset = offset_at[found % HISTORY];
+                        sync_seen = found;
+                        if (sweep_drops == 0) begin
+                            renewed_cycle = found;
+                            below_point = sweep_point - 1;
+                            checks_below_seen = checks_below_seen + 1;
+                        end
                     end else begin
                         tentative = -1;
                         leading_misses = leading_misses + 1;
                     end
+                    sweep_drops = sweep_drops + 1;
                 end else begin
                     tentative = -1;
                     dropped_sightings = dropped_sightings + 1;
                 end
-            end else if (first_hit < 0) begin
+            end else if (!phase_known) begin
                 // phase unknown: the point is left 4 cycles after the sync it took,
                 // which only the next point can confirm
                 judged = leave - 4;
-                if (judged >= arrival + 4 && match_at[judged % 64] && sweep_point < POINTS - 1) begin
+
+                // a point reached by MOVE pulses takes the first pattern of its search
+                found = first_pattern(arrival + SEARCH_START, leave);
+                expected_leave = found >= 0 ? found + 4 : arrival + SEARCH_START + LOOK_CYCLES + 4;
+                if (sweep_point > 0 && leave != expected_leave)
+                    fail("point without a phase left out of step with its search");
+                if (judged >= arrival + 4 && match_at[judged % HISTORY] && sweep_point < POINTS - 1) begin
                     tentative = sweep_point;
-                    tentative_offset = offset_at[judged % 64];
+                    tentative_offset = offset_at[judged % HISTORY];
                     sync_seen = judged;
                 end else begin
                     leading_misses = leading_misses + 1;
@@ -338,7 +464,7 @@ module tb_link_rx;
                 for (m = sync_seen + 37; m >= sync_seen + 35; m = m - 1)
                     if (m < leave && in_step(m)) begin
                         point_hit[sweep_point] = 1'b1;
-                        point_offset[sweep_point] = offset_at[m % 64];
+                        point_offset[sweep_point] = offset_at[m % HISTORY];
                         judged = m;
                     end
                 if (sync_seen + 35 < arrival + 4)
@@ -356,16 +482,35 @@ module tb_link_rx;
             end
             point_lag[sweep_point] = leave - judged;
             if (trace)
-                $display("    point %0d left at %0d: %0s offset %0d, data edge %0d ps after the sampling edge",
+                $display("    point %0d left at %0d: %0s offset %0d, data edge %0d ps after the sampling edge%0s",
                          sweep_point, leave, point_hit[sweep_point] ? "hit" : "miss", point_offset[sweep_point],
-                         (source.start_ps + source.skew_ps + source.drift + BIT_PS + TAP_PS * tap_last) % BIT_PS);
+                         (source.start_ps + source.skew_ps + source.drift + BIT_PS + TAP_PS * tap_last) % BIT_PS,
+                         below_now ? (below_outcome == 1 ? ", below joined" : below_outcome == 2 ? ", below passed over"
+                                      : ", below missed") : below_point >= 0 && below_outcome == 0 ? ", check below next" : "");
 
             // the delay moves on 4 cycles after the judgement
             if (sweep_point < POINTS - 1 && leave - judged != 4)
                 fail("sweep point left out of step with its sync window");
 
-            sweep_point = sweep_point + 1;
+            // Moves other than one point up go by single taps, one every
+            // second cycle from the cycle the point is left.
+            move_leave = leave;
+            if (below_now) begin
+                sweep_point = sweep_point + 2;
+                move_target = POINT_TAPS * sweep_point;
+                move_down = 1'b0;
+            end else if (below_point >= 0 && below_outcome == 0) begin
+                sweep_point = below_point;
+                move_target = POINT_TAPS * sweep_point;
+                move_down = 1'b1;
+            end else begin
+                sweep_point = sweep_point + 1;
+            end
             if (sweep_point == POINTS) begin
+                if (first_hit < 0)
+                    for (p = POINTS - 1; p >= 0; p = p - 1)
+                        if (point_hit[p])
+                            first_hit = p;
                 // longest run of one offset, ties to the lower taps
                 runs = 0;
                 run_start = 0;
@@ -423,12 +568,12 @@ module tb_link_rx;
 
     always @(posedge sclk) begin
         window = {cell_now, cell_next, cell_word};
-        match_at[cycle % 64] = 1'b0;
-        offset_at[cycle % 64] = 3'd0;
+        match_at[cycle % HISTORY] = 1'b0;
+        offset_at[cycle % HISTORY] = 3'd0;
         for (k = 6; k >= 0; k = k - 1)
             if (window[20 - k -: 14] == SYNC) begin
-                match_at[cycle % 64] = 1'b1;
-                offset_at[cycle % 64] = k;
+                match_at[cycle % HISTORY] = 1'b1;
+                offset_at[cycle % HISTORY] = k;
             end
         cell_now = cell_next;
         cell_next = cell_word;
@@ -440,6 +585,8 @@ module tb_link_rx;
             seek_retries = 0;
             extra_slip = 0;
             failed_check = -1;
+            move_target = -1;
+            checking_below = 1'b0;
         end
 
         // extra seeks are taken from the receiver's state: a checked frame
@@ -473,17 +620,25 @@ module tb_link_rx;
         end
         realign_before = realign;
 
-        // a settled tap that moves again closes a dwell
+        // A settled tap that moves again closes a dwell. A dwell at tap 0
+        // starts a sweep unless it was a check below.
         if (cell_tap != tap_last) begin
             if (cycle - arrival >= 6 && !rst) begin
-                if (tap_last == 0) begin
+                if (tap_last == 0 && !checking_below) begin
                     if (sweep_point >= 0 && sweep_point < POINTS)
                         $display("  sweep abandoned at point %0d", sweep_point);
                     sweep_point = 0;
                     first_hit = -1;
+                    phase_known = 1'b0;
                     tentative = -1;
                     leading_misses = 0;
                     unconfirmed = 0;
+                    sweep_drops = 0;
+                    first_drop_point = -1;
+                    first_drop_cycle = -1;
+                    renewed_cycle = -1;
+                    below_point = -1;
+                    below_outcome = 0;
                     decided = 1'b0;
                     sweep_slip = bit_slip;
                     extra_slip = 0;
@@ -492,9 +647,23 @@ module tb_link_rx;
                 end
                 if (sweep_point >= 0 && sweep_point < POINTS) begin
                     if (tap_last == POINT_TAPS * sweep_point)
-                        judge_point(cycle);
+                        judge_point(cycle, checking_below);
                     else
                         fail("sweep point out of order");
+                    checking_below = 1'b0;
+                end
+            end
+
+            // down one point to the check below, then up two points
+            if (move_target >= 0) begin
+                if (cell_tap != (move_down ? tap_last - 7'd1 : tap_last + 7'd1)) begin
+                    fail(move_down ? "check below not made of single taps down" : "move of two points not made of single taps up");
+                    move_target = -1;
+                end else if (cell_tap == move_target) begin
+                    if (cycle - move_leave != 2 * (move_down ? POINT_TAPS : 2 * POINT_TAPS) - 2)
+                        fail("move around the check below out of step with its MOVE pulses");
+                    checking_below = move_down;
+                    move_target = -1;
                 end
             end
             arrival = cycle;
@@ -502,8 +671,17 @@ module tb_link_rx;
         end
     end
 
+    // a case whose payload holds a copy of the sync is held to the bound
+    // alone, which can exceed 16 frames
+    integer align_wait = ALIGN_LIMIT;
+
     // what alignment must have reached when lock is declared
     integer   bound;
+    integer   below_made;
+    integer   limit_count;
+    integer   drop_spent;
+    reg       limit_held = 1'b0;
+    integer   limited_aligns = 0;
     integer   phase;
     integer   margin;
     reg [2:0] slip_expected;
@@ -540,9 +718,39 @@ module tb_link_rx;
                 else
                     fail("sweep followed neither the sync nor the copy");
             end
+
+            // The unstable point of a check below that finds nothing is
+            // not counted, because the check's own frame is in its 72 cycles.
+            below_made = below_point >= 0 ? 1 : 0;
+            if (below_made != 0 && below_outcome == 0)
+                fail("check below without an outcome");
             bound = ALIGN_STABLE + UNSTABLE_COST * (leading_misses + unconfirmed) + SEEK_COST * seek_retries
-                    + copy_distance;
+                    + copy_distance + (wrong_bound ? 0 : BELOW_COST * below_made);
             align_time = cycle - align_start;
+
+            // what the first dropped sighting cost, without and with a check below
+            if (first_drop_point >= 0) begin
+                drop_spent = align_time - (ALIGN_STABLE + UNSTABLE_COST * (leading_misses + unconfirmed - 1)
+                             + SEEK_COST * seek_retries + copy_distance);
+                if (drop_count[below_made] == 0 || drop_spent > drop_cost[below_made])
+                    drop_cost[below_made] = drop_spent;
+                drop_count[below_made] = drop_count[below_made] + 1;
+            end
+
+            // the 16-frame limit wherever the bound allows it
+            limit_count = leading_misses + unconfirmed + seek_retries + 2 * below_made;
+            limit_held = copy_distance == 0 ? limit_count <= 3 : limit_count <= 2;
+            if (limit_held) begin
+                limited_aligns = limited_aligns + 1;
+                if (align_wait != ALIGN_LIMIT && align_time > ALIGN_LIMIT)
+                    fail("no lock within 16 frames");
+            end
+            if (bound - align_time < least_margin)
+                least_margin = bound - align_time;
+            if (align_time > worst_align)
+                worst_align = align_time;
+            if (align_time > ALIGN_LIMIT)
+                $display("  locked after %0d cycles, over 16 frames, bound %0d", align_time, bound);
 
             // word 0 was presented in the previous cycle, whose link80 edge trails
             // its edge-clock edge by 50 ps
@@ -604,10 +812,6 @@ module tb_link_rx;
         end
     endtask
 
-    // a case whose payload holds a copy of the sync is held to the bound
-    // alone, which can exceed 16 frames
-    integer align_wait = ALIGN_LIMIT;
-
     task wait_aligned(input [8*32-1:0] what);
         integer waited;
         begin
@@ -627,8 +831,6 @@ module tb_link_rx;
                 $display("%0s: aligned after %0d cycles (%0d.%0d frames, bound %0d), bit_slip %0d",
                          what, align_time, align_time / FRAME_CYCLES,
                          (align_time % FRAME_CYCLES) * 10 / FRAME_CYCLES, bound, bit_slip);
-                if (align_time > worst_align)
-                    worst_align = align_time;
                 if (align_wait == ALIGN_LIMIT && align_time > ALIGN_LIMIT)
                     fail("no lock within 16 frames");
             end
@@ -825,10 +1027,278 @@ module tb_link_rx;
         end
     endtask
 
+    // sampling edge to the nearest data edge, less the window and the jitter
+    function integer window_margin(input integer edge_phase);
+        integer setup;
+        integer hold;
+        begin
+            setup = dut.deserializer.setup_ps;
+            hold = dut.deserializer.hold_ps;
+            window_margin = edge_phase - hold;
+            if (BIT_PS - edge_phase - setup < window_margin)
+                window_margin = BIT_PS - edge_phase - setup;
+            window_margin = window_margin - source.jitter_ps;
+        end
+    endfunction
+
+    // the source's triangular drift some bits ahead
+    function integer drift_ahead(input integer bits);
+        integer value;
+        integer up;
+        integer count;
+        integer b;
+        begin
+            value = source.drift;
+            up = source.drift_up;
+            count = source.drift_count;
+            for (b = 0; b < bits; b = b + 1) begin
+                count = count + 1;
+                if (source.drift_limit_ps != 0 && count >= source.drift_step_bits) begin
+                    count = 0;
+                    value = value + (up ? 1 : -1);
+                    if (value >= source.drift_limit_ps) up = 0;
+                    if (value <= -source.drift_limit_ps) up = 1;
+                end
+            end
+            drift_ahead = value;
+        end
+    endfunction
+
+    // Put a data edge between sweep points after_point and after_point + 1,
+    // with every point clear of the sampling window, at the middle of the
+    // range of data phases that allows it.
+    task place_edge(input integer after_point);
+        integer phase0;
+        integer lowest;
+        integer highest;
+        integer point;
+        integer delayed;
+        integer step;
+        reg     clear;
+        begin
+            lowest = -1;
+            highest = -1;
+            for (phase0 = 0; phase0 < BIT_PS; phase0 = phase0 + 1) begin
+                clear = 1'b1;
+                for (point = 0; point < POINTS; point = point + 1) begin
+                    delayed = phase0 + POINT_TAPS * TAP_PS * point;
+                    if (window_margin(delayed % BIT_PS) < 0 || (delayed / BIT_PS == 0) != (point <= after_point))
+                        clear = 1'b0;
+                end
+                if (clear) begin
+                    if (lowest < 0)
+                        lowest = phase0;
+                    highest = phase0;
+                end
+            end
+            if (lowest < 0) begin
+                fail("no data phase clears the window at every sweep point");
+            end else begin
+                step = ((lowest + highest) / 2 - (source.start_ps + source.skew_ps + drift_ahead(FIRST_DRIFT_BITS)
+                        + BIT_PS) % BIT_PS) % BIT_PS;
+                if (step < 0)
+                    step = step + BIT_PS;
+                source.skew_ps = source.skew_ps + step;
+            end
+        end
+    endtask
+
+    // drift seen from the realign to the last point of the sweep
+    reg     drift_watch = 1'b0;
+    integer drift_low = 0;
+    integer drift_high = 0;
+
+    always @(posedge sclk)
+        if (drift_watch && !(align_sweeps != 0 && sweep_point == POINTS)) begin
+            if (source.drift < drift_low)
+                drift_low = source.drift;
+            if (source.drift > drift_high)
+                drift_high = source.drift;
+        end
+
+    // The testbench's own timing model gives the sweep points that sample
+    // the true sync in the open eye, over the drift seen during the sweep. A
+    // point that the drift moves across the edge of the window cannot be
+    // judged and fails the check. The lock must centre on the longest run of
+    // points in one eye, ties to the lower taps, and within half a step of
+    // that eye's centre when the whole eye lies inside the sweep.
+    integer whole_eyes = 0;
+    integer off_centres = 0;
+    reg     wrong_eye = 1'b0;
+
+    task check_eye_centre;
+        integer point;
+        integer delayed_low;
+        integer delayed_high;
+        integer eye_at [0:POINTS-1];
+        reg     open_at [0:POINTS-1];
+        integer run_first;
+        integer run_length;
+        integer best_first;
+        integer best_run;
+        integer expected_tap;
+        integer opens [0:1];
+        integer closes [0:1];
+        integer drift_end;
+        integer base;
+        integer whole;
+        integer centre_ps;
+        reg     far;
+        reg [8*POINTS-1:0] open_map;
+        begin
+            centre_ps = TAP_PS * cell_tap;
+            for (point = 0; point < POINTS; point = point + 1) begin
+                delayed_low = source.start_ps + source.skew_ps + drift_low + BIT_PS + POINT_TAPS * TAP_PS * point;
+                delayed_high = delayed_low + drift_high - drift_low;
+                open_at[point] = window_margin(delayed_low % BIT_PS) >= 0;
+                eye_at[point] = delayed_low / BIT_PS;
+                if (open_at[point] != (window_margin(delayed_high % BIT_PS) >= 0)
+                        || (open_at[point] && eye_at[point] != delayed_high / BIT_PS))
+                    fail("eye model cannot judge a sweep point");
+                open_map[8*(POINTS-1-point) +: 8] = open_at[point] ? "0" + eye_at[point] % 10 : "-";
+            end
+
+            run_first = 0;
+            run_length = 0;
+            best_first = 0;
+            best_run = 0;
+            for (point = 0; point < POINTS; point = point + 1) begin
+                if (open_at[point] && run_length != 0 && eye_at[point] == eye_at[point - 1]) begin
+                    run_length = run_length + 1;
+                end else if (open_at[point]) begin
+                    run_first = point;
+                    run_length = 1;
+                end else begin
+                    run_length = 0;
+                end
+                if (run_length > best_run) begin
+                    best_first = run_first;
+                    best_run = run_length;
+                end
+            end
+            expected_tap = 6 * (2 * best_first + best_run - 1);
+
+            // delay at which the run's eye opens and closes, at both ends of the drift
+            whole = 1;
+            for (drift_end = 0; drift_end < 2; drift_end = drift_end + 1) begin
+                base = source.start_ps + source.skew_ps + (drift_end ? drift_high : drift_low) + BIT_PS;
+                if (wrong_eye)
+                    base = base + 7 * TAP_PS;
+                opens[drift_end] = BIT_PS * eye_at[best_first] + dut.deserializer.hold_ps + source.jitter_ps - base;
+                closes[drift_end] = BIT_PS * (eye_at[best_first] + 1) - dut.deserializer.setup_ps - source.jitter_ps
+                                    - base;
+                if (opens[drift_end] < 0 || closes[drift_end] > POINT_TAPS * TAP_PS * (POINTS - 1))
+                    whole = 0;
+            end
+            $display("  eye model %0s: run from point %0d, %0d points, tap %0d, eye %0d to %0d ps of delay%0s",
+                     open_map, best_first, best_run, cell_tap, opens[0], closes[0], whole ? ", inside the sweep" : "");
+
+            if (best_run < MIN_RUN)
+                fail("eye model gives no run of 3 points");
+            else if (cell_tap != expected_tap) begin
+                fail("centre not in the middle of the points in the open eye");
+                off_centres = off_centres + 1;
+            end
+            if (whole) begin
+                whole_eyes = whole_eyes + 1;
+                far = 1'b0;
+                for (drift_end = 0; drift_end < 2; drift_end = drift_end + 1)
+                    if (2 * centre_ps - opens[drift_end] - closes[drift_end] > POINT_TAPS * TAP_PS
+                            || opens[drift_end] + closes[drift_end] - 2 * centre_ps > POINT_TAPS * TAP_PS)
+                        far = 1'b1;
+                if (far) begin
+                    fail("centre more than half a step from the centre of the eye");
+                    off_centres = off_centres + 1;
+                end
+            end
+        end
+    endtask
+
+    // Realign a few cycles into a frame whose candidate holds a copy of the
+    // sync, so that point 0 sights the copy before the true sync. The frames
+    // that follow hold no copy, so point 1 drops the sighting, sights the
+    // true sync afresh and checks it at point 0. The data edge is put between points 4 and
+    // 5, 3 and 4, 2 and 3, 1 and 2 or 0 and 1 in turn, with every point clear
+    // of the window.
+    integer first_copy_word;
+
+    task first_copy_rounds;
+        integer frames_before;
+        integer copy_distance_seen;
+        integer renewed_phase;
+        integer copies_seen;
+        integer limited;
+        integer copy_round;
+        integer expected_outcome;
+        integer passed_over;
+        begin
+            copies_seen = 0;
+            limited = 0;
+            passed_over = 0;
+            for (copy_round = 0; copy_round < FIRST_ROUNDS; copy_round = copy_round + 1) begin
+                frames_before = source.frames_sent;
+                wait (source.frames_sent != frames_before);
+                pick = xorshift(pick);
+                source.copy_top = FIRST_COPY_TOP - pick % 7;
+                source.clear_frames = 4;
+                first_copy_word = (251 - source.copy_top) / 7;
+                wait (source.frames_sent != frames_before + 1);
+                wait_cycles(FIRST_LEAD);
+                realign_request = 1'b1;
+                wait_cycles(3);
+                if (aligned)
+                    fail("aligned after realign");
+                place_edge(4 - copy_round % 5);
+                drift_low = source.drift;
+                drift_high = source.drift;
+                drift_watch = 1'b1;
+                wait_aligned("after a sync copy at point 0");
+                drift_watch = 1'b0;
+
+                wait_cycles(2);
+
+                // The dropped sighting must be the copy at point 0 and point 1
+                // must sight the true sync afresh. Point 0 then joins it at
+                // the same offset, except with the edge between points 0 and 1.
+                // Point 0 then lies in the neighbouring eye, so its sync is one
+                // bit away and is passed over.
+                expected_outcome = copy_round % 5 == 4 ? 2 : 1;
+                copy_distance_seen = ((first_drop_cycle - sync_seen) % FRAME_CYCLES + FRAME_CYCLES) % FRAME_CYCLES;
+                renewed_phase = ((renewed_cycle - sync_seen + 1) % FRAME_CYCLES + FRAME_CYCLES) % FRAME_CYCLES;
+                if (first_drop_point == 0 && copy_distance_seen >= first_copy_word - 1
+                        && copy_distance_seen <= first_copy_word + 1 && renewed_cycle >= 0 && renewed_phase <= 2
+                        && below_point == 0 && below_outcome == expected_outcome
+                        && (expected_outcome == 1 || below_near)) begin
+                    copies_seen = copies_seen + 1;
+                    if (expected_outcome == 2)
+                        passed_over = passed_over + 1;
+                end else begin
+                    fail("copy not dropped at point 0 or check below not as the eye gives");
+                end
+                $display("  sighting dropped at point %0d, %0d cycles after the sync, copy in word %0d, sighting at point %0d %0d cycles after the sync, check below at point %0d, outcome %0s, expected %0s",
+                         first_drop_point, copy_distance_seen, first_copy_word, below_point + 1, renewed_phase - 1,
+                         below_point, below_outcome == 1 ? "a" : below_outcome == 2 && below_near ? "c, one bit away"
+                         : below_outcome == 2 ? "c, pattern passed over" : below_outcome == 3 ? "c, nothing" : "none",
+                         expected_outcome == 1 ? "a" : "c, one bit away");
+                if (aligned) begin
+                    check_eye_centre;
+                    if (limit_held)
+                        limited = limited + 1;
+                end
+                wait_cycles(6 * FRAME_CYCLES);
+            end
+            if (whole_eyes == 0)
+                fail("no eye inside the sweep to check the centre against");
+            $display("%0d of %0d realignments checked the sync below the copy's point as its eye gives, %0d of them passed over, %0d held to 16 frames, %0d eyes inside the sweep, %0d centres off the eye",
+                     copies_seen, FIRST_ROUNDS, passed_over, limited, whole_eyes, off_centres);
+        end
+    endtask
+
     initial begin
         if ($value$plusargs("seed=%d", seed)) ;
         if ($test$plusargs("wrong_expect")) wrong_expect = 1'b1;
         if ($test$plusargs("wrong_centre")) wrong_centre = 1'b1;
+        if ($test$plusargs("wrong_bound")) wrong_bound = 1'b1;
         if ($test$plusargs("trace")) trace = 1'b1;
         if ($test$plusargs("spoil_twice")) spoil_twice = 1'b1;
 
@@ -846,6 +1316,10 @@ module tb_link_rx;
             aligns_asked = COPY_ROUNDS + 1;
             sections_asked = 40;
             copy_word = 34;
+        end else if (case_name == "first_copy") begin
+            aligns_asked = FIRST_ROUNDS + 1;
+            sections_asked = 40;
+            align_wait = 2 * ALIGN_LIMIT;
         end else if (case_name == "checked_error") begin
             aligns_asked = SPOIL_ROUNDS + 1;
             sections_asked = 4 * aligns_asked;
@@ -853,7 +1327,8 @@ module tb_link_rx;
         end else if (case_name != "") begin
             fail("unknown case");
         end
-        if ($test$plusargs("wrong_origin")) expected_word = copy_word;
+        if ($test$plusargs("wrong_origin")) expected_word = case_name == "first_copy" ? (251 - FIRST_COPY_TOP) / 7 : copy_word;
+        if ($test$plusargs("wrong_eye")) wrong_eye = 1'b1;
         pick = xorshift(32'h9e37_79b9 ^ seed);
         source.rng = pick;
         pick = xorshift(pick);
@@ -888,6 +1363,8 @@ module tb_link_rx;
 
         if (case_name == "sweep_copy") begin
             sweep_copy_rounds;
+        end else if (case_name == "first_copy") begin
+            first_copy_rounds;
         end else if (case_name == "checked_error") begin
             checked_error_rounds;
         end else begin
@@ -949,14 +1426,18 @@ module tb_link_rx;
             fail("too few sections checked");
         if (alignments != aligns_asked)
             fail("lock count differs from the alignments asked for");
-        $display("checked %0d candidate and %0d stub sections, %0d lock drops, worst alignment %0d cycles",
-                 cand_checked, stub_checked, drops, worst_align);
+        $display("checked %0d candidate and %0d stub sections, %0d lock drops, worst alignment %0d cycles, least margin %0d cycles",
+                 cand_checked, stub_checked, drops, worst_align, least_margin);
         $display("%0d samples in the window, worst margin %0d ps", dut.deserializer.spoiled_samples, worst_margin);
         if (misplaced_locks != 0)
             $display("%0d of %0d locks away from word %0d", misplaced_locks, alignments, expected_word);
-        $display("coverage: %0d late misses, %0d before point %0d, %0d split sweeps, %0d later runs, %0d unstable first points, %0d wraps, %0d restarts, %0d dropped sightings, %0d wide taps, %0d second seeks",
+        $display("checks below joined, passed over, missed: %0d, %0d, %0d, %0d alignments held to 16 frames",
+                 below_count[1], below_count[2], below_count[3], limited_aligns);
+        $display("first dropped sightings without and with a check below: %0d, %0d, largest costs %0d, %0d cycles",
+                 drop_count[0], drop_count[1], drop_cost[0], drop_cost[1]);
+        $display("coverage: %0d late misses, %0d before point %0d, %0d split sweeps, %0d later runs, %0d unstable first points, %0d wraps, %0d restarts, %0d dropped sightings, %0d wide taps, %0d second seeks, %0d checks below",
                  late_misses, early_late_misses, EARLY_POINTS, split_sweeps, later_runs, unstable_first,
-                 wrapped_sweeps, restarts, dropped_sightings, wide_taps, seek_retries_seen);
+                 wrapped_sweeps, restarts, dropped_sightings, wide_taps, seek_retries_seen, checks_below_seen);
         if (errors == 0)
             $display("PASS tb_link_rx seed %0d", seed);
         else
