@@ -643,7 +643,7 @@ Receiver against its reference
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make rx-equiv`` (CI, about 40 s) runs the receiver beside a reference copy of
-its implementation of commit 2180cfe (``tb/link/rx_equiv_gold.v``, made by
+its implementation of commit 0cf5d1f (``tb/link/rx_equiv_gold.v``, made by
 ``make rx-equiv-gold``) on one pad, with the cell models, and
 compares every output, the DELAYF and IDDR71B pins and the DELAYF tap in every
 cycle. The source of the receiver testbench drives the pad, with its drift and
@@ -657,16 +657,16 @@ receiver under test alone must show as a difference.
 ====== ===== ======== ========== =================== ===========
 Seed   Locks Sections Short runs Failed seek frames  Lock losses
 ====== ===== ======== ========== =================== ===========
-2      100   3,052    82         86                  45
-3      98    3,197    82         49                  39
-5      114   3,360    40         49                  42
+2      100   3,030    70         79                  44
+3      95    3,148    62         64                  38
+5      113   3,404    32         44                  41
 ====== ===== ======== ========== =================== ===========
 
 Each seed runs 200,000 cycles, and the sections column counts candidate
 sections. Seeds 1, 4 and 6 of the same length never centre on one of the bit
 offsets and so do not pass. ``make rx-equiv-long`` (release, about 12 min)
 runs seeds 5 to 24 for 1,000,000 cycles each; it has not been run against the
-reference of 2180cfe.
+reference of 0cf5d1f.
 
 Transmitter testbench
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 # receiver against its previous implementation, cycle by cycle
 RX_BUILD := $(BUILD)/rx
 RX_EQUIV_SEEDS := 2 3 5
-RX_EQUIV_REFERENCE := 2180cfe
+RX_EQUIV_REFERENCE := 0cf5d1f
 RX_EQUIV_SOURCES := tb/link/rx_equiv_tb.v tb/link/rx_equiv_gold.v tb/link/link_source.v \
 	rtl/link/link_rx.v rtl/link/crc8.v sim/ecp5/delayf.v sim/ecp5/iddr71b.v
 
