@@ -339,6 +339,7 @@ module link_rx (
                 // one MOVE pulse every second cycle, after an idle cycle that
                 // gives DIRECTION and LOADN a cycle of setup
                 ST_MOVE: begin
+                    // the skipped frame's sync window closes within the 24 pulses
                     if (skipping && timer == 6'd37) begin
                         timer <= 6'd2;
                         skipping <= 1'b0;
@@ -358,10 +359,6 @@ module link_rx (
 
                 // steps_left counts the settling cycles too
                 ST_SETTLE: begin
-                    if (skipping && timer == 6'd37) begin
-                        timer <= 6'd2;
-                        skipping <= 1'b0;
-                    end
                     if (steps_left != 6'd0) begin
                         steps_left <= steps_left - 6'd1;
                     end else if (slips_left == 3'd0 && slip_low) begin
