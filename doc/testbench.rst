@@ -507,7 +507,7 @@ Make targets
 Target        Run                                                   Time
 ============= ===================================================== =========
 ``tb-lint``   ``verilator --lint-only -Wall`` of the testbench code 10 s
-``tb-top``    every case of ``tests/cases`` in Verilator            170 s
+``tb-top``    every case of ``tests/cases`` in Verilator            180 s
 ``tb-worker`` every scenario and the updater vectors in Verilator   30 s
 ``tb-icarus`` the first 4 compared events of divider_phase_3 in     30 s
               Icarus, four-state

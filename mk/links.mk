@@ -45,7 +45,7 @@ links_figures = awk '/^checks below/ { same += $$7; passed += $$8; missed += $$9
 	plain, plain_cost, below, below_cost }' $(1)
 
 .PHONY: links-lint links-tb links-synth links-tb-long
-# about 85 s together on a clean build, 70 s of it for links-tb
+# about 95 s together on a clean build, 80 s of it for links-tb
 TEST_TARGETS += links-lint links-tb links-synth
 RELEASE_TARGETS += links-tb-long
 
@@ -133,7 +133,7 @@ links-tb:
 	grep -q '^ERROR.*alignment time over its bound' $(LINKS_BUILD)/case_first_copy_wrong_bound.log
 	@echo "links-tb: all runs passed, planted faults caught"
 
-# 200 receiver seeds, 200 of each receiver case and 20 transmitter seeds with Verilator, about 2 min
+# 200 receiver seeds, 200 of each receiver case and 20 transmitter seeds with Verilator, about 3.5 min
 links-tb-long:
 	mkdir -p $(LINKS_BUILD)/long
 	$(LINKS_VERILATOR) --top-module tb_link_rx -Mdir $(LINKS_BUILD)/long/vl_rx -o tb_link_rx \

@@ -18,7 +18,8 @@ ecppack, verilator, iverilog, g++, python3 and rumur (installed by `.ci/run`).
 
 `make release` runs the full-size work outside CI: place and route on four
 seeds, the out-of-context worker runs, the resolution and truncation studies,
-the protocol model check, the long link seeds and the four-state run. It
+the protocol model check, the long link seeds, the receiver's runs against
+wider spoiled regions and the four-state run. It
 rebuilds every result from the committed files.
 
 ## Layout
@@ -57,27 +58,27 @@ rebuilds every result from the committed files.
 ## Status
 
 Each figure names the run that made it. Testbench, CI, synthesis and
-packing results are from a `.ci/run` on a clean clone of commit 257c704 with an
-empty HOME, which passed all 33 stages in 6 min 58 s.
+packing results are from a `.ci/run` on a clean clone of commit b8186e4 with an
+empty HOME, which passed all 33 stages in 9 min 9 s.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Bit-exact match, top level | every frame, flag and exit | 30 of 30 cases match every frame; exits lie -1028 to +972 ps from the nominal 1999.1 ns (band ±1063 ps), +972 ps in all 7 divider phases, fixed across every restart; no known miss | `make tb-top`, 257c704 |
-| Recovery after a reset or a bunch-clock loss | the I/O timing chapter's bounds: first event frame within 11.45 us of the end of `link_rst`, 13.4 us of the bunch clock's return, 13.6 us of a board reset's release | `recovery_time`: 9.43 to 9.93 us, 10.44 and 11.86 us (gaps of 20 ns and 4 us), 12.08 and 12.21 us (power-up and board reset); over all 30 cases 8.52 to 10.92 us from `link_rst`, at most 12.50 and 13.57 us, the largest with a link unplugged on purpose, which is measured but not held to the bound | `make tb-top`, 257c704, `runs/recovery` |
-| Receiver alignment on payload copies of the sync and on a spoiled checked frame | lock on the true frames within the alignment bound | `stub_copy`, `crc_copy`, `sweep_copy`: every lock on word 0, 200 seeds each, longest alignment 550 cycles (e14705d); `checked_error`: 200 seeds of 8 alignments, each with one bit error in the checked frame, every lock on the failed place within the bound, least margin 4 cycles | `make links-tb links-tb-long`, e14705d and 2180cfe |
+| Bit-exact match, top level | every frame, flag and exit | 32 of 32 cases match every frame; exits lie -1028 to +972 ps from the nominal 1999.1 ns (band ±1063 ps), +972 ps in all 7 divider phases, fixed across every restart, also when the links start sending 9 to 11.5 us after a restart or start-up; no known miss | `make tb-top`, b8186e4 |
+| Recovery after a reset or a bunch-clock loss | the I/O timing chapter's bounds: first event frame within 11.45 us of the end of `link_rst`, 13.4 us of the bunch clock's return, 13.6 us of a board reset's release | `recovery_time`: 9.56 to 10.41 us from `link_rst`, 11.34 and 12.31 us (gaps of 20 ns and 4 us), 12.98 and 12.21 us (power-up and board reset); over all 32 cases 8.52 to 19.12 us from `link_rst`, the largest with a link that never records or sweeps twice, which holds the survey open (known issue 18) and is measured but not held to the bound | `make tb-top`, b8186e4, `runs/recovery`, `runs/late_start` |
+| Receiver alignment on payload copies of the sync and on a spoiled checked frame | lock on the true frames within the alignment bound, centred on the points that see the sync | `first_copy` (a copy sighted at point 0 before the sync): 200 seeds of 10 alignments, no centre off the eye model (f9b1167: 4 of 10 off on every seed); `stub_copy`, `crc_copy`, `sweep_copy`, `checked_error`: 200 seeds each pass; receiver seed 138 misses its bound (682 cycles, known issue 5), least margin otherwise 2 cycles | `make links-tb links-tb-long` on the sources of 0cf5d1f |
 | Resolution | within 5% of double precision | worst ratio 1.0038 (phi0, pT above 10 GeV), 1,000,000 tracks | `make resolution`, seed 1, commit a29816c, `runs/resolution` |
 | Truncation, L = 12 | under 1 event in 1000 | 0.010 per 1000 at the lane's F = 67, 100,000 full-load events | `make truncation`, seed 1, commit a29816c, `runs/truncation` |
 | Truncation, L = 14 (field upgrade) | under 1 event in 1000 | 625.7 per 1000 at F = 67: not met (known issue 2) | same |
 | Products in one MULT18X18D | every product | all operands within 18 bits over 99.29 M products | `make resolution`, seed 1, a29816c |
 | Worker alone at a third above 72 MHz | 96 MHz | 101.0 and 98.6 MHz on seeds 1 and 2; not met on seed 3 (93.8 MHz, run 45) | `make worker-ooc`, run 48 of `runs/worker_ooc`, RTL of dd34864 |
 | State loop | at most 12 cycles | 12 | `doc/worker.rst` |
-| Device fit | the LFE5U-85F | 67,420 of 83,640 LUT4 (80.6%), 51,826 FF (62%), 196 of 208 DP16KD, 140 of 156 MULT18X18D, 3 of 4 PLLs, 66 I/O | `make pack`, 257c704 |
+| Device fit | the LFE5U-85F | 68,277 of 83,640 LUT4 (81.6%), 51,922 FF (62%), 196 of 208 DP16KD, 140 of 156 MULT18X18D, 3 of 4 PLLs, 66 I/O | `make pack`, b8186e4 |
 | Place and route, every clock | met on the committed seed and one of three others | not met: the lane places, but router2 does not converge (known issue 1), so no clock has a routed figure; estimates after placement are fit_clk 30.7 and 37.3 MHz (72), link_clk 52.1 and 40.6 MHz (80), sys_clk 147.6 and 143.1 MHz (125); not run on the netlists of e14705d or 257c704 | `syn/pnr.sh` (as `make pnr`), seeds 1 and 2, f613892, `runs/pnr` |
 | Pin plan | every port located and typed | 66 ports on 96 pins, checked against the device database | `make top-pinplan`, cb742c7 |
 | Host protocol model check | no error, full state space | 3 runs, up to 3,559,772 states, 9 broken variants caught | `make model`, a29816c, `runs/murphi` |
-| Planted faults | every row caught | 7 of 7 caught (link receiver and transmitter, pin constraints, ranking, stub writer); M01 follows its rewritten line, the sweep's phase carry after a miss, with const_plus_one because that line has no subtraction for minus_to_plus | `make mutants`, 257c704 |
-| Line coverage of the RTL by the top-level cases | 90% | 98.0% (2,243 of 2,289 lines in `rtl/`), the link judge lowest at 94.0% (the hold lengths of a mark that falls next to a frame step) | `make tb-coverage`, 257c704 |
-| Smoke test on the synthesized netlist | passes | divider_phase_0: 64 of 64 frames match, exit +972 ps as in the RTL run, first event frame 12.07 us after the board reset as in the RTL run; 115,047 cells simulated with the yosys cell models and the project's own | `make tb-netlist`, 257c704 |
+| Planted faults | every row caught | 7 of 7 caught (link receiver and transmitter, pin constraints, ranking, stub writer); M01 follows its rewritten line, the sweep's phase carry after a miss, with const_plus_one because that line has no subtraction for minus_to_plus | `make mutants`, b8186e4 |
+| Line coverage of the RTL by the top-level cases | 90% | 98.0% (2,276 of 2,322 lines in `rtl/`), the link judge lowest at 94.0% (the hold lengths of a mark that falls next to a frame step) | `make tb-coverage`, b8186e4 |
+| Smoke test on the synthesized netlist | passes | divider_phase_0: 64 of 64 frames match, exit +972 ps as in the RTL run, first event frame 12.97 us after the board reset as in the RTL run; 116,126 cells simulated with the yosys cell models and the project's own | `make tb-netlist`, b8186e4 |
 | Floorplan in the hand-off | present | not made (known issue 15) | |
 | Four-state run | no unknown control output after reset | none on `divider_phase_3` (4 events) in Icarus | `make tb-icarus`, a29816c |
 
@@ -110,10 +111,10 @@ and I/O cells are in the top level, held idle), and the status registers.
    (66,359 TRELLIS_COMB) is a step of that size; its routing is recorded in
    `runs/pnr`. The receiver, frame timer and judge mends of 03c9718 and
    3e54afc took the lane back up to 67,564 (`runs/link_timing`); the
-   recovery rework of b780ff9 leaves it at 67,420 LUT4 in `make pack`,
+   recovery rework of b780ff9 left it at 67,420 LUT4 in `make pack`,
    although the frame timer alone grew from 1,080 to 2,744 LUT4 and from 339
-   to 1,056 FF in a plain `synth_ecp5` of the unit. Neither netlist has been
-   placed. A wire-demand estimate of the b250be4 placement had pointed at
+   to 1,056 FF in a plain `synth_ecp5` of the unit, and the check below of
+   0cf5d1f brings it to 68,277. None of these netlists has been placed. A wire-demand estimate of the b250be4 placement had pointed at
    the multiplier rows instead; the router's maps do not confirm it.
 2. The fit window is F = 67 cycles, not the plan's 84, because the merger's
    18-cycle stream latency sets R0 = 49 and the output slot and ranking banks
@@ -139,13 +140,21 @@ and I/O cells are in the top level, held idle), and the status registers.
    frame whose candidate and stub CRCs both pass, so a link whose candidate
    sections always fail never aligns and is flagged dead. When the sweep
    followed a copy of the sync pattern that recurs in every frame, alignment
-   takes up to 35 cycles more (446 + 37u + 36s + d cycles), beyond the
+   takes up to 35 cycles more (446 + 37u + 72c + 36s + d cycles), beyond the
    16-frame limit when more than two points are unstable; a payload place
    that passes both CRCs (once in 65,536 checked frames) still gives a lock
    that is dropped two frames later. A bit error in the frame that the
    receiver checks costs two seek frames (72 cycles), because the failed place
    is tried again only after a full seek frame, and a place that fails twice
-   in a row restarts the sweep.
+   in a row restarts the sweep. After the first dropped sighting of a sweep
+   the next sighting is checked at the point below, which costs 72 cycles
+   (c = 1); with wide spoiled regions this takes more alignments past 16
+   frames than before (16 and 51 of 200 seeds at the budget's 30 taps against
+   8 and 26, `make links-regions`). A payload copy sighted at one point and
+   put in step by spoiled samples at the next ends the sweep without a run of
+   3 points and repeats it: receiver seed 138 of `links-tb-long` locks after
+   682 cycles and fails that target, as the receiver of f9b1167 does under
+   the same stimulus.
 6. Out of context the merger reaches 84.9, 79.1, 79.2 and 84.2 MHz (seeds 1
    to 4, f613892, synthesized without the lane's abc9 delay target) against
    the 96 MHz aim, and only 61.9 and 61.2 MHz (seeds 1 and 2) as the lane's
@@ -155,7 +164,8 @@ and I/O cells are in the top level, held idle), and the status registers.
    lane maps it), the ranking (101.3 and 101.6 MHz at 96) and the receivers
    (181.2, 170.8, 162.7 and 165.7 MHz at 107) met their aims at f613892; the
    event builder, the receivers and the merger have changed since (03c9718,
-   a53582f, 3e54afc, 2180cfe, b780ff9) and were not run out of context again. nextpnr times a MULT18X18D with only
+   a53582f, 3e54afc, 2180cfe, b780ff9, a5e87be, 0cf5d1f) and were not run out
+   of context again. nextpnr times a MULT18X18D with only
    one of its input registers in use as if neither were (it warns of mixed
    input register modes), which makes the estimate of the paths into eight
    products per worker pessimistic.
@@ -203,7 +213,7 @@ and I/O cells are in the top level, held idle), and the status registers.
     the others by `make mux-equiv`; the lane testbench simulates the
     behavioural form in CI and the synthesized netlist only in the release
     smoke test (`make tb-netlist`). The receiver and the event builder are checked by
-    simulation, not by proof, against their forms of commits 2180cfe and b780ff9 (`make
+    simulation, not by proof, against their forms of commits 0cf5d1f and a5e87be (`make
     rx-equiv event-equiv`), which changed their behaviour, so those two
     compares guard later rewrites only; the ranking, the merger and the worker
     are checked against their aeeb5e8 forms (`make rank-equiv
@@ -224,11 +234,13 @@ and I/O cells are in the top level, held idle), and the status registers.
     and bank plan and the clock and reset plan: the lane does not route (known
     issue 1), so the placement of its units is still open.
 16. After every link80 reset the frame timer surveys the links until every
-    link has recorded, or up to cycle 599 after the reset, so it takes in every
-    link that aligns within the 16-frame limit. A later link is calibrated
-    against the origin afterwards, and if no calibrated link is recorded at a
-    restart the timer surveys again for up to 288 cycles. The vote takes 56
-    cycles and the timer aligns in word 6, 58 to 93 cycles after the survey.
+    link has recorded, or for 720 cycles after the first record, so it takes
+    in links that start sending together long after the lane and align up to
+    651 cycles apart. A link that never records holds the survey open for the
+    whole 720 cycles. A later link is calibrated against the origin afterwards,
+    and if no calibrated link is recorded at a restart the timer surveys again
+    in the same way. The vote takes 56 cycles and the timer aligns in word 6,
+    59 to 94 cycles after the last survey cycle.
     The event number is the majority's; if the winning
     record lies 18 to 26 words from the origin while the origin link is missing
     from its class, the number can be one off until the next link80 reset (two
@@ -243,13 +255,27 @@ and I/O cells are in the top level, held idle), and the status registers.
     DP16KD model is the project's own, checked only through that run.
 18. The recovery bounds hold with the simulation models' lock times; a real
     PLL's lock time adds to the figures from the bunch clock's return and from
-    a board reset. The bounds are held only in `recovery_time`, where every
-    link is good. The other cases are measured: a board reset with a link
-    unplugged on purpose took 13.57 us, 27 ns inside the board-reset bound,
-    because the survey then runs to cycle 599, and `tb_frame_timer` saw word 0
-    of event 0 722 cycles after the reset against the 723 that the timing
-    chapter derives. A sys125 reset and a link80 reset alone are not measured.
-    The 20 ns gap of `recovery_time` restarts the lane only because the PLL
-    model drops its lock at one missing reference edge. `timer_aligns_on_read_word`
-    was built for the frame timer of 26d4575, which aligned on the read word
-    after that restart; the timer now aligns in word 6 in every restart.
+    a board reset. They hold while every link sends through the reset and
+    aligns within the 16-frame limit, and they are held only in
+    `recovery_time`, where every link is good. With a link unplugged or dead on
+    purpose the survey runs 720 cycles after its first record: the first event
+    frame then came up to 19.12 us after the end of `link_rst`
+    (`restart_bad_first_candidates`) against the 20.04 us that the timing
+    chapter derives for that case, and up to 20.61 us after a power-up
+    (`restart_early_dead`); these are measured, not held to a bound. A link
+    that needs a second sweep holds the survey open in the same way: at the
+    power-up of `restart_link_moved_early`, with every link plugged, link 14
+    followed a pattern that recurs in some frames, swept again, and the first
+    event frame came 13.93 us after the end of `link_rst`, beyond the 11.45 us
+    bound, which that case does not check (9.88 us with the survey that ended
+    in cycle 599).
+    `tb_frame_timer` case 25 reaches word 0 of event 0 722 cycles after the
+    reset against the 723 derived. A sys125 reset and a link80 reset alone are
+    not measured. The 20 ns gap of `recovery_time` restarts the lane only
+    because the PLL model drops its lock at one missing reference edge.
+    `timer_aligns_on_read_word` restarts the lane with loaded and empty events
+    in the output slots and checks that every early read of ranks 0 to 2 whose
+    words the aligned timer counted matches the read word.
+    `startup_links_start_late` catches the old survey only because links 4, 11
+    and 18 align a frame or two after the others at its phase, which a later
+    receiver change could undo.
