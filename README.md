@@ -59,7 +59,9 @@ rebuilds every result from the committed files.
 
 Each figure names the run that made it. Testbench, CI, synthesis and
 packing results are from a `.ci/run` on a clean clone of commit b8186e4 with an
-empty HOME, which passed all 33 stages in 9 min 9 s.
+empty HOME, which passed all 33 stages in 9 min 9 s. Commit fd92d20 then
+removed two receiver lines that never ran, and a `.ci/run` on a clean clone of
+51ddb57 passed all 33 stages again in 9 min 48 s.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
@@ -148,7 +150,9 @@ and I/O cells are in the top level, held idle), and the status registers.
    is tried again only after a full seek frame, and a place that fails twice
    in a row restarts the sweep. After the first dropped sighting of a sweep
    the next sighting is checked at the point below, which costs 72 cycles
-   (c = 1); with wide spoiled regions this takes more alignments past 16
+   (c = 1). Only the first dropped sighting of a sweep is checked so, and a
+   second payload copy in the same sweep still costs its point a place in the
+   run. With wide spoiled regions the check takes more alignments past 16
    frames than before (16 and 51 of 200 seeds at the budget's 30 taps against
    8 and 26, `make links-regions`). A payload copy sighted at one point and
    put in step by spoiled samples at the next ends the sweep without a run of
@@ -267,8 +271,8 @@ and I/O cells are in the top level, held idle), and the status registers.
     power-up of `restart_link_moved_early`, with every link plugged, link 14
     followed a pattern that recurs in some frames, swept again, and the first
     event frame came 13.93 us after the end of `link_rst`, beyond the 11.45 us
-    bound, which that case does not check (9.88 us with the survey that ended
-    in cycle 599).
+    bound, which that case does not check (9.88 us on f9b1167, whose survey
+    ended in cycle 599).
     `tb_frame_timer` case 25 reaches word 0 of event 0 722 cycles after the
     reset against the 723 derived. A sys125 reset and a link80 reset alone are
     not measured. The 20 ns gap of `recovery_time` restarts the lane only
